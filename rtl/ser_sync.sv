@@ -1,0 +1,19 @@
+// Two-flop synchronizer
+
+module ser_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] capture;
+
+  // Sample, then settle
+  always_ff @(posedge clk) begin
+    capture <= d;
+    q <= capture;
+  end
+
+endmodule
