@@ -1,0 +1,800 @@
+=========================
+Balcony-SER specification
+=========================
+
+Balcony-SER is the Protocol Buffers serializer cluster of the RPC offload chip, which has one
+cluster for each of its two 800 Gb/s ports. Software describes a message as a stream of field ops,
+and the cluster returns the message's wire bytes. Four hardened engines (``ser_engine``) stand two
+on each side of a spine (``ser_cluster``). Each engine takes one 384-bit beat of four ops per
+cycle, encodes the ops in four lanes, packs their bytes through a crossbar into a staging ring and
+writes them 32 bytes at a time into eight 128x64 two-port SRAMs, where the length of each nested
+message is patched once it is known. A drain sends the stored bytes on a 256-bit port at one beat
+per cycle. The spine steers four ingress queues to the engines, puts each queue's messages back in
+order on four egress ports and holds the AHB-Lite registers on the 500 MHz fabric clock. The
+cluster is built in ASAP7 at 1.0625 GHz with about 121,000 placed cells and 32 SRAM macros.
+Messages longer than 4096 bytes are cut and left to the software path.
+
+Every size below is a constant of the package ``ser_pkg``, which the RTL imports. The lane output
+width ``LANE_BYTES`` is 8 and may be raised to a value from 9 to 12 after trial synthesis. The
+ports, handshakes and registers are given in *Balcony-SER interface*, and the faults found in the
+plan, with their fixes, in *Balcony-SER design review*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Hardened engine (one abstract, four instances)
+     - ``ser_engine``
+   * - Top level
+     - ``ser_cluster``
+   * - Engine instances, index 0 to 3
+     - ``u_engine_nw``, ``u_engine_sw``, ``u_engine_ne``, ``u_engine_se``
+   * - Core clock and reset
+     - ``clk`` (941 ps) and ``rst_n``
+   * - Fabric clock and reset
+     - ``hclk`` (2.0 ns, asynchronous to ``clk``) and ``hresetn``
+   * - Modes
+     - ``func``, and ``shift`` (scan shift with every clock at 10 ns)
+
+
+Ops
+===
+
+A beat carries four 96-bit ops. Op i is in bits ``96*i +: 96`` of the beat, and op 0 comes first
+in byte order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:0
+     - value
+     - The 64-bit value, or up to 8 bytes of a bytes field (byte 0 in bits 7:0, sent first)
+   * - 87:64
+     - tag
+     - Pre-encoded tag bytes (tag byte 0 in bits 71:64, sent first)
+   * - 89:88
+     - tag_len
+     - Number of tag bytes to send, 0 to 3
+   * - 92:90
+     - wtype
+     - Encoding of a FIELD, or the byte count minus 1 of a CHUNK. Other kinds ignore it.
+   * - 95:93
+     - kind
+     - Op kind
+
+Every kind that emits bytes sends its ``tag_len`` tag bytes first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - kind
+     - Name
+     - Output
+   * - 0
+     - NOP
+     - Nothing
+   * - 1
+     - FIELD
+     - Tag, then the value in the encoding that ``wtype`` selects
+   * - 2
+     - HEADER
+     - Tag, then the varint of the value, 1 to 10 bytes. The value is the length of the bytes field
+       whose data follows as CHUNK ops.
+   * - 3
+     - CHUNK
+     - Tag, then ``wtype`` + 1 bytes of the value (1 to 8), byte 0 first
+   * - 4
+     - OPEN
+     - Tag, then the two reserved length bytes 0x80 0x00 (a two-byte varint of 0)
+   * - 5
+     - CLOSE
+     - Nothing. The innermost open message's length is patched.
+   * - 6, 7
+     - reserved
+     - Nothing, as NOP
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 64
+
+   * - wtype
+     - Name
+     - Bytes
+     - Encoding of a FIELD
+   * - 0
+     - VARINT
+     - 1 to 10
+     - Varint of the value as an unsigned 64-bit number
+   * - 1
+     - SINT32
+     - 1 to 5
+     - Zigzag of value[31:0] as a signed 32-bit number n, that is (n << 1) ^ (n >>> 31) on 32 bits,
+       then varint
+   * - 2
+     - SINT64
+     - 1 to 10
+     - Zigzag of the value as a signed 64-bit number, then varint
+   * - 3
+     - FIXED32
+     - 4
+     - value[31:0], least significant byte first
+   * - 4
+     - FIXED64
+     - 8
+     - The value, least significant byte first
+   * - 5 to 7
+     - reserved
+     - 1 to 10
+     - As VARINT
+
+Software sign-extends a negative int32 or int64 into the value, so it takes 10 bytes as VARINT. A
+``tag_len`` of 0 serves the elements of a packed repeated field, which you place between an OPEN
+and a CLOSE. If you need a tag of 4 or 5 bytes, send it as a CHUNK followed by an op with
+``tag_len`` 0. One op emits at most 13 bytes (3 tag bytes and a 10-byte varint).
+
+Examples
+--------
+
+The op that encodes field 1 as the varint 150 has kind 1, wtype 0, tag_len 1, tag 0x08 and value
+150, which is ``96'h2100_0008_0000_0000_0000_0096``. It emits ``08 96 01``. The ops below emit the
+bytes shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Op
+     - Bytes out
+   * - FIELD SINT32, tag 0x10, value 0xFFFF_FFFF (n = -1, zigzag 1)
+     - ``10 01``
+   * - FIELD SINT64, tag 0x18, value 0xFFFF_FFFF_FFFF_FFFE (n = -2, zigzag 3)
+     - ``18 03``
+   * - FIELD FIXED32, tag 0x25, value 0x1234_5678
+     - ``25 78 56 34 12``
+   * - FIELD VARINT, tag 0x08, value 0xFFFF_FFFF_FFFF_FFFF (an int64 of -1)
+     - ``08 FF FF FF FF FF FF FF FF FF 01`` (11 bytes)
+   * - HEADER, tag 0x2A, value 5, then CHUNK, tag_len 0, wtype 4, value 0x6F_6C6C_6568
+     - ``2A 05 68 65 6C 6C 6F`` (the bytes field "hello")
+
+A nested message is encoded in one beat as follows. Op 0 is FIELD VARINT with tag 0x08 and value
+1, op 1 is OPEN with tag 0x12, op 2 is FIELD VARINT with tag 0x08 and value 150, and op 3 is CLOSE,
+with ``in_last`` set. Before the patch the message is ``08 01 12 80 00 08 96 01``. The reserved
+bytes are at offsets 3 and 4 and the close is at offset 8, so the length is 8 - (3 + 2) = 3 and the
+patched bytes are 0x83 0x00. The engine sends ``08 01 12 83 00 08 96 01`` as one beat with 8 bytes
+and ``last`` set.
+
+
+Messages
+========
+
+``in_last`` marks a message's final beat, and the next message starts on a new beat. All four ops
+of the last beat belong to the message, so you fill it with NOPs. A message of N bytes leaves as
+N / 32 beats rounded up, every beat but the last carrying 32 bytes. A message with no output bytes
+leaves as one beat with ``last`` set, 0 bytes and all data zero. Message offsets count the
+message's output bytes from 0.
+
+Nesting and patching
+--------------------
+
+An OPEN pushes the offset of its first reserved byte onto a stack of open messages, at most 8
+deep. A CLOSE pops the innermost entry and computes the length L = c - (r + 2), where c is the
+message offset at the close and r the offset of the first reserved byte. The length is written as
+a two-byte varint, byte 0 = 0x80 | L[6:0] and byte 1 = L[13:7], so lengths below 128 take the
+non-minimal form. Because messages are cut at 4096 bytes, L is always below 4096.
+
+The popped entry moves to a separate patch queue of 8 entries and waits there until both of its
+bytes are written. Only OPEN messages count toward the depth of 8, so a CLOSE followed by an OPEN
+at depth 8 is legal. The ingress stalls while the patch queue is full. A patch is written only as
+a masked SRAM write after the line that holds the byte has been committed, and an entry retires
+once both of its bytes are written.
+
+Errors and the cut
+------------------
+
+The cases below set the message's ``error``. The egress reports it with the message's last beat
+and reports 0 on every other beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Case
+     - Error
+     - Bytes
+   * - A ninth OPEN
+     - nesting
+     - Encoded normally, up to the cut
+   * - A CLOSE while the stack is empty
+     - nesting
+     - Encoded normally, up to the cut
+   * - Message end with open entries
+     - nesting
+     - Encoded normally
+   * - A byte at message offset 4096 or beyond
+     - cut
+     - Exactly 4096 bytes leave
+
+After a nesting error every open entry is retired unpatched, so its reserved bytes stay 0x80 0x00.
+For the rest of the message an OPEN emits its tag and 0x80 0x00 but pushes nothing, and a CLOSE
+does nothing. Entries already in the patch queue are still written.
+
+At the cut, bytes at message offsets of 4096 and above are dropped. The ops after the cut are
+consumed without writing, every open entry is retired unpatched, and later OPEN and CLOSE ops do
+nothing. An OPEN whose two reserved bytes do not both lie below 4096 pushes nothing, and the part
+of them below 4096 is sent as written. A message of exactly 4096 bytes is not cut, and a CLOSE at
+offset 4096 that comes before any dropped byte is a normal close.
+
+
+Engine pipeline
+===============
+
+The path from the cluster's ingress pin to the staging write takes at most 9 clock edges. Edges
+E1 to E8 are used, and E9 is spare for the stage that the first placed timing shows to need it.
+Every level boundary is registered on both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 30 50
+
+   * - Edge
+     - Level
+     - Register
+     - Work before the edge
+   * - E1
+     - cluster
+     - Ingress register, one per queue
+     - Sample ``ing_*`` below the north pins, with a two-entry skid buffer
+   * - E2
+     - cluster
+     - Steering register, one per engine (``ser_dispatch``)
+     - Select the queue assigned to the engine
+   * - E3
+     - engine
+     - Input register (``ser_ingress``)
+     - Register ``in_*``, with a two-entry skid buffer
+   * - E4
+     - engine
+     - Lane register (``ser_lane``, four)
+     - Zigzag, leading-zero count, varint and fixed bytes, tag placement, lane byte count
+   * - E5
+     - engine
+     - Offset register (``ser_offset``)
+     - Prefix sums of the lane counts, running offset added in one cycle
+   * - E6
+     - engine
+     - Crossbar 1 (``ser_xbar``)
+     - Shift each lane to its offset within the beat
+   * - E7
+     - engine
+     - Crossbar 2 (``ser_xbar``)
+     - Rotate by the message offset mod 32, byte enables
+   * - E8
+     - engine
+     - Staging ring (``ser_staging``)
+     - Write the staging ring
+   * - E9
+     - engine
+     - Spare
+     -
+
+Split fields
+------------
+
+A lane whose op needs more than ``LANE_BYTES`` bytes is split. While the input register holds the
+beat, the engine processes it in passes, one per cycle. A pass emits the lanes up to and including
+the first lane that overflows, and of that lane only its first ``LANE_BYTES`` bytes. The next pass
+emits the rest of that lane and goes on with the following lanes by the same rule. With
+``LANE_BYTES`` of 8 a pass never exceeds 32 bytes. If you raise ``LANE_BYTES``, a pass also ends
+before a lane that would take it past 32 bytes. Each extra pass costs one ingress stall cycle and
+gives one ``evt_split`` pulse.
+
+Front-to-back slice
+-------------------
+
+The E7 register passes one slice per cycle from the front of the engine (lanes, offsets,
+crossbar) to its back (staging, fixup, buffer, drain). Events are given in lane order, in the
+pass that completes the lane. The front drops every event whose bytes lie, even in part, at or
+beyond offset 4096, and every event after the cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``xb_valid``
+     - 1
+     - A slice is present
+   * - ``xb_data``
+     - 256
+     - Byte lane j holds the byte whose message offset is j mod 32
+   * - ``xb_enable``
+     - 32
+     - Lanes that hold a new byte
+   * - ``xb_offset``
+     - 13
+     - Message offset of the slice's first byte, 0 to 4096
+   * - ``xb_count``
+     - 6
+     - Number of bytes in the slice, 0 to 32
+   * - ``xb_first``
+     - 1
+     - First slice of a message
+   * - ``xb_last``
+     - 1
+     - Last slice of a message, which may carry no byte
+   * - ``xb_cut``
+     - 1
+     - With ``xb_last``, the message was cut at 4096
+   * - ``xb_event_kind``
+     - 4 x 2
+     - For each lane in op order, 0 none, 1 open, 2 close
+   * - ``xb_event_offset``
+     - 4 x 13
+     - For an open, the offset of its first reserved byte. For a close, the offset at the close.
+   * - ``xb_hold``
+     - 1
+     - From the back, a flop output. While it is 1 every front register keeps its value and the
+       back ignores ``xb_valid``.
+
+
+Buffer and drain
+================
+
+The eight SRAMs of an engine form one circular buffer of 256 rows of 32 bytes. Row r is at SRAM
+address r mod 128, in the SRAMs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Rows
+     - Bytes 0 to 7
+     - Bytes 8 to 15
+     - Bytes 16 to 23
+     - Bytes 24 to 31
+   * - 0 to 127 (buffer A)
+     - SRAM 0
+     - SRAM 1
+     - SRAM 2
+     - SRAM 3
+   * - 128 to 255 (buffer B)
+     - SRAM 4
+     - SRAM 5
+     - SRAM 6
+     - SRAM 7
+
+Every message starts on a new row, and its rows follow the first one circularly. A descriptor
+queue holds up to 16 messages in an engine. The staging ring holds 4 lines of 32 bytes. It covers
+the line being filled and the line being committed, and it absorbs the write cycles of one close
+without an immediate ingress stall. The back end raises ``xb_hold`` when the ring is full.
+
+Writes
+------
+
+SRAM k and SRAM 4+k form pair k, which shares its write address, data and mask nets, and only the
+write enables differ. Each cycle the write port therefore takes at most one of the following:
+
+* a line commit, one row written to all four SRAMs of one buffer, or
+* a patch, a masked write of one or two bytes. The two bytes can fall in SRAM 3 and SRAM 0 at
+  consecutive rows, in SRAM 7 and SRAM 4, or in SRAM 3 and SRAM 4 across the A to B boundary.
+
+A patch goes before a line commit. An older message's partial last line goes before the next
+message's first line. A message of P passes fills at most P rows, so line commits never need more
+than one write cycle per pass. Each patch write delays the line commits by one cycle, which the
+ring absorbs until it is full.
+
+Drain
+-----
+
+The drain reads rows behind the writer and obeys these rules:
+
+* A row is read no earlier than the cycle after it is written.
+* The drain never passes the oldest unpatched reserved byte, whether its entry is in the stack or
+  in the patch queue.
+* A full row is sent as a non-last beat only when a later byte of the message exists or the
+  message has ended.
+* SRAM reads are issued only against free space in the drain's own output buffer, so reads in
+  flight survive a drop of ``out_ready``.
+* The drain moves from one message to the next with no idle cycle.
+
+A message without nesting streams through the buffer. A message with nesting waits at each
+unpatched length, so a nest that spans most of a long message holds that message until its close.
+The 256 rows let the next message, of up to 128 rows, be written in the meantime.
+
+SRAM macro
+----------
+
+Each SRAM is a ``fakeregfile_128x64`` (8.36 x 33.6 um, pins on M4 along one long edge) with the
+pins ``rclk``, ``ren_in``, ``raddr_in[6:0]``, ``rdata_out[63:0]``, ``wclk``, ``wen_in``,
+``waddr_in[6:0]``, ``wdata_in[63:0]`` and ``wmask_in[63:0]``, all active high. A 1 in
+``wmask_in`` writes that bit. Read data is registered in the macro and is valid after the ``rclk``
+edge that sampled ``ren_in`` = 1. Both clock pins are on ``clk``. The RTL reaches the macro only
+through the wrapper ``ser_sram_128x64``. The kit's behavioural model has the wrong ports, so the
+project has its own in ``model/``. The Liberty view is typical-only, with a clock-to-output of
+218 ps, so every timing figure through it carries a 10% derate and is an estimate.
+
+
+Throughput
+==========
+
+An engine takes one beat of four ops per cycle and sends one beat of up to 32 bytes per cycle, for
+messages of any length, while every field fits ``LANE_BYTES`` and no close happens. Message
+boundaries cost no cycle. The cluster's peak is 4 engines x 32 bytes x 1.0625 GHz = 136 GB/s, or
+128 bytes per cycle. One 800 Gb/s port carries 100 GB/s, so the cluster runs 36% above its port.
+
+Each message takes as many cycles as it has passes, and it sends its bytes in as many beats as it
+has rows. The bytes per cycle you get are therefore the message's average bytes per beat. The table gives
+the rate for messages of 8-byte ops, which fill whole beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 24 24
+
+   * - Message length (bytes)
+     - Ops
+     - Cycles
+     - Bytes per cycle, engine
+     - Bytes per cycle, cluster
+   * - 0
+     - 1 beat of NOPs
+     - 1
+     - 0
+     - 0
+   * - 8
+     - 1
+     - 1
+     - 8
+     - 32
+   * - 16
+     - 2
+     - 1
+     - 16
+     - 64
+   * - 32
+     - 4
+     - 1
+     - 32
+     - 128
+   * - 40
+     - 5
+     - 2
+     - 20
+     - 80
+   * - 64, 96, 128
+     - 8, 12, 16
+     - 2, 3, 4
+     - 32
+     - 128
+   * - 4096
+     - 512
+     - 128
+     - 32
+     - 128
+
+The following cost cycles beyond that:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Cost
+   * - A field wider than ``LANE_BYTES``
+     - One cycle for each extra pass
+   * - A CLOSE
+     - One or two write cycles taken from the line commits. The drain also waits at the length
+       until it is patched.
+   * - A full patch queue
+     - Ingress stall until an entry retires
+   * - No free row
+     - Ingress stall until the drain frees one
+   * - An egress port held low
+     - Its queue and the engines holding its messages stop
+
+Dispatch holds at most 16 messages in an engine. One-beat messages therefore keep one message per
+cycle only if a message takes at most 16 cycles from its assignment at E2 to the transfer of its
+last egress beat. The sustained rate is measured with 4096-byte messages of 8-byte ops on all four
+queues and ``egr_ready`` held high, from the first egress beat to the last beat of the final full
+message on each port.
+
+
+Dispatch and ordering
+=====================
+
+Dispatch (``ser_dispatch``) assigns a message to an engine at the message's first beat, with no
+idle cycle between messages. It follows these rules:
+
+#. ``CTRL.QUEUE_EN[q]`` enables queue q. A disabled queue accepts nothing. If you disable a queue
+   in mid-message, it finishes that message, and the disable takes effect at its next message
+   boundary.
+#. Queue q uses its home engine q while that engine holds fewer than 16 messages. A message is
+   counted from its assignment until its last beat leaves the egress register.
+#. An engine whose own queue is disabled (in effect) is lendable. When the home engine holds 16
+   messages, queue q may use a lendable engine that holds no message, or one that holds only
+   queue q's messages and fewer than 16. Among lendable engines the lowest index wins.
+#. An engine holds messages of one queue at a time.
+#. Queues that want the same lendable engine in one cycle are granted round-robin, and the
+   priority rotates past the queue granted.
+#. When you re-enable queue q, the enable takes effect only once engine q holds no message of
+   another queue. Until then queue q stays disabled and its enable shows as pending.
+
+Engines are lent only from disabled queues, so a stalled egress port q stops only queue q and the
+engines that hold its messages, and every other queue keeps its home engine.
+
+Each assignment writes, in the same cycle, the queue's record of engines (depth 64, which is
+4 engines x 16 messages) and the engine's record of queues (depth 16, one for each message it can
+hold). The order unit (``ser_order``) steers engine e to egress port q only while e heads q's
+record and q heads e's record. Both heads pop at the message's last beat. Each egress port sends
+its messages in the order in which its queue's first beats were accepted.
+
+On the way out, each engine's ``out_*`` goes into a receive register in ``ser_order`` with a
+two-entry skid buffer, then through the 4 x 4 egress steering into the egress register of the
+port, which holds on ``egr_ready``.
+
+
+Registers
+=========
+
+The AHB-Lite registers, their fields and the outcome of every collision between requests are given
+in *Balcony-SER interface*, section Registers.
+
+
+Clocks and resets
+=================
+
+``clk`` runs the engines and the spine. ``hclk`` reaches only the register block (``ser_regs``).
+Control bits cross to ``clk`` through ``ser_sync`` (two flops), and the counters cross to ``hclk``
+by a toggle request and acknowledge handshake that holds the snapshot stable.
+
+``rst_n`` and ``hresetn`` are asserted asynchronously and released through ``ser_reset_sync`` (two
+flops) in their own domain. With ``test_mode`` at 1 the synchronizer is bypassed and the reset
+comes from the pin, so that scan controls it. ASAP7 has no scan flop with an asynchronous reset,
+so every other register has a synchronous reset or none. Each engine gets its own registered copy
+of the core reset on its ``rst_n`` pin.
+
+No port accepts a transfer while the logic behind it is in reset. The synchronizer output falls at
+once, but a synchronously reset ready flop would still read 1 at the next edge, so every ready and
+valid output of a stream port is gated with the synchronized reset itself. A transfer offered in
+the first cycle after a reset ends is handled normally.
+
+You can reset either domain alone, and the other domain keeps running:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - Core reset (``rst_n``) alone
+     - Fabric reset (``hresetn``) alone
+   * - Core
+     - Every message in flight is discarded, including an egress message already partly sent.
+       ``ing_ready`` and ``egr_valid`` go low at once.
+     - Keeps running
+   * - Queue enables
+     - ``CTRL`` keeps its value
+     - ``CTRL`` returns to 0xF, and the core sees every queue enabled, subject to the pending
+       re-enable rule
+   * - Counters
+     - Cleared
+     - Keep counting. Reads return 0 until the next snapshot arrives.
+   * - AHB-Lite
+     - Keeps working, with ``STATUS`` bit 12 set
+     - An access is held and performed once the reset ends
+
+Clock gates
+-----------
+
+Clock gates sit behind ``ser_clock_gate``, which wraps ``ICGx1_ASAP7_75t_R`` (pins ``CLK``,
+``ENA``, ``SE``, ``GCLK``) with ``SE`` on ``scan_en``. The enable is forced to 1 while the
+domain's reset is asserted, because a synchronously reset register behind a closed gate would
+never see its reset.
+
+
+Scan
+====
+
+Scan is added after synthesis and is not in the RTL. Flops are swapped to ``SDFH`` cells after the
+floorplan and stitched by location after the first global placement. Each engine has 4 chains, and
+the spine has 4 on ``clk`` and 1 on ``hclk``, so the cluster has 21. No chain mixes clocks or ends
+on the first stage of a synchronizer. In ``shift`` both clocks run at 10 ns with ``scan_en`` and
+``test_mode`` at 1. The chain order at the ports is given in *Balcony-SER interface*.
+
+
+Floorplan
+=========
+
+The floorplan below is sized from the estimates and is redrawn from the first synthesis.
+
+Engine
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure
+   * - Standard cells
+     - About 26,000 cells, about 4,000 um2 after repair
+   * - SRAMs
+     - 8 x 8.36 x 33.6 um = 2,247 um2
+   * - Core area at 54% utilization (cells and macros over core area)
+     - (4,000 + 2,247) / 0.54 = 11,570 um2
+   * - Outline
+     - 125 x 95 um = 11,875 um2, 2.6% above the need
+
+The eight SRAMs stand in one row along the engine's north edge as four facing pairs. In pair k,
+SRAM k is mirrored (MY) and SRAM 4+k is not, so their pins face each other across a channel of
+about 10 um and the two pins of one bit lie at the same height. A pair is 2 x 8.36 + 10 = 26.7 um
+wide, so the row is about 107 um of the 125 um edge and 34 um tall. The pair's shared write nets,
+its interface registers and hold buffers are placed in the channel, which opens south onto the
+logic. Below the row, a band of 125 x 61 um holds the 4,000 um2 of cells at 52%. Byte group k of
+the staging ring and the drain is placed below pair k, so the datapath is sliced by byte group from
+west to east. The lanes and the offset logic are placed near the ingress pins, and the drain's
+output bus runs on M5 and M6 to the egress pins.
+
+Every engine port is on the edge that faces the spine, ingress in its north part, egress in its
+south part and ``clk`` at its middle. The engine has 667 pins (387 ingress, 266 egress, 3 events,
+2 clock and reset, 9 scan). At two-track pitch on M4 and M6 an edge holds about 18 pins per um, so
+they take about 37 um of the 95 um edge.
+
+Cluster
+-------
+
+The cluster places two engines on each side of the spine. The east pair is placed mirrored (MY),
+so every engine's ports face the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Size
+     - Sum
+   * - Width
+     - 2 (west margin) + 125 (engine) + 80 (spine) + 125 (engine) + 2 (east margin) = 334 um
+   * - Height
+     - 4 (south margin, clock trunk) + 95 (engine) + 12 (channel) + 95 (engine) + 8 (north
+       margin) = 214 um
+   * - Aspect ratio
+     - 334 / 214 = 1.56
+
+The statement of work asks for about 1.6 to 1, which is reached through the engine's aspect ratio.
+An engine of 127 x 93.5 um at the same area gives 338 x 211 um, or 1.60. The 8 um north margin lets the
+ingress wires that arrive over the northern engines turn into the spine on M4 and M6. The top
+routes only on M7 over an engine and places no cell there.
+
+The spine places ``ser_dispatch`` near the north pins, ``ser_order`` near the south pins and
+``ser_regs`` at the west side of its center. Its width is set by the ingress pins rather than by
+its cells (about 17,000).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 22 46
+
+   * - Interface
+     - Pins
+     - Edge
+     - Fit
+   * - Ingress
+     - 1,548
+     - North, over the spine
+     - M5 and M7 at two-track pitch give about 18 pins per um, so 80 um hold about 1,460. About
+       90 pins spill over the inner part of the northern engines on M7.
+   * - Egress
+     - 1,064
+     - South, over the spine
+     - About 58 um of the spine's 80 um
+   * - AHB-Lite, ``hclk``, ``hresetn``
+     - 96
+     - West, at the mouth of the channel between the western engines
+     - About 5 um of the 12 um channel, through which the wires run to ``ser_regs``
+   * - ``clk``, ``rst_n``
+     - 2
+     - Southwest corner
+     - Beside the chip's clock generator
+   * - Scan and test
+     - 44
+     - West and south
+     -
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner. Its trunk runs along the south margin to the center of the
+spine, where the root of a balanced tree feeds the four engine clock pins and the spine's
+registers. Because the root is at the center, the northeast engine's pin is no farther from it than
+the others, and the only long path is the common trunk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Budget
+     - Figure
+   * - Insertion, cluster pin to any register
+     - At most 595 ps
+   * - Insertion inside an engine, engine pin to register
+     - At most 350 ps
+   * - Cluster pin to engine pin
+     - At most 595 - 350 = 245 ps
+   * - Skew, cluster-wide
+     - At most 100 ps
+
+The spine's registers are delayed to meet the engines' internal arrival. The engine's constraint
+set gives one source latency window at its clock pin that covers all four placed contexts, and it
+is rebudgeted once from the first flat timing with extracted parasitics.
+
+Power grid
+----------
+
+The engine's grid has followpins on M1 and M2, vertical straps on M5 and horizontal straps on M6,
+and its supply pins are the M6 straps. The M5 straps reach the SRAMs' M4 supply rails. The cluster
+adds horizontal M8 and vertical M9 straps over the whole die and steps down to the engines' M6
+straps through M7 landings every 20 um. The spine and the channels use the engine's grid pattern.
+Power enters from micro-bumps, VDD and VSS each on a 50 um square grid, the two offset by 25 um.
+Each bump is given to the IR check as the points of the M9 straps under a 16 um pad.
+
+The static drop of at most 3% per rail is shared between the levels, because their drops add:
+1% inside the engine and 2% from the bumps to the engine pins (7 mV and 14 mV at the nominal
+0.7 V). The engine's IR check is fed at the M7 landing points, so the drop along its M6 straps
+between landings counts in the engine's share. Each engine's power is its cells at workload
+activity plus 8 x 1.5 mW of SRAM. The 1.5 mW per SRAM is an estimate, so the IR figures that rest
+on it are estimates too.
+
+
+Timing
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Target
+     - Figure
+   * - Core clock ``clk``
+     - 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C. Hold also at FF.
+   * - Fabric clock ``hclk``
+     - 2.0 ns, asynchronous to ``clk``
+   * - Scan shift, every clock
+     - 10 ns
+   * - Uncertainty
+     - 30 ps setup, 8 ps hold
+   * - Derate
+     - 5% OCV on cells and nets, 10% on the SRAM
+   * - Ingress (``ing_*``)
+     - Inputs 376 ps, ``ing_ready`` 470 ps
+   * - Egress (``egr_*``)
+     - Outputs 470 ps, ``egr_ready`` 376 ps
+   * - AHB-Lite (``ahb_*``)
+     - 900 ps both ways
+   * - Every port in ``shift``
+     - 4.0 ns both ways
+   * - Port driver and load
+     - ``BUFx4_ASAP7_75t_R``, 4 fF
+   * - Engine boundary slack in flat timing
+     - No more than 25 ps below its stand-alone figure, in every placed context
+   * - SLVT cells
+     - At most 25% at each level
+   * - Routing layers
+     - Engine M1 to M6, cluster M1 to M7, M8 and M9 for power only
+
+A stage has about 780 ps for logic and wire at SS, which is 941 ps less 30 ps of uncertainty, about 47 ps
+of OCV and about 85 ps for the flop's clock-to-output and setup. The SRAM read stage has less. Its
+clock-to-output is 218 x 1.1 = 240 ps, which leaves about 600 ps to the first register after the
+macro (an estimate). Cells are LVT and RVT, with SLVT only where repair needs it.
+
+
+Protocol model results
+======================
+
+The results of the protocol model of dispatch and ordering, which ``make model`` runs, are given
+below.
