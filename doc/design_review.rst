@@ -167,7 +167,7 @@ S6 from a second pass over the fixed plan. A run named "engine bench" or "cluste
        to free, so short messages cannot keep four ops per cycle.
      - medium
      - One circular buffer of 256 rows over both 4 KB buffers, each message starting on a new row,
-       and a descriptor queue of 16 messages. Every length runs at one beat per cycle.
+       and a descriptor queue of 32 messages. Every length runs at one beat per cycle.
      - * engine bench, runs test=rate128 and test=lengths
        * cluster bench, run test=rate128
    * - S5

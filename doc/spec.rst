@@ -373,7 +373,7 @@ address r mod 128, in the SRAMs below.
      - SRAM 7
 
 Every message starts on a new row, and its rows follow the first one circularly. A descriptor
-queue holds up to 16 messages in an engine. The staging ring holds 4 lines of 32 bytes. It covers
+queue holds up to 32 messages in an engine. The staging ring holds 4 lines of 32 bytes. It covers
 the line being filled and the line being committed, and it absorbs the write cycles of one close
 without an immediate ingress stall. The back end raises ``xb_hold`` when the ring is full.
 
@@ -500,8 +500,8 @@ The following cost cycles beyond that:
    * - An egress port held low
      - Its queue and the engines holding its messages stop
 
-Dispatch holds at most 16 messages in an engine. One-beat messages therefore keep one message per
-cycle only if a message takes at most 16 cycles from its assignment at E2 to the transfer of its
+Dispatch holds at most 32 messages in an engine. One-beat messages therefore keep one message per
+cycle only if a message takes at most 32 cycles from its assignment at E2 to the transfer of its
 last egress beat. The sustained rate is measured with 4096-byte messages of 8-byte ops on all four
 queues and ``egr_ready`` held high, from the first egress beat to the last beat of the final full
 message on each port.
@@ -516,11 +516,11 @@ idle cycle between messages. It follows these rules:
 #. ``CTRL.QUEUE_EN[q]`` enables queue q. A disabled queue accepts nothing. If you disable a queue
    in mid-message, it finishes that message, and the disable takes effect at its next message
    boundary.
-#. Queue q uses its home engine q while that engine holds fewer than 16 messages. A message is
+#. Queue q uses its home engine q while that engine holds fewer than 32 messages. A message is
    counted from its assignment until its last beat leaves the egress register.
-#. An engine whose own queue is disabled (in effect) is lendable. When the home engine holds 16
+#. An engine whose own queue is disabled (in effect) is lendable. When the home engine holds 32
    messages, queue q may use a lendable engine that holds no message, or one that holds only
-   queue q's messages and fewer than 16. Among lendable engines the lowest index wins.
+   queue q's messages and fewer than 32. Among lendable engines the lowest index wins.
 #. An engine holds messages of one queue at a time.
 #. Queues that want the same lendable engine in one cycle are granted round-robin, and the
    priority rotates past the queue granted.
@@ -530,8 +530,8 @@ idle cycle between messages. It follows these rules:
 Engines are lent only from disabled queues, so a stalled egress port q stops only queue q and the
 engines that hold its messages, and every other queue keeps its home engine.
 
-Each assignment writes, in the same cycle, the queue's record of engines (depth 64, which is
-4 engines x 16 messages) and the engine's record of queues (depth 16, one for each message it can
+Each assignment writes, in the same cycle, the queue's record of engines (depth 128, which is
+4 engines x 32 messages) and the engine's record of queues (depth 32, one for each message it can
 hold). The order unit (``ser_order``) steers engine e to egress port q only while e heads q's
 record and q heads e's record. Both heads pop at the message's last beat. Each egress port sends
 its messages in the order in which its queue's first beats were accepted.
