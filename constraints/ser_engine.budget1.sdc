@@ -1,0 +1,58 @@
+# Engine boundary budget, revision 1
+
+# Clock latency window
+# The cluster feeds the four engine clock pins from one balanced tree at the
+# centre of the spine. The pins get at most 245 ps of the 595 ps insertion
+# budget, and 50 ps is left for the spread between the nearest and the farthest
+# engine, so every placed context lies inside this window.
+set_clock_latency -source -early 195 [get_clocks clk]
+set_clock_latency -source -late 245 [get_clocks clk]
+
+# Port reference
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Ingress
+# The spine's steering register launches in_* and stands on the spine side of
+# the engine pins. Its clock-to-output (about 60 ps at SS), up to 100 um of
+# repeated wire (about 150 ps) and 100 ps of skew between spine and engine
+# registers take half the period, and the engine keeps the other half for its
+# skid buffer and input register beside the pins.
+set_input_delay {*}$outside -max 470 [get_ports {in_valid in_last in_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {in_valid in_last in_data*}]
+
+# The steering register holds on in_ready through one gate, so in_ready gets the
+# same half period.
+set_output_delay {*}$outside -max 470 [get_ports in_ready]
+set_output_delay {*}$outside -min 0 [get_ports in_ready]
+
+# Egress
+# The order unit's receive register captures out_* through its skid buffer
+# across the spine. The engine keeps half the period for the drain's output
+# register, which stands in its byte slice up to 110 um west of the pins.
+set_output_delay {*}$outside -max 470 [get_ports {out_valid out_last out_error out_bytes* out_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {out_valid out_last out_error out_bytes* out_data*}]
+set_input_delay {*}$outside -max 470 [get_ports out_ready]
+set_input_delay {*}$outside -min 0 [get_ports out_ready]
+
+# Events
+# The spine's counters register the event pulses before they count, so these
+# split the period like the egress.
+set_output_delay {*}$outside -max 470 [get_ports evt_*]
+set_output_delay {*}$outside -min 0 [get_ports evt_*]
+
+# Reset
+# Each engine's copy of the core reset is registered in the spine beside the
+# engine pins, so it arrives early (about 180 ps with skew). The remaining time
+# fans the reset out to every register and lets it gate in_ready and out_valid,
+# whose 470 ps output budget must fit the same period (250 + gate + 470 + 30).
+set_input_delay {*}$outside -max 250 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan
+# Chains continue into spine registers on both sides of the boundary, so the
+# scan ports split the period like the data ports.
+set_input_delay {*}$outside -max 470 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 470 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,30 @@
+# Serializer engine, functional mode
+
+# Core clock
+create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan held off
+# Exception: scan_en is 0 in functional operation, so the scan data pins and the
+# clock gates' test enables carry no functional path.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAM derate
+# Exception: the SRAM has a typical view only, so its arcs carry 10% either way
+# in place of the 5% of the characterized cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Boundary budget
+source [file join [file dirname [info script]] ser_engine.budget1.sdc]
