@@ -1,0 +1,117 @@
+# Balcony-SER build
+
+include tools/tools.mk
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+BUILD := build
+LEVELS := ser_engine ser_cluster
+
+# RTL of each level, from its design description
+sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+ser_engine_SOURCES ?= $(call sources,ser_engine)
+ser_cluster_SOURCES ?= $(if $(wildcard designs/ser_cluster.json),$(call sources,ser_cluster))
+
+# Timing views for the equivalence check
+EQUIVALENCE_LIBS := $(foreach vt,LVT RVT,\
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+
+FLOW_COMMON := flow/common.tcl tools/tools.mk
+STAGES := 1_floorplan 2_pins 3_grid 4_scan 5_place 6_stitch 7_detail
+1_floorplan_SCRIPT := floorplan
+2_pins_SCRIPT := pins
+3_grid_SCRIPT := grid
+4_scan_SCRIPT := scan_swap
+5_place_SCRIPT := place
+6_stitch_SCRIPT := scan_stitch
+7_detail_SCRIPT := detail
+
+# Rewrite a stamp only when the content of its inputs changes
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sed 's|  .*/|  |' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Fail on a constraint that matches nothing in a layout log
+define check_log
+	@if grep -E '$(LAYOUT_SDC_MISS)' $(1); then echo "constraint matches nothing, see $(1)"; exit 1; fi
+endef
+
+.PHONY: all engine cluster ci synth eqcheck check_floorplan pictures clean FORCE
+all: engine
+
+# Synthesis
+define synthesis_rules
+$(BUILD)/$(1)/stamps/synth.hash: $$($(1)_SOURCES) constraints/$(1).func.sdc $(wildcard constraints/$(1).budget*.sdc) tools/synth.tcl tools/tools.mk FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth.hash
+	@mkdir -p $$(@D)
+	$$(call synthesize,$(1),$$(@D),constraints/$(1).func.sdc,$$($(1)_SOURCES)) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
+	@grep -E 'FLOW-04[0-2]' $$(@D)/synth.log || true
+	@touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# Layout stages
+define stage_rules
+$(BUILD)/$(1)/stamps/$(2).hash: flow/$$($(2)_SCRIPT).tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
+    constraints/$(1).func.sdc $(wildcard constraints/$(1).budget*.sdc) $(3) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).hash
+	@echo "layout $(1) $(2)"
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1)/settings.tcl \
+	FLOW_SDC=constraints/$(1).func.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	  $$(call layout,flow/$$($(2)_SCRIPT).tcl) > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
+	$$(call check_log,$(BUILD)/$(1)/$(2).log)
+endef
+$(foreach level,$(LEVELS),\
+  $(eval $(call stage_rules,$(level),1_floorplan,$(BUILD)/$(level)/synth/$(level).v))\
+  $(foreach index,2 3 4 5 6 7,\
+    $(eval $(call stage_rules,$(level),$(word $(index),$(STAGES)),$(BUILD)/$(level)/$(word $(shell expr $(index) - 1),$(STAGES)).odb))))
+
+# Equivalence of the stitched netlist with the RTL
+define equivalence_rules
+$(BUILD)/$(1)/stamps/eqcheck.hash: $(BUILD)/$(1)/6_stitch.odb $(BUILD)/$(1)/synth/$(1).v $$($(1)_SOURCES) \
+    tools/equivalence.yaml tools/equivalence_netlist.py tools/tools.mk FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/stamps/eqcheck.hash
+	@rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
+	$$(call reference,$(1),$(BUILD)/$(1)/eqcheck/in/ref.v,$$($(1)_SOURCES)) > $(BUILD)/$(1)/eqcheck/reference.log 2>&1
+	python3 tools/equivalence_netlist.py $(BUILD)/$(1)/6_stitch.v scan_out > $(BUILD)/$(1)/eqcheck/in/net.v
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
+	$$(call equivalence_job,$(1),$(EQUIVALENCE_LIBS)) > $(BUILD)/$(1)/eqcheck/job.yaml
+	$$(call equivalence,$$(realpath $(BUILD))/$(1)/eqcheck) > $(BUILD)/$(1)/eqcheck/run.log 2>&1; \
+	  status=$$$$?; tail -5 $(BUILD)/$(1)/eqcheck/run.log; \
+	  if [ $$$$status -ne 0 ]; then echo "equivalence check ended with $$$$status"; exit 1; fi
+	@touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+# Levels
+synth: $(BUILD)/ser_engine/synth/ser_engine.v
+engine: $(BUILD)/ser_engine/7_detail.odb
+eqcheck: $(BUILD)/ser_engine/eqcheck/passed
+
+# Floorplan and scan check of the placed engine, then once on a bad settings file
+check_floorplan: $(BUILD)/ser_engine/7_detail.odb
+	CHECK_DEF=$(BUILD)/ser_engine/7_detail.def CHECK_SETTINGS=flow/ser_engine/settings.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_engine/reports/check_floorplan.txt 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/ser_engine/reports/check_floorplan.txt; exit $$status
+	CHECK_DEF=$(BUILD)/ser_engine/7_detail.def CHECK_SETTINGS=tests/cases/ser_engine_bad_orientation.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_engine/reports/check_floorplan_bad.txt 2>&1; \
+	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(BUILD)/ser_engine/reports/check_floorplan_bad.txt; \
+	  if [ $$status -ne 1 ]; then echo "the check passed a wrong orientation (exit $$status)"; exit 1; fi
+
+# Continuous integration: synthesis, engine layout, checks and equivalence
+ci: $(BUILD)/ser_engine/7_detail.odb check_floorplan $(BUILD)/ser_engine/eqcheck/passed
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -1,0 +1,83 @@
+# Flow helpers
+
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $::env(FLOW_SETTINGS)
+
+# Read the timing views of one corner
+proc read_views {corner} {
+  global platform settings
+  set lib_dir $platform/lib/NLDM
+  foreach vt $settings(vt) {
+    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+    }
+  }
+  read_liberty $lib_dir/fakeregfile_128x64.lib
+  foreach view $settings(block_views_$corner) {
+    read_liberty $view
+  }
+}
+
+# Read the physical views
+proc read_layout_views {} {
+  global platform settings
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $settings(vt) {
+    read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeregfile_128x64.lef
+  foreach lef $settings(block_lefs) {
+    read_lef $lef
+  }
+}
+
+# Open the database of a stage with its constraints
+proc open_stage {stage} {
+  global build platform level
+  read_views SS
+  read_db $build/$stage.odb
+  read_sdc $::env(FLOW_SDC)
+  source $platform/setRC.tcl
+  set_dont_use $::settings(dont_use)
+}
+
+# Save a stage for the next one and for viewers
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+  puts "saved $stage"
+}
+
+# Stop the flow with a reason
+proc flow_error {text} {
+  puts stderr "FLOW ERROR: $text"
+  exit 1
+}
+
+# Write a report file and echo it
+proc report_to {file script} {
+  global build
+  set path $build/reports/$file
+  file mkdir [file dirname $path]
+  uplevel 1 [list eval "$script > $path"]
+  puts [exec cat $path]
+}
+
+# Stop on a gap in the constraints
+# Every endpoint must be timed and every port must have its clock and delay.
+proc check_constraints {stage} {
+  global build
+  file mkdir $build/reports
+  set report $build/reports/${stage}_check_setup.txt
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops > $report
+  set text [string trim [exec cat $report]]
+  if {$text ne ""} {
+    puts $text
+    flow_error "constraints leave gaps, see $report"
+  }
+  puts "constraints: no gaps"
+}

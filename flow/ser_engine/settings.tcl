@@ -1,0 +1,58 @@
+# Engine flow settings
+
+# Views
+set settings(vt) {LVT RVT}
+set settings(block_views_SS) {}
+set settings(block_lefs) {}
+set settings(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
+
+# Floorplan
+set settings(die_height) 95.58
+set settings(core_margin) 0.54
+set settings(site) asap7sc7p5t
+set settings(utilization) 0.54
+set settings(place_growth) 0.03
+set settings(macro_script) ser_engine/macros.tcl
+set settings(macro_halo) {2.0 1.08}
+set settings(sram_master) fakeregfile_128x64
+set settings(sram_index) {g_sram\[(\d)\]}
+set settings(sram_orientation) {MY MY MY MY R0 R0 R0 R0}
+set settings(sram_channel) 10.0
+set settings(tap_cell) TAPCELL_ASAP7_75t_R
+set settings(tap_distance) 25
+
+# Pins
+# Each group is spread over its share of one edge, from the first share to the
+# second counted from the south or west end, in the order of its ports. The
+# spine-facing edge is vertical, so its pins use the horizontal layers.
+set settings(pin_size) 0.3
+set settings(pin_groups) {
+  {ingress east {M6 M4} 0.51 0.99 {in_valid in_ready in_last in_data*}}
+  {clock east {M6} 0.50 0.50 {clk}}
+  {egress east {M6 M4} 0.01 0.49 {out_valid out_ready out_last out_error out_bytes* out_data* evt_* rst_n scan_en scan_in* scan_out*}}
+}
+
+# Power grid
+# The M6 straps are the supply pins, and the cluster lands on them with M7
+# every 20 um. M5 straps over the SRAMs reach the SRAMs' M4 rails.
+set settings(grid_script) ser_engine/grid.tcl
+set settings(rail_width) 0.018
+set settings(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set settings(m6_strap) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set settings(sram_strap) {width 0.12 spacing 0.072 pitch 2.7 offset 0.6}
+set settings(sram_grid_halo) 1.0
+
+# Scan
+set settings(scan_chains) 4
+set settings(scan_enable) scan_en
+set settings(scan_in) scan_in
+set settings(scan_out) scan_out
+set settings(scan_swap) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set settings(scan_first_stage) {}
+set settings(scan_column) 10.0
+set settings(scan_from_east) 1
+
+# Placement
+set settings(signal_layers) M2-M6
+set settings(clock_layers) M4-M6
+set settings(place_density) 0.62

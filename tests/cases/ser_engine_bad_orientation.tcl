@@ -1,0 +1,4 @@
+# Engine settings with SRAM 3 upright
+
+source flow/ser_engine/settings.tcl
+set settings(sram_orientation) {MY MY MY R0 R0 R0 R0 R0}
