@@ -388,6 +388,142 @@ function void fail(string text);
       return message;
     endfunction
 
+    // Add chunks of 1 to 8 bytes that emit the given number of bytes
+    function void add_chunks(ser_message message, int bytes);
+      int count;
+      while (bytes > 0) begin
+        count = traffic.range(1, bytes < 8 ? bytes : 8);
+        message.add(op_scramble(op_chunk(traffic.next(), count), traffic));
+        bytes -= count;
+      end
+    endfunction
+
+    // Add eight-byte fields up to a byte count, with a chunk for the rest
+    function void add_fill(ser_message message, int bytes);
+      for (int i = 0; i < bytes / 8; i++) message.add(eight_byte_field());
+      if (bytes % 8 != 0) message.add(op_chunk(traffic.next(), bytes % 8));
+    endfunction
+
+    function op_t small_open();
+      return op_open(short_tag_code(longint'(traffic.range(1, 15)), 2), 1);
+    endfunction
+
+    // Messages at the limits of the message rules, spread over the queues by the caller
+    function void corner_messages(ref ser_message list[$]);
+      ser_message message;
+      logic [39:0] long_tag;
+
+      // Empty, and every length from 1 to 96 bytes
+      list.push_back(empty_message());
+      for (int length = 1; length <= 96; length++) begin
+        message = new();
+        add_chunks(message, length);
+        message.build();
+        list.push_back(message);
+      end
+
+      // An open at every row position, closed in its beat, the next beat or beats later
+      for (int position = 0; position < 32; position++) begin
+        for (int distance = 0; distance < 3; distance++) begin
+          message = new();
+          add_chunks(message, position);
+          message.align();
+          message.add(small_open());
+          message.add(eight_byte_field());
+          if (distance > 0) message.align();
+          if (distance > 1) add_fill(message, 96 + position);
+          message.add(op_close());
+          message.add(random_field());
+          message.build();
+          list.push_back(message);
+        end
+      end
+
+      // Depth 8, a ninth open, and a close then an open at depth 8
+      for (int variant = 0; variant < 3; variant++) begin
+        message = new();
+        for (int level = 0; level < NEST_DEPTH + (variant == 1 ? 1 : 0); level++) begin
+          message.add(small_open());
+          message.add(random_field());
+        end
+        if (variant == 2) begin
+          message.add(op_close());
+          message.add(small_open());
+          message.add(random_field());
+        end
+        for (int level = 0; level < NEST_DEPTH + (variant == 1 ? 1 : 0); level++)
+          message.add(op_close());
+        message.build();
+        list.push_back(message);
+      end
+
+      // A close on an empty stack, and an end with open messages
+      message = new();
+      message.add(random_field());
+      message.add(op_close());
+      message.add(small_open());
+      message.add(random_field());
+      message.add(op_close());
+      message.build();
+      list.push_back(message);
+      message = new();
+      message.add(small_open());
+      message.add(small_open());
+      message.add(random_field());
+      message.add(op_close());
+      message.build();
+      list.push_back(message);
+
+      // Closes in quick succession, enough to fill the patch queue
+      message = new();
+      for (int i = 0; i < 24; i++) begin
+        message.add(small_open());
+        message.add(op_close());
+      end
+      for (int round = 0; round < 3; round++) begin
+        for (int level = 0; level < NEST_DEPTH; level++) message.add(small_open());
+        for (int level = 0; level < NEST_DEPTH; level++) message.add(op_close());
+      end
+      message.build();
+      list.push_back(message);
+
+      // Every lane wider than LANE_BYTES, and a tag of five bytes sent as a chunk
+      message = new();
+      for (int i = 0; i < 16; i++)
+        message.add(op_field(short_tag_code(longint'(traffic.range(2048, 262143)), 0), 3,
+                             WTYPE_VARINT, ~value_of_width(traffic.range(1, 20))));
+      long_tag = tag_code(longint'(300000000), 2);
+      message.add(op_chunk(64'(long_tag), tag_length(longint'(300000000))));
+      message.add(op_header(24'd0, 0, 64'd3));
+      message.add(op_chunk(traffic.next(), 3));
+      message.build();
+      list.push_back(message);
+
+      // 4096 bytes with a close at the limit, 4097 bytes, and cuts across open messages
+      message = new();
+      message.add(small_open());
+      add_fill(message, 4093);
+      message.add(op_close());
+      message.build();
+      list.push_back(message);
+      message = new();
+      add_fill(message, 4097);
+      message.build();
+      list.push_back(message);
+      for (int start = 4080; start <= 4096; start += 2) begin
+        message = new();
+        message.add(small_open());
+        add_fill(message, start - 3);
+        message.add(small_open());
+        add_fill(message, 20);
+        message.add(op_close());
+        message.add(op_close());
+        message.add(random_field());
+        message.build();
+        list.push_back(message);
+      end
+    endfunction
+
     // Message for a run that mixes everything: lengths 0 to 4400 and every fault
     function ser_message mixed_message(int error_percent, int long_percent);
       int target;
@@ -1448,11 +1584,20 @@ function void fail(string text);
     // Random mix of everything on all queues, with queues disabled and enabled on the way
     task run_random();
       logic [3:0] enables;
-      note("random mix of op kinds, nesting, errors and lengths on all queues");
+      ser_message corners[$];
+      note("messages at the limits of the message rules, spread over the queues");
+      corner_messages(corners);
+      foreach (corners[i]) pending[i % QUEUES].push_back(corners[i]);
       for (int q = 0; q < QUEUES; q++) begin
-        for (int i = 0; i < 36; i++) pending[q].push_back(mixed_message(20, 8));
+        gap_percent[q] = 20;
         ready_mode[q] = READY_RANDOM;
+        ready_percent[q] = 70;
       end
+      drain(4'hf, 30000);
+
+      note("random mix of op kinds, nesting, errors and lengths on all queues");
+      for (int q = 0; q < QUEUES; q++)
+        for (int i = 0; i < 36; i++) pending[q].push_back(mixed_message(20, 8));
       enables = 4'hf;
       for (int step = 0; step < 30 && outstanding(0) + outstanding(1) + outstanding(2) +
            outstanding(3) > 0; step++) begin
