@@ -237,14 +237,36 @@ package ser_model_pkg;
 
   // Extra passes of one ingress beat, one per cycle spent beyond the first
   function automatic int beat_splits(in_beat_t beat);
-    int splits;
-    int length;
-    splits = 0;
-    for (int lane = 0; lane < OPS_PER_BEAT; lane++) begin
-      length = op_length(beat[OP_BITS*lane +: OP_BITS]);
-      if (length > LANE_BYTES) splits += (length + LANE_BYTES - 1) / LANE_BYTES - 1;
+    int length[OPS_PER_BEAT];
+    int passes;
+    int lane;
+    int done;
+    int total;
+    int rest;
+    for (int i = 0; i < OPS_PER_BEAT; i++) length[i] = op_length(beat[OP_BITS*i +: OP_BITS]);
+
+    // Replay the passes, each of at most 32 bytes
+    passes = 0;
+    lane = 0;
+    done = 0;
+    while (lane < OPS_PER_BEAT) begin
+      passes++;
+      total = 0;
+      while (lane < OPS_PER_BEAT) begin
+        rest = length[lane] - done;
+        if (done == 0 && rest > LANE_BYTES) begin
+          if (total + LANE_BYTES > OUT_BYTES) break;
+          total += LANE_BYTES;
+          done = LANE_BYTES;
+          break;
+        end
+        if (total + rest > OUT_BYTES) break;
+        total += rest;
+        lane++;
+        done = 0;
+      end
     end
-    return splits;
+    return passes - 1;
   endfunction
 
   // Fill every bit that the op's kind leaves unused with noise
