@@ -263,8 +263,9 @@ Every engine port is on ``clk``.
    * - ``evt_message``
      - out
      - 1
-     - One-cycle pulse when a message's last beat leaves (``out_valid``, ``out_ready`` and
-       ``out_last`` all 1)
+     - One-cycle pulse in the cycle after a message's last beat leaves (``out_valid``,
+       ``out_ready`` and ``out_last`` all 1 at an edge). It comes from a flop, because
+       ``out_ready`` arrives late in the cycle.
    * - ``evt_error``
      - out
      - 1
@@ -376,6 +377,9 @@ Accesses
   response of two cycles (``ahb_readyout`` 0 with ``ahb_resp`` 1, then ``ahb_readyout`` 1 with
   ``ahb_resp`` 1) and has no effect.
 * A write to a read-only register is ignored and gets OKAY.
+* ``ahb_ready`` must be 1 during the power-on reset, as the interconnect drives HREADY in reset.
+  The address phase is sampled in registers without reset, so an unknown HREADY at power-on would
+  keep ``ahb_readyout`` unknown in a four-state simulation.
 * Every other access gets OKAY with no wait state.
 * Write data is taken in the data phase.
 * The address phase is sampled every cycle by registers without reset, so an access that arrives

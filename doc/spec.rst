@@ -510,15 +510,18 @@ message on each port.
 Dispatch and ordering
 =====================
 
-Dispatch (``ser_dispatch``) assigns a message to an engine at the message's first beat, with no
-idle cycle between messages. It follows these rules:
+Dispatch (``ser_dispatch``) assigns a message to an engine at the message's first beat. The
+choice is made one cycle before the beat moves from E1 to E2, from registered state, so there is no
+idle cycle between messages while a queue stays on one engine, and one idle cycle when a queue
+moves to another engine (home to lent, or back). It follows these rules:
 
 #. ``CTRL.QUEUE_EN[q]`` enables queue q. A disabled queue accepts nothing. If you disable a queue
    in mid-message, it finishes that message, and the disable takes effect at its next message
    boundary.
 #. Queue q uses its home engine q while that engine holds fewer than 32 messages. A message is
    counted from its assignment until its last beat leaves the egress register.
-#. An engine whose own queue is disabled (in effect) is lendable. When the home engine holds 32
+#. An engine is lendable while its own queue is disabled in effect, is not waiting for a
+   re-enable, and has no beat left in its E1 register. When the home engine holds 32
    messages, queue q may use a lendable engine that holds no message, or one that holds only
    queue q's messages and fewer than 32. Among lendable engines the lowest index wins.
 #. An engine holds messages of one queue at a time.
