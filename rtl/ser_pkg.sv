@@ -64,6 +64,10 @@ package ser_pkg;
   localparam int BUFFER_ROWS = 256;
   localparam int ROW_BITS = 8;
 
+  // Back end depths
+  localparam int STAGING_LINES = 4;
+  localparam int EGRESS_BEATS = 5;
+
   // Reserved length bytes of an open nested message
   localparam logic [7:0] RESERVED_BYTE0 = 8'h80;
   localparam logic [7:0] RESERVED_BYTE1 = 8'h00;
