@@ -301,7 +301,8 @@ module ser_drain
     end
   end
 
-  assign evt_message = evt_message_q;
-  assign evt_error = evt_error_q;
+  // Keep the pulses low in reset, like out_valid
+  assign evt_message = evt_message_q & rst_n;
+  assign evt_error = evt_error_q & rst_n;
 
 endmodule
