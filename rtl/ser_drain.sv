@@ -108,15 +108,12 @@ module ser_drain
   assign record_index = message_start ? record_tail_q : record_tail_q - 1'b1;
   assign length_less_one = (OFFSET_BITS-1)'(message_length - 1'b1);
 
+  // A record is read only once its start has written it, so it needs no reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      record_done_q <= '0;
-    end else begin
-      if (message_start) begin
-        record_done_q[record_index] <= message_end;
-      end else if (message_end) begin
-        record_done_q[record_index] <= 1'b1;
-      end
+    if (message_start) begin
+      record_done_q[record_index] <= message_end;
+    end else if (message_end) begin
+      record_done_q[record_index] <= 1'b1;
     end
   end
 

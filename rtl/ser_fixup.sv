@@ -278,11 +278,7 @@ module ser_fixup
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      written_q <= '0;
-    end else begin
-      written_q <= queue_valid_q & entry_written;
-    end
+    written_q <= queue_valid_q & entry_written;
   end
 
   assign head_written = written_q[queue_head_q];
