@@ -74,7 +74,7 @@ module ser_drain
   logic                          data_valid_q;
   logic [BEAT_BITS-1:0]          data_beat_q;
 
-  // Output buffer: a FIFO in front of the output register
+  // Output FIFO and output register
   logic [BEAT_BITS-1:0]          fifo_q [FIFO_DEPTH];
   logic [FIFO_INDEX_BITS-1:0]    fifo_head_q;
   logic [FIFO_INDEX_BITS-1:0]    fifo_tail_q;
@@ -104,7 +104,7 @@ module ser_drain
   logic [FIFO_DEPTH-1:0]         fifo_clk;
   logic                          data_clk;
 
-  // Record each message: start at its first slice, length and error at its last
+  // Record each message at its first and last slice
   assign record_index = message_start ? record_tail_q : record_tail_q - 1'b1;
   assign length_less_one = (OFFSET_BITS-1)'(message_length - 1'b1);
 
