@@ -191,9 +191,19 @@ non-minimal form. Because messages are cut at 4096 bytes, L is always below 4096
 
 The popped entry moves to a separate patch queue of 8 entries and waits there until both of its
 bytes are written. Only OPEN messages count toward the depth of 8, so a CLOSE followed by an OPEN
-at depth 8 is legal. The ingress stalls while the patch queue is full. A patch is written only as
-a masked SRAM write after the line that holds the byte has been committed, and an entry retires
-once both of its bytes are written.
+at depth 8 is legal. A patch is written only as a masked SRAM write after the line that holds the
+byte has been written, and an entry retires once both of its bytes are written. The patch is
+written one cycle after the write that makes it eligible.
+
+The ingress stalls before the patch queue can overflow. The hold is a flop output and a slice can
+carry four closes, so it rises once the entries in the queue, plus the closes in the slice already
+taken and in the slice being taken, exceed 4.
+
+A patch can wait on the line that is still being filled. If the queue's oldest entry waits on that
+line and nothing else needs the write port, the bytes of the line so far are written early, with a
+byte mask, and the line's later commit masks those bytes out. Without this early write, a message
+that begins with ten empty nests inside one line would fill the patch queue, stall the ingress and
+never complete the line that the patches wait for.
 
 Errors and the cut
 ------------------
@@ -375,7 +385,15 @@ address r mod 128, in the SRAMs below.
 Every message starts on a new row, and its rows follow the first one circularly. A descriptor
 queue holds up to 32 messages in an engine. The staging ring holds 4 lines of 32 bytes. It covers
 the line being filled and the line being committed, and it absorbs the write cycles of one close
-without an immediate ingress stall. The back end raises ``xb_hold`` when the ring is full.
+without an immediate ingress stall. An empty message takes no row. A row is free again once the
+drain has issued its read.
+
+The back end raises ``xb_hold`` when any of these holds:
+
+* the ring's held rows plus a new row would reach 4,
+* the buffer would run more than 256 rows ahead of the drain,
+* 32 messages are held and none of them is still open,
+* the patch queue could overflow, as described under nesting.
 
 Writes
 ------
@@ -387,8 +405,8 @@ write enables differ. Each cycle the write port therefore takes at most one of t
 * a patch, a masked write of one or two bytes. The two bytes can fall in SRAM 3 and SRAM 0 at
   consecutive rows, in SRAM 7 and SRAM 4, or in SRAM 3 and SRAM 4 across the A to B boundary.
 
-A patch goes before a line commit. An older message's partial last line goes before the next
-message's first line. A message of P passes fills at most P rows, so line commits never need more
+A patch goes first, then a line commit, then the early write of a partial line that a patch waits
+on. An older message's partial last line goes before the next message's first line. A message of P passes fills at most P rows, so line commits never need more
 than one write cycle per pass. Each patch write delays the line commits by one cycle, which the
 ring absorbs until it is full.
 
@@ -405,6 +423,13 @@ The drain reads rows behind the writer and obeys these rules:
 * SRAM reads are issued only against free space in the drain's own output buffer, so reads in
   flight survive a drop of ``out_ready``.
 * The drain moves from one message to the next with no idle cycle.
+* The output buffer holds 5 beats (the output register and a 4-entry queue), and at most 3 reads
+  are in flight.
+
+A beat taken into the input register at E3 reaches ``out_valid`` 10 cycles later, so the first
+egress transfer of a message is at the earliest 11 cycles after its first beat enters the engine.
+The stages after the ring write are the commit register (E9), the SRAM write and read request
+(E10), the macro's read (E11), the read data register (E12) and the output register (E13).
 
 A message without nesting streams through the buffer. A message with nesting waits at each
 unpatched length, so a nest that spans most of a long message holds that message until its close.
