@@ -10,7 +10,7 @@ def drop_ports(text, names):
         text = re.sub(r",\s*%s\)" % name, ")", text, count=1)
         text = re.sub(r"\(\s*%s,\s*" % name, "(", text, count=1)
         text = re.sub(r"\s+%s,\n" % name, "\n", text, count=1)
-        text = re.sub(r"^\s*output(\s+\[[^\]]+\])?\s+%s;\n" % name, "", text, count=1, flags=re.M)
+        text = re.sub(r"^(\s*)output(\s+\[[^\]]+\])?\s+%s;" % name, r"\1wire\2 %s;" % name, text, count=1, flags=re.M)
         text = re.sub(r"^\s*assign %s(\[\d+\])? = [^;]+;\n" % name, "", text, flags=re.M)
     return text
 

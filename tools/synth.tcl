@@ -20,6 +20,12 @@ foreach vt {LVT RVT} {
 }
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
+# Read the hardened blocks as cells
+set blocks [expr {[info exists ::env(SYNTH_BLOCKS)] ? $::env(SYNTH_BLOCKS) : ""}]
+if {[llength $blocks]} {
+  read_liberty $::env(SYNTH_BLOCK_VIEWS)
+}
+
 # Read the wires
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
@@ -38,15 +44,23 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design
-read_rtl -top $top $sources
+set options {}
+foreach block $blocks {
+  lappend options -blackbox $block
+}
+read_rtl -top $top {*}$options $sources
 link_design $top
 
-# Keep the clock gates
-# An always-enabled gate would otherwise go, and signoff expects every gate of
-# the RTL in the netlist.
-set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-if {[llength $gates]} {
-  set_dont_touch $gates
+# Keep the wrappers as written
+# The clock gates stay even where always enabled, the synchronizers keep their
+# two flops with nothing between them, and the reset synchronizers keep their
+# test bypass as a gate of its own, so that the timer's case analysis on
+# test_mode cuts the path from the reset pin.
+foreach wrapper {ser_clock_gate ser_sync ser_reset_sync} {
+  set instances [get_cells -hierarchical -quiet -filter "ref_name == $wrapper"]
+  if {[llength $instances]} {
+    set_dont_touch $instances
+  }
 }
 
 # Read the constraints

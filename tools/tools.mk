@@ -4,22 +4,22 @@ SYNTH_THREADS := 8
 LAYOUT_THREADS := 8
 EQUIVALENCE_THREADS := 8
 
-# Synthesis of one level: TOP, output folder, SDC, sources
-synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(SYNTH_THREADS) $(4)
+# Synthesis of one level: TOP, output folder, SDC, sources, hardened blocks, their views
+synthesize = SYNTH_BLOCKS='$(5)' SYNTH_BLOCK_VIEWS='$(6)' gatesyn tools/synth.tcl $(1) $(2) $(3) $(SYNTH_THREADS) $(4)
 
 # Reference of the RTL for the equivalence check: TOP, output, sources
 reference = gatesyn ref --top $(1) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
   --remove-port scan_out --threads $(EQUIVALENCE_THREADS) -o $(2) $(3)
 
-# Layout stage: script
+# Layout stage or view: script
 layout = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1)
 
 # Equivalence check: run folder holding job.yaml
 equivalence = (cd $(1) && eqcheck --config job.yaml)
 
 # Equivalence job: TOP, Liberty files
-equivalence_job = sed -e 's|@TOP@|$(1)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(2)))|' \
-  -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' tools/equivalence.yaml
+equivalence_job = sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(2)))|' \
+  -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' tools/equivalence.$(1).yaml
 
 # Simulation: file list, top, seed
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
