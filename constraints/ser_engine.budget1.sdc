@@ -4,9 +4,15 @@
 # The cluster feeds the four engine clock pins from one balanced tree at the
 # centre of the spine. The pins get at most 245 ps of the 595 ps insertion
 # budget, and 50 ps is left for the spread between the nearest and the farthest
-# engine, so every placed context lies inside this window.
-set_clock_latency -source -early 195 [get_clocks clk]
-set_clock_latency -source -late 245 [get_clocks clk]
+# engine, so every placed context lies inside this window. Before the clock
+# tree is built the timer cannot remove the window from paths that start and
+# end inside the engine, so until then its late edge stands for both.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_clock_latency -source -early 195 [get_clocks clk]
+  set_clock_latency -source -late 245 [get_clocks clk]
+} else {
+  set_clock_latency -source 245 [get_clocks clk]
+}
 
 # Port reference
 source /opt/signoff/sdc.tcl
@@ -50,9 +56,8 @@ set_input_delay {*}$outside -max 250 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
-# Chains continue into spine registers on both sides of the boundary, so the
-# scan ports split the period like the data ports.
-set_input_delay {*}$outside -max 470 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 470 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The chains run from the cluster's scan pins straight to the engine's and are
+# sampled only in shift mode, so in functional operation the scan ports take
+# no share outside the engine.
+set_input_delay {*}$outside 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside 0 [get_ports scan_out*]

@@ -4,8 +4,16 @@
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
-set_clock_latency -source -early 195 [get_clocks clk]
-set_clock_latency -source -late 245 [get_clocks clk]
+
+# Clock latency window
+# The same window as in functional operation, with its late edge alone before
+# the clock tree is built.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_clock_latency -source -early 195 [get_clocks clk]
+  set_clock_latency -source -late 245 [get_clocks clk]
+} else {
+  set_clock_latency -source 245 [get_clocks clk]
+}
 
 # Scan enabled
 # Exception: scan_en is 1 for the whole of shift mode, so every scan flop takes

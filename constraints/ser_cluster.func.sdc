@@ -1,0 +1,98 @@
+# Serializer cluster, functional mode
+
+# Core clock
+create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Fabric clock
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Clock crossings
+# Exception: clk and hclk are asynchronous. Control bits cross through two-flop
+# synchronizers, and the counters cross by a request and acknowledge handshake
+# that holds each snapshot stable for at least two destination cycles before it
+# is taken. Every crossing path is bounded to one core period, so that a bus
+# arrives within the window the handshake leaves, and is not checked for hold.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# Test mode held off
+# Exception: test_mode and scan_en are 0 in functional operation, so the reset
+# synchronizers drive the resets, the scan flops take their data inputs and the
+# clock gates follow their enables.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAM derate
+# Exception: the SRAM has a typical view only, so its arcs carry 10% either way.
+# The SRAMs are seen only where the engines are timed flat.
+set sram [get_lib_cells -quiet */fakeregfile_128x64]
+if {[llength $sram]} {
+  set_timing_derate -early 0.90 -cell_delay $sram
+  set_timing_derate -late 1.10 -cell_delay $sram
+}
+
+# Port reference
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# Ingress
+set_input_delay {*}$core -max 376 [get_ports {ing_valid* ing_last* ing_data*}]
+set_input_delay {*}$core -min 0 [get_ports {ing_valid* ing_last* ing_data*}]
+set_output_delay {*}$core -max 470 [get_ports ing_ready*]
+set_output_delay {*}$core -min 0 [get_ports ing_ready*]
+
+# Egress
+set_output_delay {*}$core -max 470 [get_ports {egr_valid* egr_last* egr_error* egr_bytes* egr_data*}]
+set_output_delay {*}$core -min 0 [get_ports {egr_valid* egr_last* egr_error* egr_bytes* egr_data*}]
+set_input_delay {*}$core -max 376 [get_ports egr_ready*]
+set_input_delay {*}$core -min 0 [get_ports egr_ready*]
+
+# AHB-Lite
+set_input_delay {*}$fabric -max 900 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_burst* ahb_prot* ahb_mastlock ahb_wdata* ahb_ready}]
+set_input_delay {*}$fabric -min 0 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_burst* ahb_prot* ahb_mastlock ahb_wdata* ahb_ready}]
+set_output_delay {*}$fabric -max 900 [get_ports {ahb_readyout ahb_rdata* ahb_resp}]
+set_output_delay {*}$fabric -min 0 [get_ports {ahb_readyout ahb_rdata* ahb_resp}]
+
+# Resets
+# Exception: rst_n and hresetn assert asynchronously and are released through
+# the reset synchronizers. Their paths to the clear pins are bounded to one
+# period of the clock they reset and are not checked for hold.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$fabric 0 [get_ports hresetn]
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn] -to [all_registers -async_pins]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# Exception: every other path from the reset pins passes the synchronizers'
+# test bypass, which test_mode holds closed. Synthesis builds the bypass free
+# of hazards, with a consensus term that keeps the pin's arc open to the timer,
+# so these paths are false in functional operation.
+set_false_path -setup -from [get_ports {rst_n hresetn}] -to [all_registers -data_pins]
+set_false_path -setup -from [get_ports {rst_n hresetn}] -to [all_outputs]
+
+# Scan
+# The scan ports are sampled only in shift mode, so in functional operation
+# they get the whole period. Chain 4 runs on hclk and the others on clk.
+set core_chains [lmap bit {0 1 2 3 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20} { get_ports "scan_in\[$bit\]" }]
+set_input_delay {*}$core 0 $core_chains
+set_input_delay {*}$fabric 0 [get_ports {scan_in[4]}]
+set core_chains [lmap bit {0 1 2 3 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20} { get_ports "scan_out\[$bit\]" }]
+set_output_delay {*}$core 0 $core_chains
+set_output_delay {*}$fabric 0 [get_ports {scan_out[4]}]
