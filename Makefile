@@ -20,6 +20,11 @@ EQUIVALENCE_LIBS := $(foreach vt,LVT RVT,\
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 
+# Hardened blocks of each level, and their views
+ser_cluster_BLOCKS := ser_engine
+ABSTRACT := $(BUILD)/ser_engine/abstract
+ser_cluster_BLOCK_VIEWS := $(ABSTRACT)/ser_engine_SS.lib $(ABSTRACT)/ser_engine_FF.lib $(ABSTRACT)/ser_engine.lef
+
 FLOW_COMMON := flow/common.tcl tools/tools.mk
 STAGES := 1_floorplan 2_pins 3_grid 4_scan 5_place 6_stitch 7_detail
 1_floorplan_SCRIPT := floorplan
@@ -42,17 +47,19 @@ define check_log
 	@if grep -E '$(LAYOUT_SDC_MISS)' $(1); then echo "constraint matches nothing, see $(1)"; exit 1; fi
 endef
 
-.PHONY: all engine cluster ci synth eqcheck check_floorplan pictures clean FORCE
+.PHONY: all engine abstract cluster ci synth eqcheck check_floorplan pictures clean FORCE
 all: engine
 
 # Synthesis
 define synthesis_rules
-$(BUILD)/$(1)/stamps/synth.hash: $$($(1)_SOURCES) constraints/$(1).func.sdc $(wildcard constraints/$(1).budget*.sdc) tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/$(1)/stamps/synth.hash: $$($(1)_SOURCES) constraints/$(1).func.sdc $(wildcard constraints/$(1).budget*.sdc) \
+    tools/synth.tcl tools/tools.mk $$($(1)_BLOCK_VIEWS) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth.hash
 	@mkdir -p $$(@D)
-	$$(call synthesize,$(1),$$(@D),constraints/$(1).func.sdc,$$($(1)_SOURCES)) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
+	$$(call synthesize,$(1),$$(@D),constraints/$(1).func.sdc,$$($(1)_SOURCES),$$($(1)_BLOCKS),$$(firstword $$($(1)_BLOCK_VIEWS))) \
+	  > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
 	@grep -E 'FLOW-04[0-2]' $$(@D)/synth.log || true
 	@touch $$@
 endef
@@ -61,7 +68,7 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 # Layout stages
 define stage_rules
 $(BUILD)/$(1)/stamps/$(2).hash: flow/$$($(2)_SCRIPT).tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
-    constraints/$(1).func.sdc $(wildcard constraints/$(1).budget*.sdc) $(3) FORCE
+    constraints/$(1).func.sdc $(wildcard constraints/$(1).budget*.sdc) $$($(1)_BLOCK_VIEWS) $(3) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).hash
@@ -79,7 +86,7 @@ $(foreach level,$(LEVELS),\
 # Equivalence of the stitched netlist with the RTL
 define equivalence_rules
 $(BUILD)/$(1)/stamps/eqcheck.hash: $(BUILD)/$(1)/6_stitch.odb $(BUILD)/$(1)/synth/$(1).v $$($(1)_SOURCES) \
-    tools/equivalence.yaml tools/equivalence_netlist.py tools/tools.mk FORCE
+    tools/equivalence.$(1).yaml tools/equivalence_netlist.py tools/tools.mk FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/stamps/eqcheck.hash
@@ -95,9 +102,30 @@ $(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/stamps/eqcheck.hash
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
+# Abstract of the placed engine, one session per corner
+$(BUILD)/ser_engine/stamps/abstract.hash: $(BUILD)/ser_engine/7_detail.odb flow/abstract.tcl $(FLOW_COMMON) \
+    constraints/ser_engine.func.sdc $(wildcard constraints/ser_engine.budget*.sdc) FORCE
+	$(stamp)
+
+$(ABSTRACT)/ser_engine_%.lib: $(BUILD)/ser_engine/stamps/abstract.hash
+	FLOW_LEVEL=ser_engine FLOW_BUILD=$(BUILD)/ser_engine FLOW_SETTINGS=flow/ser_engine/settings.tcl \
+	FLOW_SDC=constraints/ser_engine.func.sdc FLOW_CORNER=$* \
+	  $(call layout,flow/abstract.tcl) > $(BUILD)/ser_engine/abstract_$*.log 2>&1 || (tail -20 $(BUILD)/ser_engine/abstract_$*.log; exit 1)
+
+$(ABSTRACT)/ser_engine.lef: $(ABSTRACT)/ser_engine_SS.lib
+
+# Pictures of the placed levels
+$(BUILD)/%/7_detail.png: $(BUILD)/%/7_detail.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/$*/7_detail.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(if $(filter ser_cluster,$*),0.25,0.1) \
+	PICTURE_LEFS="$(if $(filter ser_cluster,$*),$(ABSTRACT)/ser_engine.lef)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -5 $(BUILD)/$*/picture.log; exit 1)
+
 # Levels
 synth: $(BUILD)/ser_engine/synth/ser_engine.v
 engine: $(BUILD)/ser_engine/7_detail.odb
+abstract: $(ser_cluster_BLOCK_VIEWS)
+cluster: $(BUILD)/ser_cluster/7_detail.odb
+pictures: $(BUILD)/ser_engine/7_detail.png $(BUILD)/ser_cluster/7_detail.png
 eqcheck: $(BUILD)/ser_engine/eqcheck/passed
 
 # Floorplan and scan check of the placed engine, then once on a bad settings file

@@ -11,45 +11,12 @@ source $platform/setRC.tcl
 set_dont_use $settings(dont_use)
 check_constraints 1_floorplan
 
-# Size the core for the utilization
-# The height is fixed by the cluster's aspect ratio. The width follows from
-# the cells after the scan swap, the growth that placement adds, the macros
-# and the taps, over the utilization.
+# Size the die
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  if {[regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> base suffix] &&
-      [dict exists $settings(scan_swap) $base]} {
-    set twin [$db findMaster [dict get $settings(scan_swap) $base]_$suffix]
-    set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
-  }
-  set cell_area [expr {$cell_area + $area}]
-}
-set tap [$db findMaster $settings(tap_cell)]
-set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
-set row_height 0.27
-set site_width 0.054
 set margin $settings(core_margin)
-set core_height [expr {$settings(die_height) - 2 * $margin}]
-set rows [expr {int($core_height / $row_height)}]
-set core_width 100.0
-for {set round 0} {$round < 4} {incr round} {
-  set taps [expr {$rows * (ceil($core_width / $settings(tap_distance)) + 2)}]
-  set needed [expr {$cell_area * (1 + $settings(place_growth)) + $macro_area + $taps * $tap_area}]
-  set core_width [expr {ceil($needed / $settings(utilization) / $core_height / $site_width) * $site_width}]
-}
-set width [expr {$core_width + 2 * $margin}]
-set height $settings(die_height)
-puts [format "outline %.3f x %.3f um: cells %.1f um2 after the scan swap, macros %.1f um2" \
-  $width $height $cell_area $macro_area]
+source [file join [file dirname [info script]] $settings(outline_script)]
+puts [format "outline %.3f x %.3f um" $width $height]
 
 # Draw the die and the rows
 initialize_floorplan -site $settings(site) \

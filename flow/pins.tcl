@@ -17,8 +17,48 @@ proc bit_order {names} {
   }}} $names
 }
 
-# Snap a place along the edge to a track of the layer
-proc on_track {layer_name edge along} {
+# Find the widest gap between the macros that stand along an edge
+# The gap is given as shares of the edge, less 1 um at each end, so that a
+# group placed in it stays clear of the macros' corners.
+proc gap_along {edge} {
+  global block die dbu
+  set reach [expr {round(30.0 * $dbu)}]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    switch $edge {
+      north { set near [expr {[$die yMax] - [$box yMax] < $reach}] }
+      south { set near [expr {[$box yMin] - [$die yMin] < $reach}] }
+      east  { set near [expr {[$die xMax] - [$box xMax] < $reach}] }
+      west  { set near [expr {[$box xMin] - [$die xMin] < $reach}] }
+    }
+    if {!$near} continue
+    lappend spans [expr {$edge in {north south} ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}]
+  }
+  set low [expr {$edge in {north south} ? [$die xMin] : [$die yMin]}]
+  set length [expr {$edge in {north south} ? [$die dx] : [$die dy]}]
+  set best {}
+  set widest 0
+  set spans [lsort -integer -index 0 $spans]
+  for {set index 1} {$index < [llength $spans]} {incr index} {
+    set start [lindex $spans $index-1 1]
+    set end [lindex $spans $index 0]
+    if {$end - $start > $widest} {
+      set widest [expr {$end - $start}]
+      set inset [expr {round(1.0 * $dbu)}]
+      set best [list [expr {double($start + $inset - $low) / $length}] \
+                     [expr {double($end - $inset - $low) / $length}]]
+    }
+  }
+  if {![llength $best]} {
+    flow_error "no gap between macros along the $edge edge"
+  }
+  return $best
+}
+
+# List the places on a layer's tracks along part of an edge, two tracks apart
+proc layer_slots {layer_name edge low high} {
   global block tech
   set tracks [$block findTrackGrid [$tech findLayer $layer_name]]
   if {$edge in {east west}} {
@@ -26,14 +66,23 @@ proc on_track {layer_name edge along} {
   } else {
     lassign [$tracks getGridPatternX 0] origin count step
   }
-  list [expr {$origin + round(double($along - $origin) / $step) * $step}] $step
+  set pitch [expr {2 * $step}]
+  set slots {}
+  for {set along [expr {$origin + int(ceil(double($low - $origin) / $pitch)) * $pitch}]} {$along <= $high} {incr along $pitch} {
+    lappend slots [list $along $layer_name]
+  }
+  return $slots
 }
 
 # Place each group over its share of the edge
-# Pins take the group's layers in turn, so that pins on one layer stand at
-# least two of its tracks apart while the group stays within its share.
+# The places two tracks apart on each of the group's layers are merged in
+# order along the edge, and the ports take an even spread of them in bit
+# order, so that pins on one layer never stand closer than two tracks.
 foreach group $settings(pin_groups) {
   lassign $group name edge layers from to patterns
+  if {$from eq "gap"} {
+    lassign [gap_along $edge] from to
+  }
   set ports {}
   foreach pattern $patterns {
     set found [bit_order [lmap port [get_ports $pattern] { get_full_name $port }]]
@@ -42,25 +91,27 @@ foreach group $settings(pin_groups) {
     }
     lappend ports {*}$found
   }
-  if {$edge in {east west}} {
-    set low [$die yMin]
-    set length [expr {[$die yMax] - [$die yMin]}]
-  } else {
-    set low [$die xMin]
-    set length [expr {[$die xMax] - [$die xMin]}]
+  set low [expr {$edge in {east west} ? [$die yMin] : [$die xMin]}]
+  set length [expr {$edge in {east west} ? [$die dy] : [$die dx]}]
+  set start [expr {round($low + $from * $length)}]
+  set end [expr {round($low + $to * $length)}]
+  if {$end - $start < $dbu} {
+    set start [expr {$start - $dbu / 2}]
+    set end [expr {$end + $dbu / 2}]
   }
+  set slots {}
+  foreach layer_name $layers {
+    lappend slots {*}[layer_slots $layer_name $edge $start $end]
+  }
+  set slots [lsort -integer -index 0 $slots]
   set count [llength $ports]
-  set start [expr {$low + $from * $length}]
-  set pitch [expr {$count > 1 ? ($to - $from) * $length / ($count - 1) : 0}]
-  set last_on_layer {}
+  if {$count > [llength $slots]} {
+    flow_error "pin group $name: $count pins do not fit in its share of the $edge edge ([llength $slots] places)"
+  }
   set index 0
   foreach port $ports {
-    set layer_name [lindex $layers [expr {$index % [llength $layers]}]]
-    lassign [on_track $layer_name $edge [expr {$start + $index * $pitch}]] along step
-    if {[dict exists $last_on_layer $layer_name] && $along - [dict get $last_on_layer $layer_name] < 2 * $step} {
-      flow_error "pin group $name: $count pins do not fit in its share of the $edge edge"
-    }
-    dict set last_on_layer $layer_name $along
+    set pick [expr {$count > 1 ? round(double($index) * ([llength $slots] - 1) / ($count - 1)) : [llength $slots] / 2}]
+    lassign [lindex $slots $pick] along layer_name
     set along_um [expr {double($along) / $dbu}]
     switch $edge {
       east  { set location [list [expr {double([$die xMax]) / $dbu}] $along_um] }
@@ -73,7 +124,8 @@ foreach group $settings(pin_groups) {
     place_pin -pin_name $port -layer $layer_name -location $location -pin_size $size -force_to_die_boundary -placed_status
     incr index
   }
-  puts "pin group $name: $count pins on the $edge edge, [format %.3f [expr {$pitch / $dbu}]] um apart on $layers"
+  puts [format "pin group %s: %d pins in %.1f um of the %s edge on %s" $name $count \
+    [expr {double($end - $start) / $dbu}] $edge $layers]
 }
 
 # Check that every port has a pin

@@ -10,26 +10,49 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
   lassign [$inst getLocation] x y
-  lappend flops [list $inst $x $y]
+  dict set flops [string map {\\ {}} [$inst getName]] [list $inst $x $y]
 }
 set chains $settings(scan_chains)
-set per_chain [expr {int(ceil(double([llength $flops]) / $chains))}]
+set chain_clocks [expr {[info exists settings(scan_chain_clocks)] ? $settings(scan_chain_clocks) : [lrepeat $chains {}]}]
 
-# Order the flops by location
-# Horizontal bands of equal count give one chain each. Within a band the chain
-# runs in columns from the pin edge outward, up one column and down the next.
+# Order the flops of each clock by location
+# The flops of one clock are cut into horizontal bands of equal count, one for
+# each of its chains. Within a band the chain runs in columns from the pin edge
+# outward, up one column and down the next. No chain mixes clocks.
 set column [expr {round($settings(scan_column) * $dbu)}]
-set by_height [lsort -integer -index 2 $flops]
-set order {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set band [lrange $by_height [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set keyed [lmap flop $band {
-    lassign $flop inst x y
-    set from_edge [expr {$settings(scan_from_east) ? -$x : $x}]
-    set slot [expr {int(floor(double($from_edge) / $column))}]
-    list $slot [expr {$slot % 2 ? -$y : $y}] $inst
-  }]
-  lappend order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+set order [lrepeat $chains {}]
+set stitched 0
+foreach clock [lsort -unique $chain_clocks] {
+  set members {}
+  if {$clock eq ""} {
+    set members [dict values $flops]
+  } else {
+    foreach cell [all_registers -clock $clock -cells] {
+      set name [string map {\\ {}} [get_full_name $cell]]
+      if {[dict exists $flops $name]} {
+        lappend members [dict get $flops $name]
+      }
+    }
+  }
+  set indexes [lsearch -all -exact $chain_clocks $clock]
+  set per_chain [expr {int(ceil(double([llength $members]) / [llength $indexes]))}]
+  set by_height [lsort -integer -index 2 $members]
+  set band_index 0
+  foreach chain $indexes {
+    set band [lrange $by_height [expr {$band_index * $per_chain}] [expr {($band_index + 1) * $per_chain - 1}]]
+    set keyed [lmap flop $band {
+      lassign $flop inst x y
+      set from_edge [expr {$settings(scan_from_east) ? -$x : $x}]
+      set slot [expr {int(floor(double($from_edge) / $column))}]
+      list $slot [expr {$slot % 2 ? -$y : $y}] $inst
+    }]
+    lset order $chain [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    incr stitched [llength $band]
+    incr band_index
+  }
+}
+if {$stitched != [dict size $flops]} {
+  flow_error "[expr {[dict size $flops] - $stitched}] scan flops belong to no chain"
 }
 
 # Keep synchronizer inputs off the chain ends

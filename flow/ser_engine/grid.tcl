@@ -7,7 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+define_pdn_grid -name core -voltage_domains CORE -pins $settings(supply_pin_layer)
 add_pdn_stripe -grid core -layer M1 -width $settings(rail_width) -followpins
 add_pdn_stripe -grid core -layer M2 -width $settings(rail_width) -followpins
 dict with settings(m5_strap) {

@@ -3,10 +3,12 @@
 # Views
 set settings(vt) {LVT RVT}
 set settings(block_views_SS) {}
+set settings(block_views_FF) {}
 set settings(block_lefs) {}
 set settings(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
 
 # Floorplan
+set settings(outline_script) ser_engine/outline.tcl
 set settings(die_height) 95.58
 set settings(core_margin) 0.54
 set settings(site) asap7sc7p5t
@@ -36,6 +38,7 @@ set settings(pin_groups) {
 # The M6 straps are the supply pins, and the cluster lands on them with M7
 # every 20 um. M5 straps over the SRAMs reach the SRAMs' M4 rails.
 set settings(grid_script) ser_engine/grid.tcl
+set settings(supply_pin_layer) M6
 set settings(rail_width) 0.018
 set settings(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set settings(m6_strap) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}

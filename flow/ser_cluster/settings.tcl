@@ -1,0 +1,77 @@
+# Cluster flow settings
+
+# Views
+set settings(vt) {LVT RVT}
+set settings(block_views_SS) {build/ser_engine/abstract/ser_engine_SS.lib}
+set settings(block_views_FF) {build/ser_engine/abstract/ser_engine_FF.lib}
+set settings(block_lefs) {build/ser_engine/abstract/ser_engine.lef}
+set settings(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
+
+# Floorplan
+# Two engines stand on each side of the spine, the east pair mirrored so that
+# every engine's pins face it. The north margin lets the ingress wires turn
+# into the spine, and the south margin carries the clock trunk from the
+# southwest corner to the spine.
+set settings(outline_script) ser_cluster/outline.tcl
+set settings(macro_script) ser_cluster/macros.tcl
+set settings(core_margin) 0.54
+set settings(site) asap7sc7p5t
+set settings(aspect) 1.6
+set settings(north_margin) 8.1
+set settings(south_margin) 12.96
+set settings(engine_channel) 10.8
+set settings(engine_master) ser_engine
+set settings(engines) {
+  u_engine_nw {west north R0}
+  u_engine_sw {west south R0}
+  u_engine_ne {east north MY}
+  u_engine_se {east south MY}
+}
+set settings(macro_halo) {1.08 1.08}
+set settings(tap_cell) TAPCELL_ASAP7_75t_R
+set settings(tap_distance) 25
+
+# Pins
+# Ingress and egress fill the spine's width on the north and south edges, and
+# the AHB-Lite pins stand at the mouth of the channel between the western
+# engines. Pins over an engine's corner stay in the margins.
+set settings(pin_size) 0.3
+set settings(pin_groups) {
+  {ingress north {M5 M7} gap gap {ing_valid* ing_ready* ing_last* ing_data*}}
+  {egress south {M5 M7} gap gap {egr_valid* egr_ready* egr_last* egr_error* egr_bytes* egr_data*}}
+  {fabric west {M6 M4} gap gap {hclk hresetn ahb_*}}
+  {clock west {M6} 0.02 0.04 {clk rst_n}}
+  {test south {M5 M7} 0.01 0.12 {scan_en test_mode scan_in* scan_out*}}
+}
+
+# Power grid
+# M8 and M9 cover the die, and the M9 straps are the supply pins under the
+# bumps. M7 lands on the engines' M6 supply straps every
+# 20 um, and the spine and channels get the engine's own rails and straps.
+set settings(grid_script) ser_cluster/grid.tcl
+set settings(rail_width) 0.018
+set settings(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set settings(m6_strap) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set settings(m7_strap) {width 0.544 spacing 0.192 pitch 20.0 offset 2.0}
+set settings(m8_strap) {width 1.6 spacing 1.0 pitch 20.0 offset 4.0}
+set settings(m9_strap) {width 1.6 spacing 1.0 pitch 20.0 offset 4.0}
+set settings(supply_pin_layer) M9
+set settings(engine_grid_halo) 0.0
+
+# Scan
+# Chains 0 to 3 run on clk and chain 4 on hclk. The engines' chains pass
+# through the spine untouched.
+set settings(scan_chains) 5
+set settings(scan_chain_clocks) {clk clk clk clk hclk}
+set settings(scan_enable) scan_en
+set settings(scan_in) scan_in
+set settings(scan_out) scan_out
+set settings(scan_swap) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set settings(scan_first_stage) {*_sync.capture*}
+set settings(scan_column) 10.0
+set settings(scan_from_east) 0
+
+# Placement
+set settings(signal_layers) M2-M7
+set settings(clock_layers) M4-M7
+set settings(place_density) 0.62
