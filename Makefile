@@ -116,7 +116,7 @@ $(ABSTRACT)/ser_engine.lef: $(ABSTRACT)/ser_engine_SS.lib
 
 # Pictures of the placed levels
 $(BUILD)/%/7_detail.png: $(BUILD)/%/7_detail.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/$*/7_detail.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(if $(filter ser_cluster,$*),0.25,0.1) \
+	PICTURE_DEF=$(BUILD)/$*/7_detail.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(if $(filter ser_cluster,$*),0.4,0.25) \
 	PICTURE_LEFS="$(if $(filter ser_cluster,$*),$(ABSTRACT)/ser_engine.lef)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -5 $(BUILD)/$*/picture.log; exit 1)
 
