@@ -83,16 +83,16 @@ $(foreach level,$(LEVELS),\
   $(foreach index,2 3 4 5 6 7,\
     $(eval $(call stage_rules,$(level),$(word $(index),$(STAGES)),$(BUILD)/$(level)/$(word $(shell expr $(index) - 1),$(STAGES)).odb))))
 
-# Equivalence of the stitched netlist with the RTL
+# Equivalence of the placed netlist with the RTL
 define equivalence_rules
-$(BUILD)/$(1)/stamps/eqcheck.hash: $(BUILD)/$(1)/6_stitch.odb $(BUILD)/$(1)/synth/$(1).v $$($(1)_SOURCES) \
+$(BUILD)/$(1)/stamps/eqcheck.hash: $(BUILD)/$(1)/7_detail.odb $(BUILD)/$(1)/synth/$(1).v $$($(1)_SOURCES) \
     tools/equivalence.$(1).yaml tools/equivalence_netlist.py tools/tools.mk FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/stamps/eqcheck.hash
 	@rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
 	$$(call reference,$(1),$(BUILD)/$(1)/eqcheck/in/ref.v,$$($(1)_SOURCES)) > $(BUILD)/$(1)/eqcheck/reference.log 2>&1
-	python3 tools/equivalence_netlist.py $(BUILD)/$(1)/6_stitch.v scan_out > $(BUILD)/$(1)/eqcheck/in/net.v
+	python3 tools/equivalence_netlist.py $(BUILD)/$(1)/7_detail.v scan_out > $(BUILD)/$(1)/eqcheck/in/net.v
 	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
 	$$(call equivalence_job,$(1),$(EQUIVALENCE_LIBS)) > $(BUILD)/$(1)/eqcheck/job.yaml
 	$$(call equivalence,$$(realpath $(BUILD))/$(1)/eqcheck) > $(BUILD)/$(1)/eqcheck/run.log 2>&1; \

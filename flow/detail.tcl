@@ -8,6 +8,9 @@ estimate_parasitics -placement
 # Repair slew, load and fanout, the scan enable tree among them
 repair_design
 
+# Repair setup with OCV and uncertainty in
+repair_timing -setup
+
 # Legalize
 detailed_placement
 check_placement -verbose
