@@ -47,7 +47,7 @@ define check_log
 	@if grep -E '$(LAYOUT_SDC_MISS)' $(1); then echo "constraint matches nothing, see $(1)"; exit 1; fi
 endef
 
-.PHONY: all engine abstract cluster ci synth eqcheck check_floorplan pictures clean FORCE
+.PHONY: all engine abstract cluster ci synth eqcheck check_floorplan check_cluster pictures clean FORCE
 all: engine
 
 # Synthesis
@@ -137,6 +137,12 @@ check_floorplan: $(BUILD)/ser_engine/7_detail.odb
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_engine/reports/check_floorplan_bad.txt 2>&1; \
 	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(BUILD)/ser_engine/reports/check_floorplan_bad.txt; \
 	  if [ $$status -ne 1 ]; then echo "the check passed a wrong orientation (exit $$status)"; exit 1; fi
+
+# Floorplan and scan check of the placed cluster
+check_cluster: $(BUILD)/ser_cluster/7_detail.odb
+	CHECK_LEVEL=ser_cluster CHECK_DEF=$(BUILD)/ser_cluster/7_detail.def CHECK_SETTINGS=flow/ser_cluster/settings.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_cluster/reports/check_floorplan.txt 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/ser_cluster/reports/check_floorplan.txt; exit $$status
 
 # Continuous integration: synthesis, engine layout, checks and equivalence
 ci: $(BUILD)/ser_engine/7_detail.odb check_floorplan $(BUILD)/ser_engine/eqcheck/passed

@@ -9,6 +9,12 @@ foreach name {CHECK_DEF CHECK_SETTINGS} {
   }
 }
 set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : "ser_engine"}]
+if {$level ni {ser_engine ser_cluster}} {
+  puts stderr "no targets for level $level"
+  exit 2
+}
+set top_layer [dict get {ser_engine 6 ser_cluster 7} $level]
+set chains_wanted [dict get {ser_engine {{} {} {} {}} ser_cluster {clk clk clk clk hclk}} $level]
 puts "check_floorplan: $level, $::env(CHECK_DEF), $::env(CHECK_SETTINGS)"
 source $::env(CHECK_SETTINGS)
 
@@ -54,8 +60,22 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$area / $core_area}]
-verdict utilization [expr {$settings(utilization) == 0.54 && abs($utilization - 0.54) <= 0.01}] \
-  [format "%.1f%% placed, %.0f%% set, target 54%% within a point" [expr {100 * $utilization}] [expr {100 * $settings(utilization)}]]
+if {$level eq "ser_engine"} {
+  verdict utilization [expr {$settings(utilization) == 0.54 && abs($utilization - 0.54) <= 0.01}] \
+    [format "%.1f%% placed, %.0f%% set, target 54%% within a point" [expr {100 * $utilization}] [expr {100 * $settings(utilization)}]]
+}
+
+# Threshold voltage mix
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} continue
+  incr cells
+  if {[string match *_SL $name]} { incr slvt }
+}
+set share [expr {$cells ? double($slvt) / $cells : 0}]
+verdict "SLVT share" [expr {$cells > 0 && $share <= 0.25}] [format "%d of %d cells (%.1f%%), at most 25%%" $slvt $cells [expr {100 * $share}]]
 
 # Keep-outs around every macro
 set halo_faults 0
@@ -119,6 +139,45 @@ if {$level eq "ser_engine"} {
     "channels $channels um between facing pins (about 10), $row_faults pairs off the north edge"
 }
 
+# Engines around the spine: outline, channels and orientation
+if {$level eq "ser_cluster"} {
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  verdict outline [expr {abs($aspect - 1.6) <= 0.05}] [format "%.1f x %.1f um, %.3f to 1, target 1.6" [um [$die dx]] [um [$die dy]] $aspect]
+
+  set wrong {}
+  set boxes {}
+  foreach {name place} $settings(engines) {
+    lassign $place side row orientation
+    set inst [$block findInst $name]
+    set wanted [expr {$side eq "east" ? "MY" : "R0"}]
+    if {$inst eq "NULL" || [$inst getOrient] ne $wanted || $orientation ne $wanted} {
+      lappend wrong "$name [expr {$inst eq "NULL" ? "missing" : [$inst getOrient]}], set $orientation"
+      continue
+    }
+    dict set boxes $side $row [$inst getBBox]
+  }
+  verdict orientation [expr {![llength $wrong]}] \
+    [expr {[llength $wrong] ? [join $wrong {; }] : "west engines as drawn (R0), east engines mirrored (MY)"}]
+
+  set channels {}
+  set spine {}
+  if {![llength $wrong]} {
+    foreach side {west east} {
+      lappend channels [format %.2f [um [expr {[[dict get $boxes $side north] yMin] - [[dict get $boxes $side south] yMax]}]]]
+    }
+    set spine_west [tcl::mathfunc::max [[dict get $boxes west north] xMax] [[dict get $boxes west south] xMax]]
+    set spine_east [tcl::mathfunc::min [[dict get $boxes east north] xMin] [[dict get $boxes east south] xMin]]
+    set spine [list $spine_west $spine_east]
+    set offset [um [expr {($spine_west + $spine_east) / 2 - ([$die xMin] + [$die xMax]) / 2}]]
+  }
+  set channel_ok [expr {[llength $channels] == 2}]
+  foreach channel $channels {
+    if {$channel > 12.0 || $channel <= 0} { set channel_ok 0 }
+  }
+  verdict channels [expr {$channel_ok && abs($offset) < 1.0}] \
+    [format "%s um between the engines of each side (at most 12), spine centred within %.2f um" $channels $offset]
+}
+
 # Pin sides by interface
 proc pin_place {name} {
   set bterm [$::block findBTerm $name]
@@ -147,6 +206,21 @@ if {$level eq "ser_engine"} {
     egress {out_* evt_*} {$edge eq "east" && $y < $middle}
     clock {clk} {$edge eq "east" && abs($y - $middle) < 0.02 * $height}
   }
+} elseif {$level eq "ser_cluster" && [llength $spine]} {
+  lassign $spine spine_west spine_east
+  set channel_south [[dict get $boxes west south] yMax]
+  set channel_north [[dict get $boxes west north] yMin]
+  set corner [expr {round(15.0 * $dbu)}]
+  set rules {
+    ingress {ing_*} {$edge eq "north" && $x >= $spine_west && $x <= $spine_east && $layer in {M5 M7}}
+    egress {egr_*} {$edge eq "south" && $x >= $spine_west && $x <= $spine_east && $layer in {M5 M7}}
+    fabric {ahb_* hclk hresetn} {$edge eq "west" && $y >= $channel_south && $y <= $channel_north}
+    clock {clk} {($edge eq "west" && $y < $corner) || ($edge eq "south" && $x < $corner)}
+  }
+} else {
+  verdict pins 0 "the engines are misplaced, so the pin sides were not judged"
+}
+if {[info exists rules]} {
   foreach {interface patterns rule} $rules {
     set count 0
     set misplaced {}
@@ -160,7 +234,7 @@ if {$level eq "ser_engine"} {
       incr count
       lassign [pin_place $name] x y layer
       set edge [expr {$x eq "" ? "none" : [edge_of $x $y]}]
-      if {$x eq "" || ![expr $rule] || [string index $layer 0] ne "M" || [string range $layer 1 end] > 6} {
+      if {$x eq "" || ![expr $rule] || [string index $layer 0] ne "M" || [string range $layer 1 end] > $top_layer} {
         lappend misplaced $name
       }
     }
@@ -174,19 +248,38 @@ set scan_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] ne "NULL"} { incr scan_flops }
 }
-# Follow a net through a buffer or inverter that repair put on it
-proc through_buffer {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        return [$output getNet]
+# Find the next scan input or the scan output behind a net
+# Repair may have put buffers or inverters between a flop and the next one in
+# its chain or before a scan output, so the search passes through those.
+proc next_in_chain {net out_name} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 40 && [llength $frontier]} {incr depth} {
+    set next_frontier {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop [$iterm getInst]]
+        }
+      }
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq $out_name} {
+          return [list end {}]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next_frontier [$output getNet]
+          }
+        }
       }
     }
+    set frontier $next_frontier
   }
-  return NULL
+  return [list none {}]
 }
 
 set lengths {}
@@ -194,42 +287,43 @@ set chain_faults {}
 for {set chain 0} {$chain < $settings(scan_chains)} {incr chain} {
   set bterm [$block findBTerm "$settings(scan_in)\[$chain\]"]
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set out_name "$settings(scan_out)\[$chain\]"
   set length 0
   set ended 0
+  set last ""
   while {$net ne "NULL" && $length <= $scan_flops} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [[[$iterm getInst] findITerm QN] getNet]
-        incr length
-        break
-      }
+    lassign [next_in_chain $net $out_name] kind inst
+    if {$kind ne "flop"} {
+      set ended [expr {$kind eq "end"}]
+      break
     }
-    if {$next eq "NULL"} {
-      foreach out [$net getBTerms] {
-        if {[$out getName] eq "$settings(scan_out)\[$chain\]"} { set ended 1 }
-      }
-      if {!$ended} {
-        set next [through_buffer $net]
-      }
-      if {$next eq "NULL"} break
-    }
-    set net $next
+    incr length
+    set last [string map {\\ {}} [$inst getName]]
+    set net [[$inst findITerm QN] getNet]
   }
   lappend lengths $length
   if {!$ended} {
-    lappend chain_faults "chain $chain does not reach $settings(scan_out)\[$chain\]"
+    lappend chain_faults "chain $chain does not reach $out_name"
+  }
+  if {$settings(scan_first_stage) ne "" && [string match $settings(scan_first_stage) $last]} {
+    lappend chain_faults "chain $chain ends on the synchronizer stage $last"
   }
 }
 set total [tcl::mathop::+ {*}$lengths]
-set mean [expr {double($total) / max(1, [llength $lengths])}]
-set spread [expr {$mean > 0 ? ([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / $mean : 1}]
+set chain_clocks [expr {[info exists settings(scan_chain_clocks)] ? $settings(scan_chain_clocks) : [lrepeat $settings(scan_chains) {}]}]
+set spread 0.0
+foreach clock [lsort -unique $chain_clocks] {
+  set group [lmap index [lsearch -all -exact $chain_clocks $clock] { lindex $lengths $index }]
+  set mean [expr {double([tcl::mathop::+ {*}$group]) / [llength $group]}]
+  if {$mean > 0} {
+    set spread [expr {max($spread, ([tcl::mathfunc::max {*}$group] - [tcl::mathfunc::min {*}$group]) / $mean)}]
+  }
+}
 verdict "scan chains" [expr {![llength $chain_faults] && $total == $scan_flops && $scan_flops > 0 && $spread <= 0.05 &&
-    $settings(scan_chains) == 4}] \
-  "lengths $lengths of $scan_flops scan flops[expr {[llength $chain_faults] ? ", [join $chain_faults {, }]" : ""}]"
+    $chain_clocks eq $chains_wanted}] \
+  "lengths $lengths of $scan_flops scan flops, clocks [expr {[string trim [join $chain_clocks]] eq "" ? "one" : $chain_clocks}][expr {[llength $chain_faults] ? ", [join $chain_faults {, }]" : ""}]"
 
 # Routing layers
-set top_layer 6
 regexp {^M(\d+)-M(\d+)$} $settings(signal_layers) -> signal_low signal_high
 regexp {^M(\d+)-M(\d+)$} $settings(clock_layers) -> clock_low clock_high
 verdict "routing layers" [expr {$signal_low >= 1 && $signal_high <= $top_layer && $clock_high <= $top_layer}] \
