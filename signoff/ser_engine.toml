@@ -20,6 +20,49 @@ sdc = ["constraints/ser_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/ser_engine.shift.sdc"]
 
+# Engine boundary budget, revision 1
+# Every engine port is registered on both sides, so one period is split
+# between the spine's flop, the channel wire and the engine's flop.
+[[timing.port]]
+name = ["in_valid", "in_last", "in_data*", "out_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+# Reset copy from the spine, gating in_ready and out_valid in the same cycle
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["in_ready", "out_*", "evt_*"]
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
+# Scan ports are held in functional mode
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+# Every port in scan shift, 40% of the 10 ns period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drivers and loads as at the cluster's ports
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # Scan is added in the layout
 [[inserted]]
 hold = { scan_en = 0 }
