@@ -85,6 +85,7 @@ module ser_engine_tb;
   int messages_queued = 0;
   int messages_done = 0;
   int messages_error = 0;
+  int messages_cut = 0;
   int beats_done = 0;
   longint bytes_done = 0;
 
@@ -120,13 +121,14 @@ module ser_engine_tb;
     failure_count[check] += 1;
     if (failure_count[check] <= 3) $display("BENCH ERROR cycle %0d: %s", cycle, text);
     if (failure_count[check] == 3) $display("BENCH ERROR further %s failures are counted only", check);
-    if ((check == "egress" && failure_count[check] >= 10) || failures >= 1000) finish_run();
+    if (check == "egress" && failure_count[check] >= 10) finish_run();
   endtask
 
   task automatic finish_run();
+    $display("%s: %0d messages, %0d beats, %0d bytes, %0d with error (%0d cut), %0d split cycles, %0d cycles",
+             test_name, messages_done, beats_done, bytes_done, messages_error, messages_cut, splits_seen,
+             cycle);
     if (failures == 0) begin
-      $display("%s: %0d messages, %0d beats, %0d bytes, %0d errors flagged, %0d split cycles, %0d cycles",
-               test_name, messages_done, beats_done, bytes_done, messages_error, splits_seen, cycle);
       $display("BENCH PASS");
     end else begin
       foreach (failure_count[check])
@@ -142,7 +144,7 @@ module ser_engine_tb;
     int high_ps;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    if ($value$plusargs("period_ns=%f", period_ns)) period_ps = int'(period_ns * 1000.0 + 0.5);
+    if ($value$plusargs("period_ns=%f", period_ns)) period_ps = int'(period_ns * 1000.0);
     rng = new(longint'(seed));
     noise = new(longint'(seed) + 1000);
     high_ps = period_ps / 2;
@@ -292,6 +294,7 @@ module ser_engine_tb;
       void'(flights.pop_front());
       messages_done += 1;
       if (expected.error) messages_error += 1;
+      if (head.message.cut) messages_cut += 1;
       splits_finished += head.message.splits;
       if (splits_seen < splits_finished)
         fail("split", $sformatf("message %0d left with %0d split pulses seen, %0d expected by now",
@@ -548,7 +551,7 @@ module ser_engine_tb;
     else if (pick < 40) ops = random.range(1, 8);
     else if (pick < 85) ops = random.range(9, 60);
     else if (pick < 97) ops = random.range(61, 400);
-    else ops = random.range(400, 700);
+    else ops = random.range(500, 1100);
     depth = 0;
     for (int i = 0; i < ops; i++) begin
       pick = random.below(100);
