@@ -22,8 +22,9 @@ EQUIVALENCE_LIBS := $(foreach vt,LVT RVT,\
 
 # Hardened blocks of each level, and their views
 ser_cluster_BLOCKS := ser_engine
-ABSTRACT := $(BUILD)/ser_engine/abstract
-ser_cluster_BLOCK_VIEWS := $(ABSTRACT)/ser_engine_SS.lib $(ABSTRACT)/ser_engine_FF.lib $(ABSTRACT)/ser_engine.lef
+VIEWS := $(BUILD)/ser_engine/views
+ser_cluster_BLOCK_VIEWS := $(VIEWS)/ser_engine_slow.lib $(VIEWS)/ser_engine_typical.lib $(VIEWS)/ser_engine_fast.lib \
+  $(VIEWS)/ser_engine.lef
 
 FLOW_COMMON := flow/common.tcl tools/tools.mk
 STAGES := 1_floorplan 2_pins 3_grid 4_scan 5_place 6_stitch 7_detail
@@ -103,21 +104,24 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
 # Abstract of the placed engine, one session per corner
+CORNER_slow := SS
+CORNER_typical := TT
+CORNER_fast := FF
 $(BUILD)/ser_engine/stamps/abstract.hash: $(BUILD)/ser_engine/7_detail.odb flow/abstract.tcl $(FLOW_COMMON) \
     constraints/ser_engine.func.sdc $(wildcard constraints/ser_engine.budget*.sdc) FORCE
 	$(stamp)
 
-$(ABSTRACT)/ser_engine_%.lib: $(BUILD)/ser_engine/stamps/abstract.hash
+$(VIEWS)/ser_engine_%.lib: $(BUILD)/ser_engine/stamps/abstract.hash
 	FLOW_LEVEL=ser_engine FLOW_BUILD=$(BUILD)/ser_engine FLOW_SETTINGS=flow/ser_engine/settings.tcl \
-	FLOW_SDC=constraints/ser_engine.func.sdc FLOW_CORNER=$* \
-	  $(call layout,flow/abstract.tcl) > $(BUILD)/ser_engine/abstract_$*.log 2>&1 || (tail -20 $(BUILD)/ser_engine/abstract_$*.log; exit 1)
+	FLOW_SDC=constraints/ser_engine.func.sdc FLOW_CORNER=$(CORNER_$*) \
+	  $(call layout,flow/abstract.tcl) > $(BUILD)/ser_engine/views_$*.log 2>&1 || (tail -20 $(BUILD)/ser_engine/views_$*.log; exit 1)
 
-$(ABSTRACT)/ser_engine.lef: $(ABSTRACT)/ser_engine_SS.lib
+$(VIEWS)/ser_engine.lef: $(VIEWS)/ser_engine_slow.lib
 
 # Pictures of the placed levels
 $(BUILD)/%/7_detail.png: $(BUILD)/%/7_detail.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*/7_detail.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(if $(filter ser_cluster,$*),0.4,0.25) \
-	PICTURE_LEFS="$(if $(filter ser_cluster,$*),$(ABSTRACT)/ser_engine.lef)" QT_QPA_PLATFORM=offscreen \
+	PICTURE_LEFS="$(if $(filter ser_cluster,$*),$(VIEWS)/ser_engine.lef)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -5 $(BUILD)/$*/picture.log; exit 1)
 
 # Levels

@@ -1,7 +1,8 @@
 # Block abstract
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(FLOW_CORNER)
-file mkdir $build/abstract
+set view [dict get {SS slow TT typical FF fast} $corner]
+file mkdir $build/views
 
 # Write the model constraints
 # The timing view comes from the functional constraints without the driving
@@ -20,7 +21,7 @@ proc model_lines {path} {
   }
   return $lines
 }
-set model_sdc $build/abstract/model.sdc
+set model_sdc $build/views/model_$view.sdc
 set output [open $model_sdc w]
 puts $output [join [model_lines $::env(FLOW_SDC)] \n]
 close $output
@@ -33,8 +34,8 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # Write the views
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/abstract/${level}_$corner.lib
+write_timing_model -library_name ${level}_$view -cell_name $level $build/views/${level}_$view.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
+  write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 }
-puts "abstract $level $corner written"
+puts "views of $level at $corner written"
