@@ -90,21 +90,21 @@ module ser_ahb_master
 
   function automatic void fault(string text);
     faults++;
-    fault_text.push_back($sformatf("%0t ps: AHB %s", $time, text));
+    fault_text.push_back({"AHB ", text});
   endfunction
 
   // Queue one transfer and return its tag
-  function automatic int issue(logic s, logic [11:0] a, logic [1:0] t, logic w, logic [2:0] z,
-                               logic [31:0] d);
+  function automatic int issue(logic select, logic [11:0] address, logic [1:0] kind,
+                               logic writing, logic [2:0] width, logic [31:0] data);
     ahb_transfer_t request;
     request = '{default: '0};
     request.tag = next_tag++;
-    request.sel = s;
-    request.addr = a;
-    request.trans = t;
-    request.write = w;
-    request.size = z;
-    request.wdata = d;
+    request.sel = select;
+    request.addr = address;
+    request.trans = kind;
+    request.write = writing;
+    request.size = width;
+    request.wdata = data;
     requests.push_back(request);
     return request.tag;
   endfunction

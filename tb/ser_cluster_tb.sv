@@ -196,7 +196,7 @@ module ser_cluster_tb;
       return $realtime / ONE_PS / 1000.0;
     endfunction
 
-function void fail(string text);
+    function void fail(string text);
       failures++;
       if (failures <= 12) $display("BENCH FAIL at %0.3f ns, cycle %0d: %s", now_ns(), cycle, text);
     endfunction
@@ -381,6 +381,12 @@ function void fail(string text);
       return message;
     endfunction
 
+    // Queue count random messages of low to high bytes without faults
+    function void load(int q, int count, int low, int high, int nest_percent);
+      for (int i = 0; i < count; i++)
+        pending[q].push_back(random_message(traffic.range(low, high), nest_percent, 0));
+    endfunction
+
     function ser_message empty_message();
       ser_message message;
       message = new();
@@ -540,7 +546,7 @@ function void fail(string text);
 
     // Streams, every clk edge
     function string beat_text(logic [OUT_BITS-1:0] data, logic [5:0] count, logic last,
-                                        logic error);
+                              logic error);
       out_beat_t beat;
       beat.data = data;
       beat.count = count;
@@ -584,6 +590,7 @@ function void fail(string text);
       out_beat_t want;
       ser_message message;
       int first;
+      int taken;
       valid = egr_valid[q];
       data = egr_data[OUT_BITS*q +: OUT_BITS];
       count = egr_bytes[6*q +: 6];
@@ -644,6 +651,15 @@ function void fail(string text);
         return;
       end
 
+      // A full row leaves as a non-last beat only once a later byte exists, and the last beat
+      // only after the message's last ingress beat
+      taken = (sending[q] == message) ? sending_beat[q] : message.in_beats.size();
+      if (taken < message.in_beats.size() &&
+          (want.last || taken == 0 ||
+           message.beat_end[taken - 1] <= OUT_BYTES * (egress_beat[q] + 1)))
+        fail($sformatf("port %0d sends beat %0d of message %0d after %0d of its %0d ingress beats",
+                       q, egress_beat[q], delivered[q], taken, message.in_beats.size()));
+
       // Account for the transfer
       if (first_beat_cycle[q] < 0) first_beat_cycle[q] = cycle;
       bytes_total[q] += int'(want.count);
@@ -669,7 +685,7 @@ function void fail(string text);
 
     // Next beat offered by a source
     function void next_offer(int q, output logic valid, output logic last,
-                                       output logic [IN_BITS-1:0] data);
+                             output logic [IN_BITS-1:0] data);
       bit room;
       valid = 1'b0;
       last = 1'(timing.below(2));
@@ -685,6 +701,14 @@ function void fail(string text);
       valid = 1'b1;
       last = sending_beat[q] == sending[q].in_beats.size() - 1;
       data = sending[q].in_beats[sending_beat[q]];
+    endfunction
+
+    function string direction(logic write);
+      return write ? "write" : "read";
+    endfunction
+
+    function string response(logic resp);
+      return resp === 1'b1 ? "ERROR" : "OKAY";
     endfunction
 
     function bit mapped(logic [11:0] addr);
@@ -726,7 +750,8 @@ function void fail(string text);
       end
       foreach (fabric_fall[i]) begin
         if (fabric_fall[i] >= from - margin && fabric_fall[i] <= to + margin) return 1'b1;
-        if (fabric_release[i] == 0 || (fabric_release[i] >= from - margin && fabric_release[i] <= to))
+        if (fabric_release[i] == 0 ||
+            (fabric_release[i] >= from - margin && fabric_release[i] <= to))
           return 1'b1;
       end
       return 1'b0;
@@ -748,7 +773,7 @@ function void fail(string text);
     // EGR_COUNT may show any count that the port had in the window, the last snapshot taken before
     // a core reset in the window, and 0 shortly after hresetn
     function bit egress_count_fits(int q, logic [31:0] value, realtime start,
-                                             realtime finish);
+                                   realtime finish);
       realtime from;
       int held;
       realtime lag;
@@ -775,84 +800,87 @@ function void fail(string text);
       end
 
       foreach (fabric_release[i])
-        if (value == 0 && fabric_release[i] != 0 && start <= fabric_release[i] + lag + 4000 * ONE_PS)
+        if (value == 0 && fabric_release[i] != 0 &&
+            start <= fabric_release[i] + lag + 4000 * ONE_PS)
           return 1'b1;
       return 1'b0;
     endfunction
 
-    function void check_read(ahb_transfer_t t);
+    function void check_read(ahb_transfer_t item);
       logic [11:0] word;
       int index;
       realtime lag;
-      word = {t.addr[11:2], 2'b00};
+      word = {item.addr[11:2], 2'b00};
       lag = SNAPSHOT_PERIODS * 2000 * ONE_PS;
 
-      if (word == ADDR_ID && t.rdata !== ID_VALUE)
-        fail($sformatf("ID reads 0x%08x, expected 0x%08x", t.rdata, ID_VALUE));
-      if (word == ADDR_CTRL && t.rdata !== ctrl_model)
-        fail($sformatf("CTRL reads 0x%08x, expected 0x%08x", t.rdata, ctrl_model));
+      if (word == ADDR_ID && item.rdata !== ID_VALUE)
+        fail($sformatf("ID reads 0x%08x, expected 0x%08x", item.rdata, ID_VALUE));
+      if (word == ADDR_CTRL && item.rdata !== ctrl_model)
+        fail($sformatf("CTRL reads 0x%08x, expected 0x%08x", item.rdata, ctrl_model));
       if (word == ADDR_STATUS) begin
-        if (t.rdata[31:13] !== '0) fail($sformatf("STATUS reads 0x%08x, bits 31:13 set", t.rdata));
-        if (core_reset_covers(t.start_time - lag, t.start_time) && t.rdata[12] !== 1'b1)
-          fail($sformatf("STATUS reads 0x%08x while the core is in reset", t.rdata));
-        if (!core_reset_touches(t.start_time - lag, t.end_time) && t.rdata[12] !== 1'b0)
-          fail($sformatf("STATUS reads 0x%08x with the core out of reset", t.rdata));
+        if (item.rdata[31:13] !== '0)
+          fail($sformatf("STATUS reads 0x%08x, bits 31:13 set", item.rdata));
+        if (core_reset_covers(item.start_time - lag, item.start_time) && item.rdata[12] !== 1'b1)
+          fail($sformatf("STATUS reads 0x%08x while the core is in reset", item.rdata));
+        if (!core_reset_touches(item.start_time - lag, item.end_time) && item.rdata[12] !== 1'b0)
+          fail($sformatf("STATUS reads 0x%08x with the core out of reset", item.rdata));
       end
       if (!is_counter(word)) return;
 
       // Counters: within the lag, and never decreasing between reads
       index = word / 4;
       if (word >= ADDR_EGR_COUNT) begin
-        if (!egress_count_fits((word - ADDR_EGR_COUNT) / 4, t.rdata, t.start_time, t.end_time))
+        if (!egress_count_fits((word - ADDR_EGR_COUNT) / 4, item.rdata, item.start_time,
+                               item.end_time))
           fail($sformatf("%s reads %0d, which the port did not show within %0d hclk periods",
-                         register_name(word), t.rdata, SNAPSHOT_PERIODS));
+                         register_name(word), item.rdata, SNAPSHOT_PERIODS));
       end
-      if (counter_read[index] && t.rdata < last_counter[index] &&
-          !reset_near(last_counter_time[index], t.end_time))
+      if (counter_read[index] && item.rdata < last_counter[index] &&
+          !reset_near(last_counter_time[index], item.end_time))
         fail($sformatf("%s decreased from %0d to %0d", register_name(word), last_counter[index],
-                       t.rdata));
+                       item.rdata));
       counter_read[index] = 1'b1;
-      last_counter[index] = t.rdata;
-      last_counter_time[index] = t.start_time;
+      last_counter[index] = item.rdata;
+      last_counter_time[index] = item.start_time;
     endfunction
 
     // Check a finished transfer in bus order
-    function void check_transfer(ahb_transfer_t t);
+    function void check_transfer(ahb_transfer_t item);
       bit access;
       bit error_expected;
-      access = t.sel && t.trans[1];
+      access = item.sel && item.trans[1];
       if (!access) begin
-        if (t.resp !== 1'b0 || t.waits != 0)
-          fail($sformatf("%s transfer (sel=%b trans=%0d) got resp=%b after %0d waits, expected OKAY with no wait",
-                         register_name(t.addr), t.sel, t.trans, t.resp, t.waits));
+        if (item.resp !== 1'b0 || item.waits != 0)
+          fail($sformatf("%s transfer (sel=%b trans=%0d) got resp=%b after %0d waits",
+                         register_name(item.addr), item.sel, item.trans, item.resp, item.waits));
         return;
       end
-      error_expected = !mapped(t.addr) || t.size != SIZE_WORD;
-      if (t.resp !== error_expected) begin
-        fail($sformatf("%s %s (size %0d) got %s, expected %s", t.write ? "write" : "read",
-                       register_name(t.addr), t.size, t.resp === 1'b1 ? "ERROR" : "OKAY",
-                       error_expected ? "ERROR" : "OKAY"));
+      error_expected = !mapped(item.addr) || item.size != SIZE_WORD;
+      if (item.resp !== error_expected) begin
+        fail($sformatf("%s %s (size %0d) got %s, expected %s", direction(item.write),
+                       register_name(item.addr), item.size, response(item.resp),
+                       response(error_expected)));
         return;
       end
-      if (!t.held) begin
-        if (!error_expected && t.waits != 0)
-          fail($sformatf("%s %s took %0d wait states", t.write ? "write" : "read",
-                         register_name(t.addr), t.waits));
-        if (error_expected && t.waits != 1)
-          fail($sformatf("ERROR response to %s took %0d cycles, expected 2", register_name(t.addr),
-                         t.waits + 1));
+      if (!item.held) begin
+        if (!error_expected && item.waits != 0)
+          fail($sformatf("%s %s took %0d wait states", direction(item.write),
+                         register_name(item.addr), item.waits));
+        if (error_expected && item.waits != 1)
+          fail($sformatf("ERROR response to %s took %0d cycles, expected 2",
+                         register_name(item.addr), item.waits + 1));
       end
       if (error_expected) return;
-      if (t.write) begin
-        if ({t.addr[11:2], 2'b00} == ADDR_CTRL) ctrl_model = {28'd0, t.wdata[3:0]};
+      if (item.write) begin
+        if ({item.addr[11:2], 2'b00} == ADDR_CTRL) ctrl_model = {28'd0, item.wdata[3:0]};
       end else begin
-        check_read(t);
+        check_read(item);
       end
     endfunction
 
     task bus(input logic sel, input logic [11:0] addr, input logic [1:0] trans,
-                       input logic write, input logic [2:0] size, input logic [31:0] wdata,
-                       output ahb_transfer_t result);
+             input logic write, input logic [2:0] size, input logic [31:0] wdata,
+             output ahb_transfer_t result);
       int tag;
       tag = ahb.issue(sel, addr, trans, write, size, wdata);
       while (!results.exists(tag)) @(negedge hclk);
@@ -886,16 +914,16 @@ function void fail(string text);
     endtask
 
     function ahb_transfer_t transfer(logic sel, logic [11:0] addr, logic [1:0] trans,
-                                               logic write, logic [2:0] size, logic [31:0] wdata);
-      ahb_transfer_t t;
-      t = '{default: '0};
-      t.sel = sel;
-      t.addr = addr;
-      t.trans = trans;
-      t.write = write;
-      t.size = size;
-      t.wdata = wdata;
-      return t;
+                                     logic write, logic [2:0] size, logic [31:0] wdata);
+      ahb_transfer_t item;
+      item = '{default: '0};
+      item.sel = sel;
+      item.addr = addr;
+      item.trans = trans;
+      item.write = write;
+      item.size = size;
+      item.wdata = wdata;
+      return item;
     endfunction
 
     // Read STATUS until it shows the value under the mask
@@ -905,12 +933,12 @@ function void fail(string text);
         reg_read(ADDR_STATUS, value);
         if ((value & mask) == (want & mask)) return;
       end
-      fail($sformatf("STATUS never showed %s: reads 0x%08x, expected 0x%08x under mask 0x%08x", what,
-                     value, want, mask));
+      fail($sformatf("STATUS never showed %s: reads 0x%08x, expected 0x%08x under mask 0x%08x",
+                     what, value, want, mask));
     endtask
 
     task expect_status(input logic [31:0] want, input logic [31:0] mask,
-                                 input string what);
+                       input string what);
       logic [31:0] value;
       reg_read(ADDR_STATUS, value);
       if ((value & mask) != (want & mask))
@@ -966,8 +994,10 @@ function void fail(string text);
           fail($sformatf("SPLIT_COUNT[%0d] reads %0d, the model gives %0d split cycles", q,
                          values[(ADDR_SPLIT_COUNT / 4) + q], split_count[q]));
       end
-      if (sums[0] != want[0]) fail($sformatf("MSG_COUNT sums to %0d, expected %0d", sums[0], want[0]));
-      if (sums[1] != want[1]) fail($sformatf("ERR_COUNT sums to %0d, expected %0d", sums[1], want[1]));
+      if (sums[0] != want[0])
+        fail($sformatf("MSG_COUNT sums to %0d, expected %0d", sums[0], want[0]));
+      if (sums[1] != want[1])
+        fail($sformatf("ERR_COUNT sums to %0d, expected %0d", sums[1], want[1]));
       if (sums[2] != want[2])
         fail($sformatf("SPLIT_COUNT sums to %0d, the model gives %0d", sums[2], want[2]));
       note($sformatf("counters agree: %0d messages, %0d with error, %0d split cycles", want[0],
@@ -979,7 +1009,8 @@ function void fail(string text);
       ahb_transfer_t out[$];
       while (poll_on) begin
         burst.delete();
-        foreach (list[i]) burst.push_back(transfer(1'b1, list[i], TRANS_NONSEQ, 1'b0, SIZE_WORD, 0));
+        foreach (list[i])
+          burst.push_back(transfer(1'b1, list[i], TRANS_NONSEQ, 1'b0, SIZE_WORD, 0));
         bus_burst(burst, out);
       end
     endtask
@@ -1008,7 +1039,7 @@ function void fail(string text);
       if (busy) begin
         for (int q = 0; q < QUEUES; q++)
           if (which[q] && outstanding(q) > 0)
-            fail($sformatf("queue %0d still has %0d messages to send and %0d to deliver after %0d cycles",
+            fail($sformatf("queue %0d has %0d messages to send and %0d to deliver after %0d cycles",
                            q, pending[q].size() + (sending[q] != null ? 1 : 0), expected[q].size(),
                            limit));
         finish_run();
@@ -1090,10 +1121,11 @@ function void fail(string text);
     task run_queues();
       note("uneven loads on the four queues");
       for (int i = 0; i < 48; i++)
-        pending[0].push_back(i % 7 == 0 ? empty_message() : random_message(traffic.range(1, 64), 20, 0));
-      for (int i = 0; i < 5; i++) pending[1].push_back(random_message(traffic.range(1500, 3500), 20, 0));
-      for (int i = 0; i < 16; i++) pending[2].push_back(random_message(traffic.range(100, 500), 60, 0));
-      for (int i = 0; i < 24; i++) pending[3].push_back(random_message(traffic.range(32, 256), 0, 0));
+        pending[0].push_back(i % 7 == 0 ? empty_message() :
+                             random_message(traffic.range(1, 64), 20, 0));
+      load(1, 5, 1500, 3500, 20);
+      load(2, 16, 100, 500, 60);
+      load(3, 24, 32, 256, 0);
       for (int q = 0; q < QUEUES; q++) flight_limit[q] = CAPACITY - 4;
       offer_hold[3] = 1'b1;
       cycles(150);
@@ -1108,16 +1140,16 @@ function void fail(string text);
       for (int q = 0; q < QUEUES; q++) flight_limit[q] = 0;
       settle_ctrl(4'h7);
       forbid[3] = 1'b1;
-      for (int i = 0; i < 4; i++) pending[3].push_back(random_message(traffic.range(1, 100), 0, 0));
+      load(3, 4, 1, 100, 0);
       accepted = '{0, 0, 0, 0};
       ready_mode[0] = READY_LOW;
-      for (int i = 0; i < CAPACITY + 8; i++) pending[0].push_back(random_message(traffic.range(1, 32), 0, 0));
+      load(0, CAPACITY + 8, 1, 32, 0);
       wait_accepted(0, CAPACITY + 8, 40 * CAPACITY, "queue 0 fills engine 0 and borrows engine 3");
       cycles(20);
       expect_status(32'h0000_0807, 32'h0000_1fff, "engine 3 lent to queue 0");
 
       ready_mode[1] = READY_LOW;
-      for (int i = 0; i < CAPACITY + 8; i++) pending[1].push_back(random_message(traffic.range(1, 32), 0, 0));
+      load(1, CAPACITY + 8, 1, 32, 0);
       cycles(20 * CAPACITY);
       expect_accepted(1, CAPACITY, CAPACITY + 3, "engine 3 still holds queue 0's messages");
 
@@ -1139,13 +1171,16 @@ function void fail(string text);
 
     // Lending of disabled queues' engines, competition for them and the pending re-enable
     task run_lending();
-      logic [3:0] lent;
+      logic [31:0] counts_before[64];
+      logic [31:0] counts_after[64];
+      int lent_count;
+      int winner[2];
       note("queues 2 and 3 disabled, queues 0 and 1 compete for their engines");
       settle_ctrl(4'h3);
       forbid[2] = 1'b1;
       forbid[3] = 1'b1;
       for (int q = 2; q < 4; q++)
-        for (int i = 0; i < 6; i++) pending[q].push_back(random_message(traffic.range(1, 200), 20, 0));
+        load(q, 6, 1, 200, 20);
       ready_mode[0] = READY_LOW;
       ready_mode[1] = READY_LOW;
       offer_hold[0] = 1'b1;
@@ -1187,15 +1222,16 @@ function void fail(string text);
       forbid[2] = 1'b1;
       accepted = '{0, 0, 0, 0};
       ready_mode[0] = READY_LOW;
-      for (int i = 0; i < CAPACITY + 5; i++) pending[0].push_back(random_message(traffic.range(1, 32), 0, 0));
+      load(0, CAPACITY + 5, 1, 32, 0);
       wait_accepted(0, CAPACITY + 5, 40 * CAPACITY, "queue 0 fills engine 0 and borrows engine 2");
       cycles(20);
       expect_status(32'h0000_0403, 32'h0000_1fff, "engine 2 lent to queue 0");
       write_ctrl(4'h7);
       wait_status(32'h0000_0443, 32'h0000_1fff, "the re-enable of queue 2 pending");
-      for (int i = 0; i < CAPACITY + 8; i++) pending[0].push_back(random_message(traffic.range(1, 32), 0, 0));
+      load(0, CAPACITY + 8, 1, 32, 0);
       cycles(12 * CAPACITY);
-      expect_accepted(0, 2 * CAPACITY + 5, 2 * CAPACITY + 8, "engine 3 and not engine 2 takes the rest");
+      expect_accepted(0, 2 * CAPACITY + 5, 2 * CAPACITY + 8,
+                      "engine 3 and not engine 2 takes the rest");
       expect_status(32'h0000_0c43, 32'h0000_1fff, "engines 2 and 3 lent, queue 2 pending");
       forbid[2] = 1'b0;
       ready_mode[0] = READY_HIGH;
@@ -1209,7 +1245,7 @@ function void fail(string text);
       pending[1].push_back(random_message(3000, 20, 0));
       for (int i = 0; i < 2000 && sending_beat[1] < 5; i++) cycles(1);
       offer_hold[1] = 1'b1;
-      for (int i = 0; i < 3; i++) pending[1].push_back(random_message(traffic.range(1, 300), 20, 0));
+      load(1, 3, 1, 300, 20);
       write_ctrl(4'hd);
       for (int i = 0; i < 4000 && sending[1] != null; i++) cycles(1);
       if (sending[1] != null)
@@ -1224,6 +1260,40 @@ function void fail(string text);
       gap_percent[1] = 0;
       drain(4'hf, 20000);
       check_counters(1'b0);
+
+      // Queues 0 and 1 fill their home engines in the same cycle and then both want engine 2.
+      // The bench tells the winner by the extra messages that engine 2 finished (5 from queue 0,
+      // 10 from queue 1), and the next round must go to the other queue.
+      note("two rounds in which queues 0 and 1 want engine 2 in the same cycle");
+      settle_ctrl(4'h3);
+      for (int round = 0; round < 2; round++) begin
+        read_counters(counts_before);
+        ready_mode[0] = READY_LOW;
+        ready_mode[1] = READY_LOW;
+        offer_hold[0] = 1'b1;
+        offer_hold[1] = 1'b1;
+        load(0, CAPACITY + 5, 1, 32, 0);
+        load(1, CAPACITY + 10, 1, 32, 0);
+        cycles(1);
+        offer_hold[0] = 1'b0;
+        offer_hold[1] = 1'b0;
+        cycles(8 * CAPACITY);
+        ready_mode[0] = READY_HIGH;
+        ready_mode[1] = READY_HIGH;
+        drain(4'h3, 20000);
+        repeat (SNAPSHOT_PERIODS + 8) @(posedge hclk);
+        read_counters(counts_after);
+        lent_count = counts_after[(ADDR_MSG_COUNT / 4) + 2] -
+                     counts_before[(ADDR_MSG_COUNT / 4) + 2];
+        winner[round] = lent_count == 5 ? 0 : lent_count == 10 ? 1 : -1;
+        note($sformatf("round %0d: engine 2 finished %0d messages, granted to queue %0d", round,
+                       lent_count, winner[round]));
+        if (winner[round] < 0)
+          fail($sformatf("engine 2 finished %0d messages, expected 5 or 10", lent_count));
+      end
+      if (winner[0] == winner[1])
+        fail($sformatf("queue %0d won engine 2 twice in a row", winner[0]));
+      settle_ctrl(4'hf);
     endtask
 
     // One port held low while the others stream, then a port that never recovers
@@ -1238,8 +1308,8 @@ function void fail(string text);
       open_window(2000);
       ready_mode[0] = READY_HIGH;
       for (int q = 1; q < QUEUES; q++) begin
-        note($sformatf("port %0d: %0d beats in %0d cycles, %0.2f bytes per cycle", q, window_beats[q],
-                       window_cycles, 32.0 * window_beats[q] / window_cycles));
+        note($sformatf("port %0d: %0d beats in %0d cycles, %0.2f bytes per cycle", q,
+                       window_beats[q], window_cycles, 32.0 * window_beats[q] / window_cycles));
         if (window_beats[q] != window_cycles)
           fail($sformatf("port %0d sent %0d beats in the %0d cycles that port 0 was stalled", q,
                          window_beats[q], window_cycles));
@@ -1255,7 +1325,7 @@ function void fail(string text);
       pending[2].push_back(random_message(100, 20, 0));
       accepted = '{0, 0, 0, 0};
       ready_mode[0] = READY_LOW;
-      for (int i = 0; i < 3 * CAPACITY + 8; i++) pending[0].push_back(random_message(traffic.range(1, 64), 0, 0));
+      load(0, 3 * CAPACITY + 8, 1, 64, 0);
       for (int i = 0; i < 8; i++) pending[1].push_back(stream_message(4096));
       wait_beats(1, 50, 2000);
       open_window(800);
@@ -1328,10 +1398,11 @@ function void fail(string text);
         if (trial % 2 == 1) for (int q = 0; q < QUEUES; q++) offer_hold[q] = 1'b1;
         core_reset(trial == 3 ? 60 : timing.range(2, 12), timing.range(3, 95), timing.range(3, 95));
 
-        // Offer the first beats in the first cycle after the synchronizer releases
+        // Offer the first beats in the first cycle after the synchronizer releases, which the
+        // sources drive at the second edge after rst_n rises
         if (trial % 2 == 1) begin
           @(posedge clk);
-          @(posedge clk);
+          #(1 * 1ps);
           for (int q = 0; q < QUEUES; q++) offer_hold[q] = 1'b0;
         end
         cycles(60);
@@ -1459,7 +1530,8 @@ function void fail(string text);
       wait_status(32'h0000_000f, 32'hffff_ffff, "0x0000000F after reset");
       read_counters(values);
       for (int i = 4; i < 20; i++)
-        if (values[i] != 0) fail($sformatf("%s reads %0d after reset", register_name(12'(4 * i)), values[i]));
+        if (values[i] != 0)
+          fail($sformatf("%s reads %0d after reset", register_name(12'(4 * i)), values[i]));
 
       note("CTRL writes, each read back at once");
       foreach (ctrl_values[i]) begin
@@ -1480,7 +1552,8 @@ function void fail(string text);
       wait_status(32'h0000_000f, 32'hffff_ffff, "unchanged");
       read_counters(values);
       for (int i = 4; i < 20; i++)
-        if (values[i] != 0) fail($sformatf("%s reads %0d after a write", register_name(12'(4 * i)), values[i]));
+        if (values[i] != 0)
+          fail($sformatf("%s reads %0d after a write", register_name(12'(4 * i)), values[i]));
 
       note("ERROR responses to unmapped addresses and to sizes other than word");
       foreach (unmapped[i]) begin
@@ -1535,25 +1608,33 @@ function void fail(string text);
       poll_on = 1'b0;
       while (!ahb.idle()) @(negedge hclk);
       check_counters(1'b1);
-      read_counters(values);
     endtask
 
     // Back-to-back short messages on all queues
+    // Back-to-back messages of 8-byte ops take one cycle a beat, so the cluster sends
+    // 4 x length / beats bytes per cycle, as the specification's throughput table gives
     task run_rate128();
+      int lengths[$];
+      int length;
+      int beats;
       real rate;
-      for (int pass = 0; pass < 2; pass++) begin
-        note($sformatf("back-to-back %0d-byte messages on all queues", pass == 0 ? 128 : 32));
+      real want;
+      lengths = '{128, 32, 8, 16, 40, 64, 96};
+      foreach (lengths[k]) begin
+        length = lengths[k];
+        beats = (length + OUT_BYTES - 1) / OUT_BYTES;
+        want = 4.0 * length / beats;
+        note($sformatf("back-to-back %0d-byte messages on all queues", length));
         clear_rates();
-        for (int i = 0; i < (pass == 0 ? 48 : 120); i++)
-          for (int q = 0; q < QUEUES; q++) pending[q].push_back(stream_message(pass == 0 ? 128 : 32));
+        for (int i = 0; i < 120 / beats; i++)
+          for (int q = 0; q < QUEUES; q++) pending[q].push_back(stream_message(length));
         drain(4'hf, 20000);
-        if (pass == 0) begin
-          rate = port_rates("128-byte");
-          $display("FIGURE rate128_bytes_per_cycle %0.3f", rate);
-        end else begin
-          rate = port_rates("32-byte");
-          $display("FIGURE rate32_bytes_per_cycle %0.3f", rate);
-        end
+        rate = port_rates($sformatf("%0d-byte", length));
+        if (length == 128) $display("FIGURE rate128_bytes_per_cycle %0.3f", rate);
+        if (length == 32) $display("FIGURE rate32_bytes_per_cycle %0.3f", rate);
+        if (rate < want - 0.001)
+          fail($sformatf("%0d-byte messages leave at %0.3f bytes per cycle, the table gives %0.1f",
+                         length, rate, want));
       end
       check_counters(1'b1);
     endtask
@@ -1577,7 +1658,8 @@ function void fail(string text);
       while (!ahb.idle()) @(negedge hclk);
       rate = port_rates("workload");
       $display("FIGURE egress_bytes_per_cycle %0.3f", rate);
-      if (rate < 128.0) fail($sformatf("sustained egress is %0.3f bytes per cycle, 128 required", rate));
+      if (rate < 128.0)
+        fail($sformatf("sustained egress is %0.3f bytes per cycle, 128 required", rate));
       check_counters(1'b1);
     endtask
 
@@ -1749,11 +1831,11 @@ function void fail(string text);
 
   // Check every transfer as it ends
   always @(negedge hclk) begin
-    ahb_transfer_t t;
+    ahb_transfer_t item;
     while (ahb.completed.size() > 0) begin
-      t = ahb.completed.pop_front();
-      bench.check_transfer(t);
-      results[t.tag] = t;
+      item = ahb.completed.pop_front();
+      bench.check_transfer(item);
+      results[item.tag] = item;
     end
   end
 
@@ -1791,7 +1873,8 @@ function void fail(string text);
       "lending", "fabric_reset", "random", "backpressure": cycle_limit = 40000;
       default: cycle_limit = 25000;
     endcase
-    bench.note($sformatf("seed %0d, clk period %0.3f ns, LANE_BYTES %0d", seed, period_ns, LANE_BYTES));
+    bench.note($sformatf("seed %0d, clk period %0.3f ns, LANE_BYTES %0d", seed, period_ns,
+                         LANE_BYTES));
 
     // Assert both resets with a real falling edge, since a start at 0 gives none
     #(1500 * 1ps);
