@@ -332,12 +332,17 @@ module ser_engine_tb;
     splits_finished = 0;
   endtask
 
+  logic message_expected = 1'b0;
+  logic error_expected = 1'b0;
+
   task automatic sample();
     logic out_xfer;
     logic in_xfer;
 
     // Gate ready and valid with the reset at once
     if (!rst_n) begin
+      message_expected = 1'b0;
+      error_expected = 1'b0;
       if (in_ready !== 1'b0) fail("reset", $sformatf("in_ready is %b while rst_n is low", in_ready));
       if (out_valid !== 1'b0) fail("reset", $sformatf("out_valid is %b while rst_n is low", out_valid));
       if (!in_reset) begin
@@ -372,14 +377,17 @@ module ser_engine_tb;
                        beat_text(out_data, out_bytes, out_last, out_error)));
     end
 
-    // Check the event pulses against the egress handshake
+    // Check the event pulses against the previous cycle's egress handshake
+    // The pulses come from flops, one cycle after the last beat transfers.
     out_xfer = out_valid & out_ready;
-    if (evt_message !== (out_xfer & out_last))
-      fail("event", $sformatf("evt_message is %b with out_valid %b out_ready %b out_last %b", evt_message,
-                     out_valid, out_ready, out_last));
-    if (evt_error !== (out_xfer & out_last & out_error))
-      fail("event", $sformatf("evt_error is %b with evt_message %b out_error %b", evt_error, evt_message,
-                     out_error));
+    if (evt_message !== message_expected)
+      fail("event", $sformatf("evt_message is %b one cycle after out_valid&out_ready&out_last was %b", evt_message,
+                     message_expected));
+    if (evt_error !== error_expected)
+      fail("event", $sformatf("evt_error is %b one cycle after a last beat with out_error %b", evt_error,
+                     error_expected));
+    message_expected = out_xfer & out_last;
+    error_expected = out_xfer & out_last & out_error;
     if (evt_split === 1'b1) begin
       splits_seen += 1;
       if (splits_seen > splits_taken)
