@@ -13,10 +13,10 @@ module ser_ingress
   input  logic                                  in_last,
   input  logic [IN_BITS-1:0]                    in_data,
 
-  // Ops and pass windows
+  // Ops, their sizes and pass windows
   output logic [IN_BITS-1:0]                    ing_op_data,
-  input  logic [OPS_PER_BEAT*OP_COUNT_BITS-1:0] lane_op_bytes,
-  input  logic [OPS_PER_BEAT-1:0]               lane_op_long,
+  output logic [OPS_PER_BEAT*OP_COUNT_BITS-1:0] lane_op_bytes,
+  output logic [OPS_PER_BEAT-1:0]               lane_op_long,
   output logic [OPS_PER_BEAT-1:0]               ing_take,
   output logic [OPS_PER_BEAT-1:0]               ing_upper,
 
@@ -29,42 +29,149 @@ module ser_ingress
   input  logic                                  xb_hold
 );
 
-  localparam int BEAT_BITS = IN_BITS + 1;
+  localparam int SIZE_BITS = OPS_PER_BEAT * OP_COUNT_BITS;
+  localparam int BEAT_BITS = IN_BITS + 1 + SIZE_BITS + OPS_PER_BEAT;
   localparam int USED_BITS = SLICE_COUNT_BITS + 1;
+  localparam int VARINT_BYTES = 10;
   localparam bit WIDE_LANES = OPS_PER_BEAT * LANE_BYTES > OUT_BYTES;
 
-  logic                 ready_q;
-  logic [1:0]           skid_count;
-  logic                 skid_read;
-  logic                 skid_write;
-  logic [BEAT_BITS-1:0] skid_entry0;
-  logic [BEAT_BITS-1:0] skid_entry1;
-  logic [BEAT_BITS-1:0] skid_head;
-  logic                 ir_valid;
-  logic                 ir_last;
-  logic [IN_BITS-1:0]   ir_data;
-  logic [1:0]           pass_lane;
-  logic                 pass_resume;
-  logic                 first_pending;
+  logic                    ready_q;
+  logic [1:0]              skid_count;
+  logic                    skid_read;
+  logic                    skid_write;
+  logic [BEAT_BITS-1:0]    skid_entry0;
+  logic [BEAT_BITS-1:0]    skid_entry1;
+  logic [BEAT_BITS-1:0]    skid_head;
+  logic [BEAT_BITS-1:0]    arriving;
+  logic                    ir_valid;
+  logic                    ir_last;
+  logic [IN_BITS-1:0]      ir_data;
+  logic [SIZE_BITS-1:0]    ir_bytes;
+  logic [OPS_PER_BEAT-1:0] ir_long;
+  logic [1:0]              pass_lane;
+  logic                    pass_resume;
+  logic                    first_pending;
 
-  logic                 accept;
-  logic                 advance;
-  logic                 final_pass;
-  logic [1:0]           next_lane;
-  logic                 next_resume;
-  logic                 ir_load;
-  logic                 ir_fill;
-  logic                 skid_pop;
-  logic [1:0]           count_after_pop;
-  logic                 entry0_load;
-  logic                 entry1_load;
-  logic                 entry0_clk;
-  logic                 entry1_clk;
-  logic                 ir_clk;
+  logic [SIZE_BITS-1:0]    in_bytes;
+  logic [OPS_PER_BEAT-1:0] in_long;
+  logic                    accept;
+  logic                    advance;
+  logic                    final_pass;
+  logic [1:0]              next_lane;
+  logic                    next_resume;
+  logic                    ir_load;
+  logic                    ir_fill;
+  logic                    skid_pop;
+  logic [1:0]              count_after_pop;
+  logic                    entry0_load;
+  logic                    entry1_load;
+  logic                    entry0_clk;
+  logic                    entry1_clk;
+  logic                    ir_clk;
 
   // Handshake
   assign in_ready = ready_q & rst_n;
   assign accept = in_valid & in_ready;
+
+  // Size every op as it arrives
+  // The pass plan decides whether the input register holds, so it must start from
+  // registered sizes. Sizing the ops here keeps the encoders out of that loop.
+  always_comb begin
+    logic [63:0]              value;
+    logic [2:0]               wtype;
+    logic [2:0]               kind;
+    logic [VARINT_BYTES-1:1]  plain_used;
+    logic [VARINT_BYTES-1:1]  zigzag32_used;
+    logic [VARINT_BYTES-1:1]  zigzag64_used;
+    logic [VARINT_BYTES-1:1]  used;
+    logic                     plain_any;
+    logic                     wide_any;
+    logic                     wide_all;
+    logic                     narrow_any;
+    logic                     narrow_all;
+    logic [3:0]               varint_len;
+    logic [3:0]               payload_len;
+    logic [1:0]               tag_bytes;
+    logic [OP_COUNT_BITS-1:0] op_bytes;
+
+    for (int k = 0; k < OPS_PER_BEAT; k++) begin
+      value = in_data[k*OP_BITS + VALUE_LSB +: 64];
+      wtype = in_data[k*OP_BITS + WTYPE_LSB +: 3];
+      kind = in_data[k*OP_BITS + KIND_LSB +: 3];
+
+      // Find the varint groups in use for the value and both zigzag forms
+      // A zigzag group is in use when its value bits are not all equal to the sign. Reading
+      // all three forms from the value bits leaves the encoding to pick one short result.
+      for (int g = 1; g < VARINT_BYTES; g++) begin
+        plain_any = 1'b0;
+        wide_any = 1'b0;
+        wide_all = 1'b1;
+        narrow_any = 1'b0;
+        narrow_all = 1'b1;
+        for (int b = 0; b < 64; b++) begin
+          if (b >= 7 * g) begin
+            plain_any = plain_any | value[b];
+          end
+          if ((b >= 7 * g - 1) && (b < 63)) begin
+            wide_any = wide_any | value[b];
+            wide_all = wide_all & value[b];
+          end
+          if ((b >= 7 * g - 1) && (b < 31)) begin
+            narrow_any = narrow_any | value[b];
+            narrow_all = narrow_all & value[b];
+          end
+        end
+        plain_used[g] = plain_any;
+        zigzag64_used[g] = value[63] ? ~wide_all : wide_any;
+        zigzag32_used[g] = value[31] ? ~narrow_all : narrow_any;
+      end
+
+      // Pick the encoding and count its groups
+      if ((kind == KIND_FIELD) && (wtype == WTYPE_SINT32)) begin
+        used = zigzag32_used;
+      end else if ((kind == KIND_FIELD) && (wtype == WTYPE_SINT64)) begin
+        used = zigzag64_used;
+      end else begin
+        used = plain_used;
+      end
+
+      varint_len = 4'd1;
+      for (int g = 1; g < VARINT_BYTES; g++) begin
+        if (used[g]) begin
+          varint_len = 4'(g + 1);
+        end
+      end
+
+      // Size the payload
+      case (kind)
+        KIND_FIELD: begin
+          if (wtype == WTYPE_FIXED32) begin
+            payload_len = 4'd4;
+          end else if (wtype == WTYPE_FIXED64) begin
+            payload_len = 4'd8;
+          end else begin
+            payload_len = varint_len;
+          end
+        end
+        KIND_HEADER: payload_len = varint_len;
+        KIND_CHUNK: payload_len = {1'b0, wtype} + 4'd1;
+        KIND_OPEN: payload_len = 4'd2;
+        default: payload_len = 4'd0;
+      endcase
+
+      // Add the tag
+      case (kind)
+        KIND_FIELD, KIND_HEADER, KIND_CHUNK, KIND_OPEN: tag_bytes = in_data[k*OP_BITS + TAG_LEN_LSB +: 2];
+        default: tag_bytes = 2'd0;
+      endcase
+
+      op_bytes = OP_COUNT_BITS'(tag_bytes) + OP_COUNT_BITS'(payload_len);
+      in_bytes[k*OP_COUNT_BITS +: OP_COUNT_BITS] = op_bytes;
+      in_long[k] = (op_bytes > OP_COUNT_BITS'(LANE_BYTES));
+    end
+  end
+
+  assign arriving = {in_long, in_bytes, in_last, in_data};
 
   // Plan the current pass
   always_comb begin
@@ -82,9 +189,9 @@ module ser_ingress
     ing_take = '0;
     ing_upper = '0;
     for (int k = 0; k < OPS_PER_BEAT; k++) begin
-      op_bytes = lane_op_bytes[k*OP_COUNT_BITS +: OP_COUNT_BITS];
+      op_bytes = ir_bytes[k*OP_COUNT_BITS +: OP_COUNT_BITS];
       resumed = pass_resume && (pass_lane == 2'(k));
-      overflow = !resumed && lane_op_long[k];
+      overflow = !resumed && ir_long[k];
       if (resumed) begin
         window = op_bytes - OP_COUNT_BITS'(LANE_BYTES);
       end else if (overflow) begin
@@ -152,7 +259,7 @@ module ser_ingress
   );
 
   always_ff @(posedge entry0_clk) begin
-    skid_entry0 <= {in_last, in_data};
+    skid_entry0 <= arriving;
   end
 
   ser_clock_gate u_entry1_gate (
@@ -163,7 +270,7 @@ module ser_ingress
   );
 
   always_ff @(posedge entry1_clk) begin
-    skid_entry1 <= {in_last, in_data};
+    skid_entry1 <= arriving;
   end
 
   // Input register
@@ -176,9 +283,9 @@ module ser_ingress
 
   always_ff @(posedge ir_clk) begin
     if (skid_count != 2'd0) begin
-      {ir_last, ir_data} <= skid_head;
+      {ir_long, ir_bytes, ir_last, ir_data} <= skid_head;
     end else begin
-      {ir_last, ir_data} <= {in_last, in_data};
+      {ir_long, ir_bytes, ir_last, ir_data} <= arriving;
     end
   end
 
@@ -191,6 +298,8 @@ module ser_ingress
   end
 
   assign ing_op_data = ir_data;
+  assign lane_op_bytes = ir_bytes;
+  assign lane_op_long = ir_long;
 
   // Pass state and message framing
   always_ff @(posedge clk) begin

@@ -9,8 +9,8 @@ module ser_lane
 
   // Op and its size
   input  logic [OP_BITS-1:0]         op,
-  output logic [OP_COUNT_BITS-1:0]   op_bytes,
-  output logic                       op_long,
+  input  logic [OP_COUNT_BITS-1:0]   op_bytes,
+  input  logic                       op_long,
 
   // Pass window
   input  logic                       take,
@@ -40,11 +40,8 @@ module ser_lane
   logic [63:0]                  zigzag64;
   logic [63:0]                  varint_source;
   logic [VARINT_BYTES*8-1:0]    varint_data;
-  logic [3:0]                   varint_len;
   logic [VARINT_BYTES*8-1:0]    payload;
-  logic [3:0]                   payload_len;
   logic [1:0]                   tag_bytes;
-  logic [TAG_BYTES:0]           varint_long;
   logic [ENCODED_BITS-1:0]      encoded;
 
   logic [LANE_BITS-1:0]         window_data;
@@ -75,52 +72,32 @@ module ser_lane
   end
 
   // Form varint groups
+  // The continuation bits come from the op size that the ingress registered beside the
+  // op, so the lane does not scan the value for its highest nonzero group.
   always_comb begin
-    logic [6:0]              group;
-    logic [VARINT_BYTES-1:0] nonzero;
-    logic                    more;
+    logic [OP_COUNT_BITS-1:0] varint_len;
 
+    varint_len = op_bytes - OP_COUNT_BITS'(tag_bytes);
     for (int g = 0; g < VARINT_BYTES; g++) begin
-      group = 7'(varint_source >> (7 * g));
-      nonzero[g] = |group;
-    end
-
-    more = 1'b0;
-    varint_data = '0;
-    for (int g = VARINT_BYTES - 1; g >= 0; g--) begin
-      group = 7'(varint_source >> (7 * g));
-      varint_data[8*g +: 8] = {more, group};
-      more = more | nonzero[g];
-    end
-
-    varint_len = 4'd1;
-    for (int g = 1; g < VARINT_BYTES; g++) begin
-      if (nonzero[g]) begin
-        varint_len = 4'(g + 1);
-      end
+      varint_data[8*g +: 8] = {(varint_len > OP_COUNT_BITS'(g + 1)), 7'(varint_source >> (7 * g))};
     end
   end
 
   // Select the payload
   always_comb begin
     payload = '0;
-    payload_len = 4'd0;
     case (kind)
       KIND_FIELD: begin
         if (wtype == WTYPE_FIXED32) begin
           payload[31:0] = value[31:0];
-          payload_len = 4'd4;
         end else if (wtype == WTYPE_FIXED64) begin
           payload[63:0] = value;
-          payload_len = 4'd8;
         end else begin
           payload = varint_data;
-          payload_len = varint_len;
         end
       end
       KIND_HEADER: begin
         payload = varint_data;
-        payload_len = varint_len;
       end
       KIND_CHUNK: begin
         for (int b = 0; b < 8; b++) begin
@@ -128,15 +105,12 @@ module ser_lane
             payload[8*b +: 8] = value[8*b +: 8];
           end
         end
-        payload_len = {1'b0, wtype} + 4'd1;
       end
       KIND_OPEN: begin
         payload[15:0] = {RESERVED_BYTE1, RESERVED_BYTE0};
-        payload_len = 4'd2;
       end
       default: begin
         payload = '0;
-        payload_len = 4'd0;
       end
     endcase
   end
@@ -157,37 +131,6 @@ module ser_lane
     endcase
   end
 
-  assign op_bytes = {2'd0, tag_bytes} + payload_len;
-
-  // Flag an op wider than the lane straight from the value bits, because the pass plan
-  // waits on this flag and the byte count comes too late for it
-  always_comb begin
-    for (int t = 0; t <= TAG_BYTES; t++) begin
-      varint_long[t] = 1'b0;
-      for (int b = 0; b < 64; b++) begin
-        if (b >= 7 * (LANE_BYTES - t)) begin
-          varint_long[t] = varint_long[t] | varint_source[b];
-        end
-      end
-    end
-
-    case (kind)
-      KIND_FIELD: begin
-        if (wtype == WTYPE_FIXED32) begin
-          op_long = ({2'd0, tag_bytes} + 4'd4) > 4'(LANE_BYTES);
-        end else if (wtype == WTYPE_FIXED64) begin
-          op_long = ({2'd0, tag_bytes} + 4'd8) > 4'(LANE_BYTES);
-        end else begin
-          op_long = varint_long[tag_bytes];
-        end
-      end
-      KIND_HEADER: op_long = varint_long[tag_bytes];
-      KIND_CHUNK: op_long = ({2'd0, tag_bytes} + {1'b0, wtype} + 4'd1) > 4'(LANE_BYTES);
-      KIND_OPEN: op_long = ({2'd0, tag_bytes} + 4'd2) > 4'(LANE_BYTES);
-      default: op_long = 1'b0;
-    endcase
-  end
-
   // Cut the pass window
   always_comb begin
     window_data = '0;
@@ -199,7 +142,7 @@ module ser_lane
         window_count = LANE_COUNT_BITS'(op_bytes - OP_COUNT_BITS'(LANE_BYTES));
       end else begin
         window_data = encoded[LANE_BITS-1:0];
-        if (op_bytes > OP_COUNT_BITS'(LANE_BYTES)) begin
+        if (op_long) begin
           window_count = LANE_COUNT_BITS'(LANE_BYTES);
         end else begin
           window_count = LANE_COUNT_BITS'(op_bytes);
