@@ -121,9 +121,15 @@ module ser_cluster_tb;
   int cycle;
   int cycle_limit;
 
-  // Random sources, one for message contents and one for gaps and ready
+  // Random sources: message contents, run decisions, the data that nothing reads, and the
+  // ingress gaps and egress ready, drawn every cycle so that no draw depends on the design
   ser_random traffic;
   ser_random timing;
+  ser_random noise;
+  ser_random gaps;
+  ser_random readiness;
+  int gap_roll[QUEUES];
+  int ready_roll[QUEUES];
   int seed;
 
   // Sources
@@ -188,6 +194,7 @@ module ser_cluster_tb;
   int engine_shift[QUEUES];
   bit use_shift;
   bit poll_on;
+  event checked;
 
   // Checks, stimulus and runs
   class cluster_bench;
@@ -237,7 +244,8 @@ module ser_cluster_tb;
         3: number = traffic.range(2048, 262143);
         default: number = 0;
       endcase
-      tag = (tag_len == 0) ? 24'd0 : short_tag_code(longint'(number), traffic.range(0, 5));
+      tag = 24'd0;
+      if (tag_len != 0) tag = short_tag_code(longint'(number), traffic.range(0, 5));
     endfunction
 
     function op_t random_field();
@@ -298,6 +306,10 @@ module ser_cluster_tb;
       int fault_at;
       bit fault_done;
       longint number;
+      logic [23:0] tag;
+      logic [2:0] wtype;
+      logic [2:0] kind;
+      logic [63:0] value;
       message = new();
       length = 0;
       depth = 0;
@@ -331,13 +343,14 @@ module ser_cluster_tb;
 
         if (pick < 45) begin
           op = random_field();
-          message.add(traffic.chance(50) ? op_scramble(op, traffic) : op);
+          if (traffic.chance(50)) op = op_scramble(op, traffic);
+          message.add(op);
           length += op_length(op);
         end else if (pick < 55) begin
           length += add_bytes_field(message, traffic.range(0, 40));
         end else if (pick < 55 + nest_percent / 2 && depth < NEST_DEPTH) begin
-          message.add(op_scramble(op_open(short_tag_code(longint'(traffic.range(1, 2047)), 2),
-                                          traffic.range(0, 2)), traffic));
+          tag = short_tag_code(longint'(traffic.range(1, 2047)), 2);
+          message.add(op_scramble(op_open(tag, traffic.range(0, 2)), traffic));
           length += op_length(message.ops[$]);
           depth++;
         end else if (pick < 55 + nest_percent && depth > 0) begin
@@ -348,8 +361,9 @@ module ser_cluster_tb;
           message.add(op_open(short_tag_code(longint'(traffic.range(1, 15)), 2), 1));
           length += 3;
           for (int i = traffic.range(1, 9); i > 0; i--) begin
-            message.add(op_scramble(op_field(24'd0, 0, 3'(traffic.range(0, 4)),
-                                             value_of_width(traffic.range(1, 64))), traffic));
+            wtype = 3'(traffic.range(0, 4));
+            value = value_of_width(traffic.range(1, 64));
+            message.add(op_scramble(op_field(24'd0, 0, wtype, value), traffic));
             length += op_length(message.ops[$]);
           end
           message.add(op_close());
@@ -360,8 +374,9 @@ module ser_cluster_tb;
           message.add(op_field(24'd0, 0, WTYPE_VARINT, value_of_width(traffic.range(1, 64))));
           length += op_length(message.ops[$-1]) + op_length(message.ops[$]);
         end else if (pick < 95) begin
-          message.add(op_scramble(make_op(3'(traffic.chance(50) ? 0 : traffic.range(6, 7)), 3'd0, 0,
-                                          24'd0, 64'd0), traffic));
+          kind = 3'd0;
+          if (traffic.chance(50)) kind = 3'(traffic.range(6, 7));
+          message.add(op_scramble(make_op(kind, 3'd0, 0, 24'd0, 64'd0), traffic));
         end else begin
           message.add(op_scramble(random_field(), traffic));
           length += op_length(message.ops[$]);
@@ -379,6 +394,13 @@ module ser_cluster_tb;
       end
       message.build();
       return message;
+    endfunction
+
+    // A percentage that is 0 with the given chance, else drawn from low to high. Random calls
+    // stay out of ?: arms because one simulator evaluates both arms.
+    function int share(int zero_percent, int low, int high);
+      if (timing.chance(zero_percent)) return 0;
+      return timing.range(low, high);
     endfunction
 
     // Queue count random messages of low to high bytes without faults
@@ -418,6 +440,7 @@ module ser_cluster_tb;
     function void corner_messages(ref ser_message list[$]);
       ser_message message;
       logic [39:0] long_tag;
+      logic [23:0] tag;
 
       // Empty, and every length from 1 to 96 bytes
       list.push_back(empty_message());
@@ -496,8 +519,8 @@ module ser_cluster_tb;
       // Every lane wider than LANE_BYTES, and a tag of five bytes sent as a chunk
       message = new();
       for (int i = 0; i < 16; i++)
-        message.add(op_field(short_tag_code(longint'(traffic.range(2048, 262143)), 0), 3,
-                             WTYPE_VARINT, ~value_of_width(traffic.range(1, 20))));
+        tag = short_tag_code(longint'(traffic.range(2048, 262143)), 0);
+        message.add(op_field(tag, 3, WTYPE_VARINT, ~value_of_width(traffic.range(1, 20))));
       long_tag = tag_code(longint'(300000000), 2);
       message.add(op_chunk(64'(long_tag), tag_length(longint'(300000000))));
       message.add(op_header(24'd0, 0, 64'd3));
@@ -540,7 +563,8 @@ module ser_cluster_tb;
       if (traffic.chance(long_percent)) target = traffic.range(1500, 4400);
       else if (pick < 60) target = traffic.range(1, 120);
       else target = traffic.range(120, 700);
-      fault = traffic.chance(error_percent) ? traffic.range(1, 3) : 0;
+      fault = 0;
+      if (traffic.chance(error_percent)) fault = traffic.range(1, 3);
       return random_message(target, 30, fault);
     endfunction
 
@@ -688,16 +712,15 @@ module ser_cluster_tb;
                              output logic [IN_BITS-1:0] data);
       bit room;
       valid = 1'b0;
-      last = 1'(timing.below(2));
-      data = {timing.next(), timing.next(), timing.next(), timing.next(), timing.next(),
-              timing.next()};
+      last = 1'(noise.below(2));
+      for (int i = 0; i < IN_BITS / 64; i++) data[64*i +: 64] = noise.next();
       room = flight_limit[q] == 0 || expected[q].size() < flight_limit[q];
       if (sending[q] == null && pending[q].size() > 0 && !offer_hold[q] && room) begin
         sending[q] = pending[q].pop_front();
         sending_beat[q] = 0;
       end
       if (sending[q] == null) return;
-      if (gap_percent[q] > 0 && timing.chance(gap_percent[q])) return;
+      if (gap_roll[q] < gap_percent[q]) return;
       valid = 1'b1;
       last = sending_beat[q] == sending[q].in_beats.size() - 1;
       data = sending[q].in_beats[sending_beat[q]];
@@ -883,14 +906,14 @@ module ser_cluster_tb;
              output ahb_transfer_t result);
       int tag;
       tag = ahb.issue(sel, addr, trans, write, size, wdata);
-      while (!results.exists(tag)) @(negedge hclk);
+      while (!results.exists(tag)) @(checked);
       result = results[tag];
       results.delete(tag);
     endtask
 
     task reg_read(input logic [11:0] addr, output logic [31:0] data);
       ahb_transfer_t result;
-      bus(1'b1, addr, TRANS_NONSEQ, 1'b0, SIZE_WORD, 32'(timing.next()), result);
+      bus(1'b1, addr, TRANS_NONSEQ, 1'b0, SIZE_WORD, 32'(noise.next()), result);
       data = result.rdata;
     endtask
 
@@ -907,7 +930,7 @@ module ser_cluster_tb;
                                  list[i].size, list[i].wdata));
       out.delete();
       foreach (tags[i]) begin
-        while (!results.exists(tags[i])) @(negedge hclk);
+        while (!results.exists(tags[i])) @(checked);
         out.push_back(results[tags[i]]);
         results.delete(tags[i]);
       end
@@ -1121,8 +1144,8 @@ module ser_cluster_tb;
     task run_queues();
       note("uneven loads on the four queues");
       for (int i = 0; i < 48; i++)
-        pending[0].push_back(i % 7 == 0 ? empty_message() :
-                             random_message(traffic.range(1, 64), 20, 0));
+        if (i % 7 == 0) pending[0].push_back(empty_message());
+        else pending[0].push_back(random_message(traffic.range(1, 64), 20, 0));
       load(1, 5, 1500, 3500, 20);
       load(2, 16, 100, 500, 60);
       load(3, 24, 32, 256, 0);
@@ -1352,8 +1375,8 @@ module ser_cluster_tb;
       for (int step = 0; step < 40 && outstanding(0) + outstanding(1) + outstanding(2) +
            outstanding(3) > 0; step++) begin
         for (int q = 0; q < QUEUES; q++) begin
-          gap_percent[q] = timing.chance(30) ? 0 : timing.range(5, 80);
-          ready_percent[q] = timing.chance(15) ? 0 : timing.range(10, 100);
+          gap_percent[q] = share(30, 5, 80);
+          ready_percent[q] = share(15, 10, 100);
         end
         cycles(timing.range(50, 300));
       end
@@ -1369,6 +1392,9 @@ module ser_cluster_tb;
     task run_core_reset();
       logic [11:0] poll_list[$];
       logic [31:0] value;
+      int hold;
+      int fall;
+      int rise;
       poll_list = '{ADDR_STATUS, ADDR_CTRL, ADDR_EGR_COUNT, ADDR_EGR_COUNT + 12'h4,
                     ADDR_MSG_COUNT, ADDR_ID, ADDR_EGR_COUNT + 12'h8, ADDR_EGR_COUNT + 12'hc};
       for (int q = 0; q < QUEUES; q++) flight_limit[q] = CAPACITY - 4;
@@ -1396,7 +1422,11 @@ module ser_cluster_tb;
                        trial, expected[0].size(), expected[1].size(), expected[2].size(),
                        expected[3].size()));
         if (trial % 2 == 1) for (int q = 0; q < QUEUES; q++) offer_hold[q] = 1'b1;
-        core_reset(trial == 3 ? 60 : timing.range(2, 12), timing.range(3, 95), timing.range(3, 95));
+        hold = 60;
+        if (trial != 3) hold = timing.range(2, 12);
+        fall = timing.range(3, 95);
+        rise = timing.range(3, 95);
+        core_reset(hold, fall, rise);
 
         // Offer the first beats in the first cycle after the synchronizer releases, which the
         // sources drive at the second edge after rst_n rises
@@ -1428,6 +1458,8 @@ module ser_cluster_tb;
       ahb_transfer_t result;
       int tag;
       logic [31:0] value;
+      int fall;
+      int rise;
       for (int q = 0; q < QUEUES; q++) flight_limit[q] = CAPACITY - 4;
       for (int i = 0; i < 40; i++)
         for (int q = 0; q < 3; q++) pending[q].push_back(mixed_message(10, 5));
@@ -1440,7 +1472,9 @@ module ser_cluster_tb;
       for (int i = 0; i < 6; i++) pending[3].push_back(mixed_message(10, 5));
       cycles(100);
       fork
-        fabric_reset(6, timing.range(30, 1900), timing.range(30, 1900));
+        fall = timing.range(30, 1900);
+        rise = timing.range(30, 1900);
+        fabric_reset(6, fall, rise);
         begin
           wait (hresetn == 1'b0);
           forbid[3] = 1'b0;
@@ -1454,7 +1488,9 @@ module ser_cluster_tb;
 
       note("an access during hresetn is held and performed after it");
       fork
-        fabric_reset(10, timing.range(30, 1900), timing.range(30, 1900));
+        fall = timing.range(30, 1900);
+        rise = timing.range(30, 1900);
+        fabric_reset(10, fall, rise);
         begin
           wait (hresetn == 1'b0);
           repeat (2) @(posedge hclk);
@@ -1482,7 +1518,7 @@ module ser_cluster_tb;
           hresetn = 1'b1;
         end
         begin
-          while (!results.exists(tag)) @(negedge hclk);
+          while (!results.exists(tag)) @(checked);
           result = results[tag];
           results.delete(tag);
           if (!result.held) fail("the write sampled during hresetn was not held");
@@ -1494,7 +1530,9 @@ module ser_cluster_tb;
       // Access in each of the first cycles after the release
       for (int offset = 0; offset < 4; offset++) begin
         note($sformatf("access %0d cycles after hresetn is released", offset));
-        fabric_reset(3 + offset, timing.range(30, 1900), timing.range(30, 1900));
+        fall = timing.range(30, 1900);
+        rise = timing.range(30, 1900);
+        fabric_reset(3 + offset, fall, rise);
         repeat (offset) @(posedge hclk);
         #(300 * 1ps);
         burst = '{transfer(1'b1, ADDR_CTRL, TRANS_NONSEQ, 1'b1, SIZE_WORD, 32'h0000_000e),
@@ -1684,8 +1722,8 @@ module ser_cluster_tb;
       for (int step = 0; step < 30 && outstanding(0) + outstanding(1) + outstanding(2) +
            outstanding(3) > 0; step++) begin
         for (int q = 0; q < QUEUES; q++) begin
-          gap_percent[q] = timing.chance(40) ? 0 : timing.range(5, 70);
-          ready_percent[q] = timing.chance(10) ? 0 : timing.range(20, 100);
+          gap_percent[q] = share(40, 5, 70);
+          ready_percent[q] = share(10, 20, 100);
         end
         if (timing.chance(30)) begin
           enables = 4'(timing.below(16));
@@ -1808,6 +1846,8 @@ module ser_cluster_tb;
 
     // Drive the sources, which hold an offered beat until it is taken
     for (int q = 0; q < QUEUES; q++) begin
+      gap_roll[q] = gaps.below(100);
+      ready_roll[q] = readiness.below(100);
       if (!ing_valid[q] || took[q] || aborted[q]) begin
         aborted[q] = 1'b0;
         bench.next_offer(q, valid, last, data);
@@ -1818,7 +1858,7 @@ module ser_cluster_tb;
       case (ready_mode[q])
         READY_HIGH: egr_ready[q] <= 1'b1;
         READY_LOW: egr_ready[q] <= 1'b0;
-        default: egr_ready[q] <= timing.chance(ready_percent[q]);
+        default: egr_ready[q] <= ready_roll[q] < ready_percent[q];
       endcase
     end
 
@@ -1836,6 +1876,7 @@ module ser_cluster_tb;
       item = ahb.completed.pop_front();
       bench.check_transfer(item);
       results[item.tag] = item;
+      ->checked;
     end
   end
 
@@ -1868,6 +1909,9 @@ module ser_cluster_tb;
     void'($value$plusargs("seed=%d", seed));
     traffic = new(longint'(seed));
     timing = new(longint'(seed) + 1000);
+    noise = new(longint'(seed) + 2000);
+    gaps = new(longint'(seed) + 3000);
+    readiness = new(longint'(seed) + 4000);
     case (test)
       "stall": cycle_limit = 30000;
       "lending", "fabric_reset", "random", "backpressure": cycle_limit = 40000;
