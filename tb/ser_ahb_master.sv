@@ -85,6 +85,11 @@ module ser_ahb_master
     next_tag = 1;
     faults = 0;
     data_selected = 1'b0;
+    address_busy = 1'b0;
+    data_busy = 1'b0;
+    reset_low_seen = 1'b0;
+    error_first_seen = 1'b0;
+    slave_in_reset = 1'b0;
     edges_after_release = 3;
   end
 

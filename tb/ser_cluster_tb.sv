@@ -1648,7 +1648,6 @@ module ser_cluster_tb;
       check_counters(1'b1);
     endtask
 
-    // Back-to-back short messages on all queues
     // Back-to-back messages of 8-byte ops take one cycle a beat, so the cluster sends
     // 4 x length / beats bytes per cycle, as the specification's throughput table gives
     task run_rate128();
@@ -1761,7 +1760,8 @@ module ser_cluster_tb;
     end
   end
 
-  // Start hclk at an odd phase so that its edges drift across those of clk
+  // Start hclk at an unrelated phase. Its period shares no factor with that of clk, so its
+  // edges sweep across those of clk.
   initial begin
     hclk = 1'b0;
     #(613 * 1ps);
@@ -1892,15 +1892,52 @@ module ser_cluster_tb;
     ing_last = '0;
     ing_data = '0;
     egr_ready = '0;
+
+    // Clear every piece of bench state, since gate-level runs fill variables at random
+    judge = 1'b0;
+    ahb_judge = 1'b0;
     cycle = 0;
     failures = 0;
     ctrl_model = 32'h0000_000f;
+    window_open = 1'b0;
+    window_cycles = 0;
+    core_low_seen = 1'b0;
+    core_edges_after_release = 0;
+    core_in_reset = 1'b1;
+    fabric_low_seen = 1'b0;
+    hclk_edges_after_release = 0;
+    use_shift = 1'b0;
+    poll_on = 1'b0;
     for (int q = 0; q < QUEUES; q++) begin
       sending[q] = null;
+      sending_beat[q] = 0;
+      offer_hold[q] = 1'b0;
+      gap_percent[q] = 0;
+      flight_limit[q] = 0;
+      forbid[q] = 1'b0;
+      accepted[q] = 0;
+      took[q] = 1'b0;
+      aborted[q] = 1'b0;
+      egress_beat[q] = 0;
       ready_mode[q] = READY_HIGH;
       ready_percent[q] = 100;
+      hold_check[q] = 1'b0;
+      delivered[q] = 0;
+      egr_count[q] = 0;
+      error_count[q] = 0;
+      split_count[q] = 0;
+      window_beats[q] = 0;
       first_beat_cycle[q] = -1;
       last_end_cycle[q] = -1;
+      bytes_total[q] = 0;
+      bytes_at_end[q] = 0;
+      engine_shift[q] = 0;
+      gap_roll[q] = 0;
+      ready_roll[q] = 0;
+    end
+    for (int i = 0; i < 64; i++) begin
+      counter_read[i] = 1'b0;
+      last_counter[i] = '0;
     end
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
