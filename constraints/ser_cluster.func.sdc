@@ -72,27 +72,32 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_readyout ahb_rdata* ahb_resp}
 
 # Resets
 # Exception: rst_n and hresetn assert asynchronously and are released through
-# the reset synchronizers. Their paths to the clear pins are bounded to one
-# period of the clock they reset and are not checked for hold.
+# the reset synchronizers, so their paths to the synchronizers' clear pins are
+# bounded to one period of the clock they reset and are not checked for hold.
+# test_mode holds the synchronizers' bypass closed, so the pins reach nothing
+# else.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$fabric 0 [get_ports hresetn]
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
-# Exception: every other path from the reset pins passes the synchronizers'
-# test bypass, which test_mode holds closed. Synthesis builds the bypass free
-# of hazards, with a consensus term that keeps the pin's arc open to the timer,
-# so these paths are false in functional operation.
-set_false_path -setup -from [get_ports {rst_n hresetn}] -to [all_registers -data_pins]
-set_false_path -setup -from [get_ports {rst_n hresetn}] -to [all_outputs]
-
 # Scan
-# The scan ports are sampled only in shift mode, so in functional operation
-# they get the whole period. Chain 4 runs on hclk and the others on clk.
+# Chain 4 runs on hclk and the others on clk, with the shares of the data
+# ports of their clocks.
 set core_chains [lmap bit {0 1 2 3 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20} { get_ports "scan_in\[$bit\]" }]
-set_input_delay {*}$core 0 $core_chains
-set_input_delay {*}$fabric 0 [get_ports {scan_in[4]}]
+set_input_delay {*}$core -max 376 $core_chains
+set_input_delay {*}$core -min 0 $core_chains
+set_input_delay {*}$fabric -max 900 [get_ports {scan_in[4]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[4]}]
 set core_chains [lmap bit {0 1 2 3 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20} { get_ports "scan_out\[$bit\]" }]
-set_output_delay {*}$core 0 $core_chains
-set_output_delay {*}$fabric 0 [get_ports {scan_out[4]}]
+set_output_delay {*}$core -max 470 $core_chains
+set_output_delay {*}$core -min 0 $core_chains
+set_output_delay {*}$fabric -max 900 [get_ports {scan_out[4]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[4]}]
+
+# Exception: the scan ports are sampled only in shift mode, where they have
+# 4.0 ns, so in functional operation their paths are not checked for setup.
+# Their hold checks stay.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
