@@ -39,7 +39,7 @@ proc open_stage {stage} {
   global build platform level
   read_views SS
   read_db $build/$stage.odb
-  read_sdc $::env(FLOW_SDC)
+  read_constraints
   source $platform/setRC.tcl
   set_dont_use $::settings(dont_use)
 }
@@ -68,7 +68,7 @@ proc report_to {file script} {
 }
 
 # Stop on a gap in the constraints
-# Every endpoint must be timed and every port must have its clock and delay.
+# Every endpoint must be timed, every register clocked and every port delayed.
 proc check_constraints {stage} {
   global build
   file mkdir $build/reports
@@ -80,4 +80,12 @@ proc check_constraints {stage} {
     flow_error "constraints leave gaps, see $report"
   }
   puts "constraints: no gaps"
+}
+
+# Read the constraints and the tool's own timing settings
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
+    uplevel #0 [list source $::env(FLOW_HOOK)]
+  }
 }

@@ -6,7 +6,7 @@ read_layout_views
 read_views SS
 read_verilog $::env(FLOW_NETLIST)
 link_design $level
-read_sdc $::env(FLOW_SDC)
+read_constraints
 source $platform/setRC.tcl
 set_dont_use $settings(dont_use)
 check_constraints 1_floorplan

@@ -79,7 +79,7 @@ proc layer_slots {layer_name edge low high} {
 # order along the edge, and the ports take an even spread of them in bit
 # order, so that pins on one layer never stand closer than two tracks.
 foreach group $settings(pin_groups) {
-  lassign $group name edge layers from to patterns
+  lassign $group name edge layers from to patterns spill_layers spill
   if {$from eq "gap"} {
     lassign [gap_along $edge] from to
   }
@@ -103,8 +103,23 @@ foreach group $settings(pin_groups) {
   foreach layer_name $layers {
     lappend slots {*}[layer_slots $layer_name $edge $start $end]
   }
-  set slots [lsort -integer -index 0 $slots]
   set count [llength $ports]
+
+  # Spill past the ends on the spill layers alone, a track pair at a time
+  if {$count > [llength $slots] && $spill_layers ne ""} {
+    set reach [expr {round($spill * $dbu)}]
+    set spilled {}
+    foreach layer_name $spill_layers {
+      lappend spilled {*}[layer_slots $layer_name $edge [expr {$start - $reach}] [expr {$start - 1}]]
+      lappend spilled {*}[layer_slots $layer_name $edge [expr {$end + 1}] [expr {$end + $reach}]]
+    }
+    set middle [expr {($start + $end) / 2}]
+    set spilled [lsort -integer -index 1 [lmap slot $spilled { list $slot [expr {abs([lindex $slot 0] - $middle)}] }]]
+    set extra [lrange $spilled 0 [expr {$count - [llength $slots] - 1}]]
+    lappend slots {*}[lmap entry $extra { lindex $entry 0 }]
+    puts "pin group $name: [llength $extra] pins spill past the share on $spill_layers"
+  }
+  set slots [lsort -integer -index 0 $slots]
   if {$count > [llength $slots]} {
     flow_error "pin group $name: $count pins do not fit in its share of the $edge edge ([llength $slots] places)"
   }

@@ -211,8 +211,10 @@ if {$level eq "ser_engine"} {
   set channel_south [[dict get $boxes west south] yMax]
   set channel_north [[dict get $boxes west north] yMin]
   set corner [expr {round(15.0 * $dbu)}]
+  set spill [expr {round(20.0 * $dbu)}]
   set rules {
-    ingress {ing_*} {$edge eq "north" && $x >= $spine_west && $x <= $spine_east && $layer in {M5 M7}}
+    ingress {ing_*} {$edge eq "north" && (($x >= $spine_west && $x <= $spine_east && $layer in {M5 M7}) ||
+                     ($x >= $spine_west - $spill && $x <= $spine_east + $spill && $layer eq "M7"))}
     egress {egr_*} {$edge eq "south" && $x >= $spine_west && $x <= $spine_east && $layer in {M5 M7}}
     fabric {ahb_* hclk hresetn} {$edge eq "west" && $y >= $channel_south && $y <= $channel_north}
     clock {clk} {($edge eq "west" && $y < $corner) || ($edge eq "south" && $x < $corner)}

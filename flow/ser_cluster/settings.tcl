@@ -6,6 +6,7 @@ set settings(block_views_SS) {build/ser_engine/views/ser_engine_slow.lib}
 set settings(block_views_TT) {build/ser_engine/views/ser_engine_typical.lib}
 set settings(block_views_FF) {build/ser_engine/views/ser_engine_fast.lib}
 set settings(block_lefs) {build/ser_engine/views/ser_engine.lef}
+set settings(asynchronous_inputs) {rst_n hresetn}
 set settings(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
 
 # Floorplan
@@ -35,10 +36,12 @@ set settings(tap_distance) 25
 # Pins
 # Ingress and egress fill the spine's width on the north and south edges, and
 # the AHB-Lite pins stand at the mouth of the channel between the western
-# engines. Pins over an engine's corner stay in the margins.
+# engines. Ingress pins that do not fit over the spine spill over the inner
+# part of the northern engines on M7, the only layer the top uses there. A
+# group may name such spill layers and how far, in um, they reach.
 set settings(pin_size) 0.3
 set settings(pin_groups) {
-  {ingress north {M5 M7} gap gap {ing_valid* ing_ready* ing_last* ing_data*}}
+  {ingress north {M5 M7} gap gap {ing_valid* ing_ready* ing_last* ing_data*} {M7} 20.0}
   {egress south {M5 M7} gap gap {egr_valid* egr_ready* egr_last* egr_error* egr_bytes* egr_data*}}
   {fabric west {M6 M4} gap gap {hclk hresetn ahb_*}}
   {clock west {M6} 0.02 0.04 {clk rst_n}}
