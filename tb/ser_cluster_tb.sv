@@ -194,6 +194,7 @@ module ser_cluster_tb;
   int engine_shift[QUEUES];
   bit use_shift;
   bit poll_on;
+  bit ctrl_changed;
   event checked;
 
   // Checks, stimulus and runs
@@ -787,6 +788,13 @@ module ser_cluster_tb;
       return 1'b0;
     endfunction
 
+    function bit fabric_reset_touches(realtime from, realtime to);
+      foreach (fabric_fall[i])
+        if (fabric_fall[i] <= to && (fabric_release[i] == 0 || fabric_release[i] >= from))
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
     function bit core_reset_covers(realtime from, realtime to);
       foreach (core_fall[i])
         if (core_fall[i] <= from && (core_release[i] == 0 || core_release[i] >= to)) return 1'b1;
@@ -847,6 +855,12 @@ module ser_cluster_tb;
           fail($sformatf("STATUS reads 0x%08x while the core is in reset", item.rdata));
         if (!core_reset_touches(item.start_time - lag, item.end_time) && item.rdata[12] !== 1'b0)
           fail($sformatf("STATUS reads 0x%08x with the core out of reset", item.rdata));
+
+        // With every queue enabled since reset nothing can be lent or pending
+        if (!ctrl_changed && !core_reset_touches(item.start_time - lag, item.end_time) &&
+            !fabric_reset_touches(item.start_time - lag, item.end_time) &&
+            item.rdata[11:0] !== 12'h00f)
+          fail($sformatf("STATUS reads 0x%08x with every queue enabled since reset", item.rdata));
       end
       if (!is_counter(word)) return;
 
@@ -895,7 +909,10 @@ module ser_cluster_tb;
       end
       if (error_expected) return;
       if (item.write) begin
-        if ({item.addr[11:2], 2'b00} == ADDR_CTRL) ctrl_model = {28'd0, item.wdata[3:0]};
+        if ({item.addr[11:2], 2'b00} == ADDR_CTRL) begin
+          ctrl_model = {28'd0, item.wdata[3:0]};
+          if (item.wdata[3:0] != 4'hf) ctrl_changed = 1'b1;
+        end
       end else begin
         check_read(item);
       end
@@ -1908,6 +1925,7 @@ module ser_cluster_tb;
     hclk_edges_after_release = 0;
     use_shift = 1'b0;
     poll_on = 1'b0;
+    ctrl_changed = 1'b0;
     for (int q = 0; q < QUEUES; q++) begin
       sending[q] = null;
       sending_beat[q] = 0;
