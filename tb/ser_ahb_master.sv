@@ -7,8 +7,6 @@ package ser_ahb_pkg;
   localparam logic [1:0] TRANS_NONSEQ = 2'd2;
   localparam logic [1:0] TRANS_SEQ = 2'd3;
 
-  localparam logic [2:0] SIZE_BYTE = 3'd0;
-  localparam logic [2:0] SIZE_HALF = 3'd1;
   localparam logic [2:0] SIZE_WORD = 3'd2;
 
   typedef struct {
@@ -23,7 +21,6 @@ package ser_ahb_pkg;
     logic        resp;
     int          waits;
     bit          held;
-    bit          error_shape;
     realtime     start_time;
     realtime     end_time;
   } ahb_transfer_t;
@@ -59,7 +56,6 @@ module ser_ahb_master
   int next_tag;
 
   // Protocol faults seen on the bus, read by the testbench
-  int faults;
   string fault_text[$];
 
   // Register block reset window, as the bus sees it
@@ -83,7 +79,6 @@ module ser_ahb_master
     size = SIZE_WORD;
     wdata = '0;
     next_tag = 1;
-    faults = 0;
     data_selected = 1'b0;
     address_busy = 1'b0;
     data_busy = 1'b0;
@@ -94,7 +89,6 @@ module ser_ahb_master
   end
 
   function automatic void fault(string text);
-    faults++;
     fault_text.push_back({"AHB ", text});
   endfunction
 
@@ -151,7 +145,6 @@ module ser_ahb_master
         data_busy = 1'b0;
       end else begin
         data_phase.waits++;
-        if (resp === 1'b1) data_phase.error_shape = 1'b1;
         if (slave_in_reset) data_phase.held = 1'b1;
         if (data_phase.waits == WAIT_LIMIT)
           fault($sformatf("transfer at 0x%03x got no response in %0d cycles", data_phase.addr,
