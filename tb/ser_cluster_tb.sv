@@ -18,6 +18,12 @@ module ser_cluster_tb;
   localparam logic [11:0] ADDR_EGR_COUNT = 12'h040;
   localparam logic [31:0] ID_VALUE = 32'h5345_5201;
 
+  // Counter words as indices of 32-bit registers
+  localparam int MSG_SLOT = int'(ADDR_MSG_COUNT) / 4;
+  localparam int ERR_SLOT = int'(ADDR_ERR_COUNT) / 4;
+  localparam int SPLIT_SLOT = int'(ADDR_SPLIT_COUNT) / 4;
+  localparam int EGR_SLOT = int'(ADDR_EGR_COUNT) / 4;
+
   // Egress ready modes
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -687,7 +693,7 @@ module ser_cluster_tb;
 
       // Account for the transfer
       if (first_beat_cycle[q] < 0) first_beat_cycle[q] = cycle;
-      bytes_total[q] += int'(want.count);
+      bytes_total[q] += longint'(want.count);
       if (window_open) window_beats[q]++;
       egress_beat[q]++;
       if (egress_beat[q] == message.out_beats.size()) begin
@@ -759,7 +765,7 @@ module ser_cluster_tb;
       if (word >= ADDR_SPLIT_COUNT && word < ADDR_EGR_COUNT)
         return $sformatf("SPLIT_COUNT[%0d]", (word - ADDR_SPLIT_COUNT) / 4);
       if (word >= ADDR_EGR_COUNT && word < ADDR_EGR_COUNT + 12'h010)
-        return $sformatf("EGR_COUNT[%0d]", (word - ADDR_EGR_COUNT) / 4);
+        return $sformatf("EGR_COUNT[%0d]", (int'(word) - EGR_SLOT * 4) / 4);
       return $sformatf("0x%03x", addr);
     endfunction
 
@@ -865,9 +871,9 @@ module ser_cluster_tb;
       if (!is_counter(word)) return;
 
       // Counters: within the lag, and never decreasing between reads
-      index = word / 4;
+      index = int'(word) / 4;
       if (word >= ADDR_EGR_COUNT) begin
-        if (!egress_count_fits((word - ADDR_EGR_COUNT) / 4, item.rdata, item.start_time,
+        if (!egress_count_fits((int'(word) - EGR_SLOT * 4) / 4, item.rdata, item.start_time,
                                item.end_time))
           fail($sformatf("%s reads %0d, which the port did not show within %0d hclk periods",
                          register_name(word), item.rdata, SNAPSHOT_PERIODS));
@@ -1011,28 +1017,28 @@ module ser_cluster_tb;
       sums = '{0, 0, 0};
       want = '{0, 0, 0};
       for (int q = 0; q < QUEUES; q++) begin
-        if (values[(ADDR_EGR_COUNT / 4) + q] != egr_count[q])
+        if (values[EGR_SLOT + q] != egr_count[q])
           fail($sformatf("EGR_COUNT[%0d] reads %0d, port %0d sent %0d messages", q,
-                         values[(ADDR_EGR_COUNT / 4) + q], q, egr_count[q]));
-        sums[0] += values[(ADDR_MSG_COUNT / 4) + q];
-        sums[1] += values[(ADDR_ERR_COUNT / 4) + q];
-        sums[2] += values[(ADDR_SPLIT_COUNT / 4) + q];
+                         values[EGR_SLOT + q], q, egr_count[q]));
+        sums[0] += values[MSG_SLOT + q];
+        sums[1] += values[ERR_SLOT + q];
+        sums[2] += values[SPLIT_SLOT + q];
         want[0] += egr_count[q];
         want[1] += error_count[q];
         want[2] += split_count[q];
-        if (use_shift && values[(ADDR_MSG_COUNT / 4) + q] != egr_count[q] + engine_shift[q])
+        if (use_shift && values[MSG_SLOT + q] != egr_count[q] + engine_shift[q])
           fail($sformatf("MSG_COUNT[%0d] reads %0d, engine %0d finished %0d messages", q,
-                         values[(ADDR_MSG_COUNT / 4) + q], q, egr_count[q] + engine_shift[q]));
+                         values[MSG_SLOT + q], q, egr_count[q] + engine_shift[q]));
         if (!home) continue;
-        if (values[(ADDR_MSG_COUNT / 4) + q] != egr_count[q])
+        if (values[MSG_SLOT + q] != egr_count[q])
           fail($sformatf("MSG_COUNT[%0d] reads %0d, engine %0d finished %0d messages", q,
-                         values[(ADDR_MSG_COUNT / 4) + q], q, egr_count[q]));
-        if (values[(ADDR_ERR_COUNT / 4) + q] != error_count[q])
+                         values[MSG_SLOT + q], q, egr_count[q]));
+        if (values[ERR_SLOT + q] != error_count[q])
           fail($sformatf("ERR_COUNT[%0d] reads %0d, engine %0d finished %0d messages with error", q,
-                         values[(ADDR_ERR_COUNT / 4) + q], q, error_count[q]));
-        if (values[(ADDR_SPLIT_COUNT / 4) + q] != split_count[q])
+                         values[ERR_SLOT + q], q, error_count[q]));
+        if (values[SPLIT_SLOT + q] != split_count[q])
           fail($sformatf("SPLIT_COUNT[%0d] reads %0d, the model gives %0d split cycles", q,
-                         values[(ADDR_SPLIT_COUNT / 4) + q], split_count[q]));
+                         values[SPLIT_SLOT + q], split_count[q]));
       end
       if (sums[0] != want[0])
         fail($sformatf("MSG_COUNT sums to %0d, expected %0d", sums[0], want[0]));
@@ -1323,8 +1329,8 @@ module ser_cluster_tb;
         drain(4'h3, 20000);
         repeat (SNAPSHOT_PERIODS + 8) @(posedge hclk);
         read_counters(counts_after);
-        lent_count = counts_after[(ADDR_MSG_COUNT / 4) + 2] -
-                     counts_before[(ADDR_MSG_COUNT / 4) + 2];
+        lent_count = counts_after[MSG_SLOT + 2] -
+                     counts_before[MSG_SLOT + 2];
         winner[round] = lent_count == 5 ? 0 : lent_count == 10 ? 1 : -1;
         note($sformatf("round %0d: engine 2 finished %0d messages, granted to queue %0d", round,
                        lent_count, winner[round]));
