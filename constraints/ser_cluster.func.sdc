@@ -72,14 +72,13 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_readyout ahb_rdata* ahb_resp}
 
 # Resets
 # Exception: rst_n and hresetn assert asynchronously and are released through
-# the reset synchronizers, so their paths to the synchronizers' clear pins are
-# bounded to one period of the clock they reset and are not checked for hold.
-# test_mode holds the synchronizers' bypass closed, so the pins reach nothing
-# else.
+# the reset synchronizers. test_mode holds the synchronizers' bypass closed,
+# so the pins reach only the synchronizers' clear pins. Their paths are bounded
+# to one period of the clock they reset and are not checked for hold.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$fabric 0 [get_ports hresetn]
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
-set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn] -to [all_registers -async_pins]
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Scan
