@@ -48,8 +48,11 @@ define check_log
 	@if grep -E '$(LAYOUT_SDC_MISS)' $(1); then echo "constraint matches nothing, see $(1)"; exit 1; fi
 endef
 
-.PHONY: all engine abstract cluster ci synth eqcheck check_floorplan check_cluster pictures clean FORCE
+.PHONY: all engine abstract cluster ci synth eqcheck check_floorplan check_cluster early pictures clean FORCE
 all: engine
+
+# Every tool takes its share of the machine's threads, so targets run one at a time.
+.NOTPARALLEL:
 
 # Synthesis
 define synthesis_rules
@@ -122,7 +125,7 @@ $(VIEWS)/ser_engine.lef: $(VIEWS)/ser_engine_slow.lib
 $(BUILD)/%/7_detail.png: $(BUILD)/%/7_detail.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*/7_detail.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(if $(filter ser_cluster,$*),0.4,0.25) \
 	PICTURE_LEFS="$(if $(filter ser_cluster,$*),$(VIEWS)/ser_engine.lef)" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -5 $(BUILD)/$*/picture.log; exit 1)
+	  openroad -threads 1 -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -5 $(BUILD)/$*/picture.log; exit 1)
 
 # Levels
 synth: $(BUILD)/ser_engine/synth/ser_engine.v
@@ -135,18 +138,23 @@ eqcheck: $(BUILD)/ser_engine/eqcheck/passed
 # Floorplan and scan check of the placed engine, then once on a bad settings file
 check_floorplan: $(BUILD)/ser_engine/7_detail.odb
 	CHECK_DEF=$(BUILD)/ser_engine/7_detail.def CHECK_SETTINGS=flow/ser_engine/settings.tcl \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_engine/reports/check_floorplan.txt 2>&1; \
+	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_engine/reports/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/ser_engine/reports/check_floorplan.txt; exit $$status
 	CHECK_DEF=$(BUILD)/ser_engine/7_detail.def CHECK_SETTINGS=tests/cases/ser_engine_bad_orientation.tcl \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_engine/reports/check_floorplan_bad.txt 2>&1; \
+	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_engine/reports/check_floorplan_bad.txt 2>&1; \
 	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(BUILD)/ser_engine/reports/check_floorplan_bad.txt; \
 	  if [ $$status -ne 1 ]; then echo "the check passed a wrong orientation (exit $$status)"; exit 1; fi
 
 # Floorplan and scan check of the placed cluster
 check_cluster: $(BUILD)/ser_cluster/7_detail.odb
 	CHECK_LEVEL=ser_cluster CHECK_DEF=$(BUILD)/ser_cluster/7_detail.def CHECK_SETTINGS=flow/ser_cluster/settings.tcl \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_cluster/reports/check_floorplan.txt 2>&1; \
+	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_cluster/reports/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/ser_cluster/reports/check_floorplan.txt; exit $$status
+
+# Early sign-off of the placed levels
+early: $(BUILD)/ser_engine/7_detail.odb $(BUILD)/ser_cluster/7_detail.odb
+	signoff run signoff/ser_engine.toml --early $(BUILD)/ser_engine/7_detail.def
+	signoff run signoff/ser_cluster.toml --early $(BUILD)/ser_cluster/7_detail.def
 
 # Continuous integration: synthesis, engine layout, checks and equivalence
 ci: $(BUILD)/ser_engine/7_detail.odb check_floorplan $(BUILD)/ser_engine/eqcheck/passed

@@ -36,7 +36,7 @@ proc read_layout_views {} {
 
 # Open the database of a stage with its constraints
 proc open_stage {stage} {
-  global build platform level
+  global build platform
   read_views SS
   read_db $build/$stage.odb
   read_constraints
@@ -56,15 +56,6 @@ proc save_stage {stage} {
 proc flow_error {text} {
   puts stderr "FLOW ERROR: $text"
   exit 1
-}
-
-# Write a report file and echo it
-proc report_to {file script} {
-  global build
-  set path $build/reports/$file
-  file mkdir [file dirname $path]
-  uplevel 1 [list eval "$script > $path"]
-  puts [exec cat $path]
 }
 
 # Stop on a gap in the constraints
