@@ -30,7 +30,7 @@ module ser_ingress
 );
 
   localparam int SIZE_BITS = OPS_PER_BEAT * OP_COUNT_BITS;
-  localparam int BEAT_BITS = IN_BITS + 1 + SIZE_BITS + OPS_PER_BEAT;
+  localparam int BEAT_BITS = IN_BITS + 1;
   localparam int USED_BITS = SLICE_COUNT_BITS + 1;
   localparam int VARINT_BYTES = 10;
   localparam bit WIDE_LANES = OPS_PER_BEAT * LANE_BYTES > OUT_BYTES;
@@ -42,7 +42,6 @@ module ser_ingress
   logic [BEAT_BITS-1:0]    skid_entry0;
   logic [BEAT_BITS-1:0]    skid_entry1;
   logic [BEAT_BITS-1:0]    skid_head;
-  logic [BEAT_BITS-1:0]    arriving;
   logic                    ir_valid;
   logic                    ir_last;
   logic [IN_BITS-1:0]      ir_data;
@@ -52,8 +51,8 @@ module ser_ingress
   logic                    pass_resume;
   logic                    first_pending;
 
-  logic [SIZE_BITS-1:0]    in_bytes;
-  logic [OPS_PER_BEAT-1:0] in_long;
+  logic [SIZE_BITS-1:0]    head_bytes;
+  logic [OPS_PER_BEAT-1:0] head_long;
   logic                    accept;
   logic                    advance;
   logic                    final_pass;
@@ -61,8 +60,7 @@ module ser_ingress
   logic                    next_resume;
   logic                    ir_load;
   logic                    ir_fill;
-  logic                    skid_pop;
-  logic [1:0]              count_after_pop;
+  logic [1:0]              count_next;
   logic                    entry0_load;
   logic                    entry1_load;
   logic                    entry0_clk;
@@ -73,9 +71,10 @@ module ser_ingress
   assign in_ready = ready_q & rst_n;
   assign accept = in_valid & in_ready;
 
-  // Size every op as it arrives
+  // Size every op at the head of the skid buffer
   // The pass plan decides whether the input register holds, so it must start from
-  // registered sizes. Sizing the ops here keeps the encoders out of that loop.
+  // registered sizes. Every beat therefore waits one cycle in the skid buffer, which
+  // keeps this logic off the in_data port as well as out of the plan's loop.
   always_comb begin
     logic [63:0]              value;
     logic [2:0]               wtype;
@@ -95,9 +94,9 @@ module ser_ingress
     logic [OP_COUNT_BITS-1:0] op_bytes;
 
     for (int k = 0; k < OPS_PER_BEAT; k++) begin
-      value = in_data[k*OP_BITS + VALUE_LSB +: 64];
-      wtype = in_data[k*OP_BITS + WTYPE_LSB +: 3];
-      kind = in_data[k*OP_BITS + KIND_LSB +: 3];
+      value = skid_head[k*OP_BITS + VALUE_LSB +: 64];
+      wtype = skid_head[k*OP_BITS + WTYPE_LSB +: 3];
+      kind = skid_head[k*OP_BITS + KIND_LSB +: 3];
 
       // Find the varint groups in use for the value and both zigzag forms
       // A zigzag group is in use when its value bits are not all equal to the sign. Reading
@@ -161,17 +160,15 @@ module ser_ingress
 
       // Add the tag
       case (kind)
-        KIND_FIELD, KIND_HEADER, KIND_CHUNK, KIND_OPEN: tag_bytes = in_data[k*OP_BITS + TAG_LEN_LSB +: 2];
+        KIND_FIELD, KIND_HEADER, KIND_CHUNK, KIND_OPEN: tag_bytes = skid_head[k*OP_BITS + TAG_LEN_LSB +: 2];
         default: tag_bytes = 2'd0;
       endcase
 
       op_bytes = OP_COUNT_BITS'(tag_bytes) + OP_COUNT_BITS'(payload_len);
-      in_bytes[k*OP_COUNT_BITS +: OP_COUNT_BITS] = op_bytes;
-      in_long[k] = (op_bytes > OP_COUNT_BITS'(LANE_BYTES));
+      head_bytes[k*OP_COUNT_BITS +: OP_COUNT_BITS] = op_bytes;
+      head_long[k] = (op_bytes > OP_COUNT_BITS'(LANE_BYTES));
     end
   end
-
-  assign arriving = {in_long, in_bytes, in_last, in_data};
 
   // Plan the current pass
   always_comb begin
@@ -224,18 +221,16 @@ module ser_ingress
   // Pipeline moves
   assign advance = ir_valid & ~xb_hold;
   assign ir_load = ~xb_hold & (~ir_valid | final_pass);
-  assign ir_fill = ir_load & ((skid_count != 2'd0) | accept);
-  assign skid_pop = ir_load & (skid_count != 2'd0);
-  assign count_after_pop = skid_count - {1'b0, skid_pop};
+  assign ir_fill = ir_load & (skid_count != 2'd0);
+  assign count_next = skid_count + {1'b0, accept} - {1'b0, ir_fill};
 
-  // Write every beat taken into the ring, also one that goes straight on to the input
-  // register, so that the entry gates wait on the handshake alone and not on the pass plan
+  // Write every beat taken into the ring
   assign entry0_load = accept & ~skid_write;
   assign entry1_load = accept & skid_write;
   assign skid_head = skid_read ? skid_entry1 : skid_entry0;
 
-  // Ready is lowered from the occupancy left after this edge, before any arrival, so the
-  // beat that may still arrive in the next cycle finds the second entry free.
+  // Ready stays high while one entry is left free after this edge, for the beat that may
+  // still arrive in the next cycle. In a steady stream one entry is in use, so no bubble.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
@@ -243,10 +238,10 @@ module ser_ingress
       skid_write <= 1'b0;
       ready_q <= 1'b1;
     end else begin
-      skid_count <= skid_count + {1'b0, accept} - {1'b0, ir_fill};
+      skid_count <= count_next;
       skid_read <= skid_read ^ ir_fill;
       skid_write <= skid_write ^ accept;
-      ready_q <= (count_after_pop == 2'd0);
+      ready_q <= (count_next != 2'd2);
     end
   end
 
@@ -259,7 +254,7 @@ module ser_ingress
   );
 
   always_ff @(posedge entry0_clk) begin
-    skid_entry0 <= arriving;
+    skid_entry0 <= {in_last, in_data};
   end
 
   ser_clock_gate u_entry1_gate (
@@ -270,7 +265,7 @@ module ser_ingress
   );
 
   always_ff @(posedge entry1_clk) begin
-    skid_entry1 <= arriving;
+    skid_entry1 <= {in_last, in_data};
   end
 
   // Input register
@@ -282,18 +277,16 @@ module ser_ingress
   );
 
   always_ff @(posedge ir_clk) begin
-    if (skid_count != 2'd0) begin
-      {ir_long, ir_bytes, ir_last, ir_data} <= skid_head;
-    end else begin
-      {ir_long, ir_bytes, ir_last, ir_data} <= arriving;
-    end
+    {ir_last, ir_data} <= skid_head;
+    ir_bytes <= head_bytes;
+    ir_long <= head_long;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ir_valid <= 1'b0;
     end else if (ir_load) begin
-      ir_valid <= (skid_count != 2'd0) | accept;
+      ir_valid <= (skid_count != 2'd0);
     end
   end
 
