@@ -22,8 +22,9 @@ set outside [at_mean_arrival clk]
 # The spine's steering register launches in_* and stands on the spine side of
 # the engine pins. Its clock-to-output (about 60 ps at SS), up to 100 um of
 # repeated wire (about 150 ps) and 100 ps of skew between spine and engine
-# registers take half the period, and the engine keeps the other half for its
-# skid buffer and input register beside the pins.
+# registers come to about 310 ps, which half the period covers with room for
+# a longer wire. The engine keeps the other half for its skid buffer and input
+# register beside the pins.
 set_input_delay {*}$outside -max 470 [get_ports {in_valid in_last in_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {in_valid in_last in_data*}]
 
@@ -56,8 +57,15 @@ set_input_delay {*}$outside -max 250 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
-# The chains run from the cluster's scan pins straight to the engine's and are
-# sampled only in shift mode, so in functional operation the scan ports take
-# no share outside the engine.
-set_input_delay {*}$outside 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside 0 [get_ports scan_out*]
+# The chains run from the cluster's scan pins straight to the engine's, so the
+# scan ports split the period like the data ports.
+set_input_delay {*}$outside -max 470 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 470 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Exception: the scan ports are sampled only in shift mode, where they have
+# 4.0 ns, so in functional operation their paths are not checked for setup.
+# Their hold checks stay.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
