@@ -1,6 +1,6 @@
 # Cluster flow settings
 
-# Views
+# Libraries and timing
 set settings(vt) {LVT RVT}
 set settings(block_views_SS) {build/ser_engine/views/ser_engine_slow.lib}
 set settings(block_views_TT) {build/ser_engine/views/ser_engine_typical.lib}

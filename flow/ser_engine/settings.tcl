@@ -1,6 +1,6 @@
 # Engine flow settings
 
-# Views
+# Libraries and timing
 set settings(vt) {LVT RVT}
 set settings(block_views_SS) {}
 set settings(block_views_TT) {}
@@ -10,6 +10,8 @@ set settings(asynchronous_inputs) {}
 set settings(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
 
 # Floorplan
+# The height of 354 rows makes the cluster 1.6 times as wide as tall with a
+# spine of about 85 um. The width follows from the cells at the utilization.
 set settings(outline_script) ser_engine/outline.tcl
 set settings(die_height) 95.58
 set settings(core_margin) 0.54
