@@ -77,7 +77,7 @@ $(BUILD)/$(1)/stamps/$(2).hash: flow/$$($(2)_SCRIPT).tcl $(FLOW_COMMON) $(wildca
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).hash
 	@echo "layout $(1) $(2)"
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1)/settings.tcl \
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1)/settings.tcl \
 	FLOW_SDC=constraints/$(1).func.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
 	  $$(call layout,flow/$$($(2)_SCRIPT).tcl) > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
 	$$(call check_log,$(BUILD)/$(1)/$(2).log)
@@ -137,17 +137,17 @@ eqcheck: $(BUILD)/ser_engine/eqcheck/passed
 
 # Floorplan and scan check of the placed engine, then once on a bad settings file
 check_floorplan: $(BUILD)/ser_engine/7_detail.odb
-	CHECK_DEF=$(BUILD)/ser_engine/7_detail.def CHECK_SETTINGS=flow/ser_engine/settings.tcl \
+	@CHECK_DEF=$(BUILD)/ser_engine/7_detail.def CHECK_SETTINGS=flow/ser_engine/settings.tcl \
 	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_engine/reports/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/ser_engine/reports/check_floorplan.txt; exit $$status
-	CHECK_DEF=$(BUILD)/ser_engine/7_detail.def CHECK_SETTINGS=tests/cases/ser_engine_bad_orientation.tcl \
+	@CHECK_DEF=$(BUILD)/ser_engine/7_detail.def CHECK_SETTINGS=tests/cases/ser_engine_bad_orientation.tcl \
 	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_engine/reports/check_floorplan_bad.txt 2>&1; \
-	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(BUILD)/ser_engine/reports/check_floorplan_bad.txt; \
-	  if [ $$status -ne 1 ]; then echo "the check passed a wrong orientation (exit $$status)"; exit 1; fi
+	  status=$$?; if [ $$status -ne 1 ]; then echo "the check passed a wrong orientation (exit $$status)"; exit 1; fi; \
+	  echo "wrong orientation rejected: $$(grep -E '^FAIL' $(BUILD)/ser_engine/reports/check_floorplan_bad.txt)"
 
 # Floorplan and scan check of the placed cluster
 check_cluster: $(BUILD)/ser_cluster/7_detail.odb
-	CHECK_LEVEL=ser_cluster CHECK_DEF=$(BUILD)/ser_cluster/7_detail.def CHECK_SETTINGS=flow/ser_cluster/settings.tcl \
+	@CHECK_LEVEL=ser_cluster CHECK_DEF=$(BUILD)/ser_cluster/7_detail.def CHECK_SETTINGS=flow/ser_cluster/settings.tcl \
 	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_cluster/reports/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/ser_cluster/reports/check_floorplan.txt; exit $$status
 
