@@ -48,7 +48,8 @@ define check_log
 	@if grep -E '$(LAYOUT_SDC_MISS)' $(1); then echo "constraint matches nothing, see $(1)"; exit 1; fi
 endef
 
-.PHONY: all engine abstract cluster ci synth eqcheck check_floorplan check_cluster early pictures clean FORCE
+.PHONY: all engine abstract cluster ci ci-flow ci-floorplan ci-equivalence synth eqcheck check_floorplan check_cluster \
+  early pictures clean FORCE
 all: engine
 
 # Every tool takes its share of the machine's threads, so targets run one at a time.
@@ -157,7 +158,10 @@ early: $(BUILD)/ser_engine/7_detail.odb $(BUILD)/ser_cluster/7_detail.odb
 	signoff run signoff/ser_cluster.toml --early $(BUILD)/ser_cluster/7_detail.def
 
 # Continuous integration: synthesis, engine layout, checks and equivalence
-ci: $(BUILD)/ser_engine/7_detail.odb check_floorplan $(BUILD)/ser_engine/eqcheck/passed
+ci: ci-flow ci-floorplan ci-equivalence
+ci-flow: $(BUILD)/ser_engine/7_detail.odb
+ci-floorplan: check_floorplan
+ci-equivalence: $(BUILD)/ser_engine/eqcheck/passed
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
