@@ -25,14 +25,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ser_cluster_tb",
-    "files": ["model/ser_model_pkg.sv", "tb/ser_ahb_master.sv", "tb/ser_cluster_tb.sv"],
+    "files": [
+      "model/ser_model_pkg.sv",
+      "tb/ser_ahb_master.sv",
+      "tb/ser_cluster_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -51,9 +73,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/ser_model_pkg.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "ser_engine"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ser_cluster/settings.tcl", "sdc": ["constraints/ser_cluster.func.sdc"]},
-  "goal": {"figure": "bench_egress_bytes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ser_cluster/settings.tcl",
+    "sdc": [
+      "constraints/ser_cluster.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
