@@ -48,7 +48,7 @@ define check_log
 	@if grep -E '$(LAYOUT_SDC_MISS)' $(1); then echo "constraint matches nothing, see $(1)"; exit 1; fi
 endef
 
-.PHONY: all engine abstract cluster ci ci-flow ci-floorplan ci-equivalence synth eqcheck check_floorplan check_cluster \
+.PHONY: all engine abstract cluster ci ci-layout ci-flow ci-floorplan ci-equivalence synth eqcheck check_floorplan check_cluster \
   early pictures clean FORCE
 all: engine
 
@@ -157,8 +157,12 @@ early: $(BUILD)/ser_engine/7_detail.odb $(BUILD)/ser_cluster/7_detail.odb
 	signoff run signoff/ser_engine.toml --early $(BUILD)/ser_engine/7_detail.def
 	signoff run signoff/ser_cluster.toml --early $(BUILD)/ser_cluster/7_detail.def
 
-# Continuous integration: synthesis, engine layout, checks and equivalence
-ci: ci-flow ci-floorplan ci-equivalence
+# Continuous integration: every check of scripts/ci.sh, with a count at the end
+ci:
+	scripts/ci.sh
+
+# Layout part of the integration checks: synthesis, engine layout, checks and equivalence
+ci-layout: ci-flow ci-floorplan ci-equivalence
 ci-flow: $(BUILD)/ser_engine/7_detail.odb
 ci-floorplan: check_floorplan
 ci-equivalence: $(BUILD)/ser_engine/eqcheck/passed

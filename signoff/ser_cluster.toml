@@ -27,6 +27,28 @@ sdc = ["constraints/ser_cluster.func.sdc"]
 name = "shift"
 sdc = ["constraints/ser_cluster.shift.sdc"]
 
+# Scan ports in functional mode
+# They are timed for hold only there, against the clock of their chain.
+[[timing.port]]
+name = ["scan_in[4]"]
+modes = ["func"]
+input_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = ["scan_out[4]"]
+modes = ["func"]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
 # Scan is added in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
