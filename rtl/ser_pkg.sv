@@ -3,7 +3,7 @@
 package ser_pkg;
 
   // Lane output width in bytes (8 to 12)
-  localparam int LANE_BYTES = 9;
+  localparam int LANE_BYTES = 12;
 
   // Beat and op sizes
   localparam int OPS_PER_BEAT = 4;
