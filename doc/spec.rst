@@ -15,7 +15,8 @@ cluster is built in ASAP7 at 1.0625 GHz with about 121,000 placed cells and 32 S
 Messages longer than 4096 bytes are cut and left to the software path.
 
 Every size below is a constant of the package ``ser_pkg``, which the RTL imports. The lane output
-width ``LANE_BYTES`` is 8 and may be raised to a value from 9 to 12 after trial synthesis. The
+width ``LANE_BYTES`` is 12. Trial synthesis of every width from 8 to 12 gave engines of 24,551 to
+25,660 cells, and 12 came nearest the planned 26,000 (see the trial synthesis record in ``runs/``). The
 ports, handshakes and registers are given in *Balcony-SER interface*, and the faults found in the
 plan, with their fixes, in *Balcony-SER design review*.
 
@@ -245,9 +246,10 @@ offset 4096 that comes before any dropped byte is a normal close.
 Engine pipeline
 ===============
 
-The path from the cluster's ingress pin to the staging write takes at most 9 clock edges. Edges
-E1 to E8 are used, and E9 is spare for the stage that the first placed timing shows to need it.
-Every level boundary is registered on both sides.
+The path from the cluster's ingress pin to the staging write takes 9 clock edges, the most that
+is allowed. The spare edge went to the engine's ingress, where each op's encoded size is worked out
+from the skid buffer before the beat enters the input register, because the pass plan could not
+wait for the lane encoders. Every level boundary is registered on both sides.
 
 .. list-table::
    :header-rows: 1
@@ -267,32 +269,32 @@ Every level boundary is registered on both sides.
      - Select the queue assigned to the engine
    * - E3
      - engine
-     - Input register (``ser_ingress``)
-     - Register ``in_*``, with a two-entry skid buffer
+     - Skid buffer (``ser_ingress``)
+     - Register ``in_*`` into a two-entry skid buffer
    * - E4
      - engine
-     - Lane register (``ser_lane``, four)
-     - Zigzag, leading-zero count, varint and fixed bytes, tag placement, lane byte count
+     - Input register (``ser_ingress``)
+     - Work out each op's encoded size and whether it is wider than a lane, plan the passes
    * - E5
+     - engine
+     - Lane register (``ser_lane``, four)
+     - Zigzag, varint and fixed bytes from the registered sizes, tag placement, lane byte count
+   * - E6
      - engine
      - Offset register (``ser_offset``)
      - Prefix sums of the lane counts, running offset added in one cycle
-   * - E6
+   * - E7
      - engine
      - Crossbar 1 (``ser_xbar``)
      - Shift each lane to its offset within the beat
-   * - E7
+   * - E8
      - engine
      - Crossbar 2 (``ser_xbar``)
      - Rotate by the message offset mod 32, byte enables
-   * - E8
+   * - E9
      - engine
      - Staging ring (``ser_staging``)
      - Write the staging ring
-   * - E9
-     - engine
-     - Spare
-     -
 
 Split fields
 ------------
@@ -300,15 +302,15 @@ Split fields
 A lane whose op needs more than ``LANE_BYTES`` bytes is split. While the input register holds the
 beat, the engine processes it in passes, one per cycle. A pass emits the lanes up to and including
 the first lane that overflows, and of that lane only its first ``LANE_BYTES`` bytes. The next pass
-emits the rest of that lane and goes on with the following lanes by the same rule. With
-``LANE_BYTES`` of 8 a pass never exceeds 32 bytes. If you raise ``LANE_BYTES``, a pass also ends
-before a lane that would take it past 32 bytes. Each extra pass costs one ingress stall cycle and
+emits the rest of that lane and goes on with the following lanes by the same rule. A pass also
+ends before a lane that would take it past 32 bytes, since ``LANE_BYTES`` is above 8. With 12, only
+an op of 13 bytes (a three-byte tag and a ten-byte varint) is wider than a lane. Each extra pass costs one ingress stall cycle and
 gives one ``evt_split`` pulse.
 
 Front-to-back slice
 -------------------
 
-The E7 register passes one slice per cycle from the front of the engine (lanes, offsets,
+The E8 register passes one slice per cycle from the front of the engine (lanes, offsets,
 crossbar) to its back (staging, fixup, buffer, drain). Events are given in lane order, in the
 pass that completes the lane. The front drops every event whose bytes lie, even in part, at or
 beyond offset 4096, and every event after the cut.
@@ -426,10 +428,10 @@ The drain reads rows behind the writer and obeys these rules:
 * The output buffer holds 5 beats (the output register and a 4-entry queue), and at most 3 reads
   are in flight.
 
-A beat taken into the input register at E3 reaches ``out_valid`` 10 cycles later, so the first
-egress transfer of a message is at the earliest 11 cycles after its first beat enters the engine.
-The stages after the ring write are the commit register (E9), the SRAM write and read request
-(E10), the macro's read (E11), the read data register (E12) and the output register (E13).
+A beat taken into the skid buffer at E3 reaches ``out_valid`` 11 cycles later, so the first
+egress transfer of a message is at the earliest 12 cycles after its first beat enters the engine.
+The stages after the ring write are the commit register (E10), the SRAM write and read request
+(E11), the macro's read (E12), the read data register (E13) and the output register (E14).
 
 A message without nesting streams through the buffer. A message with nesting waits at each
 unpatched length, so a nest that spans most of a long message holds that message until its close.
@@ -824,5 +826,220 @@ macro (an estimate). Cells are LVT and RVT, with SLVT only where repair needs it
 Protocol model results
 ======================
 
-The results of the protocol model of dispatch and ordering, which ``make model`` runs, are given
-below.
+Two Murphi models check the rules of the section Dispatch and ordering before you rely on the
+RTL. ``make model`` runs them with the model checker rumur, one configuration after another on
+at most 4 threads, and stops any run that takes more than 5 minutes. The models and the way to
+read a failure are described in *Dispatch and order protocol models*.
+
+The message model (``dispatch.m``) treats every event as one step: a CTRL write, an enable or
+disable taking effect, a first beat arriving, one dispatch cycle that serves every waiting queue at
+once, a continuation beat, an egress beat, and an egress port stalling for good. The pipeline model
+(``dispatch_pipeline.m``) steps the clock with the E1 skid buffer and its registered
+``ing_ready``, the E2 steering register, the engine as one register with a random delay, the
+receive skid buffer and the egress register. In this model the records are written one cycle after
+the first beat enters E2, both record heads pop when a last beat enters the egress register, and
+the message leaves its engine's count one cycle after its last beat leaves the egress register.
+
+Every message carries a sequence number within its queue, and an egress port must send them in
+order. One egress port, any of them, can stall for good at any time, and once it has stalled it
+never takes a beat again.
+
+Properties
+----------
+
+A liveness property is checked in the form that rumur supports: from every reachable state, a state
+in which the property holds can be reached. This does not assume fair arbitration. The invariants
+that the oldest message of a queue heads both records show that a live port never waits behind
+another queue's message, so a queue whose port is not stalled can always move on by itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Property
+     - Kind
+     - Model
+   * - An engine holds messages of one queue only
+     - invariant
+     - both
+   * - The home engine of a queue whose enable is in effect holds no other queue's message, so a
+       stalled port takes no engine of an enabled queue
+     - invariant
+     - both
+   * - The records agree with the messages, and the counts cover the records
+     - invariant
+     - both
+   * - The engine at the head of a queue's record has that queue at the head of its own record
+     - invariant
+     - both
+   * - A queue whose engine is lent has no beat in E1 and no message in progress
+     - invariant
+     - pipeline
+   * - No loan goes to an engine whose queue's re-enable is pending (bounded check, zero loans)
+     - invariant
+     - message
+   * - An egress port sends only its queue's messages, in sequence order, with correct first and
+       last beats, and an engine receives whole messages
+     - error on the beat
+     - both
+   * - No record or count overflows
+     - error on the write
+     - both
+   * - No state is without a next step
+     - deadlock check
+     - message
+   * - Every message of a queue whose port is not stalled leaves (the pipeline model asks for the
+       next message to leave)
+     - liveness
+     - both
+   * - A waiting first beat of a queue whose port is not stalled is dispatched
+     - liveness
+     - message
+   * - A pending re-enable takes effect, unless the home engine holds messages of a port that is
+       stalled for good
+     - liveness
+     - both
+
+Sizes and runs
+--------------
+
+The models use the smallest sizes at which requests collide. Three queues are needed for two
+queues to want one lendable engine, and a capacity of two for a queue to add to an engine that
+already holds its messages. The record depths follow the cluster's rule: the queue's record holds
+engines x capacity entries and the engine's record holds the capacity. The figures below were
+taken on the project's machine with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 12 14 14
+
+   * - Run
+     - Queues
+     - Capacity
+     - Beats
+     - Result
+     - States
+     - Time (s)
+   * - ``messages_3q_cap2``
+     - 3
+     - 2
+     - 1
+     - pass
+     - 923,904
+     - 34
+   * - ``messages_3q_2beat``
+     - 3
+     - 1
+     - 1 or 2
+     - pass
+     - 3,668,928
+     - 126
+   * - ``messages_2q_cap2_2beat``
+     - 2
+     - 2
+     - 1 or 2
+     - pass
+     - 87,012
+     - 2
+   * - ``pipeline_2q``
+     - 2
+     - 1
+     - 1 or 2
+     - pass
+     - 604,944
+     - 165
+
+The pipeline model with a capacity of two did not finish within 10 minutes (more than 2.8 million
+states before the liveness step), so it runs with a capacity of one.
+
+``make model`` also runs configurations that must fail, and it passes only when the named property
+is the one that fails. They show that each kind of check can fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Fails on
+   * - ``messages_lend_while_pending``, lending while a re-enable is pending
+     - no loan while the re-enable is pending
+   * - ``pipeline_lend_while_pending``, the same in the pipeline model
+     - an enabled queue's engine is lent
+   * - ``messages_reenable_behind_stall``, the re-enable without its exception
+     - the re-enable takes effect (liveness)
+   * - ``mutant_lend_enabled``, engines of enabled queues lent
+     - an enabled queue's engine is lent
+   * - ``mutant_ignore_owner``, a loan to an engine holding another queue's messages
+     - an engine takes a second queue's message
+   * - ``mutant_record_pop``, the queue record pops its last entry instead of its head
+     - the queue record agrees with the messages
+   * - ``mutant_stalled_port_liveness``, progress asked of a stalled port too
+     - every message leaves (liveness)
+
+Findings
+--------
+
+The lending rule as first written made an engine lendable whenever its queue was disabled in
+effect, which includes a queue whose re-enable is pending. Two faults follow from it.
+
+* In the pipeline model, queue 1 borrows engine 0 in the same cycle in which queue 0's re-enable
+  sees engine 0 empty and takes effect. After the edge, queue 0 is enabled while engine 0 holds
+  queue 1's message, so queue 0's next messages share engine 0 with queue 1, and a stall of port 1
+  then stops queue 0. The trace takes five steps from reset.
+* In the message model, a queue whose home engine stays full keeps lending the engine of a queue
+  whose re-enable is pending. Each time the lent engine sends a message, it gets another, so the
+  re-enable can wait without bound while every port is moving.
+
+The fix is rule 3 of the section Dispatch and ordering as it stands: an engine is not lendable
+while its queue waits for a re-enable (its ``QUEUE_EN`` bit is 1 in the core). With it, every
+property holds. Each trace is written as a test for the cluster bench in
+``tests/cases/protocol/``.
+
+An egress port that is stalled for good keeps every engine that its queue has borrowed. A queue
+whose home engine is one of them stays with its enable pending until that port moves again or the
+core is reset. The other queues keep their home engines and are not affected. This follows from
+the rule that an engine holds one queue's messages, so the re-enable property holds only with that
+exception, and ``messages_reenable_behind_stall`` shows that the exception is needed.
+
+No record overflowed in any run, so a queue's record of engines x capacity entries is enough.
+The counts hold a message until after its last egress beat, while the record heads pop earlier.
+
+The engine's record of queues never decided a route. With its check removed from the egress
+steering, ``messages_3q_cap2`` still passes. It is kept because it protects the data if the
+one-queue rule is ever broken.
+
+Decisions in the models
+-----------------------
+
+The models had to fix these points, which the rules leave open. The RTL must agree with them or
+the models must be changed.
+
+* The disable takes effect at the message boundary at the ingress pins, so ``ing_ready`` drops
+  after the last beat of the message in progress. Beats already in E1 are still dispatched, and the
+  engine becomes lendable only once E1 is empty.
+* The choice of engine is made from the registered counts, owners and enables of the cycle in
+  which the first beat moves to E2. A queue whose chosen E2 register is busy waits, and it does not
+  try another engine.
+* Each engine has its own round-robin pointer, which moves past the queue granted on a loan and
+  does not move when a queue uses its home engine.
+* The egress register keeps the engine number of its beat, because the records have popped by the
+  time the last beat leaves and the count must still be released.
+* A write of 0 while a re-enable is pending, which cancels it, is left out. It leads to a state
+  that a plain disable reaches as well.
+
+What the models leave out
+-------------------------
+
+* The RTL makes its choice one cycle before the beat moves, from the state that it expects after
+  the edge. This look-ahead and its guards are not modelled, so the cluster bench must cover it,
+  in particular with the tests in ``tests/cases/protocol/``.
+* Four queues, a capacity of 32 and records of 128 and 32 entries. The pipeline model has two
+  queues and a capacity of one, so the round-robin and the loan to an engine that already holds
+  the borrower's messages are checked only in the message model.
+* The bytes of a message, errors, split fields and nesting. An engine is one register with a random
+  delay.
+* Core reset, hclk reset and the crossing of CTRL. A CTRL write is seen by the core from the cycle
+  after it lands, at any cycle.
+* More than one port stalled for good at a time, and a port that stalls and recovers other than
+  through a random ``egr_ready``.
+* Starvation under unfair arbitration, beyond the bounded check on loans.
