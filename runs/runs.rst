@@ -1,0 +1,100 @@
+Runs
+====
+
+One row for each run that decided something. Hold, overflow and DRC are blank until the flow
+reaches the clock tree and routing. The record of each run is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 9 9 7 9 7 11 20
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis
+     - engine
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 6,055.6
+     - ``trial_synthesis.rst``
+   * - first synthesis
+     - cluster
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``trial_synthesis.rst``
+   * - lane width trial
+     - engine
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 6,031 to 6,180
+     - ``trial_synthesis.rst``
+   * - engine, first
+     - engine
+     - placement
+     - -130.1
+     - -3,938
+     -
+     -
+     -
+     - 6,823
+     - ``placement.rst``
+   * - engine, sized from the skid
+     - engine
+     - placement
+     - +39.7
+     - 0
+     -
+     -
+     -
+     -
+     - ``placement.rst``
+   * - engine, width 12
+     - engine
+     - placement
+     - +34.3
+     - 0
+     -
+     -
+     -
+     -
+     - ``placement.rst``
+   * - cluster, first
+     - cluster
+     - placement
+     - -30.0
+     - -151
+     -
+     -
+     -
+     -
+     - ``placement.rst``
+   * - cluster, fixed
+     - cluster
+     - placement
+     - +35.7
+     - 0
+     -
+     -
+     -
+     - 58,708
+     - ``placement.rst``
