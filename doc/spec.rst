@@ -933,7 +933,7 @@ taken on the project's machine with 4 threads.
      - 1 or 2
      - pass
      - 3,668,928
-     - 126
+     - 127
    * - ``messages_2q_cap2_2beat``
      - 2
      - 2
@@ -947,7 +947,7 @@ taken on the project's machine with 4 threads.
      - 1 or 2
      - pass
      - 604,944
-     - 165
+     - 171
 
 The pipeline model with a capacity of two did not finish within 10 minutes (more than 2.8 million
 states before the liveness step), so it runs with a capacity of one.
