@@ -6,8 +6,8 @@ MODEL_TIMEOUT ?= 300
 PROTOCOL_DIR := model/protocol
 PROTOCOL_CHECK := MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) CC=$(CC) \
   sh $(PROTOCOL_DIR)/check.sh
-MESSAGES := $(PROTOCOL_DIR)/dispatch.m
-PIPELINE := $(PROTOCOL_DIR)/dispatch_pipeline.m
+PROTOCOL_MESSAGES := $(PROTOCOL_DIR)/dispatch.m
+PROTOCOL_PIPELINE := $(PROTOCOL_DIR)/dispatch_pipeline.m
 
 # Each run waits for the one before it, so that no more than
 # MODEL_THREADS threads run under make -j.
@@ -26,57 +26,57 @@ model-tools:
 	@command -v $(CC) > /dev/null || { echo "C compiler $(CC) is missing"; exit 1; }
 
 # Sizes that pass
-$(MODEL_BUILD)/messages_3q_cap2.summary: $(MESSAGES) $(PROTOCOL_DIR)/check.sh | model-tools
+$(MODEL_BUILD)/messages_3q_cap2.summary: $(PROTOCOL_MESSAGES) $(PROTOCOL_DIR)/check.sh model/protocol.mk | model-tools
 	$(PROTOCOL_CHECK) -D QUEUES=3 -D CAPACITY=2 -D MAX_BEATS=1 \
-	  $(MODEL_BUILD) messages_3q_cap2 $(MESSAGES) pass
+	  $(MODEL_BUILD) messages_3q_cap2 $(PROTOCOL_MESSAGES) pass
 
-$(MODEL_BUILD)/messages_3q_2beat.summary: $(MESSAGES) $(MODEL_BUILD)/messages_3q_cap2.summary
+$(MODEL_BUILD)/messages_3q_2beat.summary: $(PROTOCOL_MESSAGES) $(MODEL_BUILD)/messages_3q_cap2.summary
 	$(PROTOCOL_CHECK) -D QUEUES=3 -D CAPACITY=1 -D MAX_BEATS=2 \
-	  $(MODEL_BUILD) messages_3q_2beat $(MESSAGES) pass
+	  $(MODEL_BUILD) messages_3q_2beat $(PROTOCOL_MESSAGES) pass
 
-$(MODEL_BUILD)/messages_2q_cap2_2beat.summary: $(MESSAGES) $(MODEL_BUILD)/messages_3q_2beat.summary
+$(MODEL_BUILD)/messages_2q_cap2_2beat.summary: $(PROTOCOL_MESSAGES) $(MODEL_BUILD)/messages_3q_2beat.summary
 	$(PROTOCOL_CHECK) -D QUEUES=2 -D CAPACITY=2 -D MAX_BEATS=2 \
-	  $(MODEL_BUILD) messages_2q_cap2_2beat $(MESSAGES) pass
+	  $(MODEL_BUILD) messages_2q_cap2_2beat $(PROTOCOL_MESSAGES) pass
 
-$(MODEL_BUILD)/pipeline_2q.summary: $(PIPELINE) $(MODEL_BUILD)/messages_2q_cap2_2beat.summary
+$(MODEL_BUILD)/pipeline_2q.summary: $(PROTOCOL_PIPELINE) $(MODEL_BUILD)/messages_2q_cap2_2beat.summary
 	$(PROTOCOL_CHECK) -d off -D QUEUES=2 -D CAPACITY=1 -D ENGINE_DEPTH=1 \
-	  $(MODEL_BUILD) pipeline_2q $(PIPELINE) pass
+	  $(MODEL_BUILD) pipeline_2q $(PROTOCOL_PIPELINE) pass
 
 # Lending as first written, which must fail
-$(MODEL_BUILD)/messages_lend_while_pending.summary: $(MESSAGES) $(MODEL_BUILD)/pipeline_2q.summary
+$(MODEL_BUILD)/messages_lend_while_pending.summary: $(PROTOCOL_MESSAGES) $(MODEL_BUILD)/pipeline_2q.summary
 	$(PROTOCOL_CHECK) -D QUEUES=3 -D CAPACITY=2 -D MAX_BEATS=1 -D LEND_WHILE_PENDING=true \
-	  $(MODEL_BUILD) messages_lend_while_pending $(MESSAGES) "no loan while the re-enable is pending"
+	  $(MODEL_BUILD) messages_lend_while_pending $(PROTOCOL_MESSAGES) "no loan while the re-enable is pending"
 
-$(MODEL_BUILD)/pipeline_lend_while_pending.summary: $(PIPELINE) \
+$(MODEL_BUILD)/pipeline_lend_while_pending.summary: $(PROTOCOL_PIPELINE) \
   $(MODEL_BUILD)/messages_lend_while_pending.summary
 	$(PROTOCOL_CHECK) -d off -D QUEUES=2 -D CAPACITY=1 -D LEND_WHILE_PENDING=true \
-	  $(MODEL_BUILD) pipeline_lend_while_pending $(PIPELINE) "enabled queue's engine is not lent"
+	  $(MODEL_BUILD) pipeline_lend_while_pending $(PROTOCOL_PIPELINE) "enabled queue's engine is not lent"
 
 # A port stalled for good keeps its loans, so the re-enable needs its exception
-$(MODEL_BUILD)/messages_reenable_behind_stall.summary: $(MESSAGES) \
+$(MODEL_BUILD)/messages_reenable_behind_stall.summary: $(PROTOCOL_MESSAGES) \
   $(MODEL_BUILD)/pipeline_lend_while_pending.summary
 	$(PROTOCOL_CHECK) -D QUEUES=2 -D MAX_BEATS=2 \
 	  -e 's/^    !queue_enable\[q\] | enable_in_effect\[q\] | (count.*/    !queue_enable[q] | enable_in_effect[q];/' \
-	  $(MODEL_BUILD) messages_reenable_behind_stall $(MESSAGES) "re-enable takes effect"
+	  $(MODEL_BUILD) messages_reenable_behind_stall $(PROTOCOL_MESSAGES) "re-enable takes effect"
 
 # Broken protocols, to show that each check can fail
-$(MODEL_BUILD)/mutant_lend_enabled.summary: $(MESSAGES) \
+$(MODEL_BUILD)/mutant_lend_enabled.summary: $(PROTOCOL_MESSAGES) \
   $(MODEL_BUILD)/messages_reenable_behind_stall.summary
 	$(PROTOCOL_CHECK) -D QUEUES=2 -D MAX_BEATS=2 \
 	  -e 's/^  if enable_in_effect\[e\] then/  if false then/' \
-	  $(MODEL_BUILD) mutant_lend_enabled $(MESSAGES) "enabled queue's engine is not lent"
+	  $(MODEL_BUILD) mutant_lend_enabled $(PROTOCOL_MESSAGES) "enabled queue's engine is not lent"
 
-$(MODEL_BUILD)/mutant_ignore_owner.summary: $(MESSAGES) $(MODEL_BUILD)/mutant_lend_enabled.summary
+$(MODEL_BUILD)/mutant_ignore_owner.summary: $(PROTOCOL_MESSAGES) $(MODEL_BUILD)/mutant_lend_enabled.summary
 	$(PROTOCOL_CHECK) -D QUEUES=2 -D MAX_BEATS=2 \
 	  -e 's/owner\[e\] = q & count\[e\] < CAPACITY/count[e] < CAPACITY/' \
-	  $(MODEL_BUILD) mutant_ignore_owner $(MESSAGES) "engine takes a second queue's message"
+	  $(MODEL_BUILD) mutant_ignore_owner $(PROTOCOL_MESSAGES) "engine takes a second queue's message"
 
-$(MODEL_BUILD)/mutant_record_pop.summary: $(MESSAGES) $(MODEL_BUILD)/mutant_ignore_owner.summary
+$(MODEL_BUILD)/mutant_record_pop.summary: $(PROTOCOL_MESSAGES) $(MODEL_BUILD)/mutant_ignore_owner.summary
 	$(PROTOCOL_CHECK) -D QUEUES=2 -D MAX_BEATS=2 \
 	  -e 's/entry\[i\] := queue_record\[q\].entry\[i + 1\];/entry[i] := queue_record[q].entry[i];/' \
-	  $(MODEL_BUILD) mutant_record_pop $(MESSAGES) "queue record matches the queue's messages"
+	  $(MODEL_BUILD) mutant_record_pop $(PROTOCOL_MESSAGES) "queue record matches the queue's messages"
 
-$(MODEL_BUILD)/mutant_stalled_port_liveness.summary: $(MESSAGES) $(MODEL_BUILD)/mutant_record_pop.summary
+$(MODEL_BUILD)/mutant_stalled_port_liveness.summary: $(PROTOCOL_MESSAGES) $(MODEL_BUILD)/mutant_record_pop.summary
 	$(PROTOCOL_CHECK) -D QUEUES=2 -D MAX_BEATS=2 \
 	  -e 's/^    port\[q\].stalled | inflight\[q\] = 0;/    inflight[q] = 0;/' \
-	  $(MODEL_BUILD) mutant_stalled_port_liveness $(MESSAGES) "every message of a live port leaves"
+	  $(MODEL_BUILD) mutant_stalled_port_liveness $(PROTOCOL_MESSAGES) "every message of a live port leaves"
