@@ -169,3 +169,6 @@ ci-equivalence: $(BUILD)/ser_engine/eqcheck/passed
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# Protocol model of dispatch and ordering, run outside CI
+include model/protocol.mk
