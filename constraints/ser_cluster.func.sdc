@@ -98,5 +98,8 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[4]}]
 # Exception: the scan ports are sampled only in shift mode, where they have
 # 4.0 ns, so in functional operation their paths are not checked for setup.
 # Their hold checks stay.
+# The stitch connects scan_in only to scan flops' SI pins and scan_out only to
+# chain ends, and scan_en is held at 0 above, so no functional path starts or
+# ends at these ports. The engine's equivalence check proves this at its level.
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]

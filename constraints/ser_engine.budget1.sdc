@@ -67,5 +67,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # Exception: the scan ports are sampled only in shift mode, where they have
 # 4.0 ns, so in functional operation their paths are not checked for setup.
 # Their hold checks stay.
+# The equivalence check runs with scan_en at 0 and proves the stitched netlist
+# equal to the RTL, in which scan_in is unread and scan_out is 0, so no
+# functional path starts or ends at these ports.
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
