@@ -43,41 +43,43 @@ module ser_dispatch
   logic [QUEUES-1:0]     in_message;
   logic [QUEUES-1:0]     in_message_next;
   logic [QUEUES-1:0]     boundary;
-  logic [QUEUES-1:0]     accept_next;
+  logic [QUEUES-1:0]     accept_pushed;
+  logic [QUEUES-1:0]     accept_idle;
+  logic [QUEUES-1:0]     stay_on;
   logic [QUEUES-1:0]     push;
   logic [QUEUES-1:0]     pop;
   logic [QUEUES-1:0]     head_valid;
-  logic [QUEUES-1:0]     head_second;
   logic [QUEUES-1:0]     head_last;
   logic [BEAT_BITS-1:0]  head [QUEUES];
-  logic [QUEUES-1:0]     stay_valid;
-  logic [QUEUES-1:0]     after_valid;
   logic [QUEUES-1:0]     bound;
   logic [QUEUES-1:0]     lendable;
   logic [QUEUES-1:0]     foreign;
   logic [QUEUES-1:0]     foreign_take;
 
   // Engine state
-  logic [ENGINES-1:0]    take;
+  logic [QUEUES-1:0]     candidates [ENGINES];
   logic [ENGINES-1:0]    take_first;
+  logic [QUEUES-1:0]     pick [ENGINES];
+  logic [ENGINES-1:0]    take;
   logic [QUEUE_BITS-1:0] source [ENGINES];
+  logic [ENGINES-1:0]    pick_last;
   logic [ENGINES-1:0]    busy;
   logic [QUEUE_BITS-1:0] holder [ENGINES];
   logic [COUNT_BITS-1:0] count [ENGINES];
   logic [COUNT_BITS-1:0] count_left [ENGINES];
+  logic [COUNT_BITS-1:0] count_more [ENGINES];
   logic [QUEUE_BITS-1:0] turn [ENGINES];
   logic [ENGINES-1:0]    released;
   logic [ENGINES-1:0]    steering_valid;
+  logic [ENGINES-1:0]    room;
   logic [ENGINES-1:0]    move;
   logic [ENGINES-1:0]    first_move;
 
-  // Next grant if the engine's beat moves, and if it stays
-  logic [ENGINES-1:0]    moved_take;
+  // Next candidates if the engine's beat moves, and if it stays
+  logic [QUEUES-1:0]     moved_candidates [ENGINES];
   logic [ENGINES-1:0]    moved_first;
-  logic [QUEUE_BITS-1:0] moved_source [ENGINES];
-  logic [ENGINES-1:0]    held_take;
+  logic [QUEUES-1:0]     held_candidates [ENGINES];
   logic [ENGINES-1:0]    held_first;
-  logic [QUEUE_BITS-1:0] held_source [ENGINES];
 
   // Lendable engines as other engines see them
   logic [ENGINES-1:0]    safe_candidate [QUEUES];
@@ -85,19 +87,19 @@ module ser_dispatch
   // Queue buffers (E1)
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
     ser_skid #(
-      .WIDTH (BEAT_BITS)
+      .WIDTH         (BEAT_BITS)
     ) u_skid (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .in_valid    (ing_valid[q]),
-      .in_ready    (ing_ready[q]),
-      .in_data     ({ing_last[q], ing_data[q*IN_BITS +: IN_BITS]}),
-      .accept_next (accept_next[q]),
-      .out_valid   (head_valid[q]),
-      .out_data    (head[q]),
-      .out_pop     (pop[q]),
-      .out_second  (head_second[q])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .in_valid      (ing_valid[q]),
+      .in_ready      (ing_ready[q]),
+      .in_data       ({ing_last[q], ing_data[q*IN_BITS +: IN_BITS]}),
+      .accept_pushed (accept_pushed[q]),
+      .accept_idle   (accept_idle[q]),
+      .out_valid     (head_valid[q]),
+      .out_data      (head[q]),
+      .out_pop       (pop[q])
     );
 
     assign push[q] = ing_valid[q] & ing_ready[q];
@@ -109,17 +111,42 @@ module ser_dispatch
     enable_request <= queue_enable;
   end
 
-  // Move the granted beats into the steering registers
+  // Pick each engine's beat among the candidates that hold one, round-robin from the turn
+  always_comb begin
+    logic [QUEUES-1:0] offered;
+    logic              beaten;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      offered = candidates[e] & head_valid;
+      take[e] = |offered;
+      source[e] = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        beaten = 1'b0;
+        for (int j = 0; j < QUEUES; j++) begin
+          if (j != q && offered[j] &&
+              QUEUE_BITS'(QUEUE_BITS'(j) - turn[e]) < QUEUE_BITS'(QUEUE_BITS'(q) - turn[e])) begin
+            beaten = 1'b1;
+          end
+        end
+        pick[e][q] = offered[q] & !beaten;
+        if (pick[e][q]) begin
+          source[e] = QUEUE_BITS'(q);
+        end
+      end
+      pick_last[e] = |(pick[e] & head_last);
+    end
+  end
+
+  // Move the picked beats into the steering registers
+  // The engine's in_ready arrives late in the cycle, so it only frees the
+  // steering register for a beat that the registered candidates have chosen.
   always_comb begin
     pop = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      move[e] = take[e] & (!steering_valid[e] | in_ready[e]);
+      room[e] = !steering_valid[e] | in_ready[e];
+      move[e] = take[e] & room[e];
       first_move[e] = move[e] & take_first[e];
-      for (int q = 0; q < QUEUES; q++) begin
-        if (move[e] && source[e] == QUEUE_BITS'(q)) begin
-          pop[q] = 1'b1;
-        end
-      end
+      pop = pop | (pick[e] & {QUEUES{room[e]}});
     end
   end
 
@@ -132,17 +159,22 @@ module ser_dispatch
 
       // Disable at the ingress message boundary, enable once the home engine is our own
       if (queue_on[q]) begin
-        queue_on_next[q] = enable_request[q] | in_message_next[q];
+        stay_on[q] = enable_request[q];
       end else begin
-        queue_on_next[q] = enable_request[q] & !foreign[q] & !foreign_take[q];
+        stay_on[q] = enable_request[q] & !foreign[q] & !foreign_take[q];
       end
+      queue_on_next[q] = stay_on[q] | (queue_on[q] & in_message_next[q]);
+
+      // Accept beats while the queue stays on or a message is open, as if this beat is taken and as if not
+      accept_pushed[q] = stay_on[q] | !ing_last[q];
+      accept_idle[q] = stay_on[q] | in_message[q];
 
       if (!rst_n) begin
         in_message_next[q] = 1'b0;
         queue_on_next[q] = enable_request[q];
+        accept_pushed[q] = enable_request[q];
+        accept_idle[q] = enable_request[q];
       end
-
-      accept_next[q] = queue_on_next[q] | in_message_next[q];
 
       // Lend only a drained engine whose queue is off and not waiting to come back
       lendable[q] = !queue_on[q] & !enable_request[q] & !head_valid[q] & !in_message[q];
@@ -154,18 +186,17 @@ module ser_dispatch
     in_message <= in_message_next;
   end
 
-  // Queue and engine views that do not wait for the engines' ready
+  // Queue and engine views for the next choice
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       count_left[e] = count[e] - COUNT_BITS'(released[e]);
+      count_more[e] = count_left[e] + 1'b1;
     end
 
     for (int q = 0; q < QUEUES; q++) begin
-      stay_valid[q] = head_valid[q] | push[q];
-      after_valid[q] = head_second[q] | push[q];
       bound[q] = 1'b0;
       for (int e = 0; e < ENGINES; e++) begin
-        if ((take[e] && source[e] == QUEUE_BITS'(q)) || (busy[e] && holder[e] == QUEUE_BITS'(q))) begin
+        if (pick[e][q] || (busy[e] && holder[e] == QUEUE_BITS'(q))) begin
           bound[q] = 1'b1;
         end
       end
@@ -180,38 +211,31 @@ module ser_dispatch
     end
   end
 
-  // Grant each engine's next beat twice, as if this cycle's beat moves and as if it stays.
-  // The engine's in_ready then only picks one, since its budget leaves one gate after that pin.
+  // Choose each engine's next candidates twice, as if this cycle's beat moves and as if it stays.
+  // The choice does not wait for the ingress valid, because the pick in the next cycle passes over
+  // candidates whose queue holds no beat by then.
   always_comb begin
     logic [COUNT_BITS-1:0] own_count;
     logic [QUEUE_BITS-1:0] own_holder;
-    logic [QUEUE_BITS-1:0] own_turn;
     logic [QUEUES-1:0]     request;
     logic [COUNT_BITS-1:0] home_count;
     logic                  home_room;
     logic                  lower_taken;
     logic                  own_candidate;
-    logic [QUEUES-1:0]     beaten;
-    logic                  granted;
-    logic [QUEUE_BITS-1:0] winner;
+    logic                  wanted;
 
     for (int e = 0; e < ENGINES; e++) begin
       for (int outcome = 0; outcome < 2; outcome++) begin
         // Take this engine's state after the edge
         if (outcome == 1) begin
-          own_count = count_left[e] + COUNT_BITS'(take_first[e]);
+          own_count = take_first[e] ? count_more[e] : count_left[e];
           own_holder = take_first[e] ? source[e] : holder[e];
-          own_turn = turn[e];
-          if (take_first[e] && source[e] != QUEUE_BITS'(e)) begin
-            own_turn = source[e] + 1'b1;
-          end
         end else begin
           own_count = count_left[e];
           own_holder = holder[e];
-          own_turn = turn[e];
         end
 
-        // Collect the queues whose next message wants this engine
+        // Collect the queues whose next message may use this engine
         for (int q = 0; q < QUEUES; q++) begin
           home_count = (q == e) ? own_count : count_left[q];
           home_room = home_count < COUNT_BITS'(ENGINE_MESSAGES);
@@ -225,78 +249,53 @@ module ser_dispatch
                           ((own_count == '0) ||
                            (own_holder == QUEUE_BITS'(q) && own_count < COUNT_BITS'(ENGINE_MESSAGES)));
 
-          if (outcome == 1 && source[e] == QUEUE_BITS'(q)) begin
-            request[q] = after_valid[q] && head_last[q];
+          if (outcome == 1 && pick[e][q]) begin
+            wanted = 1'b1;
           end else begin
-            request[q] = !bound[q] && stay_valid[q] && boundary[q];
+            wanted = !bound[q] && boundary[q];
           end
-          request[q] = request[q] && (home_room ? (q == e) : (own_candidate && !lower_taken));
-        end
-
-        // Grant round-robin from the turn, with the requests as late inputs
-        for (int q = 0; q < QUEUES; q++) begin
-          beaten[q] = 1'b0;
-          for (int j = 0; j < QUEUES; j++) begin
-            if (j != q && request[j] &&
-                QUEUE_BITS'(QUEUE_BITS'(j) - own_turn) < QUEUE_BITS'(QUEUE_BITS'(q) - own_turn)) begin
-              beaten[q] = 1'b1;
-            end
-          end
-        end
-        granted = |request;
-        winner = source[e];
-        for (int q = 0; q < QUEUES; q++) begin
-          if (request[q] && !beaten[q]) begin
-            winner = QUEUE_BITS'(q);
-          end
+          request[q] = wanted && (home_room ? (q == e) : (own_candidate && !lower_taken));
         end
 
         if (outcome == 1) begin
-          if (!head_last[source[e]]) begin
-            moved_take[e] = after_valid[source[e]];
+          if (!pick_last[e]) begin
+            moved_candidates[e] = pick[e];
             moved_first[e] = 1'b0;
-            moved_source[e] = source[e];
           end else begin
-            moved_take[e] = granted;
+            moved_candidates[e] = request;
             moved_first[e] = 1'b1;
-            moved_source[e] = winner;
           end
         end else begin
           if (take[e]) begin
-            held_take[e] = 1'b1;
+            held_candidates[e] = pick[e];
             held_first[e] = take_first[e];
-            held_source[e] = source[e];
           end else if (busy[e]) begin
-            held_take[e] = stay_valid[holder[e]];
+            held_candidates[e] = QUEUES'(1) << holder[e];
             held_first[e] = 1'b0;
-            held_source[e] = holder[e];
           end else begin
-            held_take[e] = granted;
+            held_candidates[e] = request;
             held_first[e] = 1'b1;
-            held_source[e] = winner;
           end
         end
       end
     end
   end
 
-  // Register the grants and the engine state
+  // Register the candidates and the engine state
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
       if (!rst_n) begin
-        take[e] <= 1'b0;
+        candidates[e] <= '0;
         take_first[e] <= 1'b1;
-        source[e] <= QUEUE_BITS'(e);
         busy[e] <= 1'b0;
         holder[e] <= QUEUE_BITS'(e);
         count[e] <= '0;
         turn[e] <= '0;
       end else begin
-        take[e] <= move[e] ? moved_take[e] : held_take[e];
+        candidates[e] <= move[e] ? moved_candidates[e] : held_candidates[e];
         take_first[e] <= move[e] ? moved_first[e] : held_first[e];
-        source[e] <= move[e] ? moved_source[e] : held_source[e];
         if (move[e]) begin
-          busy[e] <= !head_last[source[e]];
+          busy[e] <= !pick_last[e];
         end
         if (first_move[e]) begin
           holder[e] <= source[e];
@@ -304,7 +303,7 @@ module ser_dispatch
             turn[e] <= source[e] + 1'b1;
           end
         end
-        count[e] <= count_left[e] + COUNT_BITS'(first_move[e]);
+        count[e] <= first_move[e] ? count_more[e] : count_left[e];
       end
     end
   end
@@ -332,6 +331,7 @@ module ser_dispatch
   // Steering registers (E2)
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     logic                 steering_clk;
+    logic [BEAT_BITS-1:0] chosen;
     logic [BEAT_BITS-1:0] steering;
 
     always_ff @(posedge clk) begin
@@ -349,8 +349,15 @@ module ser_dispatch
       .gated_clk   (steering_clk)
     );
 
+    always_comb begin
+      chosen = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        chosen = chosen | ({BEAT_BITS{pick[e][q]}} & head[q]);
+      end
+    end
+
     always_ff @(posedge steering_clk) begin
-      steering <= head[source[e]];
+      steering <= chosen;
     end
 
     assign in_valid[e] = steering_valid[e];

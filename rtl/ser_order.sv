@@ -56,24 +56,22 @@ module ser_order
 
   // Receive registers with skid entries
   for (genvar e = 0; e < ENGINES; e++) begin : g_receive
-    // verilator lint_off PINCONNECTEMPTY
     ser_skid #(
-      .WIDTH (BEAT_BITS)
+      .WIDTH         (BEAT_BITS)
     ) u_skid (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .in_valid    (out_valid[e]),
-      .in_ready    (out_ready[e]),
-      .in_data     ({out_error[e], out_last[e], out_bytes[e*SLICE_COUNT_BITS +: SLICE_COUNT_BITS],
-                     out_data[e*OUT_BITS +: OUT_BITS]}),
-      .accept_next (1'b1),
-      .out_valid   (receive_valid[e]),
-      .out_data    (receive[e]),
-      .out_pop     (receive_pop[e]),
-      .out_second  ()
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .in_valid      (out_valid[e]),
+      .in_ready      (out_ready[e]),
+      .in_data       ({out_error[e], out_last[e], out_bytes[e*SLICE_COUNT_BITS +: SLICE_COUNT_BITS],
+                       out_data[e*OUT_BITS +: OUT_BITS]}),
+      .accept_pushed (1'b1),
+      .accept_idle   (1'b1),
+      .out_valid     (receive_valid[e]),
+      .out_data      (receive[e]),
+      .out_pop       (receive_pop[e])
     );
-    // verilator lint_on PINCONNECTEMPTY
 
     assign receive_last[e] = receive[e][OUT_BITS + SLICE_COUNT_BITS];
   end

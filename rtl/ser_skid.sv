@@ -11,13 +11,13 @@ module ser_skid #(
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
-  input  logic             accept_next,
+  input  logic             accept_pushed,
+  input  logic             accept_idle,
 
   // Receiver side
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
-  input  logic             out_pop,
-  output logic             out_second
+  input  logic             out_pop
 );
 
   logic [1:0]       count;
@@ -44,9 +44,15 @@ module ser_skid #(
   end
 
   // Raise ready only while an entry stays free after this edge
+  // The sender's valid and the receiver's pop both arrive late in the cycle,
+  // so they only choose between terms that are known earlier.
   always_ff @(posedge clk) begin
     count <= count_next;
-    ready_flop <= (count_next != 2'd2) & accept_next;
+    if (push) begin
+      ready_flop <= accept_pushed & (out_pop | (count == 2'd0) | !rst_n);
+    end else begin
+      ready_flop <= accept_idle & (out_pop | (count != 2'd2) | !rst_n);
+    end
   end
 
   // Gate ready with the synchronized reset, which falls before the next edge
@@ -91,7 +97,6 @@ module ser_skid #(
   end
 
   assign out_valid = (count != 2'd0);
-  assign out_second = (count == 2'd2);
   assign out_data = entry[read_pointer];
 
 endmodule
