@@ -540,7 +540,9 @@ Dispatch and ordering
 Dispatch (``ser_dispatch``) assigns a message to an engine at the message's first beat. The
 choice is made one cycle before the beat moves from E1 to E2, from registered state, so there is no
 idle cycle between messages while a queue stays on one engine, and one idle cycle when a queue
-moves to another engine (home to lent, or back). It follows these rules:
+moves to another engine (home to lent, or back). A choice stands until its beat moves, so a first
+beat that was given a lent engine goes there even if the home engine frees a place in the meantime.
+It follows these rules:
 
 #. ``CTRL.QUEUE_EN[q]`` enables queue q. A disabled queue accepts nothing. If you disable a queue
    in mid-message, it finishes that message, and the disable takes effect at its next message
