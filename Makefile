@@ -152,6 +152,33 @@ check_cluster: $(BUILD)/ser_cluster/7_detail.odb
 	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_cluster/reports/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/ser_cluster/reports/check_floorplan.txt; exit $$status
 
+# Scan shift through every chain of both stitched levels, then once on a netlist with two chains crossed
+.PHONY: scan-shift
+scan-shift: $(BUILD)/ser_engine/7_detail.odb $(BUILD)/ser_cluster/7_detail.odb
+	@status=0; python3 scripts/scan_shift.py || status=1; \
+	  mkdir -p $(BUILD)/checks/scan/crossed; \
+	  python3 tests/cases/scan_crossed_chains.py $(BUILD)/ser_engine/7_detail.v $(BUILD)/ser_engine/reports/scan_chains.txt \
+	    $(BUILD)/checks/scan/crossed/ser_engine.v || exit 1; \
+	  python3 scripts/scan_shift.py --level ser_engine --netlist $(BUILD)/checks/scan/crossed/ser_engine.v \
+	    --out $(BUILD)/checks/scan/crossed > $(BUILD)/checks/scan/crossed/run.log 2>&1; \
+	  if [ $$? -eq 1 ] && grep -q 'failed in the simulation' $(BUILD)/checks/scan/crossed/run.log; then \
+	    echo "crossed chains rejected:"; grep -E '^scan_shift: FAIL ser_engine' $(BUILD)/checks/scan/crossed/run.log; \
+	  else echo "the scan shift check did not reject crossed chains, see $(BUILD)/checks/scan/crossed/run.log"; status=1; fi; \
+	  exit $$status
+
+# Four-state reset of both levels in RTL and after synthesis, then once on an egress flag without its reset
+.PHONY: four-state
+four-state: $(BUILD)/ser_engine/synth/ser_engine.v $(BUILD)/ser_cluster/synth/ser_cluster.v
+	@status=0; python3 scripts/four_state.py || status=1; \
+	  mkdir -p $(BUILD)/checks/four_state; \
+	  python3 scripts/four_state.py --level ser_cluster --view rtl --patch tests/cases/ser_order_no_last_reset.patch \
+	    --out $(BUILD)/checks/four_state/no_last_reset > $(BUILD)/checks/four_state/no_last_reset.log 2>&1; \
+	  if [ $$? -eq 1 ] && grep -q 'unknown after reset: egr_last' $(BUILD)/checks/four_state/no_last_reset.log; then \
+	    echo "egress flag without its reset rejected:"; grep -E '^four_state: FAIL ser_cluster' $(BUILD)/checks/four_state/no_last_reset.log; \
+	  else echo "the four-state check did not reject the egress flag without its reset, see $(BUILD)/checks/four_state/no_last_reset.log"; \
+	    status=1; fi; \
+	  exit $$status
+
 # Early sign-off of the placed levels
 early: $(BUILD)/ser_engine/7_detail.odb $(BUILD)/ser_cluster/7_detail.odb
 	signoff run signoff/ser_engine.toml --early $(BUILD)/ser_engine/7_detail.def
