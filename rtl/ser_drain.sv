@@ -81,6 +81,10 @@ module ser_drain
   logic [FIFO_COUNT_BITS-1:0]    fifo_count_q;
   logic                          out_valid_q;
   logic [BEAT_BITS-1:0]          out_beat_q;
+  logic [BEAT_BITS-1:0]          out_next;
+  logic                          out_take;
+  logic [BEAT_BITS-OUT_BITS-1:0] out_control_q;
+  logic [OUT_BITS-1:0]           out_data_q;
   logic                          evt_message_q;
   logic                          evt_error_q;
 
@@ -241,11 +245,27 @@ module ser_drain
     end
   end
 
+  // Reset the beat's last, error and count fields, and load only a real beat
+  // The data register behind it is not reset, so an idle load would make
+  // out_last, out_error and out_bytes unknown until the first message.
+  assign out_next = fifo_count_q != '0 ? fifo_q[fifo_head_q] : data_beat_q;
+  assign out_take = out_load && (fifo_count_q != '0 || data_valid_q);
+
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_beat_q <= fifo_count_q != '0 ? fifo_q[fifo_head_q] : data_beat_q;
+    if (!rst_n) begin
+      out_control_q <= '0;
+    end else if (out_take) begin
+      out_control_q <= out_next[BEAT_BITS-1:OUT_BITS];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (out_take) begin
+      out_data_q <= out_next[OUT_BITS-1:0];
+    end
+  end
+
+  assign out_beat_q = {out_control_q, out_data_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
