@@ -55,6 +55,10 @@ step "engine equivalence" make ci-equivalence
 # Place the cluster on the engine's abstract
 step "cluster synthesis and placement" make cluster
 
+# Flush every scan chain and check the control outputs after reset
+step "scan shift simulation" make scan-shift
+step "four-state reset simulation" make four-state
+
 # Hold each level's constraints to its limits
 step "engine early sign-off" signoff_step engine_early signoff/ser_engine.toml \
     --early build/ser_engine/7_detail.def --out build/signoff/ci_engine_early
