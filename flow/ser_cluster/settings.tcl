@@ -50,17 +50,26 @@ set settings(pin_groups) {
 
 # Power grid
 # M8 and M9 cover the die, and the M9 straps are the supply pins under the
-# bumps. M7 lands on the engines' M6 supply straps every
-# 20 um, and the spine and channels get the engine's own rails and straps.
+# bumps. VDD and VSS bumps each stand on a 50 um grid, the two grids 25 um
+# apart in x and y, so an M9 pitch of 10 um puts one strap of each bump's own
+# net under its centre. M7 lands on the engines' M6 supply straps every 20 um
+# for each net, and the spine and channels get the engine's own rails and
+# straps.
 set settings(grid_script) ser_cluster/grid.tcl
 set settings(rail_width) 0.018
 set settings(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set settings(m6_strap) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set settings(m7_strap) {width 0.544 spacing 0.192 pitch 20.0 offset 2.0}
-set settings(m8_strap) {width 1.6 spacing 1.0 pitch 20.0 offset 4.0}
-set settings(m9_strap) {width 1.6 spacing 1.0 pitch 20.0 offset 4.0}
+set settings(m8_strap) {width 1.6 pitch 10.0}
+set settings(m9_strap) {width 1.6 pitch 10.0}
+set settings(landing_strap) {width 0.544 pitch 20.0 clearance 2.0}
+set settings(m6_m7_cut_pitch) 0.078
+set settings(m8_m9_cut_pitch) 0.114
 set settings(supply_pin_layer) M9
-set settings(engine_grid_halo) 0.0
+set settings(bump_pitch) 50.0
+set settings(bump_origin) {VDD {25.0 25.0} VSS {50.0 50.0}}
+set settings(bump_pad) 16.0
+set settings(bump_point_step) 2.0
 
 # Scan
 # Chains 0 to 3 run on clk and chain 4 on hclk. The engines' chains pass
