@@ -48,7 +48,7 @@ define check_log
 	@if grep -E '$(LAYOUT_SDC_MISS)' $(1); then echo "constraint matches nothing, see $(1)"; exit 1; fi
 endef
 
-.PHONY: all engine abstract cluster ci ci-layout ci-flow ci-floorplan ci-equivalence synth eqcheck check_floorplan check_cluster \
+.PHONY: all engine abstract final cluster ci ci-layout ci-flow ci-floorplan ci-equivalence synth eqcheck check_floorplan check_cluster \
   early pictures clean FORCE
 all: engine
 
@@ -88,6 +88,19 @@ $(foreach level,$(LEVELS),\
   $(foreach index,2 3 4 5 6 7,\
     $(eval $(call stage_rules,$(level),$(word $(index),$(STAGES)),$(BUILD)/$(level)/$(word $(shell expr $(index) - 1),$(STAGES)).odb))))
 
+# Clock tree, routing and finish of the engine, each on the stage before
+ROUTE_STAGES := 8_cts 9_groute 10_route 11_finish
+8_cts_SCRIPT := cts
+8_cts_FROM := 7_detail
+9_groute_SCRIPT := global_route
+9_groute_FROM := 8_cts
+10_route_SCRIPT := route
+10_route_FROM := 9_groute
+11_finish_SCRIPT := finish
+11_finish_FROM := 10_route
+$(foreach stage,$(ROUTE_STAGES),\
+  $(eval $(call stage_rules,ser_engine,$(stage),$(BUILD)/ser_engine/$($(stage)_FROM).odb)))
+
 # Equivalence of the placed netlist with the RTL
 define equivalence_rules
 $(BUILD)/$(1)/stamps/eqcheck.hash: $(BUILD)/$(1)/7_detail.odb $(BUILD)/$(1)/synth/$(1).v $$($(1)_SOURCES) \
@@ -106,6 +119,24 @@ $(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/stamps/eqcheck.hash
 	@touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+# Stream of the finished engine
+# KLayout merges the cells' layouts into the final DEF with the platform's layer
+# map and keeps them as instances. The SRAM model has no layout, so its cell
+# stays empty and the sign-off takes it as a black box.
+ENGINE_FINAL := $(BUILD)/ser_engine/final
+ENGINE_VTS := L R
+ENGINE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(ENGINE_VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeregfile_128x64.lef
+ENGINE_CELL_GDS := $(foreach vt,$(ENGINE_VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(ENGINE_FINAL)/ser_engine.gds: $(BUILD)/ser_engine/11_finish.odb
+	@echo "stream ser_engine"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(ENGINE_FINAL)/klayout.lyt --reference-dir $(ENGINE_FINAL) --lef-files $(ENGINE_LEFS)
+	@GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=ser_engine -rd in_def=$(ENGINE_FINAL)/ser_engine.def \
+	  -rd in_files="$(ENGINE_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ENGINE_FINAL)/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_FINAL)/stream.log 2>&1 \
+	  || (tail -20 $(ENGINE_FINAL)/stream.log; exit 1)
 
 # Abstract of the placed engine, one session per corner
 CORNER_slow := SS
@@ -132,6 +163,7 @@ $(BUILD)/%/7_detail.png: $(BUILD)/%/7_detail.odb flow/picture.tcl
 synth: $(BUILD)/ser_engine/synth/ser_engine.v
 engine: $(BUILD)/ser_engine/7_detail.odb
 abstract: $(ser_cluster_BLOCK_VIEWS)
+final: $(ENGINE_FINAL)/ser_engine.gds
 cluster: $(BUILD)/ser_cluster/7_detail.odb
 pictures: $(BUILD)/ser_engine/7_detail.png $(BUILD)/ser_cluster/7_detail.png
 eqcheck: $(BUILD)/ser_engine/eqcheck/passed

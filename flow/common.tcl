@@ -6,18 +6,20 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source $::env(FLOW_SETTINGS)
 
 # Read the timing views of one corner
-proc read_views {corner} {
+# With several corners defined, name the corner that the views serve.
+proc read_views {corner {scene ""}} {
   global platform settings
   set lib_dir $platform/lib/NLDM
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt $settings(vt) {
     foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
                    AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-      read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_[format $group $vt $corner]
     }
   }
-  read_liberty $lib_dir/fakeregfile_128x64.lib
+  read_liberty {*}$option $lib_dir/fakeregfile_128x64.lib
   foreach view $settings(block_views_$corner) {
-    read_liberty $view
+    read_liberty {*}$option $view
   }
 }
 
@@ -79,4 +81,49 @@ proc read_constraints {} {
   if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
     uplevel #0 [list source $::env(FLOW_HOOK)]
   }
+}
+
+# Open a stage at every timing corner of the settings
+# Repairs after the clock tree see setup and hold at all corners at once. The
+# constraints are read as behind a built tree unless the tree is yet to come.
+proc open_corners {stage {tree_built 1}} {
+  global build platform settings
+  define_corners {*}$settings(timing_corners)
+  foreach corner $settings(timing_corners) {
+    read_views $corner $corner
+  }
+  read_db $build/$stage.odb
+  set ::clock_tree_built $tree_built
+  read_constraints
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $settings(clock_wire_layer)
+  set_dont_use $settings(dont_use)
+  set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Report timing, clock and area of a stage at every corner
+proc report_corners {stage} {
+  global build settings
+  file mkdir $build/reports
+  set summary [open $build/reports/${stage}_summary.txt w]
+  foreach corner $settings(timing_corners) {
+    puts $summary [format "%s: setup wns %.1f ps, tns %.1f ps; hold wns %.1f ps, tns %.1f ps" $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+  foreach corner $settings(timing_corners) {
+    puts $summary "\nclock at $corner"
+    with_output_to_variable text [list report_clock_latency -scenes $corner -digits 1]
+    puts $summary [string trim $text]
+  }
+  puts $summary ""
+  with_output_to_variable text report_design_area
+  puts $summary [string trim $text]
+  close $summary
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $build/reports/${stage}_setup.txt
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $build/reports/${stage}_hold.txt
+  puts [exec cat $build/reports/${stage}_summary.txt]
 }

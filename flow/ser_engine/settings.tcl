@@ -63,3 +63,24 @@ set settings(scan_from_east) 1
 set settings(signal_layers) M2-M6
 set settings(clock_layers) M4-M6
 set settings(place_density) 0.62
+
+# Clock tree
+# Clock wires are priced on M5, where the tree's trunks run, in place of the
+# platform's mean over all layers. Setup is repaired at SS, hold at SS and FF.
+set settings(timing_corners) {SS FF}
+set settings(clock_wire_layer) M5
+set settings(clock_max_skew) 40
+set settings(sram_clock_pins) {rclk wclk}
+set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_R
+set settings(hold_margin) 10
+set settings(hold_cells) {HB*}
+set settings(hold_buffer_percent) 40
+
+# Routing
+# Signals route on M2 to M6 and reach the cells' M1 pins from there. M7 stays
+# free for the cluster.
+set settings(route_adjustment) 0.25
+set settings(sram_pin_keepout) {0.1 0.06}
+
+# Finish
+set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,32 @@
+# Detailed route
+source [file join [file dirname [info script]] common.tcl]
+open_corners 9_groute
+
+# Route on the engine's layers
+lassign [split $settings(signal_layers) -] bottom_layer top_layer
+detailed_route -output_drc $build/reports/10_route_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+# Free M5 over the SRAM pins again
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq [[ord::get_db_tech] findLayer M5]} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+# Check the antennas
+# ASAP7's technology LEF has no antenna rules and the kit has no diode cell,
+# so a violation here can only be a fault of the flow.
+set antennas [check_antennas -report_file $build/reports/10_route_antennas.txt]
+if {$antennas} {
+  flow_error "$antennas antenna violations, see $build/reports/10_route_antennas.txt"
+}
+
+# Save ahead of the extraction, which drops the router's patches
+save_stage 10_route
+
+# Time the extracted routes
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/10_route.spef
+read_spef $build/10_route.spef
+report_corners 10_route
