@@ -138,17 +138,27 @@ $(ENGINE_FINAL)/ser_engine.gds: $(BUILD)/ser_engine/11_finish.odb
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_FINAL)/stream.log 2>&1 \
 	  || (tail -20 $(ENGINE_FINAL)/stream.log; exit 1)
 
-# Abstract of the placed engine, one session per corner
+# Abstract of the engine, one session per corner
+# The views come from the finished engine when a goal asks for it or it is
+# built already, and from the placed engine otherwise, so that the cluster can
+# be placed before the engine is routed. A finished engine on disk is taken as
+# it stands and is not routed again for the cluster.
 CORNER_slow := SS
 CORNER_typical := TT
 CORNER_fast := FF
-$(BUILD)/ser_engine/stamps/abstract.hash: $(BUILD)/ser_engine/7_detail.odb flow/abstract.tcl $(FLOW_COMMON) \
+ABSTRACT_GOALS := abstract final
+ABSTRACT_STAGE := $(if $(filter $(ABSTRACT_GOALS),$(MAKECMDGOALS))$(wildcard $(BUILD)/ser_engine/11_finish.odb),11_finish,7_detail)
+ABSTRACT_INPUTS_7_detail := $(BUILD)/ser_engine/7_detail.odb
+ABSTRACT_INPUTS_11_finish := $(if $(filter $(ABSTRACT_GOALS),$(MAKECMDGOALS)),$(BUILD)/ser_engine/11_finish.odb) \
+  $(ENGINE_FINAL)/ser_engine.def $(ENGINE_FINAL)/ser_engine.spef
+$(BUILD)/ser_engine/stamps/abstract.hash: $(ABSTRACT_INPUTS_$(ABSTRACT_STAGE)) flow/abstract.tcl $(FLOW_COMMON) \
     constraints/ser_engine.func.sdc $(wildcard constraints/ser_engine.budget*.sdc) FORCE
 	$(stamp)
 
 $(VIEWS)/ser_engine_%.lib: $(BUILD)/ser_engine/stamps/abstract.hash
 	FLOW_LEVEL=ser_engine FLOW_BUILD=$(BUILD)/ser_engine FLOW_SETTINGS=flow/ser_engine/settings.tcl \
-	FLOW_SDC=constraints/ser_engine.func.sdc FLOW_CORNER=$(CORNER_$*) \
+	FLOW_SDC=constraints/ser_engine.func.sdc FLOW_CORNER=$(CORNER_$*) FLOW_STAGE=$(ABSTRACT_STAGE) \
+	FLOW_SPEF=$(if $(filter 11_finish,$(ABSTRACT_STAGE)),$(ENGINE_FINAL)/ser_engine.spef) \
 	  $(call layout,flow/abstract.tcl) > $(BUILD)/ser_engine/views_$*.log 2>&1 || (tail -20 $(BUILD)/ser_engine/views_$*.log; exit 1)
 
 $(VIEWS)/ser_engine.lef: $(VIEWS)/ser_engine_slow.lib
@@ -163,7 +173,7 @@ $(BUILD)/%/7_detail.png: $(BUILD)/%/7_detail.odb flow/picture.tcl
 synth: $(BUILD)/ser_engine/synth/ser_engine.v
 engine: $(BUILD)/ser_engine/7_detail.odb
 abstract: $(ser_cluster_BLOCK_VIEWS)
-final: $(ENGINE_FINAL)/ser_engine.gds
+final: $(ENGINE_FINAL)/ser_engine.gds $(ser_cluster_BLOCK_VIEWS)
 cluster: $(BUILD)/ser_cluster/7_detail.odb
 pictures: $(BUILD)/ser_engine/7_detail.png $(BUILD)/ser_cluster/7_detail.png
 eqcheck: $(BUILD)/ser_engine/eqcheck/passed

@@ -26,12 +26,21 @@ set output [open $model_sdc w]
 puts $output [join [model_lines $::env(FLOW_SDC)] \n]
 close $output
 
-# Read the placed block at one corner
+# Read the block at one corner
+# A routed block is timed on its extracted wires behind its clock tree, a
+# placed one on estimates with ideal clocks.
 read_views $corner
-read_db $build/7_detail.odb
-read_sdc $model_sdc
+read_db $build/$::env(FLOW_STAGE).odb
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$::env(FLOW_SPEF) ne ""} {
+  read_spef $::env(FLOW_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $model_sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $model_sdc
+  estimate_parasitics -placement
+}
 
 # Write the views
 write_timing_model -library_name ${level}_$view -cell_name $level $build/views/${level}_$view.lib
