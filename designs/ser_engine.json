@@ -44,7 +44,8 @@
       "+test=reset",
       "+test=rate128",
       "+test=workload",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=limits"
     ]
   },
   "spec": "doc/spec.rst",

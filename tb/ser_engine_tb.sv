@@ -14,6 +14,9 @@ module ser_engine_tb;
     int index;
     int beats_in;
     int beats_out;
+    bit steady;
+    int out_first;
+    int out_last;
   endclass
 
   // Ports
@@ -103,6 +106,15 @@ module ser_engine_tb;
   int idle_cycles = 0;
   int failures = 0;
   int failure_count[string];
+
+  // Messages whose egress must not pause once it starts
+  ser_message steady_list[$];
+
+  // Ingress beats taken in a window, which must form one run of cycles
+  bit intake_on = 0;
+  int unsigned intake_first = 0;
+  int unsigned intake_last = 0;
+  int intake_count = 0;
 
   // Rate window
   bit measure_on = 0;
@@ -281,6 +293,8 @@ module ser_engine_tb;
                      head.beats_in, head.message.in_beats.size()));
 
     // Retire the beat
+    if (head.beats_out == 0) head.out_first = cycle;
+    head.out_last = cycle;
     head.beats_out = head.beats_out + 1;
     beats_done += 1;
     bytes_done += longint'(expected.count);
@@ -296,6 +310,9 @@ module ser_engine_tb;
       if (expected.error) messages_error += 1;
       if (head.message.cut) messages_cut += 1;
       splits_finished += head.message.splits;
+      if (head.steady && head.out_last - head.out_first + 1 != head.beats_out)
+        fail("steady", $sformatf("message %0d: %0d beats left over %0d cycles with out_ready high",
+                       head.index, head.beats_out, head.out_last - head.out_first + 1));
       if (splits_seen < splits_finished)
         fail("split", $sformatf("message %0d left with %0d split pulses seen, %0d expected by now",
                        head.index, splits_seen, splits_finished));
@@ -309,10 +326,16 @@ module ser_engine_tb;
       sending_flight = new();
       sending_flight.message = sending;
       sending_flight.index = messages_queued;
+      foreach (steady_list[i]) if (steady_list[i] == sending) sending_flight.steady = 1;
       messages_queued += 1;
       flights.push_back(sending_flight);
     end
     splits_taken += sending.beat_split[sending_beat];
+    if (intake_on) begin
+      if (intake_count == 0) intake_first = cycle;
+      intake_last = cycle;
+      intake_count += 1;
+    end
     sending_flight.beats_in = sending_flight.beats_in + 1;
     sending_beat += 1;
   endtask
@@ -1015,6 +1038,193 @@ module ser_engine_tb;
     end
   endtask
 
+  // Open with a one-byte tag
+  function automatic op_t small_open();
+    return op_open(random_tag(rng, 1), 1);
+  endfunction
+
+  // Op of exactly 1 to 13 bytes
+  function automatic op_t exact_op(int length);
+    int tag_len;
+    logic [23:0] tag;
+    logic [63:0] value;
+    tag_len = length > 3 ? 3 : length - 1;
+    tag = random_tag(rng, tag_len);
+    value = rng.next();
+    if (length - tag_len <= 8) return op_chunk(value, length - tag_len, tag, tag_len);
+    if (length - tag_len == 9) value = (value >> 8) | (64'd1 << 56);
+    else value[63] = 1'b1;
+    return op_field(tag, tag_len, WTYPE_VARINT, value);
+  endfunction
+
+  task automatic run_limits();
+    ser_message message;
+    ser_message stream;
+    int depth;
+    int row_leads[3] = '{2, 0, 1};
+    int row_nests[3] = '{4, 8, 8};
+    int row_tags[3] = '{2, 2, 1};
+
+    // Fill the engine to 32 messages with out_ready low
+    // A new message is refused only once 32 are held and none is still open, so the beats taken
+    // here form one unbroken run, whichever message turns out to be the 32nd.
+    for (int count = 28; count <= 40; count++) begin
+      set_traffic(0, 1, 0, 1);
+      intake_on = 1;
+      intake_count = 0;
+      for (int i = 0; i < count; i++) begin
+        message = new();
+        add_full_ops(message, rng, 4);
+        send(message);
+      end
+      message = new();
+      add_full_ops(message, rng, 96);
+      send(message);
+      wait_cycles(count + 150);
+      intake_on = 0;
+      $display("%s: %0d short messages and a long one, %0d beats taken in cycles %0d to %0d with out_ready low",
+               test_name, count, intake_count, intake_first, intake_last);
+      if (intake_last - intake_first + 1 != intake_count)
+        fail("intake", $sformatf("%0d beats taken over %0d cycles with in_valid high and room for them",
+                       intake_count, intake_last - intake_first + 1));
+      set_traffic(0, 1, 100, 1);
+      wait_drained($sformatf("32-message limit after %0d short messages", count));
+    end
+
+    // Close three nests in each of three slices
+    // The lengths wait on the line still being filled, so nothing leaves the patch queue and a
+    // slice of three closes must already count toward its hold.
+    for (int shape = 0; shape < OPS_PER_BEAT; shape++) begin
+      for (int tag_len = 0; tag_len < 2; tag_len++) begin
+        message = new();
+        depth = shape == 0 ? NEST_DEPTH - 1 : NEST_DEPTH;
+        repeat (depth) message.add(op_open(random_tag(rng, tag_len), tag_len));
+        message.align();
+        for (int round = 0; round < 3; round++) begin
+          for (int lane = 0; lane < OPS_PER_BEAT; lane++) begin
+            if (lane == shape) message.add(op_open(24'd0, 0));
+            else message.add(op_close());
+          end
+          depth -= 2;
+        end
+        repeat (depth) message.add(op_close());
+        add_bytes(message, rng, rng.range(1, 80));
+        send(message);
+      end
+    end
+    set_traffic(0, 1, 100, 1);
+    wait_drained("three closes a slice");
+
+    // Hold the write port with patches while full rows arrive
+    // Four or eight lengths become writable at once, so the staging ring fills with lines that
+    // wait for their commit while the next slice is held.
+    for (int tag_len = 0; tag_len < 4; tag_len++) begin
+      for (int nests = 4; nests <= NEST_DEPTH; nests += 4) begin
+        for (int lead = 0; lead < 3; lead++) begin
+          message = new();
+          add_full_ops(message, rng, 5 * lead);
+          message.align();
+          repeat (nests) message.add(op_open(random_tag(rng, tag_len), tag_len));
+          repeat (nests) message.add(op_close());
+          add_full_ops(message, rng, 4 * 16);
+          send(message);
+        end
+      end
+    end
+
+    // End the reserved bytes on a row boundary
+    // Messages of 17 rows move the full ring through each of its four lines.
+    for (int shape = 0; shape < 3; shape++) begin
+      repeat (STAGING_LINES) begin
+        message = new();
+        add_full_ops(message, rng, row_leads[shape]);
+        message.align();
+        repeat (row_nests[shape]) message.add(op_open(random_tag(rng, row_tags[shape]), row_tags[shape]));
+        repeat (row_nests[shape]) message.add(op_close());
+        add_full_ops(message, rng, 4 * 16);
+        send(message);
+      end
+    end
+    set_traffic(0, 1, 100, 1);
+    wait_drained("patches against line commits");
+
+    // Meet the 32-byte pass limit from both sides
+    message = new();
+    for (int first = 8; first <= MAX_OP_BYTES; first++) begin
+      for (int second = 8; second <= MAX_OP_BYTES; second++) begin
+        for (int third = 8; third <= MAX_OP_BYTES; third++) begin
+          message.add(exact_op(first));
+          message.add(exact_op(second));
+          message.add(exact_op(third));
+          message.add(exact_op(rng.range(1, MAX_OP_BYTES)));
+          if (message.ops.size() == 4 * 64) begin
+            send(message);
+            message = new();
+          end
+        end
+      end
+    end
+    send(message);
+    set_traffic(10, 2, 90, 2);
+    wait_drained("pass limit");
+
+    // Raise nesting errors in each lane, with more events after them
+    for (int lane = 0; lane < OPS_PER_BEAT; lane++) begin
+      message = new();
+      for (int j = 0; j < lane; j++) message.add(exact_op(rng.range(1, LANE_BYTES)));
+      message.add(op_close());
+      for (int j = lane + 1; j < OPS_PER_BEAT; j++) begin
+        if (j % 2 == 0) message.add(small_open());
+        else message.add(op_close());
+      end
+      message.add(small_open());
+      add_bytes(message, rng, rng.range(1, 40));
+      message.add(op_close());
+      send(message);
+      message = new();
+      repeat (NEST_DEPTH) message.add(small_open());
+      message.align();
+      for (int j = 0; j < lane; j++) message.add(exact_op(rng.range(1, LANE_BYTES)));
+      message.add(small_open());
+      for (int j = lane + 1; j < OPS_PER_BEAT; j++) begin
+        if (j % 2 == 0) message.add(op_close());
+        else message.add(small_open());
+      end
+      repeat (NEST_DEPTH) message.add(op_close());
+      send(message);
+      send(random_message(rng, 10, 0, 0));
+    end
+    set_traffic(0, 1, 100, 1);
+    wait_drained("nesting errors inside a slice");
+
+    // Send an empty message with nothing after it
+    message = new();
+    send(message);
+    wait_drained("an empty message alone");
+
+    // Drain a plain message while the next one closes nests
+    // Only a length in the row being read may stop the drain, so the plain message leaves at one
+    // beat a cycle.
+    for (int round = 0; round < 3; round++) begin
+      set_traffic(0, 1, 0, 1);
+      stream = new();
+      add_full_ops(stream, rng, 4 * 64);
+      steady_list.push_back(stream);
+      send(stream);
+      message = new();
+      for (int i = 0; i < 60; i++) begin
+        message.add(small_open());
+        add_full_ops(message, rng, 1 + round);
+        message.add(op_close());
+        add_full_ops(message, rng, 1);
+      end
+      send(message);
+      wait_cycles(64 + 4 * round);
+      set_traffic(0, 1, 100, 1);
+      wait_drained($sformatf("plain message ahead of nests, round %0d", round));
+    end
+  endtask
+
   // Main
 
   initial begin
@@ -1039,6 +1249,7 @@ module ser_engine_tb;
         run_rate(MSG_MAX_BYTES, 12, "egress_bytes_per_cycle");
       end
       "random": run_random();
+      "limits": run_limits();
       default: fail("setup", $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
