@@ -443,6 +443,43 @@ module ser_cluster_tb;
       return op_open(short_tag_code(longint'(traffic.range(1, 15)), 2), 1);
     endfunction
 
+    // Op of exactly 1 to 13 bytes
+    function op_t sized_op(int length);
+      logic [23:0] tag;
+      int tag_len;
+      logic [63:0] value;
+      tag_len = length > 3 ? 3 : length - 1;
+      tag = short_tag_code(longint'(traffic.range(2048, 262143)), 0);
+      if (length - tag_len <= 8) return op_chunk(traffic.next(), length - tag_len, tag, tag_len);
+      value = traffic.next();
+      if (length - tag_len == 9) value = (value >> 8) | (64'd1 << 56);
+      else value[63] = 1'b1;
+      return op_field(tag, tag_len, WTYPE_VARINT, value);
+    endfunction
+
+    // Beats of 8- to 13-byte ops in lanes 0 to 2, which meet the 32-byte pass limit from both sides
+    function void pass_limit_messages(ref ser_message list[$]);
+      ser_message message;
+      message = new();
+      for (int first = 8; first <= MAX_OP_BYTES; first++) begin
+        for (int second = 8; second <= MAX_OP_BYTES; second++) begin
+          for (int third = 8; third <= MAX_OP_BYTES; third++) begin
+            message.add(sized_op(first));
+            message.add(sized_op(second));
+            message.add(sized_op(third));
+            message.add(sized_op(traffic.range(1, MAX_OP_BYTES)));
+            if (message.ops.size() == 4 * 64) begin
+              message.build();
+              list.push_back(message);
+              message = new();
+            end
+          end
+        end
+      end
+      message.build();
+      list.push_back(message);
+    endfunction
+
     // Messages at the limits of the message rules, spread over the queues by the caller
     function void corner_messages(ref ser_message list[$]);
       ser_message message;
@@ -525,9 +562,10 @@ module ser_cluster_tb;
 
       // Every lane wider than LANE_BYTES, and a tag of five bytes sent as a chunk
       message = new();
-      for (int i = 0; i < 16; i++)
+      for (int i = 0; i < 16; i++) begin
         tag = short_tag_code(longint'(traffic.range(2048, 262143)), 0);
         message.add(op_field(tag, 3, WTYPE_VARINT, ~value_of_width(traffic.range(1, 20))));
+      end
       long_tag = tag_code(longint'(300000000), 2);
       message.add(op_chunk(64'(long_tag), tag_length(longint'(300000000))));
       message.add(op_header(24'd0, 0, 64'd3));
@@ -1213,6 +1251,11 @@ module ser_cluster_tb;
       forbid[3] = 1'b0;
       settle_ctrl(4'hf);
       drain(4'hf, 20000);
+
+      // Send an empty message last on every queue
+      note("an empty message last on every queue");
+      for (int q = 0; q < QUEUES; q++) pending[q].push_back(empty_message());
+      drain(4'hf, 200);
     endtask
 
     // Lending of disabled queues' engines, competition for them and the pending re-enable
@@ -1340,6 +1383,63 @@ module ser_cluster_tb;
       if (winner[0] == winner[1])
         fail($sformatf("queue %0d won engine 2 twice in a row", winner[0]));
       settle_ctrl(4'hf);
+
+      // Lend each engine alone to each other queue
+      // Equal loans to one queue would hide a release counted against the wrong engine.
+      for (int q = 0; q < QUEUES; q++) begin
+        for (int lender = 0; lender < QUEUES; lender++) begin
+          if (lender == q) continue;
+          note($sformatf("queue %0d fills its engine and borrows engine %0d alone", q, lender));
+          settle_ctrl(4'hf & ~4'(1 << lender));
+          forbid[lender] = 1'b1;
+          accepted = '{0, 0, 0, 0};
+          ready_mode[q] = READY_LOW;
+          load(q, CAPACITY + 8, 1, 32, 0);
+          wait_accepted(q, CAPACITY + 8, 40 * CAPACITY, "home engine full and eight in the lent one");
+          cycles(20);
+          expect_status({20'd0, 4'(1 << lender), 4'd0, 4'hf & ~4'(1 << lender)}, 32'h0000_1fff,
+                        "one engine lent");
+          ready_mode[q] = READY_HIGH;
+          drain(4'(1 << q), 20000);
+          wait_status({20'd0, 4'd0, 4'd0, 4'hf & ~4'(1 << lender)}, 32'h0000_1fff,
+                      "the lent engine returned");
+          forbid[lender] = 1'b0;
+        end
+      end
+
+      // Lend three engines to one queue, the last one in part
+      for (int q = 0; q < QUEUES; q++) begin
+        note($sformatf("queue %0d alone, its port held until three engines are lent", q));
+        settle_ctrl(4'(1 << q));
+        for (int other = 0; other < QUEUES; other++) forbid[other] = other != q;
+        accepted = '{0, 0, 0, 0};
+        ready_mode[q] = READY_LOW;
+        load(q, 3 * CAPACITY + 8, 1, 32, 0);
+        wait_accepted(q, 3 * CAPACITY + 8, 60 * CAPACITY, "home engine and three lent engines");
+        cycles(20);
+        expect_status({20'd0, 4'(~(1 << q)), 4'd0, 4'(1 << q)}, 32'h0000_1fff,
+                      "three engines lent to one queue");
+        ready_mode[q] = READY_HIGH;
+        drain(4'(1 << q), 20000);
+        wait_status({20'd0, 4'd0, 4'd0, 4'(1 << q)}, 32'h0000_1fff, "every lent engine returned");
+        for (int other = 0; other < QUEUES; other++) forbid[other] = 1'b0;
+      end
+      settle_ctrl(4'hf);
+
+      // Fill every home engine with its port held
+      // Each takes exactly 32 messages once every loan has been returned.
+      note("every port held, each queue fills its own engine");
+      accepted = '{0, 0, 0, 0};
+      for (int q = 0; q < QUEUES; q++) begin
+        ready_mode[q] = READY_LOW;
+        load(q, CAPACITY + 4, 1, 32, 0);
+      end
+      cycles(20 * CAPACITY);
+      for (int q = 0; q < QUEUES; q++)
+        expect_accepted(q, CAPACITY, CAPACITY + 3, "home engine only, after the loans");
+      for (int q = 0; q < QUEUES; q++) ready_mode[q] = READY_HIGH;
+      drain(4'hf, 20000);
+      check_counters(1'b0);
     endtask
 
     // One port held low while the others stream, then a port that never recovers
@@ -1727,9 +1827,14 @@ module ser_cluster_tb;
     task run_random();
       logic [3:0] enables;
       ser_message corners[$];
-      note("messages at the limits of the message rules, spread over the queues");
+      note("messages at the limits of the message rules, and beats at the limit of a pass on every queue");
       corner_messages(corners);
       foreach (corners[i]) pending[i % QUEUES].push_back(corners[i]);
+      for (int q = 0; q < QUEUES; q++) begin
+        corners.delete();
+        pass_limit_messages(corners);
+        foreach (corners[i]) pending[q].push_back(corners[i]);
+      end
       for (int q = 0; q < QUEUES; q++) begin
         gap_percent[q] = 20;
         ready_mode[q] = READY_RANDOM;
