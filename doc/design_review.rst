@@ -145,9 +145,10 @@ S6 from a second pass over the fixed plan. A run named "engine bench" or "cluste
        each engine as it empties, until every engine holds that queue's messages and the cluster
        stops.
      - high
-     - Only an engine whose own queue is disabled is lendable, and a re-enable waits until the home
-       engine holds no other queue's message.
-     - cluster bench, runs test=stall and test=lending
+     - Only an engine whose own queue is disabled, with no re-enable pending, is lendable, and a
+       re-enable waits until the home engine holds no other queue's message.
+     - * the protocol model (make model)
+       * cluster bench, runs test=stall and test=lending
    * - S2
      - An AHB access accepted while the register block is in reset is lost but answered OKAY, so
        a write made as ``hresetn`` ends silently does nothing.
@@ -161,7 +162,7 @@ S6 from a second pass over the fixed plan. A run named "engine bench" or "cluste
      - high
      - Closed entries move to a separate patch queue of 8, and only open messages count toward the
        depth.
-     - engine bench, run test=nesting
+     - engine bench, runs test=nesting and test=limits
    * - S4
      - With two whole-message buffers, a message of fewer than about ten beats waits for a buffer
        to free, so short messages cannot keep four ops per cycle.
@@ -181,7 +182,7 @@ S6 from a second pass over the fixed plan. A run named "engine bench" or "cluste
      - The cluster's IR check must add each engine's current, but the plan states a figure only
        for the SRAMs.
      - medium
-     - Handled. The sign-off command takes each hardened engine's own power from the engine's
-       sign-off run by default, and the cluster's configuration names it. Each engine's figure is
-       its cells at workload activity plus 8 x 1.5 mW of SRAM.
+     - The sign-off command takes each hardened engine's own power from the engine's sign-off run
+       by default, and the cluster's configuration will name it. Each engine's figure is its cells
+       at workload activity plus 8 x 1.5 mW of SRAM. Not yet run.
      - the cluster's IR run and the engine's IR run, which come with the first full layout pass
