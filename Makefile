@@ -241,3 +241,4 @@ clean:
 
 # Protocol model of dispatch and ordering, run outside CI
 include model/protocol.mk
+include scripts/checks.mk

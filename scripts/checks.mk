@@ -1,0 +1,97 @@
+# Flat timing across both levels
+
+FLAT_BUILD := $(BUILD)/checks/flat
+
+# Inputs
+# Each level's netlist and parasitics come from its final layout. With
+# FLAT_ENGINE_STAGE or FLAT_CLUSTER_STAGE set to an earlier stage (7_detail,
+# 10_route), they are written from that stage's DEF instead: extracted where
+# it is routed, estimated from the placement where it is not.
+FLAT_ENGINE_STAGE ?= final
+FLAT_CLUSTER_STAGE ?= final
+flat_input = $(if $(filter final,$(2)),$(BUILD)/$(1)/final/$(1).$(3),$(FLAT_BUILD)/inputs/$(1).$(2).$(3))
+FLAT_INPUTS := FLAT_ENGINE_NETLIST=$(call flat_input,ser_engine,$(FLAT_ENGINE_STAGE),v) \
+  FLAT_ENGINE_SPEF=$(call flat_input,ser_engine,$(FLAT_ENGINE_STAGE),spef) \
+  FLAT_CLUSTER_NETLIST=$(call flat_input,ser_cluster,$(FLAT_CLUSTER_STAGE),v) \
+  FLAT_CLUSTER_SPEF=$(call flat_input,ser_cluster,$(FLAT_CLUSTER_STAGE),spef)
+FLAT_STAGE_INPUTS := $(filter $(FLAT_BUILD)/inputs/%,$(foreach input,$(FLAT_INPUTS),$(lastword $(subst =, ,$(input)))))
+FLAT_RUN := $(FLAT_BUILD)/$(FLAT_ENGINE_STAGE)-$(FLAT_CLUSTER_STAGE)
+
+# Clocks are ideal until the cluster has its tree
+FLAT_CLOCKS ?= $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_% 7_%,$(FLAT_CLUSTER_STAGE)),ideal,propagated)
+
+# Timing sessions run side by side on one thread each
+FLAT_SESSIONS := func/SS func/FF shift/SS shift/FF
+
+# Settings of every session
+# A setting written after these on the command line takes precedence.
+flat_env = $(FLAT_INPUTS) FLAT_CLOCKS=$(FLAT_CLOCKS)
+STA := sta -no_splash -threads 1 -exit
+
+$(FLAT_BUILD)/inputs/ser_engine.%.v $(FLAT_BUILD)/inputs/ser_engine.%.spef: $(BUILD)/ser_engine/%.def scripts/flat_parasitics.tcl
+	@mkdir -p $(@D)
+	@echo "netlist and parasitics of ser_engine $*"
+	@FLAT_DEF=$< FLAT_NETLIST=$(@D)/ser_engine.$*.v FLAT_SPEF=$(@D)/ser_engine.$*.spef \
+	  openroad -threads 4 -no_splash -exit scripts/flat_parasitics.tcl > $(@D)/ser_engine.$*.log 2>&1 \
+	  || (tail -5 $(@D)/ser_engine.$*.log; exit 1)
+
+# The engine's abstract is read as it stands, so that these checks never
+# rebuild it.
+$(FLAT_BUILD)/inputs/ser_cluster.%.v $(FLAT_BUILD)/inputs/ser_cluster.%.spef: $(BUILD)/ser_cluster/%.def scripts/flat_parasitics.tcl
+	@mkdir -p $(@D)
+	@echo "netlist and parasitics of ser_cluster $*"
+	@FLAT_DEF=$< FLAT_LEFS=$(VIEWS)/ser_engine.lef FLAT_NETLIST=$(@D)/ser_cluster.$*.v FLAT_SPEF=$(@D)/ser_cluster.$*.spef \
+	  openroad -threads 4 -no_splash -exit scripts/flat_parasitics.tcl > $(@D)/ser_cluster.$*.log 2>&1 \
+	  || (tail -5 $(@D)/ser_cluster.$*.log; exit 1)
+
+.PHONY: flat-timing
+
+# Flat timing of both levels in both modes at SS and FF, against the engine alone
+# Then once with the core clock at 600 ps in the cluster's constraints, once
+# with half of the engine's parasitics and once without the cluster's.
+flat-timing: $(FLAT_STAGE_INPUTS)
+	@echo "flat timing, engine $(FLAT_ENGINE_STAGE), cluster $(FLAT_CLUSTER_STAGE), $(FLAT_CLOCKS) clocks"
+	@rm -rf $(FLAT_RUN)/timing && mkdir -p $(FLAT_RUN)/timing
+	@status=0; start=$$(date +%s); \
+	for design in ser_engine ser_cluster; do \
+	  pids=""; \
+	  for session in $(FLAT_SESSIONS); do \
+	    mode=$${session%/*}; corner=$${session#*/}; out=$(FLAT_RUN)/timing/$${design}_$${mode}_$${corner}; \
+	    FLAT_DESIGN=$$design FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$out \
+	    FLAT_ALONE=$(FLAT_RUN)/timing/ser_engine_$${mode}_$${corner}/boundary.tsv \
+	      $(flat_env) $(STA) scripts/flat_timing.tcl > $(FLAT_RUN)/timing/$${design}_$${mode}_$${corner}.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for log in $(FLAT_RUN)/timing/$${design}_*.log; do \
+	    grep -E '^flat_timing: (PASS|FAIL)' $$log || echo "flat_timing: FAIL no verdict in $$log"; \
+	  done; \
+	done; \
+	for session in $(FLAT_SESSIONS); do \
+	  table=$(FLAT_RUN)/timing/ser_cluster_$${session%/*}_$${session#*/}/flat_timing.txt; \
+	  if [ -f $$table ]; then echo; cat $$table; fi; \
+	done; \
+	echo "flat timing took $$(( $$(date +%s) - start )) s, logs in $(FLAT_RUN)/timing"; \
+	rm -rf $(FLAT_RUN)/cases && mkdir -p $(FLAT_RUN)/cases; \
+	python3 tests/cases/truncated_spef.py $(lastword $(subst =, ,$(filter FLAT_ENGINE_SPEF=%,$(FLAT_INPUTS)))) \
+	  $(FLAT_RUN)/cases/truncated.spef || status=1; \
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(FLAT_RUN)/cases/short_period FLAT_SDC=tests/cases/ser_cluster.short_period.sdc \
+	FLAT_ALONE=$(FLAT_RUN)/timing/ser_engine_func_SS/boundary.tsv \
+	  $(flat_env) $(STA) scripts/flat_timing.tcl > $(FLAT_RUN)/cases/short_period.log 2>&1 & short=$$!; \
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(FLAT_RUN)/cases/truncated FLAT_ALONE=$(FLAT_RUN)/timing/ser_engine_func_SS/boundary.tsv \
+	  $(flat_env) FLAT_ENGINE_SPEF=$(FLAT_RUN)/cases/truncated.spef $(STA) scripts/flat_timing.tcl \
+	  > $(FLAT_RUN)/cases/truncated.log 2>&1 & truncated=$$!; \
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(FLAT_RUN)/cases/missing FLAT_ALONE=$(FLAT_RUN)/timing/ser_engine_func_SS/boundary.tsv \
+	  $(flat_env) FLAT_CLUSTER_SPEF=$(FLAT_RUN)/cases/none.spef $(STA) scripts/flat_timing.tcl \
+	  > $(FLAT_RUN)/cases/missing.log 2>&1 & missing=$$!; \
+	wait $$short; short=$$?; wait $$truncated; truncated=$$?; wait $$missing; missing=$$?; \
+	if [ $$short -eq 1 ] && grep -q 'miss: u_engine_.. ingress setup' $(FLAT_RUN)/cases/short_period.log; then \
+	  echo "core clock at 600 ps rejected:"; grep -m 4 -E 'miss: u_engine_.. ingress setup' $(FLAT_RUN)/cases/short_period.log; \
+	else echo "flat timing did not reject the core clock at 600 ps, see $(FLAT_RUN)/cases/short_period.log"; status=1; fi; \
+	if [ $$truncated -eq 1 ] && grep -q 'lack parasitics' $(FLAT_RUN)/cases/truncated.log; then \
+	  echo "half of the engine's parasitics rejected:"; grep -E '^flat_timing: FAIL' $(FLAT_RUN)/cases/truncated.log; \
+	else echo "flat timing did not reject half of the engine's parasitics, see $(FLAT_RUN)/cases/truncated.log"; status=1; fi; \
+	if [ $$missing -eq 1 ] && grep -q 'is missing' $(FLAT_RUN)/cases/missing.log; then \
+	  echo "missing cluster parasitics rejected:"; grep -E '^flat_timing: FAIL' $(FLAT_RUN)/cases/missing.log; \
+	else echo "flat timing did not reject missing cluster parasitics, see $(FLAT_RUN)/cases/missing.log"; status=1; fi; \
+	exit $$status
