@@ -32,6 +32,11 @@ module ser_cluster_tb;
   // Lag of a counter or STATUS read, in hclk periods
   localparam int SNAPSHOT_PERIODS = 12;
 
+  // Re-enable sweep: steps, and the clk cycle at which queue 1 starts to offer. Each pair of
+  // steps moves the CTRL write by one hclk period and the offer by one clk cycle in between.
+  localparam int SWEEP_STEPS = 12;
+  localparam int SWEEP_RELEASE_CYCLES = 12;
+
   // Ports of the cluster
   logic clk;
   logic rst_n;
@@ -149,6 +154,10 @@ module ser_cluster_tb;
   int accepted[QUEUES];
   bit took[QUEUES];
   bit aborted[QUEUES];
+  realtime accept_time[QUEUES][$];
+  int unforbid_queue;
+  int unforbid_port;
+  int unforbid_count;
 
   // Sinks
   ser_message expected[QUEUES][$];
@@ -638,9 +647,11 @@ module ser_cluster_tb;
 
       // Take the beat
       took[q] = 1'b1;
-      if (forbid[q]) fail($sformatf("queue %0d accepted a beat while it is disabled", q));
+      if (forbid[q])
+        fail($sformatf("queue %0d accepted a beat while it is disabled or pending", q));
       if (sending_beat[q] == 0) begin
         accepted[q]++;
+        accept_time[q].push_back($realtime);
         expected[q].push_back(sending[q]);
       end
       sending_beat[q]++;
@@ -900,6 +911,16 @@ module ser_cluster_tb;
         if (!core_reset_touches(item.start_time - lag, item.end_time) && item.rdata[12] !== 1'b0)
           fail($sformatf("STATUS reads 0x%08x with the core out of reset", item.rdata));
 
+        // Check that no enabled queue has its engine lent or its enable pending
+        for (int q = 0; q < QUEUES; q++) begin
+          if (item.rdata[q] === 1'b1 && item.rdata[8 + q] === 1'b1)
+            fail($sformatf("STATUS reads 0x%08x: queue %0d is enabled while engine %0d is lent",
+                           item.rdata, q, q));
+          if (item.rdata[q] === 1'b1 && item.rdata[4 + q] === 1'b1)
+            fail($sformatf("STATUS reads 0x%08x: queue %0d is enabled and pending at once",
+                           item.rdata, q));
+        end
+
         // With every queue enabled since reset nothing can be lent or pending
         if (!ctrl_changed && !core_reset_touches(item.start_time - lag, item.end_time) &&
             !fabric_reset_touches(item.start_time - lag, item.end_time) &&
@@ -1033,6 +1054,55 @@ module ser_cluster_tb;
     task write_ctrl(input logic [3:0] enables);
       reg_write(ADDR_CTRL, {28'd0, enables});
     endtask
+
+    task read_status(output ahb_transfer_t result);
+      bus(1'b1, ADDR_STATUS, TRANS_NONSEQ, 1'b0, SIZE_WORD, 32'(noise.next()), result);
+    endtask
+
+    // Read STATUS until it shows the value under the mask, and fail once the lag has run out
+    task expect_status_within(input logic [31:0] want, input logic [31:0] mask,
+                              input string what);
+      ahb_transfer_t result;
+      realtime deadline;
+      deadline = $realtime + SNAPSHOT_PERIODS * 2000 * ONE_PS;
+      do begin
+        read_status(result);
+        if ((result.rdata & mask) == (want & mask)) return;
+      end while (result.start_time <= deadline);
+      fail($sformatf("STATUS reads 0x%08x after %0d hclk periods, expected 0x%08x in 0x%08x (%s)",
+                     result.rdata, SNAPSHOT_PERIODS, want, mask, what));
+    endtask
+
+    // Read STATUS for as long as a rate window is open and compare every read
+    task hold_status(input logic [31:0] want, input logic [31:0] mask, input string what);
+      ahb_transfer_t result;
+      int reads;
+      reads = 0;
+      @(negedge clk);
+      #(1 * 1ps);
+      while (window_open) begin
+        read_status(result);
+        reads++;
+        if ((result.rdata & mask) != (want & mask))
+          fail($sformatf("STATUS reads 0x%08x, expected 0x%08x under mask 0x%08x (%s)",
+                         result.rdata, want, mask, what));
+      end
+      note($sformatf("STATUS held 0x%08x over %0d reads", want & mask, reads));
+    endtask
+
+    // Time at which port q sent its message number count since the core reset, or 0 before that
+    function realtime count_reached(int q, int count);
+      foreach (count_time[q][i]) if (count_value[q][i] == count) return count_time[q][i];
+      return 0;
+    endfunction
+
+    // Messages that queue q accepted up to a time
+    function int accepted_by(int q, realtime limit);
+      int total;
+      total = 0;
+      foreach (accept_time[q][i]) if (accept_time[q][i] <= limit) total++;
+      return total;
+    endfunction
 
     // Set CTRL and wait until the core shows it, with nothing pending or lent
     task settle_ctrl(input logic [3:0] enables);
@@ -1440,6 +1510,11 @@ module ser_cluster_tb;
       for (int q = 0; q < QUEUES; q++) ready_mode[q] = READY_HIGH;
       drain(4'hf, 20000);
       check_counters(1'b0);
+
+      reenable_behind_full_engine();
+      reenable_against_loan();
+      settle_ctrl(4'hf);
+      check_counters(1'b0);
     endtask
 
     // One port held low while the others stream, then a port that never recovers
@@ -1484,6 +1559,273 @@ module ser_cluster_tb;
       expect_status(32'h0000_0c03, 32'h0000_1fff, "engines 2 and 3 lent to the stalled queue");
       drain(4'h2, 20000);
       expect_accepted(0, 3 * CAPACITY, 3 * CAPACITY + 3, "queue 0 still stopped");
+      note($sformatf("queue 0 stays stopped with %0d messages held", expected[0].size()));
+
+      reenable_behind_stalled_port();
+    endtask
+
+    // Queue 0 re-enabled while engine 0 holds queue 2's messages and queue 2 keeps engine 2 full
+    task reenable_behind_full_engine();
+      logic [31:0] counts_before[64];
+      logic [31:0] counts_after[64];
+      int delivered_before[QUEUES];
+      ahb_transfer_t result;
+      logic [31:0] value;
+      realtime lag;
+      realtime left_at;
+      int target;
+      int loans;
+      bit done;
+
+      // Read the counters before the fill, since an engine counts a message once it leaves for
+      // the egress skid buffer and so runs up to three messages ahead of a held port
+      note("queue 0 disabled, queue 2 fills engine 2 and puts six messages in engine 0");
+      settle_ctrl(4'he);
+      forbid[0] = 1'b1;
+      read_counters(counts_before);
+      delivered_before = delivered;
+      accepted = '{0, 0, 0, 0};
+      ready_mode[2] = READY_LOW;
+      for (int i = 0; i < CAPACITY + 6; i++) pending[2].push_back(stream_message(32));
+      wait_accepted(2, CAPACITY + 6, 40 * CAPACITY, "engine 2 full and six in engine 0");
+      cycles(20);
+      expect_status(32'h0000_010e, 32'h0000_1fff, "engine 0 lent to queue 2");
+
+      // Lift the check on queue 0 at the egress edge of engine 0's last message, which comes
+      // before the enable can take effect
+      target = egr_count[2] + CAPACITY + 6;
+      unforbid_queue = 0;
+      unforbid_port = 2;
+      unforbid_count = target;
+
+      // Offer queue 2 again only once the core has seen the write, because engine 0 may still
+      // take loans before that
+      note("queue 0 enabled again while queue 2 keeps offering and port 2 is ready half the time");
+      for (int i = 0; i < 4; i++) pending[0].push_back(stream_message(96));
+      write_ctrl(4'hf);
+      expect_status_within(32'h0000_011e, 32'h0000_1fff, "the re-enable of queue 0 pending");
+      for (int i = 0; i < 120; i++) pending[2].push_back(stream_message(32));
+      ready_mode[2] = READY_RANDOM;
+      ready_percent[2] = 50;
+
+      // Compare STATUS with the time at which engine 0's last message of queue 2 left port 2
+      lag = SNAPSHOT_PERIODS * 2000 * ONE_PS;
+      left_at = 0;
+      done = 1'b0;
+      for (int i = 0; i < 1000 && !done; i++) begin
+        read_status(result);
+        value = result.rdata & 32'h0000_1fff;
+        if (left_at == 0) left_at = count_reached(2, target);
+        if (left_at == 0 || result.end_time < left_at) begin
+          if (value != 32'h0000_011e)
+            fail($sformatf("STATUS reads 0x%08x while engine 0 holds queue 2's messages",
+                           result.rdata));
+        end else if (result.start_time > left_at + lag) begin
+          if (value != 32'h0000_000f)
+            fail($sformatf("STATUS reads 0x%08x %0d hclk periods after engine 0 emptied",
+                           result.rdata, SNAPSHOT_PERIODS));
+          done = 1'b1;
+        end
+      end
+      if (left_at == 0) fail("engine 0's messages of queue 2 never left port 2");
+      note($sformatf("engine 0 emptied at %0.1f ns, queue 2 had %0d messages still to deliver",
+                     left_at / ONE_PS / 1000.0, outstanding(2)));
+
+      ready_mode[2] = READY_HIGH;
+      drain(4'h5, 20000);
+      unforbid_port = -1;
+      forbid[0] = 1'b0;
+      repeat (SNAPSHOT_PERIODS + 8) @(posedge hclk);
+      read_counters(counts_after);
+      loans = int'(counts_after[MSG_SLOT] - counts_before[MSG_SLOT]) -
+              (delivered[0] - delivered_before[0]);
+      note($sformatf("engine 0 finished %0d messages of queue 2", loans));
+      if (loans != 6)
+        fail($sformatf("engine 0 finished %0d messages of queue 2, expected the 6 it held",
+                       loans));
+      if (counts_after[MSG_SLOT + 2] - counts_before[MSG_SLOT + 2] !=
+          32'(delivered[2] - delivered_before[2] - 6))
+        fail($sformatf("MSG_COUNT[2] rose by %0d, queue 2 delivered %0d messages and 6 in engine 0",
+                       counts_after[MSG_SLOT + 2] - counts_before[MSG_SLOT + 2],
+                       delivered[2] - delivered_before[2]));
+    endtask
+
+    // Queue 0 re-enabled around the cycle in which queue 1 borrows engine 0, with port 1 held
+    // low. The core sees the write before the loan in the first steps and after it in the last.
+    task reenable_against_loan();
+      logic [31:0] counts_before[64];
+      logic [31:0] counts_after[64];
+      logic [11:0] poll_list[$];
+      int delivered_before[QUEUES];
+      ahb_transfer_t result;
+      ahb_transfer_t write;
+      logic [31:0] value;
+      realtime seen_by;
+      int early;
+      int loans;
+      int outcomes[2];
+      real rate;
+      bit enabled;
+      string outcome;
+
+      poll_list = '{ADDR_STATUS};
+      outcomes = '{0, 0};
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        note($sformatf("step %0d: queue 1 fills engine 1 with port 1 held low", step));
+        settle_ctrl(4'hf);
+        read_counters(counts_before);
+        delivered_before = delivered;
+        accepted = '{0, 0, 0, 0};
+        for (int q = 0; q < QUEUES; q++) accept_time[q].delete();
+        ready_mode[1] = READY_LOW;
+        for (int i = 0; i < CAPACITY; i++) pending[1].push_back(stream_message(32));
+        wait_accepted(1, CAPACITY, 40 * CAPACITY, "engine 1 full");
+        settle_ctrl(4'he);
+        forbid[0] = 1'b1;
+        offer_hold[0] = 1'b1;
+        offer_hold[1] = 1'b1;
+        for (int i = 0; i < 4; i++) pending[0].push_back(stream_message(512));
+        for (int i = 0; i < 24; i++) pending[1].push_back(stream_message(32));
+        clear_rates();
+
+        // Offer queue 1 at a fixed clk edge and write CTRL later at each step
+        @(posedge hclk);
+        fork
+          begin
+            repeat (step / 2) @(posedge hclk);
+            bus(1'b1, ADDR_CTRL, TRANS_NONSEQ, 1'b1, SIZE_WORD, 32'h0000_000f, write);
+          end
+          begin
+            repeat (SWEEP_RELEASE_CYCLES - step % 2) @(negedge clk);
+            offer_hold[1] = 1'b0;
+          end
+        join
+
+        // Bound the loans by the messages that queue 1 had accepted before the core saw the write
+        seen_by = write.end_time + 6 * period_ns * 1000 * ONE_PS;
+        while ($realtime <= seen_by) @(posedge clk);
+        early = accepted_by(1, seen_by) - CAPACITY;
+        repeat (SNAPSHOT_PERIODS) @(posedge hclk);
+        read_status(result);
+        value = result.rdata & 32'h0000_1fff;
+        enabled = value == 32'h0000_000f;
+        outcome = "enable in effect";
+        if (!enabled) outcome = "enable pending behind the loan";
+        if (value == 32'h0000_000f) outcomes[0]++;
+        else if (value == 32'h0000_011e) outcomes[1]++;
+        else
+          fail($sformatf("STATUS reads 0x%08x %0d hclk periods after the re-enable",
+                         result.rdata, SNAPSHOT_PERIODS));
+        note($sformatf("step %0d: write ended at %0.1f ns, %s, %0d messages past engine 1",
+                       step, write.end_time / ONE_PS / 1000.0, outcome, early));
+
+        // Send on queue 0 with port 1 stalled, which a pending queue must refuse
+        note("port 1 stays low while queue 0 offers four 512-byte messages");
+        forbid[0] = !enabled;
+        offer_hold[0] = 1'b0;
+        poll_on = 1'b1;
+        fork
+          poll_registers(poll_list);
+        join_none
+        if (enabled) begin
+          for (int i = 0; i < 600 && outstanding(0) > 0; i++) cycles(1);
+          if (outstanding(0) > 0)
+            fail($sformatf("queue 0 has %0d messages outstanding with only port 1 stalled",
+                           outstanding(0)));
+          rate = real'(bytes_at_end[0]) / real'(last_end_cycle[0] - first_beat_cycle[0] + 1);
+          note($sformatf("port 0: %0d bytes at %0.3f bytes per cycle", bytes_at_end[0], rate));
+          if (rate < 32.0 - 0.001)
+            fail($sformatf("port 0 sends %0.3f bytes per cycle while port 1 is stalled", rate));
+        end else begin
+          cycles(300);
+          if (accepted[0] != 0)
+            fail($sformatf("pending queue 0 accepted %0d messages", accepted[0]));
+        end
+        poll_on = 1'b0;
+        while (!ahb.idle()) @(negedge hclk);
+        if (!enabled)
+          expect_status(32'h0000_011e, 32'h0000_1fff, "queue 0 pending behind the loan");
+
+        // Release port 1 so that the next step starts empty
+        forbid[0] = 1'b0;
+        ready_mode[1] = READY_HIGH;
+        drain(4'h3, 20000);
+        repeat (SNAPSHOT_PERIODS + 8) @(posedge hclk);
+        read_counters(counts_after);
+        loans = (delivered[1] - delivered_before[1]) -
+                int'(counts_after[MSG_SLOT + 1] - counts_before[MSG_SLOT + 1]);
+        note($sformatf("step %0d: engine 0 finished %0d messages of queue 1", step, loans));
+        if (int'(counts_after[MSG_SLOT] - counts_before[MSG_SLOT]) !=
+            delivered[0] - delivered_before[0] + loans)
+          fail($sformatf("MSG_COUNT[0] rose by %0d, expected %0d of queue 0 and %0d of queue 1",
+                         counts_after[MSG_SLOT] - counts_before[MSG_SLOT],
+                         delivered[0] - delivered_before[0], loans));
+        if (enabled && loans != 0)
+          fail($sformatf("engine 0 took %0d messages of queue 1 although the re-enable took effect",
+                         loans));
+        if (!enabled && (loans < 1 || loans > early))
+          fail($sformatf("engine 0 took %0d messages of queue 1, expected 1 to %0d",
+                         loans, early));
+      end
+
+      // Check that the sweep crossed the cycle of the loan
+      note($sformatf("%0d steps with the enable in effect, %0d with it pending", outcomes[0],
+                     outcomes[1]));
+      if (outcomes[0] == 0 || outcomes[1] == 0)
+        fail("the sweep of the CTRL write did not cross the cycle of the loan");
+    endtask
+
+    // Queue 1 re-enabled while engine 1 holds messages of port 0, which never recovers
+    task reenable_behind_stalled_port();
+      note("rst_n clears the messages of the earlier stall");
+      for (int q = 0; q < QUEUES; q++) offer_hold[q] = 1'b1;
+      core_reset(4, 50, 50);
+      cycles(10);
+      for (int q = 0; q < QUEUES; q++) begin
+        pending[q].delete();
+        forbid[q] = 1'b0;
+        offer_hold[q] = 1'b0;
+      end
+
+      note("queue 1 disabled, port 0 held for good, queue 0 fills engine 0 and borrows engine 1");
+      settle_ctrl(4'hd);
+      forbid[1] = 1'b1;
+      accepted = '{0, 0, 0, 0};
+      ready_mode[0] = READY_LOW;
+      load(1, 4, 1, 64, 0);
+      load(0, CAPACITY + 8, 1, 32, 0);
+      wait_accepted(0, CAPACITY + 8, 40 * CAPACITY, "engine 0 full and eight in engine 1");
+      cycles(20);
+      expect_status(32'h0000_020d, 32'h0000_1fff, "engine 1 lent to queue 0");
+
+      note("queue 1 enabled again, queues 2 and 3 stream 4096-byte messages");
+      write_ctrl(4'hf);
+      expect_status_within(32'h0000_022d, 32'h0000_1fff, "the re-enable of queue 1 pending");
+      for (int i = 0; i < 8; i++) begin
+        pending[2].push_back(stream_message(4096));
+        pending[3].push_back(stream_message(4096));
+      end
+      wait_beats(2, 50, 2000);
+      wait_beats(3, 50, 2000);
+      fork
+        open_window(800);
+        hold_status(32'h0000_022d, 32'h0000_1fff, "queue 1 pending, engine 1 lent");
+      join
+      for (int q = 2; q < QUEUES; q++) begin
+        note($sformatf("port %0d: %0d beats in %0d cycles with the re-enable of queue 1 pending", q,
+                       window_beats[q], window_cycles));
+        if (window_beats[q] != window_cycles)
+          fail($sformatf("port %0d sent %0d beats in %0d cycles while queue 1 was pending", q,
+                         window_beats[q], window_cycles));
+      end
+
+      note("queue 1 disabled again: the pending enable is cancelled");
+      write_ctrl(4'hd);
+      expect_status_within(32'h0000_020d, 32'h0000_1fff, "the pending enable of queue 1 cancelled");
+      drain(4'hc, 20000);
+      expect_status(32'h0000_020d, 32'h0000_1fff, "queue 1 disabled, engine 1 still lent");
+      if (accepted[1] != 0) fail($sformatf("queue 1 accepted %0d messages", accepted[1]));
+      expect_accepted(0, CAPACITY + 8, CAPACITY + 8, "queue 0 stopped behind port 0");
       note($sformatf("queue 0 stays stopped with %0d messages held", expected[0].size()));
     endtask
 
@@ -1972,6 +2314,12 @@ module ser_cluster_tb;
       bench.check_egress(q);
     end
 
+    // Lift the ingress check of a queue once the named port has sent the given count
+    if (unforbid_port >= 0 && egr_count[unforbid_port] >= unforbid_count) begin
+      forbid[unforbid_queue] = 1'b0;
+      unforbid_port = -1;
+    end
+
     // Drive the sources, which hold an offered beat until it is taken
     for (int q = 0; q < QUEUES; q++) begin
       gap_roll[q] = gaps.below(100);
@@ -2036,6 +2384,9 @@ module ser_cluster_tb;
     hclk_edges_after_release = 0;
     use_shift = 1'b0;
     poll_on = 1'b0;
+    unforbid_queue = 0;
+    unforbid_port = -1;
+    unforbid_count = 0;
     ctrl_changed = 1'b0;
     for (int q = 0; q < QUEUES; q++) begin
       sending[q] = null;
