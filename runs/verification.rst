@@ -1,0 +1,192 @@
+Verification runs
+=================
+
+Testbenches
+-----------
+
+Both testbenches were written from the specification by engineers who did not write the RTL, and
+check every output against the reference model (``model/ser_model_pkg.sv``) in every cycle where
+the specification defines it. The figures below come from the sign-off's ``bench`` check in the
+integration run of commit 481f0d4 (Verilator), with ``LANE_BYTES`` at 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 18 55
+
+   * - Bench
+     - Runs
+     - Result
+     - Figures
+   * - ``ser_engine_tb``
+     - 8, now 9 with ``test=limits``
+     - every run passes
+     - ``egress_bytes_per_cycle`` 32, ``rate128_bytes_per_cycle`` 32, ``rate32_bytes_per_cycle`` 32
+   * - ``ser_cluster_tb``
+     - 10
+     - every run passes
+     - ``egress_bytes_per_cycle`` 128, ``rate128_bytes_per_cycle`` 128, ``rate32_bytes_per_cycle`` 128
+
+Every run also passed in the simulator Poppy in four states. The cluster bench needs a timescale
+of 1ps/1ps there, since it writes every delay in picoseconds and has no timescale of its own.
+
+The engine bench first failed every run on one check: it expected ``evt_message`` in the same
+cycle as the last beat's transfer, while the engine pulses it one cycle later. A same-cycle pulse
+would be a combinational path from ``out_ready`` (an input with a 470 ps budget) to an output, so
+the interface was changed to the registered pulse, and the bench's check moved one cycle later.
+
+Coverage and mutants
+--------------------
+
+Coverage was run by the sign-off at both levels (``--only coverage``), and both reached the 90%
+bars for lines and branches. It is not yet part of the integration checks, since it joins them at
+RTL freeze.
+
+The mutant check passes its bars at both levels. The survivors of the draw and the tests that
+answer them are listed below.
+
+.. list-table:: Mutant bars (caught of those drawn)
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Level
+     - Draw
+     - All (26 of 30 needed)
+     - Control logic (14 of 20 needed)
+   * - ``ser_engine``
+     - before the new tests
+     - 26
+     - 18
+   * - ``ser_engine``
+     - after
+     - 28
+     - 19
+   * - ``ser_cluster``
+     - before the new tests
+     - 26
+     - 18
+   * - ``ser_cluster``
+     - after
+     - 27
+     - 19
+
+The "after" draws ran on the RTL of commit 0f6e47f, and the "before" draws on slightly older RTL,
+so a few mutants differ between them. Each survivor got a test where some port behaviour shows
+it. The engine bench gained the run ``test=limits`` for that.
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Level
+     - Mutant
+     - Test, or why no port shows it
+   * - engine
+     - ``~xb_last`` stuck in ``u_staging.message_open_next``
+     - caught by ``test=limits``: a run of short messages with ``out_ready`` low, then a long one,
+       must be taken without a gap
+   * - engine
+     - ``slice_accept && xb_enable[j]`` stuck at 1 in ``u_staging.line_q``
+     - caught by ``test=limits``: a full ring with patches blocking the commit, on every line and
+       lane
+   * - engine
+     - ``closes_incoming[1]`` stuck at 0 in the patch-hold sum
+     - caught by ``test=limits``: three slices of three closes overflow the patch queue and the
+       drain stops
+   * - engine
+     - ``queue_row_q[k] == drain_pointer`` stuck at 1 in ``u_drain.drain_blocked``
+     - caught by ``test=limits``: a plain message must drain at one beat per cycle while the next
+       message closes nests
+   * - engine
+     - ``read_lower_q`` stuck at 1 at SRAM 3's read enable
+     - known survivor: it only adds reads whose data is never captured
+   * - engine
+     - ``if (event_open_q[i])`` stuck at 0 in ``u_fixup.level_next``
+     - known survivor: the error in the same slice resets the depth in that cycle, and the stack
+       writes have their own guards
+   * - engine
+     - ``level_q[8]`` stuck at 0 in ``stack_offset_next``
+     - known survivor: at depth 8 no stack entry is written anyway. The prover decided it once and
+       left it undecided once
+   * - engine
+     - ``out_bytes`` bit 2 reset to 1
+     - known survivor: visible only while ``out_valid`` is 0 before the first beat, where the
+       interface does not define ``out_bytes``
+   * - cluster
+     - ``egress_engine[3]`` bit inverted in ``u_dispatch.release_engine``
+     - caught by ``test=lending``, which now lends each engine alone to each other queue
+   * - cluster
+     - ``issue_empty`` stuck at 0 in ``u_drain``
+     - caught by ``test=queues``, which now ends every queue with an empty message
+   * - cluster
+     - the counter snapshot gate's clock inverted
+     - known survivor: the snapshot is taken at the falling edge inside its capture window, and
+       the value read is the same
+   * - cluster
+     - two bits of the 32-byte pass limit in ``ser_ingress``
+     - known survivors: on that path the sum is either 0 or at most 26 against the limit of 32
+   * - cluster
+     - ``ir_valid`` stuck at 1 in ``ir_valid && open``
+     - known survivor: it changes a lane only during bubbles, and all that follows is gated by
+       valid
+
+Protocol model
+--------------
+
+``make model`` checks the dispatch and order protocol in two Murphi models (message level and
+cycle level). Every property holds with the lending rule as the specification states it. The
+first wording of the rule, which lent an engine whose queue's re-enable was already written, failed
+in both models. The three traces are in ``tests/cases/protocol/``, and their status as cluster
+bench tests is listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Trace
+     - Cluster bench run
+     - What the test shows
+   * - ``no_loan_while_reenable_pending``
+     - ``test=lending``
+     - With queue 0 disabled and its engine lent to queue 2, a written re-enable shows as pending,
+       no further message is lent to engine 0, and the enable takes effect within the stated lag
+       once engine 0's six borrowed messages have left.
+   * - ``enabled_queue_engine_not_lent``
+     - ``test=lending``
+     - The re-enable write is swept across the cycle in which a loan is made, in 12 steps. Each
+       step ends either with the enable in effect and no message of another queue in engine 0, or
+       with the enable pending behind the loan, and both outcomes occur.
+   * - ``reenable_takes_effect``
+     - ``test=stall``
+     - Behind a port that never recovers, the re-enable stays pending with the engine lent, the
+       queue accepts nothing, and ports 2 and 3 keep 32 bytes per cycle in order.
+
+Every STATUS read in every run is also held to the rule that a queue never shows its enable in
+effect together with its engine lent or its enable pending. Each new check was seen to fail on a
+stand-in with the first wording of the lending rule. The bench cannot see from the ports whether a
+sweep step hits the exact cycle in which a loan and a re-enable meet, so that cycle rests on the
+model.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Check
+     - Result
+     - Notes
+   * - Scan shift (``make scan-shift``)
+     - pass at both levels
+     - Engine chains of 1,759, 1,759, 1,759 and 1,757 flops, inverting. Cluster spine chains of
+       2,616 (four on ``clk``, not inverting) and 563 (``hclk``, inverting), and the 16 engine
+       chains through the instances. A netlist with two crossed chains is rejected.
+   * - Four-state reset (``make four-state``)
+     - pass at both levels, RTL and synthesized
+     - It first failed on the engine: ``out_last``, ``out_error`` and ``out_bytes`` stayed unknown
+       after reset, because the drain's idle output register reloaded from an unreset register.
+       The drain was fixed (commit 0f6e47f). A cluster RTL with the egress ``last`` reset removed
+       is rejected.
+   * - Equivalence of the placed engine with its RTL
+     - pass (exit 0)
+     - Registers free, scan_en held at 0, two reset cycles, X in the RTL taken as any value.
