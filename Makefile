@@ -241,4 +241,7 @@ clean:
 
 # Protocol model of dispatch and ordering, run outside CI
 include model/protocol.mk
+
+# Clock tree, routing and finish of the cluster
+include flow/cluster.mk
 include scripts/checks.mk

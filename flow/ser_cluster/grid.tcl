@@ -1,4 +1,5 @@
 # Cluster power grid
+source [file join [file dirname [info script]] layout.tcl]
 
 # Connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -34,16 +35,18 @@ foreach layer {M5 M6 M7} {
 
 # Top mesh under the bumps
 # Each M9 strap of a net runs under the centre of every bump column of that
-# net, so a bump pad always covers one strap of its own net.
-set bump_pitch $settings(bump_pitch)
+# net, so a bump pad always covers one strap of its own net. The M8 straps
+# follow the bump rows alike.
+set die [$block getDieArea]
+set origin [dict get [bump_origins [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]] VDD]
 dict with settings(m8_strap) {
   set spacing [expr {$pitch / 2.0 - $width}]
-  set offset [strap_offset [lindex [dict get $settings(bump_origin) VDD] 1] $core_y $pitch]
+  set offset [strap_offset [lindex $origin 1] $core_y $pitch]
   add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 dict with settings(m9_strap) {
   set spacing [expr {$pitch / 2.0 - $width}]
-  set offset [strap_offset [lindex [dict get $settings(bump_origin) VDD] 0] $core_x $pitch]
+  set offset [strap_offset [lindex $origin 0] $core_x $pitch]
   add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
@@ -62,14 +65,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $settings(m8_m9_cut_pitch)
 # so the set is the same under mirroring and every engine gets its landings at
 # the same places in its own coordinates. The engine's IR check is fed there.
 set engine [[ord::get_db] findMaster $settings(engine_master)]
-set engine_width [expr {double([$engine getWidth]) / $dbu}]
+set landings [landing_centers [expr {double([$engine getWidth]) / $dbu}]]
 dict with settings(landing_strap) {
-  set count [expr {int(floor(($engine_width - 2 * $clearance) / $pitch))}]
-  set first [expr {round(($engine_width - $count * $pitch) / 2.0 * $dbu) / double($dbu)}]
   set spacing [expr {$pitch / 2.0 - $width}]
   define_pdn_grid -name landing -voltage_domains CORE -macro -cells $settings(engine_master) -halo 0 \
     -starts_with POWER
-  add_pdn_stripe -grid landing -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $first
+  add_pdn_stripe -grid landing -layer M7 -width $width -spacing $spacing -pitch $pitch \
+    -offset [lindex [dict get $landings VDD] 0]
 }
 add_pdn_connect -grid landing -layers {M6 M7} -cut_pitch $settings(m6_m7_cut_pitch)
 add_pdn_connect -grid landing -layers {M7 M8}

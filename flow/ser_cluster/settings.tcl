@@ -29,6 +29,7 @@ set settings(engines) {
   u_engine_ne {east north MY}
   u_engine_se {east south MY}
 }
+set settings(engine_pin_grid) 0.192
 set settings(macro_halo) {1.08 1.08}
 set settings(tap_cell) TAPCELL_ASAP7_75t_R
 set settings(tap_distance) 25
@@ -51,15 +52,16 @@ set settings(pin_groups) {
 # Power grid
 # M8 and M9 cover the die, and the M9 straps are the supply pins under the
 # bumps. VDD and VSS bumps each stand on a 50 um grid, the two grids 25 um
-# apart in x and y, so an M9 pitch of 10 um puts one strap of each bump's own
-# net under its centre. M7 lands on the engines' M6 supply straps every 20 um
-# for each net, and the spine and channels get the engine's own rails and
-# straps.
+# apart in x and y and centred on the die, so an M9 pitch of 10 um puts one
+# strap of each bump's own net under its centre. M7 lands on the engines' M6
+# supply straps every 20 um for each net, and the spine and channels get the
+# engine's own rails and straps. The spine's M7 straps repeat every 10 um for
+# each net, which took the spine's estimated drop from 14 to 10 mV.
 set settings(grid_script) ser_cluster/grid.tcl
 set settings(rail_width) 0.018
 set settings(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set settings(m6_strap) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set settings(m7_strap) {width 0.544 spacing 0.192 pitch 20.0 offset 2.0}
+set settings(m7_strap) {width 0.544 spacing 0.192 pitch 10.0 offset 2.0}
 set settings(m8_strap) {width 1.6 pitch 10.0}
 set settings(m9_strap) {width 1.6 pitch 10.0}
 set settings(landing_strap) {width 0.544 pitch 20.0 clearance 2.0}
@@ -67,7 +69,6 @@ set settings(m6_m7_cut_pitch) 0.078
 set settings(m8_m9_cut_pitch) 0.114
 set settings(supply_pin_layer) M9
 set settings(bump_pitch) 50.0
-set settings(bump_origin) {VDD {25.0 25.0} VSS {50.0 50.0}}
 set settings(bump_pad) 16.0
 set settings(bump_point_step) 2.0
 
@@ -88,3 +89,55 @@ set settings(scan_from_east) 0
 set settings(signal_layers) M2-M7
 set settings(clock_layers) M4-M7
 set settings(place_density) 0.62
+
+# Clock tree
+# The trunk from the southwest corner to the centre of the spine and the H to
+# the engine pins are built by hand and routed wide on M6 and M7, and the tree
+# builder makes the spine's and hclk's trees below them. The engine pins are
+# held inside the engine's latency window, aimed 28 ps under its middle since
+# the routed trunk came out that much later than its estimate. The spine's
+# registers are delayed to the middle of the engine's internal latency, and
+# may stay up to 20 ps later than that, so that the engine pins need no delay
+# that would push them out of the window. Until the engine's view has its
+# clock tree, that latency is taken
+# from the engine's clock tree report (network latency at SS 224.3 to 288.0
+# ps, at FF 115.7 to 154.2 ps, with 5% OCV taken out).
+set settings(timing_corners) {SS FF}
+set settings(clock_wire_layer) M5
+set settings(clock_buffer) BUFx16f_ASAP7_75t_R
+set settings(trunk_spacing) 150.0
+set settings(trunk_layers) M6-M7
+set settings(port_buffer) BUFx4f_ASAP7_75t_R
+set settings(delayed_inputs) {ing_data*}
+set settings(port_delay_cell) HB4xp67_ASAP7_75t_R
+set settings(tree_buffers) {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set settings(clock_max_skew) 40
+set settings(clock_delay_buffer) BUFx4f_ASAP7_75t_R
+set settings(clock_delay_step) 12.0
+set settings(clock_delay_sizes) {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set settings(clock_delay_limit) 12
+set settings(engine_pin_window) {195 245}
+set settings(engine_pin_target) 192
+set settings(spine_lateness) 20
+set settings(engine_clock_latency) {SS {236.1 274.3} FF {121.8 146.9}}
+set settings(setup_margin) 10
+set settings(hold_margin) 10
+set settings(hold_cells) {HB*}
+set settings(hold_buffer_percent) 40
+
+# Routing
+# Signals route on M2 to M7 and reach the cells' M1 pins from there. M8 and
+# M9 carry only the supplies.
+set settings(route_adjustment) 0.25
+
+# Finish
+set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Static drop estimate
+# M8 and M9 take the extraction rules' resistance. An engine draws 45.8 mW:
+# its eight SRAMs at 1.5 mW each and 33.8 mW of cells at the default
+# activity, from the routed engine's own power report at SS.
+set settings(m8_resistance) 8.4e-3
+set settings(m9_resistance) 8.9e-3
+set settings(supply_voltage) 0.63
+set settings(engine_power_mw) 45.8

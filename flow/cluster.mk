@@ -1,0 +1,62 @@
+# Cluster clock tree, routing and finish
+
+CLUSTER_BUILD := $(BUILD)/ser_cluster
+CLUSTER_FINAL := $(CLUSTER_BUILD)/final
+CLUSTER_THREADS := 6
+CLUSTER_STAGES := 8_cts 9_groute 10_route 11_finish
+CLUSTER_SCRIPT_8_cts := cluster_cts
+CLUSTER_SCRIPT_9_groute := cluster_groute
+CLUSTER_SCRIPT_10_route := cluster_route
+CLUSTER_SCRIPT_11_finish := cluster_finish
+CLUSTER_FROM_8_cts := 7_detail
+CLUSTER_FROM_9_groute := 8_cts
+CLUSTER_FROM_10_route := 9_groute
+CLUSTER_FROM_11_finish := 10_route
+
+# Each stage runs on the one before, with the cluster's share of the threads
+define cluster_stage_rules
+$(CLUSTER_BUILD)/stamps/$(1).hash: flow/$(CLUSTER_SCRIPT_$(1)).tcl $(FLOW_COMMON) $(wildcard flow/ser_cluster/*.tcl) \
+    constraints/ser_cluster.func.sdc $(ser_cluster_BLOCK_VIEWS) $(CLUSTER_BUILD)/$(CLUSTER_FROM_$(1)).odb FORCE
+	$$(stamp)
+
+$(CLUSTER_BUILD)/$(1).odb: LAYOUT_THREADS = $(CLUSTER_THREADS)
+$(CLUSTER_BUILD)/$(1).odb: $(CLUSTER_BUILD)/stamps/$(1).hash
+	@echo "layout ser_cluster $(1)"
+	@FLOW_LEVEL=ser_cluster FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SETTINGS=flow/ser_cluster/settings.tcl \
+	FLOW_SDC=constraints/ser_cluster.func.sdc FLOW_NETLIST=$(CLUSTER_BUILD)/synth/ser_cluster.v \
+	  $$(call layout,flow/$(CLUSTER_SCRIPT_$(1)).tcl) > $(CLUSTER_BUILD)/$(1).log 2>&1 \
+	  || (tail -20 $(CLUSTER_BUILD)/$(1).log; exit 1)
+	$$(call check_log,$(CLUSTER_BUILD)/$(1).log)
+endef
+$(foreach stage,$(CLUSTER_STAGES),$(eval $(call cluster_stage_rules,$(stage))))
+
+# Stream of the finished cluster
+# KLayout merges the cells' layouts and the routed engine's GDS into the final
+# DEF. Until the engine is streamed, its instances stay as empty abstracts.
+CLUSTER_ENGINE_GDS := $(wildcard $(BUILD)/ser_engine/final/ser_engine.gds)
+CLUSTER_EMPTY := fakeregfile_128x64$(if $(CLUSTER_ENGINE_GDS),,|ser_engine)
+CLUSTER_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(VIEWS)/ser_engine.lef
+CLUSTER_CELL_GDS := $(foreach vt,L R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(CLUSTER_FINAL)/ser_cluster.gds: $(CLUSTER_BUILD)/11_finish.odb $(CLUSTER_ENGINE_GDS)
+	@echo "stream ser_cluster$(if $(CLUSTER_ENGINE_GDS),, with the engines as abstracts)"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(CLUSTER_FINAL)/klayout.lyt --reference-dir $(CLUSTER_FINAL) --lef-files $(CLUSTER_LEFS)
+	@GDS_ALLOW_EMPTY='$(CLUSTER_EMPTY)' klayout -zz -rd design_name=ser_cluster -rd in_def=$(CLUSTER_FINAL)/ser_cluster.def \
+	  -rd in_files="$(CLUSTER_CELL_GDS) $(CLUSTER_ENGINE_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(CLUSTER_FINAL)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(CLUSTER_FINAL)/stream.log 2>&1 || (tail -20 $(CLUSTER_FINAL)/stream.log; exit 1)
+
+# Picture of the routed cluster
+$(CLUSTER_BUILD)/11_finish.png: $(CLUSTER_BUILD)/11_finish.odb flow/picture.tcl
+	PICTURE_DEF=$(CLUSTER_FINAL)/ser_cluster.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 PICTURE_LEFS="$(VIEWS)/ser_engine.lef" \
+	QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_splash -exit flow/picture.tcl > $(CLUSTER_BUILD)/picture_final.log 2>&1 \
+	  || (tail -5 $(CLUSTER_BUILD)/picture_final.log; exit 1)
+
+# Supply bump sources of the sign-off configuration, written from the die
+.PHONY: cluster_bumps cluster_route cluster_final
+cluster_bumps: $(CLUSTER_BUILD)/3_grid.odb
+	tclsh flow/ser_cluster/bumps.tcl $(CLUSTER_BUILD)/3_grid.def signoff/ser_cluster.toml
+
+cluster_route: $(CLUSTER_BUILD)/10_route.odb
+cluster_final: $(CLUSTER_FINAL)/ser_cluster.gds $(CLUSTER_BUILD)/11_finish.png

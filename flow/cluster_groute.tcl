@@ -1,0 +1,36 @@
+# Cluster global route
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] ser_cluster layout.tcl]
+open_corners 8_cts
+set_extraction_rules_file $platform/rcx_patterns.rules
+keep_clock_trunk
+
+# Route on M2 to M7
+# Over the engines only M7 is open, so the ingress and egress buses that
+# cross them share it with the landings. A route with an edge short of tracks
+# stops the flow here, with the crowded gcells in the congestion report.
+set congestion $build/reports/9_groute_congestion.rpt
+set_global_routing_layer_adjustment $settings(signal_layers) $settings(route_adjustment)
+global_route -verbose -congestion_report_file $congestion
+estimate_parasitics -global_routing
+report_corners 9_groute_first
+
+# Repair on the routes and route the changes
+# Hold is repaired here only where it fails. The clock tree stage left the
+# margin, and padding every end that global routing moves under it cost two
+# to four thousand more cells for a few ps.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $settings(setup_margin)
+unset_dont_use $settings(hold_cells)
+repair_timing -hold -hold_margin 0 -max_buffer_percent $settings(hold_buffer_percent)
+set_dont_use $settings(hold_cells)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+report_corners 9_groute
+report_clock_arrivals 9_groute
+
+save_stage 9_groute
