@@ -40,13 +40,16 @@ set settings(pin_groups) {
 
 # Power grid
 # The M6 straps are the supply pins, and the cluster lands on them with M7
-# every 20 um. M5 straps over the SRAMs reach the SRAMs' M4 rails.
+# every 20 um. M5 straps over the SRAMs reach the SRAMs' M4 rails. The M6
+# straps and the SRAM straps take the widest widths that fit, since the drop
+# along the M6 straps between landings and into each SRAM's rails must stay
+# within the engine's 1% share of the IR drop.
 set settings(grid_script) ser_engine/grid.tcl
 set settings(supply_pin_layer) M6
 set settings(rail_width) 0.018
 set settings(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set settings(m6_strap) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set settings(sram_strap) {width 0.12 spacing 0.072 pitch 2.7 offset 0.6}
+set settings(m6_strap) {width 0.544 spacing 0.096 pitch 5.4 offset 0.513}
+set settings(sram_strap) {width 0.216 spacing 0.072 pitch 2.7 offset 0.6}
 set settings(sram_grid_halo) 1.0
 
 # Scan
