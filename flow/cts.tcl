@@ -6,6 +6,11 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $settings(sram_clock_buffer)]
 
+# Buffer every port
+# The sign-off wants a buffer between each port that switches and the logic,
+# and the output buffers also lengthen the short paths to the outputs.
+buffer_ports -inputs -outputs
+
 # Give each SRAM a clock buffer at its clock pins
 # Each SRAM clock pin loads 25 fF, so a leaf net that takes two SRAMs after
 # the tree runs over 200 ps late. With a buffer of its own in front, the tree
