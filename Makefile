@@ -48,7 +48,7 @@ define check_log
 	@if grep -E '$(LAYOUT_SDC_MISS)' $(1); then echo "constraint matches nothing, see $(1)"; exit 1; fi
 endef
 
-.PHONY: all engine abstract final cluster ci ci-layout ci-flow ci-floorplan ci-equivalence synth eqcheck check_floorplan check_cluster \
+.PHONY: all engine abstract final power-sources cluster ci ci-layout ci-flow ci-floorplan ci-equivalence synth eqcheck check_floorplan check_cluster \
   early pictures clean FORCE
 all: engine
 
@@ -163,17 +163,28 @@ $(VIEWS)/ser_engine_%.lib: $(BUILD)/ser_engine/stamps/abstract.hash
 
 $(VIEWS)/ser_engine.lef: $(VIEWS)/ser_engine_slow.lib
 
+# Supply landings of the engine's IR check, from its grid and the cluster's M7 straps
+power-sources: $(BUILD)/ser_engine/3_grid.odb flow/power_sources.tcl
+	POWER_DEF=$(BUILD)/ser_engine/3_grid.def POWER_SETTINGS=flow/ser_cluster/settings.tcl \
+	POWER_TOML=signoff/ser_engine.power.toml openroad -threads 1 -no_splash -exit flow/power_sources.tcl
+
 # Pictures of the placed levels
 $(BUILD)/%/7_detail.png: $(BUILD)/%/7_detail.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*/7_detail.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(if $(filter ser_cluster,$*),0.4,0.25) \
 	PICTURE_LEFS="$(if $(filter ser_cluster,$*),$(VIEWS)/ser_engine.lef)" QT_QPA_PLATFORM=offscreen \
 	  openroad -threads 1 -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -5 $(BUILD)/$*/picture.log; exit 1)
 
+# Picture of the finished engine
+$(BUILD)/ser_engine/11_finish.png: $(BUILD)/ser_engine/11_finish.odb flow/picture.tcl
+	PICTURE_DEF=$(ENGINE_FINAL)/ser_engine.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 PICTURE_LEFS= \
+	QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_splash -exit flow/picture.tcl \
+	  > $(BUILD)/ser_engine/picture_final.log 2>&1 || (tail -5 $(BUILD)/ser_engine/picture_final.log; exit 1)
+
 # Levels
 synth: $(BUILD)/ser_engine/synth/ser_engine.v
 engine: $(BUILD)/ser_engine/7_detail.odb
 abstract: $(ser_cluster_BLOCK_VIEWS)
-final: $(ENGINE_FINAL)/ser_engine.gds $(ser_cluster_BLOCK_VIEWS)
+final: $(ENGINE_FINAL)/ser_engine.gds $(ser_cluster_BLOCK_VIEWS) $(BUILD)/ser_engine/11_finish.png
 cluster: $(BUILD)/ser_cluster/7_detail.odb
 pictures: $(BUILD)/ser_engine/7_detail.png $(BUILD)/ser_cluster/7_detail.png
 eqcheck: $(BUILD)/ser_engine/eqcheck/passed

@@ -1,5 +1,5 @@
 # Serializer engine partition
-include = "signoff/ser_engine.limits.toml"
+include = ["signoff/ser_engine.limits.toml", "signoff/ser_engine.power.toml"]
 design = "designs/ser_engine.json"
 
 [files]
@@ -69,3 +69,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
+
+# Power from the sustained workload of the testbench, with the supplies fed
+# at the cluster's M7 landings (signoff/ser_engine.power.toml)
+[power]
+workload = "test=workload"
