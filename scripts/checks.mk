@@ -1,4 +1,4 @@
-# Flat timing across both levels
+# Flat timing and clock targets across both levels
 
 FLAT_BUILD := $(BUILD)/checks/flat
 
@@ -44,7 +44,7 @@ $(FLAT_BUILD)/inputs/ser_cluster.%.v $(FLAT_BUILD)/inputs/ser_cluster.%.spef: $(
 	  openroad -threads 4 -no_splash -exit scripts/flat_parasitics.tcl > $(@D)/ser_cluster.$*.log 2>&1 \
 	  || (tail -5 $(@D)/ser_cluster.$*.log; exit 1)
 
-.PHONY: flat-timing
+.PHONY: flat-timing clock-targets
 
 # Flat timing of both levels in both modes at SS and FF, against the engine alone
 # Then once with the core clock at 600 ps in the cluster's constraints, once
@@ -94,4 +94,29 @@ flat-timing: $(FLAT_STAGE_INPUTS)
 	if [ $$missing -eq 1 ] && grep -q 'is missing' $(FLAT_RUN)/cases/missing.log; then \
 	  echo "missing cluster parasitics rejected:"; grep -E '^flat_timing: FAIL' $(FLAT_RUN)/cases/missing.log; \
 	else echo "flat timing did not reject missing cluster parasitics, see $(FLAT_RUN)/cases/missing.log"; status=1; fi; \
+	exit $$status
+
+# Insertion delay and skew of clk across both levels at SS and FF
+# Then once with u_engine_ne's clock pin moved to the latest leaf of the spine.
+clock-targets: $(FLAT_STAGE_INPUTS)
+	@echo "clock targets, engine $(FLAT_ENGINE_STAGE), cluster $(FLAT_CLUSTER_STAGE)"
+	@rm -rf $(FLAT_RUN)/clock && mkdir -p $(FLAT_RUN)/clock
+	@status=0; start=$$(date +%s); pids=""; \
+	for run in SS FF moved; do \
+	  corner=$$run; hook=; \
+	  if [ $$run = moved ]; then corner=SS; hook=tests/cases/clock_engine_pin_moved.tcl; fi; \
+	  FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_RUN)/clock/$$run CLOCK_HOOK=$$hook \
+	    $(flat_env) $(STA) scripts/clock_targets.tcl > $(FLAT_RUN)/clock/$$run.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	set -- $$pids; wait $$1 || status=1; wait $$2 || status=1; wait $$3; moved=$$?; \
+	for corner in SS FF; do \
+	  grep -E '^clock_targets: (miss|PASS|FAIL)' $(FLAT_RUN)/clock/$$corner.log \
+	    || echo "clock_targets: FAIL no verdict in $(FLAT_RUN)/clock/$$corner.log"; \
+	  if [ -f $(FLAT_RUN)/clock/$$corner/clock_targets.txt ]; then echo; cat $(FLAT_RUN)/clock/$$corner/clock_targets.txt; fi; \
+	done; \
+	echo "clock targets took $$(( $$(date +%s) - start )) s, logs in $(FLAT_RUN)/clock"; \
+	if [ $$moved -eq 1 ] && grep -q 'miss: u_engine_ne' $(FLAT_RUN)/clock/moved.log; then \
+	  echo "moved engine clock pin rejected:"; grep -E '^clock_targets: miss' $(FLAT_RUN)/clock/moved.log; \
+	else echo "the clock targets did not reject the moved engine clock pin, see $(FLAT_RUN)/clock/moved.log"; status=1; fi; \
 	exit $$status
