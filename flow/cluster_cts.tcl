@@ -252,7 +252,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair slew, load and setup
+# The constraints hold scan_en at 0, and the repair passes constant nets by,
+# so the case analysis is lifted while the scan enable tree is repaired.
+unset_case_analysis [get_ports $settings(scan_enable)]
 repair_design
+set_case_analysis 0 [get_ports $settings(scan_enable)]
 repair_timing -setup -setup_margin $settings(setup_margin)
 
 # Repair hold at every corner

@@ -20,7 +20,9 @@ report_corners 9_groute_first
 # margin, and padding every end that global routing moves under it cost two
 # to four thousand more cells for a few ps.
 global_route -start_incremental
+unset_case_analysis [get_ports $settings(scan_enable)]
 repair_design
+set_case_analysis 0 [get_ports $settings(scan_enable)]
 repair_timing -setup -setup_margin $settings(setup_margin)
 unset_dont_use $settings(hold_cells)
 repair_timing -hold -hold_margin 0 -max_buffer_percent $settings(hold_buffer_percent)
