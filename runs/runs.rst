@@ -98,3 +98,33 @@ reaches the clock tree and routing. The record of each run is named in the last 
      -
      - 58,708
      - ``placement.rst``
+   * - cluster, first route
+     - cluster
+     - global route
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``cluster_route.rst``
+   * - cluster, first routed views
+     - cluster
+     - detailed route
+     - -51.4
+     - -177
+     - +10.7
+     - 0
+     - 0
+     -
+     - ``cluster_route.rst``
+   * - cluster, routed
+     - cluster
+     - finish, GDS
+     - +77.6
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 60,580
+     - ``cluster_route.rst``, ``cluster_grid.rst``
