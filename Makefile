@@ -164,7 +164,7 @@ $(VIEWS)/ser_engine_%.lib: $(BUILD)/ser_engine/stamps/abstract.hash
 $(VIEWS)/ser_engine.lef: $(VIEWS)/ser_engine_slow.lib
 
 # Supply landings of the engine's IR check, from its grid and the cluster's M7 straps
-power-sources: $(BUILD)/ser_engine/3_grid.odb flow/power_sources.tcl
+power-sources: $(BUILD)/ser_engine/3_grid.odb flow/power_sources.tcl flow/ser_cluster/layout.tcl flow/ser_cluster/settings.tcl
 	POWER_DEF=$(BUILD)/ser_engine/3_grid.def POWER_SETTINGS=flow/ser_cluster/settings.tcl \
 	POWER_TOML=signoff/ser_engine.power.toml openroad -threads 1 -no_splash -exit flow/power_sources.tcl
 
