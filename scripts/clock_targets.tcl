@@ -16,7 +16,7 @@ if {[llength $untreed]} {
 # The derates are taken out, so every figure is the nominal delay at the corner.
 set ::clock_tree_built 1
 set sdc constraints/ser_cluster.func.sdc
-puts "$check: reading $sdc"
+puts "$check: reading $sdc, after [elapsed]"
 if {[catch {read_sdc $sdc} message]} {
   flat_fail "$sdc does not read: $message"
 }
@@ -43,7 +43,7 @@ set srams {}
 foreach sram [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *] {
   lappend srams {*}[get_pins -of_objects $sram -filter "name == rclk || name == wclk"]
 }
-puts "$check: [llength $registers] registers and [llength $srams] SRAM clock pins on clk at $corner"
+puts "$check: [llength $registers] registers and [llength $srams] SRAM clock pins on clk at $corner, after [elapsed]"
 if {![llength $registers] || [llength $srams] != 64} {
   flat_fail "expected registers and 64 SRAM clock pins on clk"
 }

@@ -8,6 +8,12 @@ proc flat_fail {text} {
   exit 1
 }
 
+# Time since the session began
+set session_start [clock seconds]
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::session_start}] s"
+}
+
 # Note a miss and go on
 set problems {}
 proc problem {text} {
@@ -74,7 +80,7 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 # Read and link the netlists
 # No timing view of the engine is read, so every engine instance links to the
 # engine's own netlist.
-puts "$check: linking $design"
+puts "$check: linking $design, after [elapsed]"
 read_verilog $input(FLAT_ENGINE_NETLIST)
 if {$design eq "ser_cluster"} {
   read_verilog $input(FLAT_CLUSTER_NETLIST)
@@ -93,6 +99,7 @@ if {$design eq "ser_cluster"} {
 
 # Stop on a cell without a timing view
 # Fill and tap cells have none and carry no signal.
+puts "$check: checking the cells' views, after [elapsed]"
 set masters {}
 foreach cell [get_cells -hierarchical *] {
   if {![get_property $cell is_hierarchical]} {
@@ -111,7 +118,7 @@ if {[llength $unknown]} {
 
 # Read the parasitics
 # The engine's parasitics are read once for each instance, under its name.
-puts "$check: reading the parasitics"
+puts "$check: reading the parasitics, after [elapsed]"
 if {$design eq "ser_cluster"} {
   read_spef $input(FLAT_CLUSTER_SPEF)
   foreach engine $engines {
@@ -138,6 +145,7 @@ proc wire_loads {driver} {
 # Count the nets without parasitics
 # A driver that reaches no pin (a spare full-adder output, an unused AHB-Lite
 # input) has nothing to annotate and is not counted.
+puts "$check: counting nets without parasitics, after [elapsed]"
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set section ""
 set unannotated {}

@@ -20,7 +20,7 @@ if {$clocks eq "propagated" && [llength $untreed]} {
 }
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
 set sdc [setting FLAT_SDC constraints/$design.$mode.sdc]
-puts "$check: reading $sdc with $clocks clocks"
+puts "$check: reading $sdc with $clocks clocks, after [elapsed]"
 if {![file isfile $sdc]} {
   flat_fail "constraints are missing: $sdc"
 }
@@ -32,8 +32,7 @@ if {$clocks eq "propagated"} {
 }
 
 # Time the whole design
-puts "$check: timing $design in $mode at $corner"
-set started [clock seconds]
+puts "$check: timing $design in $mode at $corner, after [elapsed]"
 set summary {}
 foreach {check_name side} {setup max hold min} {
   set worst [worst_slack -$side]
@@ -47,7 +46,7 @@ foreach {check_name side} {setup max hold min} {
     problem [format "%s slack %.1f ps at %s in %s" $check_name $worst $corner $mode]
   }
 }
-puts "$check: timed in [expr {[clock seconds] - $started}] s"
+puts "$check: timed, after [elapsed]"
 
 # Port groups of the engine boundary
 set groups {
@@ -169,8 +168,7 @@ close $channel
 # Compare each instance's boundary with the engine alone
 # The delay that the engine's budget would need to show the flat slack is
 # the budget moved by the difference, later for setup and earlier for hold.
-puts "$check: comparing the boundary of every engine"
-set started [clock seconds]
+puts "$check: comparing the boundary of every engine, after [elapsed]"
 set rows {}
 set budget_rows {}
 foreach {group direction patterns} $groups {
@@ -207,7 +205,6 @@ foreach {group direction patterns} $groups {
   }
 }
 
-puts "$check: compared in [expr {[clock seconds] - $started}] s"
 
 # Clock arrival at each engine's clock pin
 # It is taken at the first cell inputs behind the pin, at the early and late
