@@ -176,7 +176,7 @@ $(BUILD)/%/7_detail.png: $(BUILD)/%/7_detail.odb flow/picture.tcl
 
 # Picture of the finished engine
 $(BUILD)/ser_engine/11_finish.png: $(BUILD)/ser_engine/11_finish.odb flow/picture.tcl
-	PICTURE_DEF=$(ENGINE_FINAL)/ser_engine.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 PICTURE_LEFS= \
+	PICTURE_DEF=$(ENGINE_FINAL)/ser_engine.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 PICTURE_LEFS= \
 	QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_splash -exit flow/picture.tcl \
 	  > $(BUILD)/ser_engine/picture_final.log 2>&1 || (tail -5 $(BUILD)/ser_engine/picture_final.log; exit 1)
 
