@@ -128,3 +128,63 @@ reaches the clock tree and routing. The record of each run is named in the last 
      - 0
      - 60,580
      - ``cluster_route.rst``, ``cluster_grid.rst``
+   * - engine, clock tree
+     - engine
+     - clock tree
+     - +0.7
+     - 0
+     - -45.9
+     -
+     -
+     - 7,211
+     - ``engine_clock_tree.rst``
+   * - engine, SRAMs on the M4 grid
+     - engine
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 916
+     -
+     - ``engine_routing.rst``
+   * - engine, SRAM pins between M5 tracks
+     - engine
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 12
+     -
+     - ``engine_routing.rst``
+   * - engine, routed
+     - engine
+     - finish, GDS
+     - -0.1
+     - -0.1
+     - -43.7
+     - 0
+     - 0
+     - 7,271
+     - ``engine_routing.rst``
+   * - engine, first sign-off
+     - engine
+     - sign-off
+     - +11.6
+     -
+     - -31.6
+     -
+     - 0
+     -
+     - ``engine_signoff.rst``
+   * - engine, second sign-off
+     - engine
+     - sign-off
+     - +1.2
+     -
+     - -22.0
+     -
+     - 0
+     - 7,271
+     - ``engine_signoff.rst``
