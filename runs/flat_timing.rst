@@ -223,8 +223,8 @@ A miss is a flat slack more than 25 ps below the engine alone.
 Every other group and check lies at least 50 ps above the engine alone in every instance. Note
 that the engine alone misses its own budget in places: ``out_ready`` setup by 3.1 ps at SS, and
 hold at FF on ``in_*`` (-6.9 ps), ``in_ready`` (-20.2 ps), ``out_*`` (-19.3 ps), ``evt_*`` and
-``rst_n`` (-21.8 ps). The engine's own sign-off judges those, and in context every one of them
-has at least 31 ps. The
+``rst_n`` (-21.8 ps). The engine's own sign-off judges those. In context each of these hold
+checks has at least 31 ps. The
 ``out_ready`` misses are the ``rst_n`` paths above. In ``shift`` the ``out_ready``, ``scan_in``
 and ``scan_out`` setup figures miss by 64 to 613 ps while keeping over 4.9 ns of slack: the
 engine's 4.0 ns shift budget at its own pins leaves out the spine between the cluster's pins
