@@ -48,7 +48,7 @@ define check_log
 	@if grep -E '$(LAYOUT_SDC_MISS)' $(1); then echo "constraint matches nothing, see $(1)"; exit 1; fi
 endef
 
-.PHONY: all engine abstract final power-sources cluster ci ci-layout ci-flow ci-floorplan ci-equivalence synth eqcheck check_floorplan check_cluster \
+.PHONY: all engine abstract final power-sources cluster ci ci-layout ci-flow ci-floorplan ci-equivalence synth equivalence check_floorplan check_cluster \
   early pictures clean FORCE
 all: engine
 
@@ -103,18 +103,18 @@ $(foreach stage,$(ROUTE_STAGES),\
 
 # Equivalence of the placed netlist with the RTL
 define equivalence_rules
-$(BUILD)/$(1)/stamps/eqcheck.hash: $(BUILD)/$(1)/7_detail.odb $(BUILD)/$(1)/synth/$(1).v $$($(1)_SOURCES) \
+$(BUILD)/$(1)/stamps/equivalence.hash: $(BUILD)/$(1)/7_detail.odb $(BUILD)/$(1)/synth/$(1).v $$($(1)_SOURCES) \
     tools/equivalence.$(1).yaml tools/equivalence_netlist.py tools/tools.mk FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/stamps/eqcheck.hash
-	@rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
-	$$(call reference,$(1),$(BUILD)/$(1)/eqcheck/in/ref.v,$$($(1)_SOURCES)) > $(BUILD)/$(1)/eqcheck/reference.log 2>&1
-	python3 tools/equivalence_netlist.py $(BUILD)/$(1)/7_detail.v scan_out > $(BUILD)/$(1)/eqcheck/in/net.v
-	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
-	$$(call equivalence_job,$(1),$(EQUIVALENCE_LIBS)) > $(BUILD)/$(1)/eqcheck/job.yaml
-	$$(call equivalence,$$(realpath $(BUILD))/$(1)/eqcheck) > $(BUILD)/$(1)/eqcheck/run.log 2>&1; \
-	  status=$$$$?; tail -5 $(BUILD)/$(1)/eqcheck/run.log; \
+$(BUILD)/$(1)/equivalence/passed: $(BUILD)/$(1)/stamps/equivalence.hash
+	@rm -rf $(BUILD)/$(1)/equivalence && mkdir -p $(BUILD)/$(1)/equivalence/in
+	$$(call reference,$(1),$(BUILD)/$(1)/equivalence/in/ref.v,$$($(1)_SOURCES)) > $(BUILD)/$(1)/equivalence/reference.log 2>&1
+	python3 tools/equivalence_netlist.py $(BUILD)/$(1)/7_detail.v scan_out > $(BUILD)/$(1)/equivalence/in/net.v
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equivalence/in/stages
+	$$(call equivalence_job,$(1),$(EQUIVALENCE_LIBS)) > $(BUILD)/$(1)/equivalence/job.yaml
+	$$(call equivalence,$$(realpath $(BUILD))/$(1)/equivalence) > $(BUILD)/$(1)/equivalence/run.log 2>&1; \
+	  status=$$$$?; tail -5 $(BUILD)/$(1)/equivalence/run.log; \
 	  if [ $$$$status -ne 0 ]; then echo "equivalence check ended with $$$$status"; exit 1; fi
 	@touch $$@
 endef
@@ -187,7 +187,7 @@ abstract: $(ser_cluster_BLOCK_VIEWS)
 final: $(ENGINE_FINAL)/ser_engine.gds $(ser_cluster_BLOCK_VIEWS) $(BUILD)/ser_engine/11_finish.png
 cluster: $(BUILD)/ser_cluster/7_detail.odb
 pictures: $(BUILD)/ser_engine/7_detail.png $(BUILD)/ser_cluster/7_detail.png
-eqcheck: $(BUILD)/ser_engine/eqcheck/passed
+equivalence: $(BUILD)/ser_engine/equivalence/passed
 
 # Floorplan and scan check of the placed engine, then once on a bad settings file
 check_floorplan: $(BUILD)/ser_engine/7_detail.odb
@@ -245,7 +245,7 @@ ci:
 ci-layout: ci-flow ci-floorplan ci-equivalence
 ci-flow: $(BUILD)/ser_engine/7_detail.odb
 ci-floorplan: check_floorplan
-ci-equivalence: $(BUILD)/ser_engine/eqcheck/passed
+ci-equivalence: $(BUILD)/ser_engine/equivalence/passed
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

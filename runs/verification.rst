@@ -26,7 +26,7 @@ integration run of commit 481f0d4 (Verilator), with ``LANE_BYTES`` at 12.
      - every run passes
      - ``egress_bytes_per_cycle`` 128, ``rate128_bytes_per_cycle`` 128, ``rate32_bytes_per_cycle`` 128
 
-Every run also passed in the simulator Poppy in four states. The cluster bench needs a timescale
+Every run also passed in the team simulator in four states. The cluster bench needs a timescale
 of 1ps/1ps there, since it writes every delay in picoseconds and has no timescale of its own.
 
 The engine bench first failed every run on one check: it expected ``evt_message`` in the same
