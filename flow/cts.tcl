@@ -46,7 +46,7 @@ detailed_placement
 puts "SRAM clock buffers: $index"
 
 # Build the tree
-clock_tree_synthesis -max_skew $settings(clock_max_skew)
+clock_tree_synthesis
 
 # Read the constraints again behind the tree
 # The port budgets now count from the registers' mean clock arrival.

@@ -72,7 +72,6 @@ set settings(place_density) 0.62
 # platform's mean over all layers. Setup is repaired at SS, hold at SS and FF.
 set settings(timing_corners) {SS FF}
 set settings(clock_wire_layer) M5
-set settings(clock_max_skew) 40
 set settings(sram_clock_pins) {rclk wclk}
 set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_R
 set settings(hold_margin) 10
