@@ -44,7 +44,7 @@ Tree settings
 
 Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``). The tree builder's own aims gave
 the shortest tree. A tighter skew bound or a slew bound of 50 ps made it longer without helping the
-ports, so the flow bounds the skew at 40 ps and leaves the slew to the libraries.
+ports, so the flow leaves both to the tree builder.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ ports, so the flow bounds the skew at 40 ps and leaves the slew to the libraries
      - 305 to 313
      - 8
 
-The final tree has 253 buffers, 250 to 268 ps of insertion at SS and 18 ps of skew by the tree
+The final tree has 297 buffers, 246 to 265 ps of insertion at SS and 19 ps of skew by the tree
 builder's count, and 45 ps of slew at the registers at SS.
 
 Hold at the ports
@@ -76,7 +76,7 @@ The budget's input delays count from the mean clock arrival, with a minimum of 0
 timer gives a reference pin no clock reconvergence credit, so every input sees the 50 ps latency
 window, the derate on about 270 ps of tree and the local skew: about 110 ps of hold at SS and 90 ps
 at FF before any delay is added. The same holds for the feedthrough from ``rst_n`` to the gated
-outputs, whose setup leaves 60 to 75 ps at SS (see ``engine_signoff.rst``).
+outputs, whose setup leaves 55 to 61 ps at SS (see ``engine_signoff.rst``).
 
 The HB delay cells are barred by the platform's ``*xp*`` pattern. The flow frees them for hold repair
 alone, which halved the cells that hold took:
@@ -98,8 +98,8 @@ alone, which halved the cells that hold took:
      - 7,191
      - -54.9 (the same)
 
-Since the port buffers went in (``engine_signoff.rst``), the clock tree stage adds 2,019 hold cells and
-global routing 82 more.
+Since the port buffers went in (``engine_signoff.rst``), the clock tree stage adds 2,323 hold cells and
+global routing 854 more.
 
 Results
 -------
@@ -114,15 +114,15 @@ Results
      - Hold WNS, FF (ps)
      - Area (um2)
    * - behind the tree, before repair
-     - -69.3
-     - -101.4
-     - -79.7
-     - 7,066
+     - -68.9
+     - -101.0
+     - -79.8
+     - 7,070
    * - ``8_cts``, repaired
-     - +0.7
-     - -40.0
-     - -45.9
-     - 7,211
+     - +0.6
+     - -40.3
+     - -45.4
+     - 7,230
 
 The hold ends that stay open are the four ``rst_n`` feedthroughs. Their setup at SS leaves no room
 for the delay that hold at FF would take in this timer's view, and the repair takes its cells back.

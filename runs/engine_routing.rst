@@ -66,17 +66,17 @@ Global route
 ------------
 
 Global routing ends with no overflow on the first call, and the repairs on the routes route again
-without overflow. The tightest gcells (87% of what the router can fill) stand in the channel of pair
-2, at (74.1, 63.8) um.
+without overflow. The tightest gcells (91% of what the router can fill) stand in the channel of pair
+2, at (74.1, 66.1) um.
 
 .. code-block:: text
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   M2              239432         46560           19.45%             0 /  0 /  0
-   M3              373284         97627           26.15%             0 /  0 /  0
-   M4              279461        113171           40.50%             0 /  0 /  0
-   M5              309366         60653           19.61%             0 /  0 /  0
-   M6              179011         66236           37.00%             0 /  0 /  0
+   M2              239575         46584           19.44%             0 /  0 /  0
+   M3              373284         97160           26.03%             0 /  0 /  0
+   M4              279461        113173           40.50%             0 /  0 /  0
+   M5              309366         60675           19.61%             0 /  0 /  0
+   M6              179011         65449           36.56%             0 /  0 /  0
 
 Antennas
 --------
@@ -99,33 +99,33 @@ Results
      - Overflow
      - Router DRC
    * - ``9_groute``, first route
-     - -12.4
-     - -68.6
+     - -5.6
+     - -24.0
      - -40.2
-     - -45.9
+     - -45.5
      - 0
      -
    * - ``9_groute``, repaired
-     - +0.1
+     - +5.7
      - 0
-     - -37.6
-     - -44.8
+     - -34.9
+     - -43.2
      - 0
      -
    * - ``10_route``, extracted
-     - -0.1
-     - -0.1
-     - -35.9
-     - -43.7
+     - +9.5
+     - 0
+     - -34.0
+     - -42.1
      -
      - 0
 
-The hold misses are the four ``rst_n`` feedthroughs to outputs. No timing repair runs on the routed
-design, since the flow's extraction and the sign-off's differ by more than the 0.1 ps left at SS (the
-sign-off reads +1.2 ps there).
+The hold misses are the four ``rst_n`` feedthroughs to outputs and one ``out_ready`` end (2 ps at FF). No timing
+repair runs on the routed design: the flow's timer reads the ports differently from the sign-off (see
+the tools' README), and the ends that it would repair are those that the budget leaves no room for.
 
-From placement to GDS the stages take 22 s (tree), 20 s (global route), 13 s (detailed route), 9 s
-(fill and extraction), 13 s (stream) and 17 s (three timing views and the LEF) on 8 threads.
+From placement to GDS the stages take 33 s (tree), 16 s (global route), 15 s (detailed route), 8 s
+(fill and extraction), 12 s (stream) and 17 s (three timing views and the LEF) on 8 threads.
 
 Not checked here
 ----------------

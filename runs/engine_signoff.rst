@@ -1,11 +1,12 @@
 Engine sign-off
 ===============
 
-The finished engine (``make final``) was run through the whole sign-off twice with
-``signoff run signoff/ser_engine.toml -j 6 --out build/signoff/ser_engine_full``, first as the flow
-first finished it and again after the fixes below. Each run took 27 to 29 minutes. Neither was
-recorded (``--record``), so the check ``record`` fails on both. Paths through the SRAMs rest on their
-typical-only view, and their figures are estimates.
+The finished engine (``make final``) was run through the whole sign-off three times with
+``signoff run signoff/ser_engine.toml -j 6 --out build/signoff/ser_engine_full``: as the flow first
+finished it, after the fixes below, and once more after the clock tree lost its skew bound, which
+changed the layout. Each run took 27 to 31 minutes. None was recorded (``--record``), so the check
+``record`` stays open. Paths through the SRAMs rest on their typical-only view, and their figures
+are estimates.
 
 First run
 ---------
@@ -32,66 +33,80 @@ the layers allow. With landings every 10 um for both nets, which the spine's str
 grid dropped 0.93%. On the cluster's landings (below) it drops 2.35%. Halving the pitch of the core's
 M5 straps and of the SRAM straps as well took that only to 2.24%, so it was not kept.
 
-Second run
+Later runs
 ----------
 
-The second run passed 25 checks and failed ``slack``, ``ir`` and ``record``.
+The second run passed 25 checks and failed ``slack``, ``ir`` and ``record``. The third, on the
+engine as it now stands, passes the same 25 checks, and with the rows of ``signoff/pending`` its
+verdict is ``SIGNOFF OPEN``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 32 17 17 17 17
 
    * - Figure
      - First run
      - Second run
+     - Third run
      - Limit
    * - Setup slack, SS (ps)
      - +11.6
      - +1.2
+     - +10.5
      - 0
    * - Hold slack, FF (ps)
      - -31.6
      - -22.0
+     - -21.8
      - 0
    * - Hold ends missing, all modes and corners
      - 76
+     - 18
      - 18
      - 0
    * - Ports without a buffer
      - 6
      - 0
      - 0
+     - 0
    * - IR drop, VDD (%)
      - 1.78
+     - 0.89
      - 0.89
      - 1
    * - IR drop, VSS (%)
      - 1.95
      - 2.35
+     - 2.35
      - 1
    * - Clock slew at TT (ps)
      -
      - 32.4
+     - 30.7
      - 60
    * - Clock skew (ps)
      -
      - 23
+     - 19
      -
    * - Port register spread, SS (ps)
      -
      - 9.9
+     - 8.8
      - 47
    * - Router violations, DRC markers beyond stock
+     - 0, 0
      - 0, 0
      - 0, 0
      - 0, 0
    * - Power at TT (mW)
      - 78.6
      - 78.9
+     - 78.9
      -
 
 The landings of the first run stood every 20 um for both nets from about 2 um, as the spine's M7
-straps then lay. The second run takes the cluster's landing straps, VDD every 20 um from 8.7 um and
+straps then lay. The later runs take the cluster's landing straps, VDD every 20 um from 8.7 um and
 VSS every 20 um from 18.7 um, so no VSS landing stands within 13 um of SRAM 0 at the west end.
 
 Remaining misses
@@ -100,15 +115,19 @@ Remaining misses
 ``rst_n`` gates ``in_ready``, ``out_valid``, ``evt_message`` and ``evt_error`` in the RTL, so each is a
 path from an input port to an output port through one gate. Both budgets have a minimum of 0 from the
 mean clock arrival, and the reference pin gets no reconvergence credit, so hold needs the 50 ps
-latency window and the derates on the tree in delay: 22 ps more at FF than the paths have. Setup at
-SS leaves only 60 to 75 ps on the same paths (250 ps in, 470 ps out), which the delay that hold needs
-at FF nearly takes up. The interface specifies ``evt_message`` from a flop, so the RTL can take
-``evt_message`` and ``evt_error`` off this path. For ``in_ready`` and ``out_valid`` the budget of
-``rst_n`` has to leave the room.
+latency window and the derates on the tree in delay: 21.8 ps more at FF than the paths have. Setup at
+SS leaves 55 to 61 ps on the same paths (250 ps in, 470 ps out). A delay of 22 ps at FF would take
+about 40 ps of that at SS, so the sign-off's figures leave room for it. The flow's timer reads these
+paths about 20 ps worse on both sides (see the tools' README), finds no room, and takes its hold
+cells back. A fixed delay on the four gates' ``rst_n`` inputs was not tried. The interface specifies
+``evt_message`` from a flop, so the RTL can take ``evt_message`` and ``evt_error`` off this path,
+and room in the budget of ``rst_n`` would settle ``in_ready`` and ``out_valid``.
 
-``in_valid`` reaches ``u_ingress.ready_q`` by a short path and a long one that end in the same gate.
-Hold at FF misses by 8.9 ps, and setup at SS has 13.8 ps in the flow's timer, which is about what the
-hold delay would take there, so the repair takes its cells back.
+In the second run ``in_valid`` missed hold at ``u_ingress.ready_q`` by 8.9 ps at FF. Its short and long
+paths end in the same gate, and the 13.8 ps of setup at SS was about what the hold delay would take.
+With the third tree that end meets hold, and ``out_ready`` misses at ``u_drain.credit_q[2]`` by 0.4 ps
+instead: the flow repairs hold before detailed routing with a 10 ps margin, and routing took about 12
+ps of it there. A hold repair on the routed engine would close it, and the flow has none yet.
 
 Each SRAM draws 7.35 mW in the IR check: 5.85 mW of internal power from the kit's Liberty view plus
 the 1.5 mW that the limits add to every instance. The specification assumes 1.5 mW per SRAM. The

@@ -161,12 +161,12 @@ reaches the clock tree and routing. The record of each run is named in the last 
    * - engine, routed
      - engine
      - finish, GDS
-     - -0.1
-     - -0.1
-     - -43.7
+     - +9.5
+     - 0
+     - -42.1
      - 0
      - 0
-     - 7,271
+     - 7,280
      - ``engine_routing.rst``
    * - engine, first sign-off
      - engine
@@ -187,4 +187,14 @@ reaches the clock tree and routing. The record of each run is named in the last 
      -
      - 0
      - 7,271
+     - ``engine_signoff.rst``
+   * - engine, third sign-off
+     - engine
+     - sign-off
+     - +10.5
+     -
+     - -21.8
+     -
+     - 0
+     - 7,280
      - ``engine_signoff.rst``
