@@ -73,9 +73,15 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_readyout ahb_rdata* ahb_resp}
 # Resets
 # Exception: rst_n and hresetn assert asynchronously and are released through
 # the reset synchronizers. test_mode holds the synchronizers' bypass closed,
-# so the pins reach only the synchronizers' clear pins. Their paths are bounded
-# to one period of the clock they reset and are not checked for hold.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# so the pins reach the synchronizers' clear pins, and through those the resets
+# and the ports that the resets gate. Their paths are bounded to one period of
+# the clock they reset and are not checked for hold.
+# rst_n counts from the clock's source edge, without the tree: its assertion
+# has no relation to any register's clock, and the bound asks that a reset
+# asserted at an edge closes ing_ready, egr_valid and the engines' out_ready
+# within that period, less the ports' output budgets. The release is
+# timed at the synchronizers' clear pins against the same bound.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay {*}$fabric 0 [get_ports hresetn]
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]

@@ -595,7 +595,11 @@ of the core reset on its ``rst_n`` pin.
 
 No port accepts a transfer while the logic behind it is in reset. The synchronizer output falls at
 once, but a synchronously reset ready flop would still read 1 at the next edge, so every ready and
-valid output of a stream port is gated with the synchronized reset itself. A transfer offered in
+valid output of a stream port is gated with the synchronized reset itself. The core's synchronizer
+has four copies of its second flop, all cleared by ``rst_n``: one resets the core's logic, and the
+others gate ``ing_ready``, ``egr_valid`` and the engines' ``out_ready``, so that the gates see the
+assertion without waiting on the reset's fan-out to every register. A reset asserted at a ``clk``
+edge closes those ports within that period, less their output budgets. A transfer offered in
 the first cycle after a reset ends is handled normally.
 
 You can reset either domain alone, and the other domain keeps running:
@@ -771,7 +775,8 @@ Power grid
 The engine's grid has followpins on M1 and M2, vertical straps on M5 and horizontal straps on M6,
 and its supply pins are the M6 straps. The M5 straps reach the SRAMs' M4 supply rails. The cluster
 adds horizontal M8 and vertical M9 straps over the whole die and steps down to the engines' M6
-straps through M7 landings every 20 um. The spine and the channels use the engine's grid pattern.
+straps through M7 landings every 10 um for each net, which puts both nets within 7 um of each end
+of an engine. The spine and the channels use the engine's grid pattern.
 Power enters from micro-bumps, VDD and VSS each on a 50 um square grid, the two offset by 25 um.
 Each bump is given to the IR check as the points of the M9 straps under a 16 um pad.
 

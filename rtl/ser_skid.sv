@@ -5,6 +5,7 @@ module ser_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             gate_n,   // copy of rst_n that gates in_ready
   input  logic             scan_en,
 
   // Sender side
@@ -55,8 +56,8 @@ module ser_skid #(
     end
   end
 
-  // Gate ready with the synchronized reset, which falls before the next edge
-  assign in_ready = ready_flop & rst_n;
+  // Gate ready with a copy of the synchronized reset, which falls before the next edge
+  assign in_ready = ready_flop & gate_n;
 
   // Advance the pointers
   always_ff @(posedge clk) begin
