@@ -1,4 +1,4 @@
-# Engine boundary budget, revision 1
+# Engine boundary budget, revision 1 (with the earliest arrivals of rst_n and out_ready from the first flat timing)
 
 # Clock latency window
 # The cluster feeds the four engine clock pins from one balanced tree at the
@@ -39,8 +39,13 @@ set_output_delay {*}$outside -min 0 [get_ports in_ready]
 # register, which stands in its byte slice up to 110 um west of the pins.
 set_output_delay {*}$outside -max 470 [get_ports {out_valid out_last out_error out_bytes* out_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_last out_error out_bytes* out_data*}]
+# out_ready comes from the receive register's ready flop in the spine, so it
+# changes no sooner than that flop's clock-to-output after the engine's clock
+# edge. The first flat timing of both levels (run E, FF) saw it at least 144 ps
+# later than the engine alone assumed, so 50 ps of that is taken as its
+# earliest arrival, which its paths into the drain's credit count need for hold.
 set_input_delay {*}$outside -max 470 [get_ports out_ready]
-set_input_delay {*}$outside -min 0 [get_ports out_ready]
+set_input_delay {*}$outside -min 50 [get_ports out_ready]
 
 # Events
 # The spine's counters register the event pulses before they count, so these
@@ -53,8 +58,14 @@ set_output_delay {*}$outside -min 0 [get_ports evt_*]
 # engine pins, so it arrives early (about 180 ps with skew). The remaining time
 # fans the reset out to every register and lets it gate in_ready and out_valid,
 # whose 470 ps output budget must fit the same period (250 + gate + 470 + 30).
+# The register stands in the spine, so the reset changes no sooner than its
+# clock-to-output after the engine's clock edge. The first flat timing of both
+# levels (run E, FF) saw it arrive at least 101 ps after the engine alone
+# assumed, so 50 ps of that is taken as its earliest arrival. The reset gates
+# in_ready, out_valid and the event pulses in the same cycle, and these short
+# paths need it for hold at FF.
 set_input_delay {*}$outside -max 250 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 50 [get_ports rst_n]
 
 # Scan
 # The chains run from the cluster's scan pins straight to the engine's, so the

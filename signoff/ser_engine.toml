@@ -24,15 +24,22 @@ sdc = ["constraints/ser_engine.shift.sdc"]
 # Every engine port is registered on both sides, so one period is split
 # between the spine's flop, the channel wire and the engine's flop.
 [[timing.port]]
-name = ["in_valid", "in_last", "in_data*", "out_ready"]
+name = ["in_valid", "in_last", "in_data*"]
 modes = ["func"]
 input_ns = [0.0, 0.47]
+
+# out_ready comes from the spine's receive register, no sooner than its
+# clock-to-output after the engine's clock edge
+[[timing.port]]
+name = ["out_ready"]
+modes = ["func"]
+input_ns = [0.05, 0.47]
 
 # Reset copy from the spine, gating in_ready and out_valid in the same cycle
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.05, 0.25]
 
 [[timing.port]]
 name = ["in_ready", "out_*", "evt_*"]

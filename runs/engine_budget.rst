@@ -1,0 +1,151 @@
+Engine budget against the first flat timing
+===========================================
+
+The engine is laid out and signed off alone against its boundary budget, revision 1
+(``constraints/ser_engine.budget1.sdc``, and the port entries of ``signoff/ser_engine.toml``).
+This record compares that budget with what each of the four engine instances sees at its ports in
+the first flat timing of both levels (run E of ``runs/flat_timing.rst``: ``make flat-timing`` on the
+final layouts of both levels, clocks propagated, both levels extracted).
+
+``make flat-timing`` times each port group of each instance in the flat design, and subtracts the
+same group's slack in the engine timed alone. The difference moves the budget to the delay that the
+engine alone would need to show the flat slack: the figure below, "seen", in ps, counted like the
+budget from the mean clock arrival at the engine's registers. For a ``-max`` budget (setup) a seen
+figure below the budget means the context leaves the engine more room than the budget grants; for
+a ``-min`` budget (hold) a seen figure above it does. The source is
+``build/checks/flat/final-final/timing/ser_cluster_MODE_CORNER/budget.tsv`` of run E; the range is
+over the four instances.
+
+Functional mode
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 16 32
+
+   * - Port group
+     - Check
+     - Rev. 1
+     - Seen, SS
+     - Seen, FF
+     - What the context shows
+   * - ``in_*``
+     - setup
+     - 470
+     - 179.0 to 352.3
+     - 53.8 to 136.5
+     - The steering registers sit beside the channel; room at both corners.
+   * - ``in_*``
+     - hold
+     - 0
+     - 218.6 to 254.3
+     - 120.3 to 141.5
+     - At least 120 ps later than the budget's earliest arrival.
+   * - ``in_ready``
+     - setup
+     - 470
+     - 352.3 to 386.0
+     - 25.3 to 32.1
+     - Worst from ``engine_rst_n`` through the engine's reset gate; within the budget.
+   * - ``in_ready``
+     - hold
+     - 0
+     - 212.1 to 241.4
+     - 134.0 to 154.2
+     - Room.
+   * - ``out_*``
+     - setup
+     - 470
+     - 132.4 to 244.0
+     - -83.2 to -38.2
+     - The receive registers take ``out_valid`` at their clock gates' enables; room.
+   * - ``out_*``
+     - hold
+     - 0
+     - 55.3 to 153.5
+     - 50.8 to 102.9
+     - The least hold room of any group, 50.8 ps at FF.
+   * - ``out_ready``
+     - setup
+     - 470
+     - 962.3 to 996.0
+     - 490.6 to 511.6
+     - Exceeds the budget by about 500 ps at SS: every worst path starts at the cluster's
+       ``rst_n`` pin and runs through the core reset's fan-out to the gate of ``out_ready``.
+   * - ``out_ready``
+     - hold
+     - 0
+     - 257.6 to 293.7
+     - 144.6 to 166.6
+     - At least 144 ps later than the budget's earliest arrival.
+   * - ``evt_*``
+     - setup
+     - 470
+     - -70.4 to 1.6
+     - -180.5 to -151.6
+     - The counters register the pulses beside the channel; room.
+   * - ``evt_*``
+     - hold
+     - 0
+     - 109.8 to 147.5
+     - 74.6 to 103.3
+     - Room.
+   * - ``rst_n``
+     - setup
+     - 250
+     - 104.1 to 137.8
+     - -196.0 to -186.1
+     - The spine's ``engine_rst_n`` registers stand near the engines; room.
+   * - ``rst_n``
+     - hold
+     - 0
+     - 161.3 to 210.3
+     - 101.0 to 127.5
+     - At least 101 ps later than the budget's earliest arrival.
+   * - ``scan_in*``
+     - hold
+     - 0
+     - 219.5 to 358.8
+     - 116.6 to 196.3
+     - Room (setup is not checked in ``func``).
+   * - ``scan_out*``
+     - hold
+     - 0
+     - 254.7 to 437.8
+     - 155.0 to 245.5
+     - Room.
+
+In ``shift`` (10 ns, budget 4,000 ps on every port) the hold figures are those of ``func`` to within
+2 ps, except the egress group's (171.1 to 233.2 ps at SS, 109.2 to 141.9 ps at FF) and
+``scan_in``'s (194.2 to 395.5 ps at SS, 115.0 to 215.4 ps at FF). Three setup figures exceed the
+budget: ``out_ready`` (4,580.5 to 4,613.0 ps at SS), on the same reset paths as in ``func``, and
+``scan_in`` and ``scan_out`` (4,166.1 to 4,392.4 and 4,176.4 to 4,439.0 ps at SS), since the engine's
+chains take the same 4,000 ps at the engine's pins that the cluster's scan ports take at the die's
+edge, and the wire between them comes on top. The flat slack of those paths is still large
+(``runs/flat_timing.rst``: shift setup 1,078.8 ps at SS in run E).
+
+What follows from it
+--------------------
+
+* ``out_ready`` setup is the one budget that the context breaks, and the cause lies in the cluster,
+  not in the budget: the core's synchronized reset gated the receive registers' ready after fanning
+  out to every register of the spine. The cluster's RTL now gates its ports, and the engines'
+  ``out_ready``, with copies of the synchronizer's second flop that drive only those gates, and its
+  constraints count the assertion of ``rst_n`` from the clock's source edge
+  (``doc/spec.rst``, clocks and resets). The next flat timing shows the effect.
+* The engine alone missed hold at FF on the short paths from ``rst_n`` through its reset gates to
+  ``in_ready``, ``out_valid`` and the event outputs (-21.8 ps in the engine's third sign-off run),
+  and from ``out_ready`` into the drain's credit count (-0.4 ps). The context gives both inputs at
+  least 101 ps and 144 ps of delay after the engine's clock edge, since each comes from a register
+  in the spine. Revision 1 now takes 50 ps of that as the earliest arrival of ``rst_n`` and of
+  ``out_ready`` (``-min 50``, and ``input_ns = [0.05, ...]`` in the engine's configuration). No
+  other figure of revision 1 changed.
+* For revision 2: every other ``-min`` budget has at least 50 ps of room at FF, and every ``-max``
+  budget but ``out_ready`` has room at both corners. The budget's clock window (195 to 245 ps at
+  every corner) was set from SS; at FF the engine clock pins are reached in 131 to 152 ps
+  (``runs/flat_timing.rst``, clock targets), so the window should be given per corner. The input
+  hold delay that the flow inserts for the window (about 110 ps on every input at FF) costs setup
+  on the same inputs at SS, where ``in_valid`` to the skid count has the least setup slack in the
+  engine alone.
+* Also for revision 2: in ``shift`` the engine's scan ports should take a share of the 4,000 ps
+  that the cluster's scan ports have, less the wire between the die's edge and the engine's pins.
