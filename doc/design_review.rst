@@ -108,7 +108,9 @@ S6 from a second pass over the fixed plan. A run named "engine bench" or "cluste
      - With landings every 50 um, about 5.4 mV (0.77%) along the engine's M6 straps between
        landings is counted at neither level.
      - medium
-     - M7 landings every 20 um, and the engine's IR check fed at the landing points.
+     - M7 landings every 10 um for each net (every 20 um at first, which left the SRAMs at the
+       engine's ends 18.7 um from a VSS landing), and the engine's IR check fed at the landing
+       points.
      - the engine's IR run, which comes with the first full layout pass
    * - R14
      - A buffer frees a few cycles after its last line is read, so with two buffers 4-beat messages

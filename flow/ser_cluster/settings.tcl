@@ -54,7 +54,10 @@ set settings(pin_groups) {
 # bumps. VDD and VSS bumps each stand on a 50 um grid, the two grids 25 um
 # apart in x and y and centred on the die, so an M9 pitch of 10 um puts one
 # strap of each bump's own net under its centre. M7 lands on the engines' M6
-# supply straps every 20 um for each net, and the spine and channels get the
+# supply straps every 10 um for each net, so that both nets land within 7 um of
+# each end of an engine, where the SRAMs stand; every 20 um left the nearest
+# VSS landing 18.7 um from the ends, and the engine's drop at 2.35% of the
+# supply (engine sign-off, third run). The spine and channels get the
 # engine's own rails and straps. The spine's M7 straps repeat every 10 um for
 # each net, which took the spine's estimated drop from 14 to 10 mV.
 set settings(grid_script) ser_cluster/grid.tcl
@@ -64,7 +67,7 @@ set settings(m6_strap) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set settings(m7_strap) {width 0.544 spacing 0.192 pitch 10.0 offset 2.0}
 set settings(m8_strap) {width 1.6 pitch 10.0}
 set settings(m9_strap) {width 1.6 pitch 10.0}
-set settings(landing_strap) {width 0.544 pitch 20.0 clearance 2.0}
+set settings(landing_strap) {width 0.544 pitch 10.0 clearance 2.0}
 set settings(m6_m7_cut_pitch) 0.078
 set settings(m8_m9_cut_pitch) 0.114
 set settings(supply_pin_layer) M9
