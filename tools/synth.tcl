@@ -56,12 +56,14 @@ link_design $top
 # two flops with nothing between them, and the reset synchronizers keep their
 # test bypass as a gate of its own, so that the timer's case analysis on
 # test_mode cuts the path from the reset pin.
-foreach wrapper {ser_clock_gate ser_sync ser_reset_sync} {
-  set instances [get_cells -hierarchical -quiet -filter "ref_name == $wrapper"]
-  if {[llength $instances]} {
-    set_dont_touch $instances
-  }
+# A module instance reads "module" as its ref_name, so the wrappers are found
+# by their instance names, which all end in _gate or _sync.
+set wrappers [get_cells -hierarchical -quiet -filter "is_hierarchical == 1" {*_gate *_sync}]
+puts "wrapper instances kept as written: [llength $wrappers]"
+if {![llength $wrappers]} {
+  error "no clock gate or synchronizer wrapper found to keep"
 }
+set_dont_touch $wrappers
 
 # Read the constraints
 read_sdc -read_dir /opt/signoff $sdc
