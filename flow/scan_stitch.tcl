@@ -57,15 +57,24 @@ if {$stitched != [dict size $flops]} {
 
 # Keep synchronizer inputs off the chain ends
 # A chain that ends on a synchronizer's first stage would make its scan output a
-# crossing, so such a flop is moved one place toward the head.
+# crossing, so the flop nearest the end that is no first stage moves to the end.
+# First stages often stand side by side, so one swap is not enough.
 set first_stage $settings(scan_first_stage)
 for {set chain 0} {$chain < $chains} {incr chain} {
   set flops_of_chain [lindex $order $chain]
   set last [expr {[llength $flops_of_chain] - 1}]
-  if {$first_stage ne "" && [string match $first_stage [[lindex $flops_of_chain $last] getName]]} {
-    set flops_of_chain [lreplace $flops_of_chain $last-1 $last [lindex $flops_of_chain $last] [lindex $flops_of_chain $last-1]]
-    lset order $chain $flops_of_chain
+  if {$first_stage eq "" || ![string match $first_stage [[lindex $flops_of_chain $last] getName]]} continue
+  set index $last
+  while {$index >= 0 && [string match $first_stage [[lindex $flops_of_chain $index] getName]]} {
+    incr index -1
   }
+  if {$index < 0} {
+    flow_error "chain $chain holds only synchronizer first stages"
+  }
+  set moved [lindex $flops_of_chain $index]
+  set flops_of_chain [linsert [lreplace $flops_of_chain $index $index] end $moved]
+  lset order $chain $flops_of_chain
+  puts "scan chain $chain: [$moved getName] moved to the end, behind [expr {$last - $index}] first stages"
 }
 
 # Free a scan output from its tie-off
