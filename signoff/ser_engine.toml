@@ -57,11 +57,21 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.0]
 
-# Every port in scan shift, 40% of the 10 ns period
+# Every port in scan shift, 40% of the 10 ns period; rst_n and out_ready arrive
+# at least 50 ps after the edge in shift too (constraints/ser_engine.shift.sdc)
 [[timing.port]]
-name = ["*"]
+name = ["in_valid", "in_last", "in_data*", "scan_en", "scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["rst_n", "out_ready"]
+modes = ["shift"]
+input_ns = [0.05, 4.0]
+
+[[timing.port]]
+name = ["in_ready", "out_valid", "out_last", "out_error", "out_bytes*", "out_data*", "evt_*", "scan_out*"]
+modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 # Drivers and loads as at the cluster's ports
