@@ -200,10 +200,19 @@ check_floorplan: $(BUILD)/ser_engine/7_detail.odb
 	  echo "wrong orientation rejected: $$(grep -E '^FAIL' $(BUILD)/ser_engine/reports/check_floorplan_bad.txt)"
 
 # Floorplan and scan check of the placed cluster
-check_cluster: $(BUILD)/ser_cluster/7_detail.odb
+# The cluster-wide SLVT share counts each engine from the engine's check, which
+# runs first; a second run takes an engine report with too many SLVT cells.
+check_cluster: $(BUILD)/ser_cluster/7_detail.odb check_floorplan
 	@CHECK_LEVEL=ser_cluster CHECK_DEF=$(BUILD)/ser_cluster/7_detail.def CHECK_SETTINGS=flow/ser_cluster/settings.tcl \
+	  CHECK_ENGINE_REPORT=$(BUILD)/ser_engine/reports/check_floorplan.txt \
 	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_cluster/reports/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/ser_cluster/reports/check_floorplan.txt; exit $$status
+	@CHECK_LEVEL=ser_cluster CHECK_DEF=$(BUILD)/ser_cluster/7_detail.def CHECK_SETTINGS=flow/ser_cluster/settings.tcl \
+	  CHECK_ENGINE_REPORT=tests/cases/ser_engine_slvt_heavy.txt \
+	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_cluster/reports/check_floorplan_bad.txt 2>&1; \
+	  status=$$?; if [ $$status -ne 1 ] || ! grep -q '^FAIL  SLVT share cluster-wide' $(BUILD)/ser_cluster/reports/check_floorplan_bad.txt; then \
+	    echo "the check passed engines with 40% SLVT cells (exit $$status)"; exit 1; fi; \
+	  echo "SLVT-heavy engines rejected: $$(grep -E '^FAIL' $(BUILD)/ser_cluster/reports/check_floorplan_bad.txt)"
 
 # Scan shift through every chain of both stitched levels, then once on a netlist with two chains crossed
 .PHONY: scan-shift
@@ -236,6 +245,12 @@ four-state: $(BUILD)/ser_engine/synth/ser_engine.v $(BUILD)/ser_cluster/synth/se
 early: $(BUILD)/ser_engine/7_detail.odb $(BUILD)/ser_cluster/7_detail.odb
 	signoff run signoff/ser_engine.toml --early $(BUILD)/ser_engine/7_detail.def
 	signoff run signoff/ser_cluster.toml --early $(BUILD)/ser_cluster/7_detail.def
+
+# Sign-off of the whole design: both levels to GDS, the sign-off command at each
+# level, then the project's own checks (scripts/signoff.sh)
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
 
 # Continuous integration: every check of scripts/ci.sh, with a count at the end
 ci:

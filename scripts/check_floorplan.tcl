@@ -77,6 +77,31 @@ foreach inst [$block getInsts] {
 set share [expr {$cells ? double($slvt) / $cells : 0}]
 verdict "SLVT share" [expr {$cells > 0 && $share <= 0.25}] [format "%d of %d cells (%.1f%%), at most 25%%" $slvt $cells [expr {100 * $share}]]
 
+# Cluster-wide share, with each engine instance counted from the engine's own report
+if {$level eq "ser_cluster" && [info exists ::env(CHECK_ENGINE_REPORT)]} {
+  set engine_cells ""
+  if {[file isfile $::env(CHECK_ENGINE_REPORT)]} {
+    set channel [open $::env(CHECK_ENGINE_REPORT)]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^(?:ok|FAIL) +SLVT share: (\d+) of (\d+) cells} $line -> engine_slvt engine_cells]} break
+    }
+    close $channel
+  }
+  set instances 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ser_engine"} { incr instances }
+  }
+  if {$engine_cells eq "" || $engine_cells == 0 || $instances == 0} {
+    verdict "SLVT share cluster-wide" 0 "no engine SLVT line in $::env(CHECK_ENGINE_REPORT), or no engine instance"
+  } else {
+    set all_slvt [expr {$slvt + $instances * $engine_slvt}]
+    set all_cells [expr {$cells + $instances * $engine_cells}]
+    set all_share [expr {double($all_slvt) / $all_cells}]
+    verdict "SLVT share cluster-wide" [expr {$all_share <= 0.25}] \
+      [format "%d of %d cells (%.1f%%) with %d engines, at most 25%%" $all_slvt $all_cells [expr {100 * $all_share}] $instances]
+  }
+}
+
 # Keep-outs around every macro
 set halo_faults 0
 lassign $settings(macro_halo) halo_x halo_y

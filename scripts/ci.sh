@@ -42,10 +42,10 @@ signoff_step() {
 }
 
 # Check the function of both levels
-step "engine lock, design, bench, mutants" signoff_step engine_function signoff/ser_engine.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci_engine_function
-step "cluster lock, design, bench, mutants" signoff_step cluster_function signoff/ser_cluster.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci_cluster_function
+step "engine lock, design, bench, coverage, mutants" signoff_step engine_function signoff/ser_engine.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine_function
+step "cluster lock, design, bench, coverage, mutants" signoff_step cluster_function signoff/ser_cluster.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_cluster_function
 
 # Synthesize and place the engine, check its floorplan and prove its netlist
 step "engine synthesis and placement" make ci-flow
@@ -54,6 +54,7 @@ step "engine equivalence" make ci-equivalence
 
 # Place the cluster on the engine's abstract
 step "cluster synthesis and placement" make cluster
+step "cluster floorplan, scan and SLVT rules" make check_cluster
 
 # Flush every scan chain and check the control outputs after reset
 step "scan shift simulation" make scan-shift

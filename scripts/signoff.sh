@@ -1,0 +1,95 @@
+#!/bin/bash
+# Sign-off of the whole design
+# Rebuilds both levels to GDS, runs the sign-off command on the engine and then
+# on the cluster, and then the project's own checks. An own check that fails is
+# open if signoff/pending lists its key (a key without a colon), and a failure
+# otherwise. The last line says whether the design is signed off.
+#   SIGNOFF_JOBS    cores for each sign-off run (default 6)
+#   SIGNOFF_RECORD  set to 1 to write each run's figures to runs/signoff.csv
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-6}
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record=(--record)
+fi
+mkdir -p build/checks
+summary=build/checks/signoff_summary.txt
+: > "$summary"
+signed=1
+broken=0
+
+note() {
+    echo "$*" | tee -a "$summary"
+}
+
+# Build every level to GDS
+echo "=== signoff: building both levels"
+if ! make final cluster_final; then
+    note "FAIL  build: a level did not reach GDS"
+    exit 1
+fi
+
+# The sign-off command, engine first, since the cluster's levels check reads its run
+for level in ser_engine ser_cluster; do
+    log=build/checks/signoff_$level.log
+    echo "=== signoff: signoff run signoff/$level.toml"
+    signoff run "signoff/$level.toml" -j "$jobs" "${record[@]}" > "$log" 2>&1
+    status=$?
+    cat "$log"
+    verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
+    case "$verdict" in
+        "SIGNOFF PASS"*)
+            note "ok    $level: $verdict" ;;
+        "SIGNOFF OPEN"*)
+            note "open  $level: $verdict"
+            signed=0 ;;
+        "")
+            note "FAIL  $level: no verdict line (exit $status), see $log"
+            signed=0
+            broken=1 ;;
+        *)
+            note "FAIL  $level: $verdict (exit $status)"
+            signed=0
+            broken=1 ;;
+    esac
+done
+
+# The project's own checks, each under the key that signoff/pending lists it by
+own_check() {
+    local key=$1
+    shift
+    local log=build/checks/signoff_own_$key.log
+    echo "=== signoff: $key ($*)"
+    "$@" > "$log" 2>&1
+    local status=$?
+    tail -20 "$log"
+    if [ "$status" -eq 0 ]; then
+        note "ok    $key"
+    elif grep -qE "^$key[[:space:]]" signoff/pending; then
+        note "open  $key: fails (exit $status), listed in signoff/pending, see $log"
+        signed=0
+    else
+        note "FAIL  $key: fails (exit $status) and is not listed in signoff/pending, see $log"
+        signed=0
+        broken=1
+    fi
+}
+
+own_check flat_timing make flat-timing
+own_check clock_targets make clock-targets
+own_check floorplan make check_cluster
+own_check scan_shift make scan-shift
+own_check four_state make four-state
+
+echo "=== signoff: summary"
+cat "$summary"
+if [ "$broken" -eq 1 ]; then
+    echo "signoff: FAIL, a check failed that signoff/pending does not list"
+    exit 1
+elif [ "$signed" -eq 1 ]; then
+    echo "signoff: the design is signed off"
+else
+    echo "signoff: OPEN, the design is not signed off; every miss is listed in signoff/pending"
+fi
