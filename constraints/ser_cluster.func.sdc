@@ -73,17 +73,19 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_readyout ahb_rdata* ahb_resp}
 # Resets
 # Exception: rst_n and hresetn assert asynchronously and are released through
 # the reset synchronizers. test_mode holds the synchronizers' bypass closed,
-# so the pins reach the synchronizers' clear pins, and through those the resets
-# and the ports that the resets gate. Their paths are bounded to one period of
-# the clock they reset and are not checked for hold.
-# rst_n counts from the clock's source edge, without the tree: its assertion
-# has no relation to any register's clock, and the bound asks that a reset
-# asserted at an edge closes ing_ready, egr_valid and the engines' out_ready
-# within that period, less the ports' output budgets. The release is
-# timed at the synchronizers' clear pins against the same bound.
+# so the pins reach only the synchronizers' clear pins, and from their outputs
+# the assertion spreads to every register and to the gates of the ready and
+# valid outputs, which share the synchronized reset. None of these paths is
+# checked for hold.
+# rst_n counts from the clock's source edge, without the tree, since its
+# assertion has no relation to any register's clock. Its bound is two periods:
+# the reset reaches every register, and closes the ports less their output
+# budgets, within two clk periods of the pin falling. A transfer at an edge
+# before that is discarded with the rest of the core's state. The release is
+# timed at the synchronizer's clear pins against the same bound.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay {*}$fabric 0 [get_ports hresetn]
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1882 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 

@@ -595,11 +595,9 @@ of the core reset on its ``rst_n`` pin.
 
 No port accepts a transfer while the logic behind it is in reset. The synchronizer output falls at
 once, but a synchronously reset ready flop would still read 1 at the next edge, so every ready and
-valid output of a stream port is gated with the synchronized reset itself. The core's synchronizer
-has four copies of its second flop, all cleared by ``rst_n``: one resets the core's logic, and the
-others gate ``ing_ready``, ``egr_valid`` and the engines' ``out_ready``, so that the gates see the
-assertion without waiting on the reset's fan-out to every register. A reset asserted at a ``clk``
-edge closes those ports within that period, less their output budgets. A transfer offered in
+valid output of a stream port is gated with the synchronized reset itself. The assertion reaches
+every register and closes every port within two ``clk`` periods of ``rst_n`` falling, and a beat
+that a port takes before then is discarded with the rest of the core's state. A transfer offered in
 the first cycle after a reset ends is handled normally.
 
 You can reset either domain alone, and the other domain keeps running:

@@ -55,7 +55,6 @@ module ser_cluster
 
   // Resets
   logic                         core_rst_n;
-  logic [3:0]                   core_rst_copies;
   logic                         bus_rst_n;
   logic [ENGINES-1:0]           engine_rst_n;
 
@@ -92,20 +91,12 @@ module ser_cluster
   logic [ENGINES-1:0]           engine_lent;
 
   // Synchronize the resets
-  // The core reset has four copies: the core's logic, the ingress ports'
-  // ready, the egress ports' valid and the engines' out_ready. The three port
-  // copies each gate a few outputs, so the asynchronous assertion reaches the
-  // ports without passing the core's reset tree.
-  ser_reset_sync #(
-    .COPIES    (4)
-  ) u_core_reset_sync (
+  ser_reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_copies)
+    .rst_out_n (core_rst_n)
   );
-
-  assign core_rst_n = core_rst_copies[0];
 
   ser_reset_sync u_bus_reset_sync (
     .clk       (hclk),
@@ -123,7 +114,6 @@ module ser_cluster
   ser_dispatch u_dispatch (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .port_rst_n     (core_rst_copies[1]),
     .scan_en        (scan_en),
     .ing_valid      (ing_valid),
     .ing_ready      (ing_ready),
@@ -231,8 +221,6 @@ module ser_cluster
   ser_order u_order (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .egress_rst_n   (core_rst_copies[2]),
-    .receive_rst_n  (core_rst_copies[3]),
     .scan_en        (scan_en),
     .out_valid      (out_valid),
     .out_ready      (out_ready),

@@ -8,7 +8,6 @@ module ser_dispatch
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           port_rst_n,     // copy of rst_n that gates ing_ready
   input  logic                           scan_en,
 
   // Ingress queues
@@ -92,7 +91,6 @@ module ser_dispatch
     ) u_skid (
       .clk           (clk),
       .rst_n         (rst_n),
-      .gate_n        (port_rst_n),
       .scan_en       (scan_en),
       .in_valid      (ing_valid[q]),
       .in_ready      (ing_ready[q]),

@@ -7,8 +7,6 @@ module ser_order
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           egress_rst_n,   // copy of rst_n that gates egr_valid
-  input  logic                           receive_rst_n,  // copy of rst_n that gates out_ready
   input  logic                           scan_en,
 
   // Engine outputs
@@ -63,7 +61,6 @@ module ser_order
     ) u_skid (
       .clk           (clk),
       .rst_n         (rst_n),
-      .gate_n        (receive_rst_n),
       .scan_en       (scan_en),
       .in_valid      (out_valid[e]),
       .in_ready      (out_ready[e]),
@@ -182,7 +179,7 @@ module ser_order
       end
     end
 
-    assign egr_valid[q] = egress_valid[q] & egress_rst_n;
+    assign egr_valid[q] = egress_valid[q] & rst_n;
     assign egr_last[q] = last;
     assign egr_error[q] = error;
     assign egr_bytes[q*SLICE_COUNT_BITS +: SLICE_COUNT_BITS] = bytes;

@@ -5,7 +5,6 @@ module ser_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             gate_n,   // copy of rst_n that gates in_ready
   input  logic             scan_en,
 
   // Sender side
@@ -56,8 +55,8 @@ module ser_skid #(
     end
   end
 
-  // Gate ready with a copy of the synchronized reset, which falls before the next edge
-  assign in_ready = ready_flop & gate_n;
+  // Gate ready with the synchronized reset, which falls before the next edge
+  assign in_ready = ready_flop & rst_n;
 
   // Advance the pointers
   always_ff @(posedge clk) begin
