@@ -1,4 +1,4 @@
-# Engine boundary budget, revision 1 (with the earliest arrivals of rst_n and out_ready from the first flat timing)
+# Engine boundary budget, revision 1 (with the earliest arrivals of in_*, rst_n and out_ready from the first flat timing)
 
 # Clock latency window
 # The cluster feeds the four engine clock pins from one balanced tree at the
@@ -25,8 +25,13 @@ set outside [at_mean_arrival clk]
 # registers come to about 310 ps, which half the period covers with room for
 # a longer wire. The engine keeps the other half for its skid buffer and input
 # register beside the pins.
+# The steering register changes no sooner than its clock-to-output after the
+# engine's clock edge: the first flat timing saw the ingress group at least
+# 120 ps (FF) after the engine alone assumed, so 50 ps is its earliest arrival.
+# Every input otherwise needs about 110 ps of hold delay at FF behind the
+# latency window, which the same inputs pay for in setup at SS.
 set_input_delay {*}$outside -max 470 [get_ports {in_valid in_last in_data*}]
-set_input_delay {*}$outside -min 0 [get_ports {in_valid in_last in_data*}]
+set_input_delay {*}$outside -min 50 [get_ports {in_valid in_last in_data*}]
 
 # The steering register holds on in_ready through one gate, so in_ready gets the
 # same half period.

@@ -59,3 +59,6 @@ set_output_delay {*}$outside -max 4700 [get_ports scan_out*]
 # 125 ps (out_ready) after the engine alone assumed, so 50 ps is taken as
 # their earliest arrival, as in the functional budget.
 set_input_delay {*}$outside -min 50 [get_ports {rst_n out_ready}]
+
+# The steering registers launch in_* in shift too (at least 99 ps late at FF).
+set_input_delay {*}$outside -min 50 [get_ports {in_valid in_last in_data*}]

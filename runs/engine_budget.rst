@@ -138,14 +138,18 @@ What follows from it
   and from ``out_ready`` into the drain's credit count (-0.4 ps). The context gives both inputs at
   least 101 ps and 144 ps of delay after the engine's clock edge, since each comes from a register
   in the spine. Revision 1 now takes 50 ps of that as the earliest arrival of ``rst_n`` and of
-  ``out_ready`` (``-min 50``, and ``input_ns = [0.05, ...]`` in the engine's configuration). No
-  other figure of revision 1 changed.
-* For revision 2: every other ``-min`` budget has at least 50 ps of room at FF, and every ``-max``
+  ``out_ready`` (``-min 50``, and ``input_ns = [0.05, ...]`` in the engine's configuration), in
+  both modes; flat timing in ``shift`` at FF, after the cluster's reset change, saw them at least
+  98 ps and 125 ps late.
+* The ingress inputs (``in_valid``, ``in_last``, ``in_data``) arrive at least 120 ps late in
+  context at FF, and every one of them carried about 110 ps of hold delay in the engine alone, which
+  left ``in_valid`` to the skid count at -0.4 ps of setup at SS in the flow's own timing. They now
+  take 50 ps as their earliest arrival too, in both modes.
+* In ``shift`` the engine's scan ports and ``out_ready`` now take 4,700 ps (``-max``) of the
+  10 ns period, since flat timing saw up to 4,406 ps (scan) and 4,587 ps (``out_ready``) at the
+  engine's pins at SS against the 4,000 ps that the engine alone had assumed. No other figure of
+  revision 1 changed.
+* For revision 2: every ``-min`` budget left at 0 has at least 50 ps of room at FF, and every ``-max``
   budget but ``out_ready`` has room at both corners. The budget's clock window (195 to 245 ps at
   every corner) was set from SS; at FF the engine clock pins are reached in 131 to 152 ps
-  (``runs/flat_timing.rst``, clock targets), so the window should be given per corner. The input
-  hold delay that the flow inserts for the window (about 110 ps on every input at FF) costs setup
-  on the same inputs at SS, where ``in_valid`` to the skid count has the least setup slack in the
-  engine alone.
-* Also for revision 2: in ``shift`` the engine's scan ports should take a share of the 4,000 ps
-  that the cluster's scan ports have, less the wire between the die's edge and the engine's pins.
+  (``runs/flat_timing.rst``, clock targets), so the window should be given per corner.

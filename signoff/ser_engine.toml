@@ -26,7 +26,7 @@ sdc = ["constraints/ser_engine.shift.sdc"]
 [[timing.port]]
 name = ["in_valid", "in_last", "in_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.47]
+input_ns = [0.05, 0.47]
 
 # out_ready comes from the spine's receive register, no sooner than its
 # clock-to-output after the engine's clock edge
@@ -57,15 +57,15 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.0]
 
-# Every port in scan shift, 40% of the 10 ns period; rst_n and out_ready arrive
+# Every port in scan shift, 40% of the 10 ns period; in_*, rst_n and out_ready arrive
 # at least 50 ps after the edge in shift too (constraints/ser_engine.shift.sdc)
 [[timing.port]]
-name = ["in_valid", "in_last", "in_data*", "scan_en", "scan_in*"]
+name = ["scan_en", "scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = ["rst_n", "out_ready"]
+name = ["in_valid", "in_last", "in_data*", "rst_n", "out_ready"]
 modes = ["shift"]
 input_ns = [0.05, 4.0]
 
