@@ -120,3 +120,28 @@ clock-targets: $(FLAT_STAGE_INPUTS)
 	  echo "moved engine clock pin rejected:"; grep -E '^clock_targets: miss' $(FLAT_RUN)/clock/moved.log; \
 	else echo "the clock targets did not reject the moved engine clock pin, see $(FLAT_RUN)/clock/moved.log"; status=1; fi; \
 	exit $$status
+
+# Static IR drop of the cluster with each engine's power at its M7 landings
+# Then once with the engines at ten times their power, on VSS alone.
+CLUSTER_IR_BUILD := $(BUILD)/checks/cluster_ir
+CLUSTER_IR_ENGINE_REPORT ?= $(BUILD)/signoff/ser_engine/report.json
+CLUSTER_IR_INPUTS := CLUSTER_IR_DEF=$(BUILD)/ser_cluster/final/ser_cluster.def CLUSTER_IR_ENGINE_LEF=$(VIEWS)/ser_engine.lef \
+  CLUSTER_IR_ENGINE_LIB=$(VIEWS)/ser_engine_typical.lib
+
+.PHONY: cluster-ir
+cluster-ir:
+	@mkdir -p $(CLUSTER_IR_BUILD)/tenfold
+	@status=0; start=$$(date +%s); \
+	{ $(CLUSTER_IR_INPUTS) CLUSTER_IR_ENGINE_REPORT=$(CLUSTER_IR_ENGINE_REPORT) CLUSTER_IR_OUT=$(CLUSTER_IR_BUILD) \
+	    openroad -threads 4 -no_splash -exit scripts/cluster_ir.tcl; echo $$? > $(CLUSTER_IR_BUILD)/status; } 2>&1 \
+	  | tee $(CLUSTER_IR_BUILD)/run.log | grep --line-buffered '^cluster_ir:'; \
+	grep -qx 0 $(CLUSTER_IR_BUILD)/status || status=1; \
+	grep -q '^cluster_ir: \(PASS\|FAIL\)' $(CLUSTER_IR_BUILD)/run.log || { echo "cluster_ir: FAIL no verdict in $(CLUSTER_IR_BUILD)/run.log"; status=1; }; \
+	$(CLUSTER_IR_INPUTS) CLUSTER_IR_ENGINE_REPORT=tests/cases/ser_engine_report_tenfold.json CLUSTER_IR_OUT=$(CLUSTER_IR_BUILD)/tenfold \
+	CLUSTER_IR_MODELS=landings CLUSTER_IR_NETS=VSS \
+	  openroad -threads 4 -no_splash -exit scripts/cluster_ir.tcl > $(CLUSTER_IR_BUILD)/tenfold/run.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q '^cluster_ir: landings  VSS .* FAIL, limit' $(CLUSTER_IR_BUILD)/tenfold/run.log; then \
+	  echo "engines at ten times their power rejected:"; grep -E '^cluster_ir: (landings  |FAIL)' $(CLUSTER_IR_BUILD)/tenfold/run.log; \
+	else echo "the IR check did not reject engines at ten times their power, see $(CLUSTER_IR_BUILD)/tenfold/run.log"; status=1; fi; \
+	echo "cluster IR took $$(( $$(date +%s) - start )) s, logs in $(CLUSTER_IR_BUILD)"; \
+	exit $$status

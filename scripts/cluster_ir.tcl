@@ -1,0 +1,250 @@
+# Cluster static IR drop at the engine landings
+
+# Read the settings
+# openroad passes no words to a script, so the inputs come from the environment.
+foreach name {CLUSTER_IR_DEF CLUSTER_IR_ENGINE_LEF CLUSTER_IR_ENGINE_LIB CLUSTER_IR_ENGINE_REPORT CLUSTER_IR_OUT} {
+  if {![info exists ::env($name)]} {
+    puts stderr "usage: CLUSTER_IR_DEF=DEF CLUSTER_IR_ENGINE_LEF=LEF CLUSTER_IR_ENGINE_LIB=LIB CLUSTER_IR_ENGINE_REPORT=JSON\
+      CLUSTER_IR_OUT=DIR \[CLUSTER_IR_MODELS='node landings'\] \[CLUSTER_IR_NETS='VDD VSS'\] openroad -exit cluster_ir.tcl"
+    exit 2
+  }
+}
+set models [expr {[info exists ::env(CLUSTER_IR_MODELS)] ? $::env(CLUSTER_IR_MODELS) : "node landings"}]
+set nets [expr {[info exists ::env(CLUSTER_IR_NETS)] ? $::env(CLUSTER_IR_NETS) : "VDD VSS"}]
+if {[llength $models] == 0 || [llength $nets] == 0
+    || [llength [lsearch -all -inline -not -regexp $models {^(node|landings)$}]] > 0
+    || [llength [lsearch -all -inline -not -regexp $nets {^(VDD|VSS)$}]] > 0} {
+  puts stderr "models are node and landings, nets are VDD and VSS"
+  exit 2
+}
+set out $::env(CLUSTER_IR_OUT)
+file mkdir $out
+set repository [file dirname [file dirname [file normalize [info script]]]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set supply 0.7
+
+proc fail {text} {
+  puts "cluster_ir: FAIL $text"
+  exit 1
+}
+proc progress {text} {
+  puts "cluster_ir: $text"
+  flush stdout
+}
+proc read_text {path} {
+  if {![file readable $path]} { fail "missing input $path" }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Read the limit, the engine power and the bumps
+set config $repository/signoff/ser_cluster.toml
+if {![regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)\s*$} [read_text $repository/signoff/ser_cluster.limits.toml] -> limit]} {
+  fail "no ir_drop_pct in the cluster's limits"
+}
+package require json
+if {[catch {dict get [json::json2dict [read_text $::env(CLUSTER_IR_ENGINE_REPORT)]] figures power_mw} engine_mw]
+    || ![string is double -strict $engine_mw] || $engine_mw <= 0} {
+  fail "no power_mw figure in $::env(CLUSTER_IR_ENGINE_REPORT)"
+}
+foreach net $nets {
+  if {![regexp "\nsources\\.$net = \\\[\n(.*?)\n\\\]" [read_text $config] -> body]} {
+    fail "no $net sources in $config"
+  }
+  set sources($net) $out/$net.vsrc
+  set channel [open $sources($net) w]
+  foreach line [split $body \n] {
+    if {![regexp {^\s*\[\s*"M9"\s*,\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\],?\s*$} $line -> x y]} {
+      fail "unparsed $net source line '$line' in $config"
+    }
+    # Feed each point over the 1.6 um width of its M9 strap
+    puts $channel "$x, $y, 1.6, [expr {$net eq "VDD" ? $supply : 0.0}]"
+  }
+  close $channel
+  progress "$net: [llength [split $body \n]] bump points on M9"
+}
+progress [format "engines draw %.2f mW each, from %s" $engine_mw $::env(CLUSTER_IR_ENGINE_REPORT)]
+
+# Write the landing sink
+# The sink is written as a LEF macro: a master made in the database alone is
+# unknown to the timing network, which then crashes when an instance is made.
+set side 0.544
+set channel [open $out/landing_sink.lef w]
+puts $channel "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\nMACRO landing_sink\n  CLASS BLOCK ;\n  SIZE $side BY $side ;"
+foreach {name use} {VDD POWER VSS GROUND} {
+  puts $channel "  PIN $name\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M7 ;\n        RECT 0 0 $side $side ;"
+  puts $channel "    END\n  END $name"
+}
+puts $channel "END landing_sink\nEND LIBRARY"
+close $channel
+
+# Read the routed cluster
+foreach file [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/fakeregfile_128x64.lef \
+              $::env(CLUSTER_IR_ENGINE_LEF) $out/landing_sink.lef $::env(CLUSTER_IR_DEF)] {
+  if {![file readable $file]} { fail "missing input $file" }
+  if {[file extension $file] eq ".lef"} { read_lef $file }
+}
+read_def $::env(CLUSTER_IR_DEF)
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set sink [[ord::get_db] findMaster landing_sink]
+set side [expr {round($side * [$tech getDbUnitsPerMicron])}]
+progress "read [file tail $::env(CLUSTER_IR_DEF)] of [clock format [file mtime $::env(CLUSTER_IR_DEF)] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
+
+# Estimate the spine's power at TT
+# Activity: every input toggles 0.1 times per clock period (the timing tool's
+# default, stated here), propagated through the logic. This gives the spine
+# about twice its power at the workload, so its share is an overestimate.
+foreach vt {LVT RVT} {
+  foreach group {INVBUF_%s_TT_nldm_220122.lib.gz SIMPLE_%s_TT_nldm_211120.lib.gz AO_%s_TT_nldm_211120.lib.gz
+                 OA_%s_TT_nldm_211120.lib.gz SEQ_%s_TT_nldm_220123.lib} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+if {![file readable $::env(CLUSTER_IR_ENGINE_LIB)]} { fail "missing input $::env(CLUSTER_IR_ENGINE_LIB)" }
+read_liberty $::env(CLUSTER_IR_ENGINE_LIB)
+read_sdc $repository/constraints/ser_cluster.func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set_power_activity -input -activity 0.1 -duty 0.5
+
+# Set the grid's resistances
+# They are the sign-off's figures in ohm per square and per cut. set_layer_rc
+# takes kohm per um of the layer's minimum width, and kohm per cut.
+foreach {name ohms} {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
+                     M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401} {
+  set layer [$tech findLayer $name]
+  if {[$layer getType] eq "CUT"} {
+    set_layer_rc -via $name -resistance [expr {$ohms / 1e3}]
+  } else {
+    set_layer_rc -layer $name -resistance [expr {$ohms / 1e3 / ([$layer getWidth] / double([$tech getDbUnitsPerMicron]))}]
+  }
+}
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+
+# Find each engine's landings
+# A landing is an M6-to-M7 via of the cluster's grid inside the engine's outline.
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ser_engine"} { lappend engines $inst }
+}
+if {[llength $engines] != 4} { fail "[llength $engines] ser_engine instances, 4 expected" }
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+      if {[[$via getBottomLayer] getName] ne "M6" || [[$via getTopLayer] getName] ne "M7"} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach inst $engines {
+        set outline [$inst getBBox]
+        if {$x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax]} {
+          lappend landings($net,[$inst getName]) [list $x $y]
+        }
+      }
+    }
+  }
+  foreach inst $engines {
+    if {![info exists landings($net,[$inst getName])]} { fail "no $net landings over [$inst getName]" }
+  }
+  progress "$net: [join [lmap inst $engines {format "%s %d" [$inst getName] [llength $landings($net,[$inst getName])]}] {, }] landings"
+}
+
+# Analyse one net and take the worst drop of the spine and of the engines
+proc analyse {model net pattern} {
+  global out sources supply limit engine_mw
+  set voltages $out/${net}_$model.csv
+  file delete $voltages
+  progress "$model $net: analysing"
+  if {[catch {with_output_to_variable text [list analyze_power_grid -net $net -vsrc $sources($net) -voltage_file $voltages]} error]} {
+    fail "$model $net: the analysis stopped: $error"
+  }
+  puts [string trim $text]
+  if {![regexp {Total power\s*:\s*(\S+) W} $text -> watts] || ![string is double -strict $watts]} {
+    fail "$model $net: no total power in the analysis"
+  }
+  progress [format "%s %s: %.1f mW drawn, %.1f mW of it by the spine" $model $net [expr {$watts * 1e3}] \
+    [expr {$watts * 1e3 - 4 * $engine_mw}]]
+  set worst [dict create spine 0.0 engine 0.0]
+  set nodes [dict create spine 0 engine 0]
+  foreach line [lrange [split [read_text $voltages] \n] 1 end] {
+    if {$line eq ""} continue
+    lassign [split $line ,] inst - - - - volts
+    if {![string is double -strict $volts]} { fail "unparsed line '$line' in $voltages" }
+    set group [expr {[string match $pattern $inst] ? "engine" : "spine"}]
+    set drop [expr {1e3 * ($net eq "VDD" ? $supply - $volts : $volts)}]
+    dict incr nodes $group
+    if {$drop > [dict get $worst $group]} { dict set worst $group $drop }
+  }
+  return [list $worst $nodes]
+}
+proc figure {mv} {
+  format "%5.2f mV %5.2f%%" $mv [expr {$mv / 10.0 / $::supply}]
+}
+set results {}
+set failed 0
+
+# Draw each engine's power at its centre, as the sign-off does
+if {"node" in $models} {
+  foreach inst $engines { set_pdnsim_inst_power -inst [$inst getName] -power [expr {$engine_mw / 1e3}] }
+  foreach net $nets {
+    lassign [analyse node $net u_engine_*] worst nodes
+    if {[dict get $nodes engine] != 4} { fail "node $net: [dict get $nodes engine] engine nodes in the voltages, 4 expected" }
+    lappend results [format "node      %s  spine %s  engine node %s  (comparison)" $net \
+      [figure [dict get $worst spine]] [figure [dict get $worst engine]]]
+  }
+}
+
+# Spread each engine's power over its landings
+# The engines are taken out, and a sink on M7 stands over each landing of the
+# net, drawing the engine's power over that net's landing count.
+if {"landings" in $models} {
+  set sinks 0
+  foreach inst $engines {
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach net {VDD VSS} {
+      set count [llength $landings($net,$name)]
+      foreach point $landings($net,$name) {
+        set instance [odb::dbInst_create $block $sink sink_${name}_${net}_[incr sinks]]
+        $instance setLocation [expr {[lindex $point 0] - $side / 2}] [expr {[lindex $point 1] - $side / 2}]
+        $instance setPlacementStatus FIRM
+        [$instance findITerm $net] connect [$block findNet $net]
+        set_pdnsim_inst_power -inst [$instance getName] -power [expr {$engine_mw / 1e3 / $count}]
+      }
+    }
+  }
+  progress "placed $sinks landing sinks"
+  foreach net $nets {
+    lassign [analyse landings $net sink_*_${net}_*] worst nodes
+    set expected [llength [concat {*}[lmap key [array names landings $net,*] {set landings($key)}]]]
+    if {[dict get $nodes engine] != $expected} {
+      fail "landings $net: [dict get $nodes engine] sinks in the voltages, $expected placed"
+    }
+    set drop [tcl::mathfunc::max [dict get $worst spine] [dict get $worst engine]]
+    set verdict [expr {$drop / 10.0 / $supply <= $limit ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} { incr failed }
+    lappend results [format "landings  %s  spine %s  engine sinks %s  %s, limit %.1f%%" $net \
+      [figure [dict get $worst spine]] [figure [dict get $worst engine]] $verdict $limit]
+  }
+}
+
+# Report
+set channel [open $out/cluster_ir.txt w]
+foreach line $results {
+  puts "cluster_ir: $line"
+  puts $channel $line
+}
+close $channel
+if {$failed} {
+  puts "cluster_ir: FAIL $failed of [llength $nets] nets over the limit at the landings"
+  exit 1
+}
+puts "cluster_ir: PASS"
