@@ -7,6 +7,22 @@ each net, VDD and VSS 5 um apart, so that every 16 um bump pad covers one strap 
 M8 follows the bump rows alike. The M6 to M7 cuts stand 78 nm apart and the M8 to M9 cuts 114 nm,
 beyond pdngen's default, which breaks the kit's via spacing.
 
+Changes after the first sign-off runs
+-------------------------------------
+
+Two changes followed the sign-off runs of both levels:
+
+* The engine's sign-off found 2.35% of VSS drop at its SRAM 0, 13 um from the nearest VSS landing,
+  since each net landed only every 20 um. The landing straps now alternate every 5 um, so each net
+  lands every 10 um and within 7 um of each end of the engine, and the engine's drop fell to 0.71%
+  (``runs/engine_signoff.rst``, fifth run).
+* ``make cluster-ir`` (``runs/cluster_ir.rst``), with each engine's current spread over its
+  landings, gave 3.46% on VDD and 3.39% on VSS, worst on the outer landings at the die's west and
+  east edges, up to 42 um from a bump column of the same net. The M8 straps carry that current
+  sideways, and at 5 um for each net (10 um before) the same check gives 1.75% and 1.67%.
+
+The rest of this record describes the first grid.
+
 Landings on the engines
 -----------------------
 

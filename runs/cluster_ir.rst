@@ -42,51 +42,72 @@ total to three digits, so the spine's figure is good to about 0.5 mW.
 Results
 -------
 
-The run used the layout written at 2026-12-20 21:18 UTC and an engine sign-off report of 78.92 mW.
-Drops are given against the typical supply of 0.7 V.
+Drops are given against the typical supply of 0.7 V, with the engines at the 78.85 mW of the
+engine's fifth sign-off run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 26 26 24
+   :widths: 22 10 24 24 20
 
-   * - Model
+   * - Layout and model
      - Net
      - Worst spine cell
      - Worst engine node or sink
      - Verdict
-   * - node
+   * - M8 every 10 um, node
      - VDD
      - 15.24 mV (2.18%)
      - 36.34 mV (5.19%)
      - comparison
-   * - node
+   * - M8 every 10 um, node
      - VSS
      - 19.46 mV (2.78%)
      - 31.05 mV (4.44%)
      - comparison
-   * - landings
+   * - M8 every 10 um, landings
      - VDD
      - 19.40 mV (2.77%)
      - 24.22 mV (3.46%)
      - FAIL
-   * - landings
+   * - M8 every 10 um, landings
      - VSS
      - 20.82 mV (2.97%)
      - 23.75 mV (3.39%)
      - FAIL
+   * - M8 every 5 um, node
+     - VDD
+     - 8.89 mV (1.27%)
+     - 25.17 mV (3.60%)
+     - comparison
+   * - M8 every 5 um, node
+     - VSS
+     - 11.37 mV (1.62%)
+     - 18.09 mV (2.58%)
+     - comparison
+   * - M8 every 5 um, landings
+     - VDD
+     - 9.92 mV (1.42%)
+     - 12.26 mV (1.75%)
+     - PASS
+   * - M8 every 5 um, landings
+     - VSS
+     - 11.07 mV (1.58%)
+     - 11.70 mV (1.67%)
+     - PASS
+
+The first four rows are from the layout of 21:18 (engines at 78.92 mW, from an earlier engine run),
+the last four from the present layout (``ser_cluster.def`` of 21:53, commit 4697fc2):
 
 .. code-block:: text
 
-   cluster_ir: landings  VDD  spine 19.40 mV  2.77%  engine sinks 24.22 mV  3.46%  FAIL, limit 2.0%
-   cluster_ir: landings  VSS  spine 20.82 mV  2.97%  engine sinks 23.75 mV  3.39%  FAIL, limit 2.0%
-   cluster_ir: FAIL 2 of 2 nets over the limit at the landings
+   cluster_ir: landings  VDD  spine  9.92 mV  1.42%  engine sinks 12.26 mV  1.75%  PASS, limit 2.0%
+   cluster_ir: landings  VSS  spine 11.07 mV  1.58%  engine sinks 11.70 mV  1.67%  PASS, limit 2.0%
+   cluster_ir: PASS
 
-Spreading the current over the landings removes about a third of the drop at the engines, but the
-cluster's own grid still misses the 2% limit on both nets. The worst sinks stand on the outer
-column of landings at the die's edge: for VSS at x = 9.2 um over the western engines, 33 um from
-the first column of VSS bumps at 42.3 um, and for VDD at x = 355.5 um over the eastern engines,
-38 um beyond the last column of VDD bumps at 317.3 um. You can expect the next change of the grid
-to act on these edge strips, where each net has no bump of its own.
+With M8 every 10 um, the worst sinks stood on the outer column of landings at the die's edge: for
+VSS at x = 9.2 um over the western engines, 33 um from the first column of VSS bumps at 42.3 um,
+and for VDD at x = 355.5 um over the eastern engines, 38 um beyond the last column of VDD bumps at
+317.3 um. M8 carries that current sideways, and at twice the density it halved the drop there.
 
 Why the check stands in
 -----------------------
@@ -101,8 +122,8 @@ Checks and what went unchecked
 ------------------------------
 
 ``make cluster-ir`` then runs the landings model on VSS with ``tests/cases/ser_engine_report_tenfold.json``,
-an engine report at ten times the power, and expects it to fail. The node model above was run on a
-later layout than the sign-off's, so its figures differ from the sign-off's by the landings added
-since. The spine's power rests on the default activity, and the engine's on the sign-off's estimate
-of 1.5 mW per SRAM, so every figure here is an estimate. No run with the workload's activity for the
-spine was made.
+an engine report at ten times the power, and expects it to fail. The spine's power rests on the
+default activity, about twice the workload's, and the engine's on the sign-off's figure for its
+SRAMs, 7.35 mW each (the kit view's 5.85 mW and the limits' 1.5 mW, where the specification assumes
+1.5 mW), so every figure here is an estimate and most likely high. No run with the workload's
+activity for the spine was made.

@@ -1,11 +1,14 @@
 Engine sign-off
 ===============
 
-The finished engine (``make final``) was run through the whole sign-off three times with
-``signoff run signoff/ser_engine.toml -j 6 --out build/signoff/ser_engine_full``: as the flow first
-finished it, after the fixes below, and once more after the clock tree lost its skew bound, which
-changed the layout. Each run took 27 to 31 minutes. None was recorded (``--record``), so the check
-``record`` stays open. Paths through the SRAMs rest on their typical-only view, and their figures
+The engine passes its whole sign-off. The fifth run, ``signoff run signoff/ser_engine.toml -j 6`` on
+commit ab4fb6a (``make final`` of the same inputs), ends in ``SIGNOFF PASS ser_engine: 28 passed``,
+and its figures equal those that the fourth run wrote to ``runs/signoff.csv`` (``record``, 17 of 17).
+
+The first three runs, with ``--out build/signoff/ser_engine_full``, took the engine as the flow
+first finished it, after the fixes below, and once more after the clock tree lost its skew bound.
+The fourth and fifth follow the first flat timing of both levels (``runs/engine_budget.rst``). Each
+run took 27 to 34 minutes. Paths through the SRAMs rest on their typical-only view, and their figures
 are estimates.
 
 First run
@@ -109,8 +112,86 @@ The landings of the first run stood every 20 um for both nets from about 2 um, a
 straps then lay. The later runs take the cluster's landing straps, VDD every 20 um from 8.7 um and
 VSS every 20 um from 18.7 um, so no VSS landing stands within 13 um of SRAM 0 at the west end.
 
-Remaining misses
-----------------
+Fourth and fifth runs
+---------------------
+
+Three changes came between the third and the fourth run:
+
+* The cluster's M7 landings stand every 10 um for each net, so both nets land within 7 um of each
+  end of the engine, and ``make power-sources`` wrote the 252 VDD and 234 VSS landing points into
+  ``signoff/ser_engine.power.toml``.
+* Budget revision 1 takes 50 ps as the earliest arrival of ``in_*``, ``out_ready`` and ``rst_n``,
+  which come from spine registers and arrived at least 98 ps late in every context of the first flat
+  timing. The hold delay on the inputs went with it, and setup at SS rose from +10.5 to +27.5 ps.
+* Synthesis keeps the clock gate wrappers as written.
+
+The fourth run (``--record``) passed every check but three rows of ``signoff/pending`` that nothing
+failed under any more, which the sign-off fails as stale:
+
+.. code-block:: text
+
+   fail pending/output_hold/*: nothing fails under the pending row ser_engine:slack:output_hold/*: remove the row
+   fail pending/hold/*: nothing fails under the pending row ser_engine:slack:hold/*: remove the row
+   fail pending/drop/VSS: nothing fails under the pending row ser_engine:ir:drop/VSS: remove the row
+   SIGNOFF FAIL ser_engine (not signed off): 25 passed; failed: ir, slack, record
+
+With the rows removed, the fifth run passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 336 s
+   PASS  ir           2 of 2 items passed, 1356 s
+   PASS  drc          3 of 3 items passed, 1517 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ser_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Third run
+     - Fifth run
+     - Limit
+   * - Setup slack, SS (ps)
+     - +10.5
+     - +27.5
+     - 0
+   * - Hold slack, FF (ps)
+     - -21.8
+     - +8.1
+     - 0
+   * - IR drop, worst net (%)
+     - 2.35
+     - 0.71 (4.96 mV)
+     - 1
+   * - Clock skew (ps), clock slew at TT (ps)
+     - 19, 30.7
+     - 19.8, 34.1
+     - -, 60
+   * - Synthesized cells, placed cells
+     - 25,644
+     - 25,510, 30,577
+     - about 26,000
+   * - Power at TT (mW), of it in the SRAMs
+     - 78.9
+     - 78.9, 58.8
+     -
+   * - Mutants caught, all and control (%)
+     - 93.3, 95.0
+     - 93.3, 100
+     - 
+   * - Lines and branches covered (%)
+     - 100, 100
+     - 100, 100
+     - 90, 90
+   * - Router violations, DRC markers beyond stock
+     - 0, 0
+     - 0, 0 (19,397 stock markers in 10 rules)
+     - 0, 0
+
+Misses of the third run
+-----------------------
 
 ``rst_n`` gates ``in_ready``, ``out_valid``, ``evt_message`` and ``evt_error`` in the RTL, so each is a
 path from an input port to an output port through one gate. Both budgets have a minimum of 0 from the
@@ -134,8 +215,13 @@ the 1.5 mW that the limits add to every instance. The specification assumes 1.5 
 eight SRAMs thus give 58.8 of the engine's 78.9 mW, and the worst drop is at the SRAM node farthest
 from a VSS landing.
 
+These misses are closed in the fourth and fifth runs by the budget and the landings above, not by a
+hold repair on the routed engine or a change of the RTL. The SRAMs still draw 7.35 mW each in the
+IR check.
+
 Not run
 -------
 
 The flat timing of the engine in the cluster, its boundary slack against these figures and the
-IR drop from the bumps through the cluster are not part of this sign-off.
+IR drop from the bumps through the cluster are not part of this sign-off; ``runs/flat_timing.rst``
+and ``runs/cluster_ir.rst`` give them.

@@ -10,6 +10,45 @@ ports see in context to ``budget.tsv`` for the second revision. ``make clock-tar
 the clock from the cluster's ``clk`` pin to every register and SRAM clock pin with the derates
 taken out. Both write under ``build/checks/flat/ENGINE-CLUSTER``, named by the stages they read.
 
+Run F, on the present layouts
+-----------------------------
+
+Run F is ``make flat-timing`` and ``make clock-targets`` on the final layouts of commit c608b9c,
+before the cluster's M8 straps were doubled in 4697fc2, after the changes that runs A to E called
+for:
+``rst_n`` counts from the clock's source edge with a bound of two periods, the reset
+synchronizer's bypass is drawn from cells, and budget revision 1 takes 50 ps as the earliest
+arrival of ``in_*``, ``out_ready`` and ``rst_n`` (``runs/engine_budget.rst``). Every session passes,
+and no port group of any instance lies more than 25 ps below the engine alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ``func``
+     - +18.6
+     - +19.8
+     - +275.3
+     - +7.0
+   * - ``shift``
+     - +1,096.9
+     - +18.8
+     - +1,542.1
+     - +3.0
+
+The closest boundary is the egress hold of ``u_engine_nw`` at SS, 5.8 ps below the engine alone.
+The clock targets pass: at SS the latest register is reached 490.0 ps after the cluster's ``clk``
+pin (595 allowed), the engines' own trees take 240.6 ps at most (350 allowed), and the skew over
+all 38,602 registers is 36.8 ps (17.9 ps at FF, 100 allowed). The engine clock pins are reached in
+234.1 to 234.8 ps at SS and 145.4 to 145.7 ps at FF.
+
+The runs below led there.
+
 Inputs
 ------
 
@@ -380,8 +419,8 @@ four flat ones, one thread each, up to 3.6 GB each) and the rest for its bad cas
 and checking its inputs, 160 s reading the constraints (``at_mean_arrival`` times the whole
 design once for each clock), 120 s timing and 80 s on the boundary.
 
-``make flat-timing`` fails. The ``rst_n`` paths miss by up to 562 ps at SS and 89 ps at FF, and
-through ``out_ready`` every instance misses the boundary target. The ``shift`` boundary misses
-and the clock window wait for the second budget revision. The SRAM has a typical view only, so
+In run E ``make flat-timing`` failed: the ``rst_n`` paths missed by up to 562 ps at SS and 89 ps at
+FF, and through ``out_ready`` every instance missed the boundary target. Run F passes, and took
+531 s for its eight sessions. The clock window still waits for the second budget revision. The SRAM has a typical view only, so
 every figure through it is an estimate. The engines' own sign-off was not compared with the
 engine-alone figures here, which come from the same netlist and budget read in ``sta``.

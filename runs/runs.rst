@@ -198,3 +198,33 @@ reaches the clock tree and routing. The record of each run is named in the last 
      - 0
      - 7,280
      - ``engine_signoff.rst``
+   * - first flat timing, runs B to E
+     - both
+     - flat timing
+     - -562.1
+     -
+     - +5.3
+     -
+     -
+     -
+     - ``flat_timing.rst``
+   * - engine, fourth and fifth sign-off
+     - engine
+     - sign-off
+     - +27.5
+     -
+     - +8.1
+     -
+     - 0
+     - 7,150
+     - ``engine_signoff.rst``
+   * - flat timing, run F
+     - both
+     - flat timing
+     - +18.6
+     - 0
+     - +7.0
+     -
+     -
+     -
+     - ``flat_timing.rst``

@@ -79,6 +79,7 @@ own_check() {
 
 own_check flat_timing make flat-timing
 own_check clock_targets make clock-targets
+own_check cluster_ir make cluster-ir
 own_check floorplan make check_cluster
 own_check scan_shift make scan-shift
 own_check four_state make four-state
