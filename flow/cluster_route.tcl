@@ -10,6 +10,16 @@ lassign [split $settings(signal_layers) -] bottom_layer top_layer
 detailed_route -output_drc $build/reports/10_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+# Stop on any violation that the router leaves
+# Supply wires count too, since the sign-off's routing check leaves their
+# spacing to the DRC deck.
+set channel [open $build/reports/10_route_drc.rpt]
+set violations [regexp -all {violation type} [read $channel]]
+close $channel
+if {$violations} {
+  flow_error "$violations router violations, see $build/reports/10_route_drc.rpt"
+}
+
 # Check the antennas
 # ASAP7's technology LEF has no antenna rules and the kit has no diode cell,
 # so a violation here can only be a fault of the flow.

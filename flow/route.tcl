@@ -7,6 +7,16 @@ lassign [split $settings(signal_layers) -] bottom_layer top_layer
 detailed_route -output_drc $build/reports/10_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+# Stop on any violation that the router leaves
+# Supply wires count too, since the sign-off's routing check leaves their
+# spacing to the DRC deck.
+set channel [open $build/reports/10_route_drc.rpt]
+set violations [regexp -all {violation type} [read $channel]]
+close $channel
+if {$violations} {
+  flow_error "$violations router violations, see $build/reports/10_route_drc.rpt"
+}
+
 # Free M5 over the SRAM pins again
 foreach obstruction [[ord::get_db_block] getObstructions] {
   if {[[$obstruction getBBox] getTechLayer] eq [[ord::get_db_tech] findLayer M5]} {

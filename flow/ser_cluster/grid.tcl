@@ -36,9 +36,10 @@ foreach layer {M5 M6 M7} {
 # Top mesh under the bumps
 # Each M9 strap of a net runs under the centre of every bump column of that
 # net, so a bump pad always covers one strap of its own net. The M8 straps
-# start under the bump rows and repeat twice as often, since they carry the
-# current sideways to the die's edges, up to 42 um from a bump column of the
-# same net.
+# start under the bump rows and repeat every 5.4 um for each net, since they
+# carry the current sideways to the die's edges, up to 42 um from a bump
+# column of the same net. A closer pitch breaks the 1 um spacing that the kit
+# asks between wires over 1 um wide.
 set die [$block getDieArea]
 set origin [dict get [bump_origins [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]] VDD]
 dict with settings(m8_strap) {

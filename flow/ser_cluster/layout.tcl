@@ -105,13 +105,14 @@ proc bump_centers {net die_width die_height} {
 
 # Keep the hand-built clock buffers and route their nets wide on the top layers
 # They are named clock_NAME_buffer and drive clock_NAME. The trunk, the H and
-# the delay ahead of the root get the wide rule. The spine's delay line stays
+# the delay ahead of the root get the wide rule, three times the minimum
+# width, since the kit bars even multiples of it on M4 to M7. The spine's delay line stays
 # on the tree builder's rules, and its last net is left free for the tree.
 proc keep_clock_trunk {} {
   global settings
   set block [ord::get_db_block]
   if {[[ord::get_db_tech] findNonDefaultRule clock_trunk] eq "NULL" && [$block findNonDefaultRule clock_trunk] eq "NULL"} {
-    create_ndr -name clock_trunk -width *2 -spacing *2
+    create_ndr -name clock_trunk -width *3 -spacing *2
   }
   foreach inst [$block getInsts] {
     if {![string match clock_*_buffer [$inst getName]]} continue
