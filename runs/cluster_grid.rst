@@ -19,7 +19,10 @@ Two changes followed the sign-off runs of both levels:
 * ``make cluster-ir`` (``runs/cluster_ir.rst``), with each engine's current spread over its
   landings, gave 3.46% on VDD and 3.39% on VSS, worst on the outer landings at the die's west and
   east edges, up to 42 um from a bump column of the same net. The M8 straps carry that current
-  sideways, and at 5 um for each net (10 um before) the same check gives 1.75% and 1.67%.
+  sideways, and at 5 um for each net (10 um before) the same check gave 1.75% and 1.67%. At 5 um
+  the 1.6 um straps stood 0.9 um apart, where the kit asks 1 um beside wires over 1 um wide, and
+  the router reported 88 spacing violations on the supply nets, so the pitch is now 5.4 um
+  (``runs/cluster_ir.rst`` gives that grid's figures).
 
 The rest of this record describes the first grid.
 

@@ -94,14 +94,36 @@ engine's fifth sign-off run.
      - 11.07 mV (1.58%)
      - 11.70 mV (1.67%)
      - PASS
+   * - M8 every 5.4 um, node
+     - VDD
+     - 8.94 mV (1.28%)
+     - 26.12 mV (3.73%)
+     - comparison
+   * - M8 every 5.4 um, node
+     - VSS
+     - 12.39 mV (1.77%)
+     - 20.16 mV (2.88%)
+     - comparison
+   * - M8 every 5.4 um, landings
+     - VDD
+     - 10.24 mV (1.46%)
+     - 12.92 mV (1.85%)
+     - PASS
+   * - M8 every 5.4 um, landings
+     - VSS
+     - 11.34 mV (1.62%)
+     - 12.50 mV (1.79%)
+     - PASS
 
 The first four rows are from the layout of 21:18 (engines at 78.92 mW, from an earlier engine run),
-the last four from the present layout (``ser_cluster.def`` of 21:53, commit 4697fc2):
+the next four from that of commit 4697fc2, and the last four from the present layout (commit
+8118827), whose M8 straps stand 5.4 um apart for each net, since at 5 um the 1.6 um straps broke
+the kit's 1 um spacing beside wide wires:
 
 .. code-block:: text
 
-   cluster_ir: landings  VDD  spine  9.92 mV  1.42%  engine sinks 12.26 mV  1.75%  PASS, limit 2.0%
-   cluster_ir: landings  VSS  spine 11.07 mV  1.58%  engine sinks 11.70 mV  1.67%  PASS, limit 2.0%
+   cluster_ir: landings  VDD  spine 10.24 mV  1.46%  engine sinks 12.92 mV  1.85%  PASS, limit 2.0%
+   cluster_ir: landings  VSS  spine 11.34 mV  1.62%  engine sinks 12.50 mV  1.79%  PASS, limit 2.0%
    cluster_ir: PASS
 
 With M8 every 10 um, the worst sinks stood on the outer column of landings at the die's edge: for
