@@ -47,6 +47,19 @@ pin (595 allowed), the engines' own trees take 240.6 ps at most (350 allowed), a
 all 38,602 registers is 36.8 ps (17.9 ps at FF, 100 allowed). The engine clock pins are reached in
 234.1 to 234.8 ps at SS and 145.4 to 145.7 ps at FF.
 
+Run G repeats both checks on the layouts of commit 4697fc2, whose cluster has the denser M8
+straps. Every session still meets setup and hold (``func``: +18.6 ps and +17.9 ps at SS, +277.9 ps
+and +8.1 ps at FF; ``shift``: +1,072.5 ps and +16.1 ps at SS, +1,531.5 ps and +9.1 ps at FF), but
+``make flat-timing`` fails on one boundary target: in ``shift`` at SS, ``out_ready`` of every
+instance lies 248 to 295 ps below the engine alone (flat slack 4,570 to 4,617 ps). In ``shift``
+the cluster's ``rst_n`` pin, which the tester drives 4.0 ns from the edge, reaches ``out_ready``
+through the synchronizer's bypass and the core's reset tree, and arrives 4,948 to 4,995 ps after
+the edge at the engine's pins, where the engine's shift budget allows 4,700 ps. The reset tree was
+rebuilt with the layout, and run F had seen the same paths 300 ps shorter. The budget's second
+revision takes this up (``signoff/pending``, ``flat_timing``). The clock targets pass: 461.1 ps at
+most to any register at SS, 240.7 ps inside the engines, skew 31.2 ps at SS and 21.0 ps at FF.
+Neither check has run on the layouts of 8118827, whose clock trunk is wider.
+
 The runs below led there.
 
 Inputs

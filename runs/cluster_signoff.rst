@@ -1,0 +1,120 @@
+Cluster sign-off
+================
+
+The cluster has been through the whole sign-off three times, with ``signoff run
+signoff/ser_cluster.toml``. The third run, on commit 8118827, passes timing (45 of 45 items),
+crossings, the RTL and equivalence checks, LVS, the grid and the clocks. Its DRC had not finished when this record was written. Its power and IR
+figures do not count: the engine's own sign-off was run again at the same time, which empties its
+report first, so the power check found no engine run and took the engines at their Liberty power
+(none), with the note ``the power of ser_engine is only what Liberty and power.macro_mw state``.
+Its IR check then passed at 0.55% and 0.69%. A run of ``--only power,ir`` after the engine's run
+had ended, with each engine at its 78.85 mW, gives 3.78% on VDD and 2.92% on VSS, which the
+pending row of the tool item covers (below). The design is therefore not signed off, and the
+cluster's figures were not kept in ``runs/signoff.csv``. Paths through the SRAMs and the engines
+rest on their views, and the power on the sign-off's SRAM figure, so those figures are estimates.
+
+First run
+---------
+
+The first run (``--out build/signoff/ser_cluster_learn``, ``-j 4``, without ``coverage``,
+``mutants`` and ``record``) took the cluster as it stood after the first engine sign-offs. It ran for
+two hours (1:59:35, 12.6 GB at most) and failed six checks:
+
+.. code-block:: text
+
+   fail unread_input: 39 unread inputs not listed under [[allow]] what = "unread_input": ahb_addr[0], ahb_addr[1], ahb_burst[0], ahb_burst[1], ahb_burst[2] and 34 more
+   fail unlisted/func: 1475 crossings with no [[crossing]] entry: hresetn (asynchronous) to u_regs.u_counters.request (hclk), rst_n (asynchronous) to u_regs.u_counters.g_snapshot[9].u_snapshot_gate.u_gate.ENA (clk), ...
+   fail output_setup/func/SS: -0.51236 ns (at least 0), rst_n to egr_valid[3]; 26 of 1098 endpoints miss, by 4.782 ns in all
+   fail drop/VDD: 4.5966 % (at most 2), 32.2 mV at u_engine_se (290.493, 61.033)
+   fail drop/VSS: 6.5624 % (at most 2), 45.9 mV at u_engine_nw (69.201, 166.761)
+   fail rule/M4.W.3: 1198 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (2.13, 107.38) in ser_cluster, ...; stock blocks have none
+   fail ser_engine: build/signoff/ser_engine_full/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF FAIL ser_cluster (not signed off): 21 passed; failed: structure, crossings, ir, drc, slack; open: levels
+
+Each was answered before the second run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - Answer
+   * - ``structure``
+     - The AHB-Lite inputs that a slave of single-word registers does not read are listed under
+       ``[[allow]]`` with their reasons (HBURST, HPROT, HMASTLOCK, the byte offset, HTRANS[0] and
+       the write data above CTRL's four bits).
+   * - ``crossings``
+     - Synthesis drew each reset synchronizer's test bypass as a multiplexer with a consensus term,
+       whose arc from the reset pin ``test_mode`` does not close, so the pins reached registers
+       directly. The bypass is now an AND-OR of cells in the RTL, and the configuration lists the
+       synchronizers, both resets, the counters' held snapshots and the scan inputs.
+   * - ``slack``
+     - ``rst_n`` counts from the clock's source edge with a bound of two periods
+       (``constraints/ser_cluster.func.sdc``, ``doc/spec.rst``), as flat timing had also asked.
+   * - ``ir``
+     - The landings and the M8 straps were doubled (``runs/cluster_grid.rst``), and
+       ``make cluster-ir`` stands in for the check (below).
+   * - ``levels``
+     - The engine passes its own sign-off (``runs/engine_signoff.rst``).
+   * - ``drc``
+     - Open (below).
+
+Second run
+----------
+
+The second run, on commit 4697fc2 with ``--record``, was stopped after 53 minutes, before its DRC
+had finished, when the router's own report of that layout showed 88 spacing violations between the
+M8 supply straps (below). Up to then it had passed every check but ``ir``, among them ``slack``
+(45 of 45), ``crossings`` (7 of 7) and ``clocks`` (16 of 16), and its IR check, with the engines at
+78.85 mW, read 3.61% on VDD and 2.62% on VSS at the engines' centre nodes.
+
+Third run
+---------
+
+``signoff run signoff/ser_cluster.toml -j 6 --record`` on commit 8118827, beside the engine's sixth
+run (``SIGNOFF PASS``, the same DEF as the fifth, streamed again):
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed, 245 s
+   PASS  slack        45 of 45 items passed, 870 s
+   PASS  power        4 of 4 items passed, 1204 s
+           note: the power of ser_engine is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  ir           2 of 2 items passed, 2545 s
+   PASS  clocks       16 of 16 items passed, 3650 s
+
+``signoff run signoff/ser_cluster.toml -j 4 --only power,ir`` on the same layout, after the engine's
+run had ended:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 509 s
+           note: each ser_engine counts with the 78.85 mW of its own run
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 3.7764 % (at most 2), 26.4 mV at u_engine_ne (290.52, 167.401) [open: tool: ...]
+           fail drop/VSS: 2.924 % (at most 2), 20.5 mV at u_engine_nw (69.174, 166.761) [open: tool: ...]
+   figures: power_mw=342.59
+
+IR drop
+-------
+
+The check draws each engine's whole current (78.85 mW, from the engine's own run) into one node at
+the engine's centre, and those nodes are its worst. The path from there along the engine's M6 pins
+to the cluster's M7 landings is counted again at the cluster, although the specification counts it
+in the engine's share, whose own check is fed at the landings (0.71%). ``make cluster-ir``
+(``runs/cluster_ir.rst``) reproduces the sign-off's figures with the same model (26.12 and 20.16 mV against 26.4 and 20.5 mV)
+and, with each engine's current spread over its landings, gives 1.85% on VDD and 1.79% on VSS on
+the present layout, within the 2% limit. The row of ``signoff/pending`` starts with ``tool:``. Each SRAM draws 7.35 mW
+in both, the kit view's 5.85 mW and the limits' 1.5 mW, where the specification assumes 1.5 mW.
+
+DRC
+---
+
+The clock trunk's non-default rule doubled the wire width on every layer, and on M4 a width of
+twice the minimum (48 nm) breaks rule M4.W.3, which bars even multiples of the minimum width. The
+first run found 1,198 markers in the 166 of 828 windows that it drew. The trunk now takes three
+times the minimum width, an odd multiple on every layer that the rule family covers. The doubled
+M8 straps of commit 4697fc2 stood 0.9 um apart, where the kit asks 1 um beside wires over 1 um
+wide; the sign-off's routing check leaves supply spacing to the DRC deck, and the flow went on past
+the router's 88 reported violations. The straps now repeat every 5.4 um, and both route stages stop
+on any violation that the router leaves. Whether the third run's DRC is clean is open.
