@@ -58,7 +58,34 @@ the edge at the engine's pins, where the engine's shift budget allows 4,700 ps. 
 rebuilt with the layout, and run F had seen the same paths 300 ps shorter. The budget's second
 revision takes this up (``signoff/pending``, ``flat_timing``). The clock targets pass: 461.1 ps at
 most to any register at SS, 240.7 ps inside the engines, skew 31.2 ps at SS and 21.0 ps at FF.
-Neither check has run on the layouts of 8118827, whose clock trunk is wider.
+Run H repeats flat timing on the layouts of commit 8118827, whose clock trunk is drawn at three
+times the minimum width. Every session passes, and so does every boundary target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ``func``
+     - +18.6
+     - +28.8
+     - +277.2
+     - +7.4
+   * - ``shift``
+     - +1,132.0
+     - +30.4
+     - +1,555.8
+     - +9.1
+
+The ``out_ready`` boundary in ``shift`` at SS now lies 1.2 to 77.8 ps above the engine alone. Its
+paths run through the core's reset tree, which each layout builds anew, and between runs F, G and H
+they moved by about 400 ps, so the target holds in run H by a margin of about 26 ps and waits for
+the second budget revision all the same. The clock targets pass in run H too: 488.6 ps at most to
+any register at SS, 240.3 ps inside the engines, skew 36.0 ps at SS and 20.4 ps at FF.
 
 The runs below led there.
 
