@@ -3,7 +3,8 @@ Cluster sign-off
 
 The cluster has been through the whole sign-off three times, with ``signoff run
 signoff/ser_cluster.toml``. The third run, on commit 8118827, passes timing (45 of 45 items),
-crossings, the RTL and equivalence checks, LVS, the grid and the clocks. Its DRC had not finished when this record was written. Its power and IR
+crossings, the RTL and equivalence checks, LVS, the grid, the clocks and the mutant bars, and ends in
+``SIGNOFF FAIL`` on ``drc`` and ``levels``. Its power and IR
 figures do not count: the engine's own sign-off was run again at the same time, which empties its
 report first, so the power check found no engine run and took the engines at their Liberty power
 (none), with the note ``the power of ser_engine is only what Liberty and power.macro_mw state``.
@@ -82,6 +83,16 @@ run (``SIGNOFF PASS``, the same DEF as the fifth, streamed again):
            note: the power of ser_engine is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
    PASS  ir           2 of 2 items passed, 2545 s
    PASS  clocks       16 of 16 items passed, 3650 s
+   PASS  mutants      2 of 2 items passed, 5108 s
+   FAIL  drc          3 of 4 items passed, 6058 s
+           fail rule/M4.W.3: 1198 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (2.13, 107.38) in ser_cluster, (2.35, 107.38) in ser_cluster, (5.05, 107.38) in ser_cluster and 1195 more; stock blocks have none
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ser_engine: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL ser_cluster (not signed off): 27 passed; failed: drc, levels
+
+The ``levels`` failure has the same cause as the void power figures: the engine's sixth run judged
+this very GDS and ended ``SIGNOFF PASS``, but it had emptied its report when the cluster's run
+began. The run took 1:44 at ``-j 6``.
 
 ``signoff run signoff/ser_cluster.toml -j 4 --only power,ir`` on the same layout, after the engine's
 run had ended:
@@ -117,4 +128,10 @@ times the minimum width, an odd multiple on every layer that the rule family cov
 M8 straps of commit 4697fc2 stood 0.9 um apart, where the kit asks 1 um beside wires over 1 um
 wide; the sign-off's routing check leaves supply spacing to the DRC deck, and the flow went on past
 the router's 88 reported violations. The straps now repeat every 5.4 um, and both route stages stop
-on any violation that the router leaves. Whether the third run's DRC is clean is open.
+on any violation that the router leaves.
+
+The third run found M4.W.3 again, 1,198 markers at the same places as in the first, so the
+trunk's rule was not their cause. They lie at the west edge of the channel between the western
+engines (x 2 to 5 um, y 107 um), where the AHB-Lite pins stand, and over the engines' areas. They
+are not yet traced and stand in ``signoff/pending``. The trunk's new rule is kept, since three times
+the minimum width is legal on every layer either way.
