@@ -133,5 +133,7 @@ on any violation that the router leaves.
 The third run found M4.W.3 again, 1,198 markers at the same places as in the first, so the
 trunk's rule was not their cause. They lie at the west edge of the channel between the western
 engines (x 2 to 5 um, y 107 um), where the AHB-Lite pins stand, and over the engines' areas. They
-are not yet traced and stand in ``signoff/pending``. The trunk's new rule is kept, since three times
+are not yet traced and stand in ``signoff/pending``. Each is a vertical M4 edge of 96 nm, four
+times the minimum width, which points to the M4 pads of the cluster grid's M2-to-M5 via stacks
+where the channel's M5 straps cross its rails. The trunk's new rule is kept, since three times
 the minimum width is legal on every layer either way.
