@@ -73,3 +73,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_egress_bytes_per_cycle"
 min = 128.0
+
+# outline fixed at RTL freeze: four engines of 95.58 um height, a 10.8 um channel, the north and
+# south margins and a 1.6:1 aspect give 359.7 x 224.1 um (80,607 um2); room for rounding only
+[[goal]]
+figure = "die_area_um2"
+max = 80620.0
