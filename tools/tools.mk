@@ -12,7 +12,7 @@ reference = gatesyn ref --top $(1) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib
   --remove-port scan_out --threads $(EQUIVALENCE_THREADS) -o $(2) $(3)
 
 # Layout stage or view: script
-layout = FLOW_HOOK=tools/layout_hook.tcl laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1)
+layout = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1)
 
 # Equivalence check: run folder holding job.yaml
 equivalence = (cd $(1) && eqcheck --config job.yaml)
