@@ -26,7 +26,7 @@ VIEWS := $(BUILD)/ser_engine/views
 ser_cluster_BLOCK_VIEWS := $(VIEWS)/ser_engine_slow.lib $(VIEWS)/ser_engine_typical.lib $(VIEWS)/ser_engine_fast.lib \
   $(VIEWS)/ser_engine.lef
 
-FLOW_COMMON := flow/common.tcl tools/tools.mk tools/layout_hook.tcl
+FLOW_COMMON := flow/common.tcl tools/tools.mk
 STAGES := 1_floorplan 2_pins 3_grid 4_scan 5_place 6_stitch 7_detail
 1_floorplan_SCRIPT := floorplan
 2_pins_SCRIPT := pins

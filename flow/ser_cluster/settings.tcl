@@ -6,7 +6,6 @@ set settings(block_views_SS) {build/ser_engine/views/ser_engine_slow.lib}
 set settings(block_views_TT) {build/ser_engine/views/ser_engine_typical.lib}
 set settings(block_views_FF) {build/ser_engine/views/ser_engine_fast.lib}
 set settings(block_lefs) {build/ser_engine/views/ser_engine.lef}
-set settings(asynchronous_inputs) {rst_n hresetn}
 set settings(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
 
 # Floorplan

@@ -6,7 +6,6 @@ set settings(block_views_SS) {}
 set settings(block_views_TT) {}
 set settings(block_views_FF) {}
 set settings(block_lefs) {}
-set settings(asynchronous_inputs) {}
 set settings(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
 
 # Floorplan
