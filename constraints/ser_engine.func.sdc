@@ -27,4 +27,4 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Boundary budget
-source [file join [file dirname [info script]] ser_engine.budget1.sdc]
+source [file join [file dirname [info script]] ser_engine.budget2.sdc]

@@ -20,31 +20,38 @@ sdc = ["constraints/ser_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/ser_engine.shift.sdc"]
 
-# Engine boundary budget, revision 1
+# Engine boundary budget, revision 2 (constraints/ser_engine.budget2.sdc)
 # Every engine port is registered on both sides, so one period is split
-# between the spine's flop, the channel wire and the engine's flop.
+# between the spine's flop, the channel wire and the engine's flop. Flat timing
+# gave the earliest arrivals and the egress hold (runs/engine_budget.rst).
 [[timing.port]]
 name = ["in_valid", "in_last", "in_data*"]
 modes = ["func"]
-input_ns = [0.05, 0.47]
+input_ns = [0.075, 0.47]
 
 # out_ready comes from the spine's receive register, no sooner than its
 # clock-to-output after the engine's clock edge
 [[timing.port]]
 name = ["out_ready"]
 modes = ["func"]
-input_ns = [0.05, 0.47]
+input_ns = [0.075, 0.47]
 
 # Reset copy from the spine, gating in_ready and out_valid in the same cycle
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.05, 0.25]
+input_ns = [0.075, 0.25]
 
 [[timing.port]]
-name = ["in_ready", "out_*", "evt_*"]
+name = ["in_ready", "evt_*"]
 modes = ["func"]
 output_ns = [0.0, 0.47]
+
+# Egress outputs hold 20 ps for the late receive registers of the south engines
+[[timing.port]]
+name = ["out_valid", "out_last", "out_error", "out_bytes*", "out_data*"]
+modes = ["func"]
+output_ns = [-0.02, 0.47]
 
 # Scan ports are held in functional mode
 [[timing.port]]
@@ -57,8 +64,8 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.0]
 
-# Every port in scan shift, 40% of the 10 ns period; in_*, rst_n and out_ready arrive
-# at least 50 ps after the edge in shift too (constraints/ser_engine.shift.sdc)
+# Every port in scan shift, 40% of the 10 ns period; earliest arrivals and egress
+# hold as in functional mode (constraints/ser_engine.budget2.shift.sdc)
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["shift"]
@@ -67,12 +74,17 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["in_valid", "in_last", "in_data*", "rst_n", "out_ready"]
 modes = ["shift"]
-input_ns = [0.05, 4.0]
+input_ns = [0.075, 4.0]
 
 [[timing.port]]
-name = ["in_ready", "out_valid", "out_last", "out_error", "out_bytes*", "out_data*", "evt_*", "scan_out*"]
+name = ["in_ready", "evt_*", "scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["out_valid", "out_last", "out_error", "out_bytes*", "out_data*"]
+modes = ["shift"]
+output_ns = [-0.02, 4.0]
 
 # Drivers and loads as at the cluster's ports
 [[timing.port]]

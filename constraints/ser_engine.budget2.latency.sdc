@@ -1,0 +1,31 @@
+# Engine clock latency window, revision 2
+
+# Clock latency window
+# Flat timing of both levels on the final layouts found the engine clock pins
+# 213.5 to 248.6 ps after the cluster's clock pin at SS and 132.0 to 154.4 ps
+# at FF, with 5% OCV (runs/engine_budget.rst). Each corner gets its own window,
+# with about 8 ps of room at either edge. A session that times one corner names
+# it in SIGNOFF_CORNER, FLAT_CORNER or FLOW_CORNER. A session with several
+# corners, and the typical corner, which flat timing does not measure, take the
+# window that covers both. Before the clock tree is built the timer cannot
+# remove the window from paths inside the engine, so its late edge stands alone.
+set latency_windows {SS {205 255} FF {125 160}}
+set latency_corner ""
+foreach name {SIGNOFF_CORNER FLAT_CORNER FLOW_CORNER} {
+  if {[info exists ::env($name)] && [dict exists $latency_windows $::env($name)]} {
+    set latency_corner $::env($name)
+    break
+  }
+}
+if {$latency_corner ne ""} {
+  lassign [dict get $latency_windows $latency_corner] latency_early latency_late
+} else {
+  set latency_early 125
+  set latency_late 255
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_clock_latency -source -early $latency_early [get_clocks clk]
+  set_clock_latency -source -late $latency_late [get_clocks clk]
+} else {
+  set_clock_latency -source $latency_late [get_clocks clk]
+}
