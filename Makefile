@@ -129,14 +129,17 @@ ENGINE_VTS := L R
 ENGINE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(ENGINE_VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeregfile_128x64.lef
 ENGINE_CELL_GDS := $(foreach vt,$(ENGINE_VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(ENGINE_FINAL)/ser_engine.gds: $(BUILD)/ser_engine/11_finish.odb
+$(ENGINE_FINAL)/ser_engine.gds: $(BUILD)/ser_engine/11_finish.odb flow/gds_timestamps.py
 	@echo "stream ser_engine"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(ENGINE_FINAL)/klayout.lyt --reference-dir $(ENGINE_FINAL) --lef-files $(ENGINE_LEFS)
 	@GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=ser_engine -rd in_def=$(ENGINE_FINAL)/ser_engine.def \
 	  -rd in_files="$(ENGINE_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ENGINE_FINAL)/klayout.lyt \
-	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_FINAL)/stream.log 2>&1 \
+	  -rd out_file=$(@:.gds=.stream.gds) -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_FINAL)/stream.log 2>&1 \
 	  || (tail -20 $(ENGINE_FINAL)/stream.log; exit 1)
+	@klayout -zz -rd stream=$(@:.gds=.stream.gds) -rd out=$@ -r flow/gds_timestamps.py >> $(ENGINE_FINAL)/stream.log 2>&1 \
+	  || (tail -20 $(ENGINE_FINAL)/stream.log; exit 1)
+	@rm $(@:.gds=.stream.gds)
 
 # Abstract of the engine, one session per corner
 # The views come from the finished engine when a goal asks for it or it is
