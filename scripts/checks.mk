@@ -145,3 +145,26 @@ cluster-ir:
 	else echo "the IR check did not reject engines at ten times their power, see $(CLUSTER_IR_BUILD)/tenfold/run.log"; status=1; fi; \
 	echo "cluster IR took $$(( $$(date +%s) - start )) s, logs in $(CLUSTER_IR_BUILD)"; \
 	exit $$status
+
+# Cluster DRC markers on the engines' SRAM pins
+# Every marker of a rule that the cluster's sign-off fails must lie on a pin
+# of the SRAM abstract, on the rule's layer, inside an engine. Then once with a
+# marker added in the channel between the engines.
+NESTED_BUILD := $(BUILD)/checks/nested_sram_markers
+NESTED_SIGNOFF ?= $(BUILD)/signoff/ser_cluster
+NESTED_INPUTS = --report $(NESTED_SIGNOFF)/report.json --cluster-def $(BUILD)/ser_cluster/final/ser_cluster.def \
+  --engine-def $(BUILD)/ser_engine/final/ser_engine.def --sram-lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+
+.PHONY: nested-sram-markers
+nested-sram-markers:
+	@mkdir -p $(NESTED_BUILD)
+	@status=0; \
+	python3 scripts/nested_sram_markers.py $(NESTED_INPUTS) --violations $(NESTED_SIGNOFF)/drc/violations.txt || status=1; \
+	cat $(NESTED_SIGNOFF)/drc/violations.txt tests/cases/cluster_drc_marker_in_channel.txt > $(NESTED_BUILD)/channel.txt \
+	  || status=1; \
+	python3 scripts/nested_sram_markers.py $(NESTED_INPUTS) --violations $(NESTED_BUILD)/channel.txt \
+	  > $(NESTED_BUILD)/channel.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q 'not on an SRAM pin: M4.W.3 at (180.000, 112.000)' $(NESTED_BUILD)/channel.log; then \
+	  echo "marker in the channel rejected:"; grep -E 'not on an SRAM pin|FAIL' $(NESTED_BUILD)/channel.log; \
+	else echo "nested_sram_markers did not reject a marker in the channel, see $(NESTED_BUILD)/channel.log"; status=1; fi; \
+	exit $$status

@@ -31,8 +31,32 @@ if ! make final cluster_final; then
     exit 1
 fi
 
+# One sign-off at a time
+# A second run of a level empties the folder that the first one writes.
+exec 9> build/checks/signoff.lock
+if ! flock -n 9; then
+    note "FAIL  another make signoff holds build/checks/signoff.lock"
+    exit 1
+fi
+
+# The engine GDS that both runs judge
+# The cluster's GDS merges the engine's, and the cluster's levels check looks
+# for an engine run on that same file, so it must not change between the runs.
+engine_gds=build/ser_engine/final/ser_engine.gds
+engine_sha=$(sha256sum "$engine_gds" | cut -d' ' -f1)
+merged_sha=$(head -1 build/ser_cluster/final/ser_cluster.gds.sha256 | cut -d' ' -f1)
+note "info  engine GDS $engine_sha"
+if [ "$engine_sha" != "$merged_sha" ]; then
+    note "FAIL  the cluster's GDS merged another engine GDS ($merged_sha)"
+    exit 1
+fi
+
 # The sign-off command, engine first, since the cluster's levels check reads its run
 for level in ser_engine ser_cluster; do
+    if [ "$(sha256sum "$engine_gds" | cut -d' ' -f1)" != "$engine_sha" ]; then
+        note "FAIL  the engine GDS changed before the $level run"
+        exit 1
+    fi
     log=build/checks/signoff_$level.log
     echo "=== signoff: signoff run signoff/$level.toml"
     signoff run "signoff/$level.toml" -j "$jobs" "${record[@]}" > "$log" 2>&1
@@ -80,6 +104,7 @@ own_check() {
 own_check flat_timing make flat-timing
 own_check clock_targets make clock-targets
 own_check cluster_ir make cluster-ir
+own_check cluster_drc_markers make nested-sram-markers
 own_check floorplan make check_cluster
 own_check scan_shift make scan-shift
 own_check four_state make four-state
