@@ -5,10 +5,12 @@
 # 213.5 to 248.6 ps after the cluster's clock pin at SS and 132.0 to 154.4 ps
 # at FF, with 5% OCV (runs/engine_budget.rst). Each corner gets its own window,
 # with about 8 ps of room at either edge. A session that times one corner names
-# it in SIGNOFF_CORNER, FLAT_CORNER or FLOW_CORNER. A session with several
-# corners, and the typical corner, which flat timing does not measure, take the
-# window that covers both. Before the clock tree is built the timer cannot
-# remove the window from paths inside the engine, so its late edge stands alone.
+# it in SIGNOFF_CORNER, FLAT_CORNER or FLOW_CORNER. Port delays count from the
+# registers' mean clock arrival, so only the window's width moves their slack.
+# A session with several corners therefore takes the SS window, which is the
+# wider one, and so does the typical corner, which flat timing does not
+# measure. Before the clock tree is built the timer cannot remove the window
+# from paths inside the engine, so its late edge stands alone.
 set latency_windows {SS {205 255} FF {125 160}}
 set latency_corner ""
 foreach name {SIGNOFF_CORNER FLAT_CORNER FLOW_CORNER} {
@@ -20,8 +22,7 @@ foreach name {SIGNOFF_CORNER FLAT_CORNER FLOW_CORNER} {
 if {$latency_corner ne ""} {
   lassign [dict get $latency_windows $latency_corner] latency_early latency_late
 } else {
-  set latency_early 125
-  set latency_late 255
+  lassign [dict get $latency_windows SS] latency_early latency_late
 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_clock_latency -source -early $latency_early [get_clocks clk]
