@@ -646,7 +646,9 @@ on the first stage of a synchronizer. In ``shift`` both clocks run at 10 ns with
 Floorplan
 =========
 
-The floorplan below is sized from the estimates and is redrawn from the first synthesis.
+The floorplan is sized from the frozen netlist. The outline of each level is held by a goal of
+its sign-off limits, with room for rounding to the site grid only. Rows are 0.27 um tall and sites
+0.054 um wide.
 
 Engine
 ------
@@ -658,34 +660,51 @@ Engine
    * - Item
      - Figure
    * - Standard cells
-     - About 26,000 cells, about 4,000 um2 after repair
+     - 25,510 cells at synthesis, 4,484 um2 after the scan swap, plus 3% for the growth that
+       placement adds: 4,618 um2
    * - SRAMs
      - 8 x 8.36 x 33.6 um = 2,247 um2
-   * - Core area at 54% utilization (cells and macros over core area)
-     - (4,000 + 2,247) / 0.54 = 11,570 um2
-   * - Outline
-     - 125 x 95 um = 11,875 um2, 2.6% above the need
+   * - Tap cells
+     - 2,800 x 0.108 x 0.27 um = 82 um2
+   * - Core area at 54% utilization (cells, taps and macros over core area)
+     - (4,618 + 2,247 + 82) / 0.54 = 12,865 um2
+   * - Core
+     - 350 rows (94.5 um) tall, so 12,865 / 94.5 = 136.14 um wide, rounded up to 2,522 sites
+       (136.188 um)
+   * - Outline, with a margin of 0.54 um (two rows) on every side
+     - 137.268 x 95.58 um = 13,120 um2
+
+The height of 354 rows is set by the cluster. It makes the cluster 1.6 times as wide as it is
+tall with a spine that the ingress pins fill (section Cluster). The width follows from the cells.
 
 The eight SRAMs stand in one row along the engine's north edge as four facing pairs. In pair k,
-SRAM k is mirrored (MY) and SRAM 4+k is not, so their pins face each other across a channel of
-about 10 um and the two pins of one bit lie at the same height. A pair is 2 x 8.36 + 10 = 26.7 um
-wide, so the row is about 107 um of the 125 um edge and 34 um tall. The pair's shared write nets,
-its interface registers and hold buffers are placed in the channel, which opens south onto the
-logic. Below the row, a band of 125 x 61 um holds the 4,000 um2 of cells at 52%. Byte group k of
-the staging ring and the drain is placed below pair k, so the datapath is sliced by byte group from
-west to east. The lanes and the offset logic are placed near the ingress pins, and the drain's
-output bus runs on M5 and M6 to the egress pins.
+SRAM k is mirrored (MY) and SRAM 4+k is not, so their pins face each other across a channel and
+the two pins of one bit lie at the same height. The channel is planned at 10 um. Each SRAM is then
+moved by whole sites until its pins lie midway between two M5 tracks, so that the router enters
+them on M4 alone, which leaves 10.05 um between facing pins. Pairs repeat every 27.2 um from the
+west end of the core, so the row takes 108.4 um of the 136.2 um core and is 33.6 um tall. The
+spare 27.5 um at its east end lies beside the ingress pins. The pair's shared write nets, its
+interface registers and hold buffers are placed in the channel, which opens south onto the logic.
+Below the row and its 1.08 um halo, a band of 136.2 x 59.6 um holds most of the cells. Byte group
+k of the staging ring and the drain is placed below pair k, so the datapath is sliced by byte
+group from west to east. The lanes and the offset logic are placed near the ingress pins, and the
+drain's output bus runs on M5 and M6 to the egress pins.
 
-Every engine port is on the edge that faces the spine, ingress in its north part, egress in its
-south part and ``clk`` at its middle. The engine has 667 pins (387 ingress, 266 egress, 3 events,
-2 clock and reset, 9 scan). At two-track pitch on M4 and M6 an edge holds about 18 pins per um, so
-they take about 37 um of the 95 um edge.
+Every engine port is on the east edge, which faces the spine, ingress in its north part, egress
+in its south part and ``clk`` at its middle. The engine has 667 pins (387 ingress, 266 egress,
+3 events, 2 clock and reset, 9 scan). At two-track pitch on M4 (0.096 um) and M6 (0.128 um) an
+edge holds 18.2 pins per um, so they need about 37 um of the 95.58 um edge. They are spread over
+two shares of 45.9 um, one above ``clk`` for the ingress port and one below it for the egress
+port with ``rst_n``, the events and the scan ports.
 
 Cluster
 -------
 
-The cluster places two engines on each side of the spine. The east pair is placed mirrored (MY),
-so every engine's ports face the spine.
+The cluster places two engines on each side of the spine. The east pair is placed mirrored (MY,
+``FN`` in DEF), so every engine's pins face the spine. The engines, the channel and the margins
+set the die's height, the width is 1.6 times the height, and what the four engines leave of the
+width is the spine. The engine's height and the south margin are chosen so that the spine comes
+out near the 85 um that its ingress pins need (below). The south margin carries the clock trunk.
 
 .. list-table::
    :header-rows: 1
@@ -693,22 +712,33 @@ so every engine's ports face the spine.
 
    * - Size
      - Sum
-   * - Width
-     - 2 (west margin) + 125 (engine) + 80 (spine) + 125 (engine) + 2 (east margin) = 334 um
    * - Height
-     - 4 (south margin, clock trunk) + 95 (engine) + 12 (channel) + 95 (engine) + 8 (north
-       margin) = 214 um
+     - 0.54 (core margin) + 12.96 (south margin, clock trunk) + 95.58 (engine) + 10.8 (channel)
+       + 95.58 (engine) + 8.1 (north margin) + 0.54 (core margin) = 224.1 um, or 830 rows
+   * - Width
+     - 0.54 (core margin) + 358.614 (6,641 sites, about 1.6 times the height) + 0.54 (core margin)
+       = 359.694 um
+   * - Spine
+     - 358.614 - 2 x 137.268 = 84.078 um
    * - Aspect ratio
-     - 334 / 214 = 1.56
+     - 359.694 / 224.1 = 1.605
+   * - Area
+     - 359.694 x 224.1 = 80,607 um2
 
-The statement of work asks for about 1.6 to 1, which is reached through the engine's aspect ratio.
-An engine of 127 x 93.5 um at the same area gives 338 x 211 um, or 1.60. The 8 um north margin lets the
-ingress wires that arrive over the northern engines turn into the spine on M4 and M6. The top
+An engine's pins lie on its own M4 and M6 tracks, which repeat every 0.048 and 0.064 um from its
+origin, so each engine stands on a multiple of 0.192 um or the router cannot reach its pins. The
+engine rows go to the nearest such heights, 13.44 and 119.808 um. The channel is therefore
+10.788 um, within the 12 um limit, the south margin 12.9 um and the north margin 8.172 um inside
+the core. Each engine keeps a halo of 1.08 um (four rows) free of cells. The north margin lets
+the ingress wires that arrive over the northern engines turn into the spine on M4 and M6. The top
 routes only on M7 over an engine and places no cell there.
 
 The spine places ``ser_dispatch`` near the north pins, ``ser_order`` near the south pins and
 ``ser_regs`` at the west side of its center. Its width is set by the ingress pins rather than by
-its cells (about 17,000).
+its cells (about 31,000, see the trial synthesis record in ``runs/``).
+
+Each pin group takes an even spread of places two tracks apart on each of its layers, in bit
+order. A group over the spine keeps 1 um clear of the engines' corners at each end.
 
 .. list-table::
    :header-rows: 1
@@ -721,31 +751,37 @@ its cells (about 17,000).
    * - Ingress
      - 1,548
      - North, over the spine
-     - M5 and M7 at two-track pitch give about 18 pins per um, so 80 um hold about 1,460. About
-       90 pins spill over the inner part of the northern engines on M7.
+     - M5 (0.096 um) and M7 (0.128 um) at two-track pitch give 18.2 pins per um, so the pins need
+       85 um. The spine less 1 um at each end (82.1 um) holds 1,496, and the other 52 spill on M7
+       past its ends, 36 of them over the inner 2.3 um of the northern engines.
    * - Egress
      - 1,064
      - South, over the spine
-     - About 58 um of the spine's 80 um
+     - 58 um at the same pitch, spread over the same 82.1 um
    * - AHB-Lite, ``hclk``, ``hresetn``
      - 96
      - West, at the mouth of the channel between the western engines
-     - About 5 um of the 12 um channel, through which the wires run to ``ser_regs``
+     - 8.8 um of the 10.8 um channel on M4 and M6, through which the wires run to ``ser_regs``
    * - ``clk``, ``rst_n``
      - 2
-     - Southwest corner
-     - Beside the chip's clock generator
+     - West, at the southwest corner
+     - On M6, 4.5 and 8.8 um from the corner, beside the chip's clock generator
    * - Scan and test
      - 44
-     - West and south
-     -
+     - South, 3.6 to 43.2 um from the southwest corner
+     - M5 and M7, below the southwestern engine
 
 Clock tree
 ----------
 
-``clk`` enters at the southwest corner. Its trunk runs along the south margin to the center of the
-spine, where the root of a balanced tree feeds the four engine clock pins and the spine's
-registers. Because the root is at the center, the northeast engine's pin is no farther from it than
+``clk`` enters at the southwest corner. Its trunk goes to the middle of the south margin, runs
+east along it to the spine's axis and turns north up the axis to the root, which stands in the
+spine between the engine rows at the mean height of the four engine clock pins. The trunk is
+289.6 um long, with a buffer at the pin, one at least every 150 um and the root buffer, and it is
+routed on M6 and M7 at three times the minimum width, since the kit bars even multiples of it on
+M4 to M7. From the root an H, with one buffer on the axis at each engine row, feeds the four
+engine clock pins, and the spine's registers have their own tree behind a delay line from the
+root. Because the root is at the center, the northeast engine's pin is no farther from it than
 the others, and the only long path is the common trunk.
 
 .. list-table::
@@ -760,12 +796,22 @@ the others, and the only long path is the common trunk.
      - At most 350 ps
    * - Cluster pin to engine pin
      - At most 595 - 350 = 245 ps
+   * - Spread between the nearest and the farthest engine pin
+     - At most 50 ps, so the engine pins are reached 195 to 245 ps after the cluster pin
    * - Skew, cluster-wide
      - At most 100 ps
 
-The spine's registers are delayed to meet the engines' internal arrival. The engine's constraint
-set gives one source latency window at its clock pin that covers all four placed contexts, and it
-is rebudgeted once from the first flat timing with extracted parasitics.
+These budgets count insertion without derates. The spine's registers are delayed to the middle of
+the engine's internal latency after the engine pins, so that they are clocked with the engines'
+registers.
+
+The engine's constraint set gives the window at its clock pin as a source latency that covers all
+four placed contexts. Revision 1 of the engine budget takes 195 to 245 ps at every corner.
+Revision 2 takes one window for each corner from flat timing of both levels on the final layouts,
+with about 8 ps of room at either edge: 205 to 255 ps at SS, 125 to 160 ps at FF, and 125 to
+255 ps for the typical corner and for a session of several corners. Flat timing times the pins
+with 5% OCV, so the window at SS reaches above the 245 ps that the pins are given without
+derates.
 
 Power grid
 ----------
@@ -774,9 +820,20 @@ The engine's grid has followpins on M1 and M2, vertical straps on M5 and horizon
 and its supply pins are the M6 straps. The M5 straps reach the SRAMs' M4 supply rails. The cluster
 adds horizontal M8 and vertical M9 straps over the whole die and steps down to the engines' M6
 straps through M7 landings every 10 um for each net, which puts both nets within 7 um of each end
-of an engine. The spine and the channels use the engine's grid pattern.
-Power enters from micro-bumps, VDD and VSS each on a 50 um square grid, the two offset by 25 um.
-Each bump is given to the IR check as the points of the M9 straps under a 16 um pad.
+of an engine. The landings are centred on the engine, so they fall at the same places in every
+engine's own coordinates, mirrored or not. The spine, the channels and the margins repeat the
+engine's rails and its M5 and M6 strap pitch of 5.4 um, with M6 straps of 0.288 um where the
+engine's are 0.544 um, and add M7 straps every 10 um for each net.
+
+Power enters from micro-bumps, VDD and VSS each on a 50 um square grid, the two offset by 25 um
+in x and y. Together they form a checkerboard at 25 um, centred on the die with VDD at the
+corners, which gives 35 VDD and 28 VSS bumps. The M9 straps are 1.6 um wide and repeat every
+10 um for each net, VSS 5 um from VDD, so one strap of its own net runs under the centre of every
+bump. They are the cluster's supply pins. Each bump is given to the IR check as the points of that
+strap under a 16 um pad. The M8 straps are 1.6 um wide and repeat every 5.4 um for each net from
+the bump rows, which leaves 5.4 / 2 - 1.6 = 1.1 um between them where the kit asks 1 um beside
+wires over 1 um wide. They carry the current sideways to the die's east and west edges, up to
+42 um from a bump column of the same net.
 
 The static drop of at most 3% per rail is shared between the levels, because their drops add:
 1% inside the engine and 2% from the bumps to the engine pins (7 mV and 14 mV at the nominal
