@@ -1,0 +1,703 @@
+=======================
+Balcony-SER integration
+=======================
+
+The Balcony-SER cluster (``ser_cluster``) serializes Protocol Buffers messages for one 800 Gb/s
+port of the RPC offload chip, so the chip holds two of them. It is a hard block of
+359.694 x 224.1 um in ASAP7. Four engine partitions (``ser_engine``) stand two on each side of a
+spine, the core runs on ``clk`` at 1.0625 GHz (941 ps) and the AHB-Lite registers on ``hclk`` at
+500 MHz. The block takes its supplies only from micro-bumps over its M9 straps. The ports, the
+registers and the op format are given in *Balcony-SER interface* and *Balcony-SER specification*.
+Sizes and pin places below are those of the final layout of commit 8118827, and every measured
+figure names the run that made it.
+
+
+Outline and pins
+================
+
+The die's origin is its southwest corner. The cluster routes signals on M2 to M7 and its
+supplies on M1 to M9, and its M8 and M9 straps cover the whole die, so you route no wire over
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Figure
+   * - Die
+     - 359.694 x 224.1 um (80,607 um2), aspect ratio 1.605
+   * - Core margin
+     - 0.54 um on every edge
+   * - Engines
+     - Four of 137.268 x 95.58 um, each with a halo of 1.08 um (section Engine abstract and
+       placements)
+   * - Spine
+     - x = 137.808 to 221.886 um (84.078 um)
+   * - Channel between the engines of each side
+     - y = 109.02 to 119.808 um (10.788 um)
+   * - South margin, with the clock trunk at y = 7.02 um
+     - y = 0 to 13.44 um
+   * - North margin
+     - y = 215.388 to 224.1 um (8.712 um)
+
+Every signal pin is on one of three edges. The pins of a group stand in the order listed, from the
+west on the north and south edges and from the south on the west edge, and each bus is in bit
+order. The AHB-Lite ports follow ``hresetn`` in the order of their names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 9 9 9 25
+
+   * - Group
+     - Ports
+     - Pins
+     - Edge
+     - Layers
+     - Place along the edge (um)
+   * - Ingress
+     - ``ing_valid``, ``ing_ready``, ``ing_last``, ``ing_data``
+     - 1,548
+     - North
+     - M5, M7
+     - x = 135.568 to 224.144
+   * - Egress
+     - ``egr_valid``, ``egr_ready``, ``egr_last``, ``egr_error``, ``egr_bytes``, ``egr_data``
+     - 1,064
+     - South
+     - M5, M7
+     - x = 138.828 to 220.816
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 44
+     - South
+     - M5, M7
+     - x = 3.6 to 43.152
+   * - Fabric
+     - ``hclk``, ``hresetn``, ``ahb_*``
+     - 96
+     - West
+     - M4, M6
+     - y = 110.028 to 118.8
+   * - Clock and reset
+     - ``clk``, ``rst_n``
+     - 2
+     - West
+     - M6
+     - y = 4.496 (``clk``) and 8.848 (``rst_n``)
+   * - Supplies
+     - ``VDD``, ``VSS``
+     - 36, 35
+     - Over the die
+     - M9
+     - Section Power
+
+Each pin is 0.3 um deep from the die edge and as wide as its layer's minimum wire (24 nm on M4
+and M5, 32 nm on M6 and M7). Pins on one layer stand at least two tracks apart. Take the exact
+place of every pin from the cluster's LEF in the hand-off (section Hand-off views).
+
+You route the following to the cluster:
+
+* Each ingress queue's data, valid and last to the north edge over the spine, and ``ing_ready``
+  back. Queue q's beat is ``ing_data[384*q +: 384]``, so queue 0 lies at the west end. The
+  ingress pins reach 2.3 um beyond the spine over each northern engine, on M7 only.
+* The four egress ports from the south edge over the spine. Drive each ``egr_ready`` from a flop
+  in your receiver, as the interface asks.
+* The AHB-Lite slave with ``hclk`` and ``hresetn`` at the mouth of the channel between the western
+  engines. The cluster reads no bit of ``ahb_burst``, ``ahb_prot``, ``ahb_mastlock``,
+  ``ahb_addr[1:0]``, ``ahb_trans[0]`` and ``ahb_wdata[31:4]``.
+* ``clk`` and ``rst_n`` at the southwest corner (section Clock).
+* The test ports at the southwest end of the south edge (section Scan).
+* VDD and VSS micro-bumps at the places of section Power.
+
+Port budgets
+------------
+
+Each budget is your share of the period outside the cluster. For an input it is the delay from
+the reference edge to the pin, and for an output the delay from the pin to your register,
+setup included. Both count from the mean clock arrival at the cluster's registers. Setup is
+timed at SS and hold at SS and FF, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty. The
+minimum of 0 puts the hold check at the same arrival, so your inputs must not change before the
+cluster's registers see the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 20 20
+
+   * - Ports
+     - Dir
+     - Clock
+     - Maximum (ps)
+     - Minimum (ps)
+   * - ``ing_valid``, ``ing_last``, ``ing_data``
+     - in
+     - ``clk``
+     - 376
+     - 0
+   * - ``ing_ready``
+     - out
+     - ``clk``
+     - 470
+     - 0
+   * - ``egr_valid``, ``egr_last``, ``egr_error``, ``egr_bytes``, ``egr_data``
+     - out
+     - ``clk``
+     - 470
+     - 0
+   * - ``egr_ready``
+     - in
+     - ``clk``
+     - 376
+     - 0
+   * - ``ahb_*`` inputs
+     - in
+     - ``hclk``
+     - 900
+     - 0
+   * - ``ahb_readyout``, ``ahb_rdata``, ``ahb_resp``
+     - out
+     - ``hclk``
+     - 900
+     - 0
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - both
+     - the chain's
+     - not checked
+     - 0
+   * - Every port in ``shift``
+     - both
+     - the logic's
+     - 4,000
+     - 0
+
+The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF.
+Give each port no weaker a driver and no larger a load, or time the ports in your chip with the
+cluster's netlist and parasitics. The resets have budgets of their own (section Resets).
+
+
+Clock
+=====
+
+``clk`` enters on M6 at the west edge, 4.5 um above the southwest corner, so you bring it from the
+chip's clock generator to that corner. From the pin the cluster drives its own trunk along the
+middle of the south margin to the spine's axis and up the axis to the root between the engine
+rows, 289.6 um with three buffers, routed on M6 and M7 at three times the minimum width. From the
+root an H feeds the four engine clock pins, and the spine's registers hang behind a delay line
+that brings them to the middle of the engines' internal latency after the engine pins.
+*Balcony-SER specification*, section Floorplan, derives the trunk and its budgets.
+
+The table gives the insertion delay from the cluster's ``clk`` pin with the derates taken out
+(``make clock-targets``, run H of the record *Flat timing and clock targets*, on the layouts of
+commit 8118827).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+     - Limit (ps)
+   * - Cluster pin to the latest register
+     - 488.6
+     - 279.9
+     - 595
+   * - Cluster pin to the spine's registers
+     - 471.7 to 488.6
+     - 266.4 to 278.9
+     -
+   * - Cluster pin to the engine clock pins
+     - 233.9 to 236.7
+     - 144.5 to 147.1
+     - 245
+   * - Engine clock pin to its registers, at most
+     - 240.3
+     - 132.8
+     - 350
+   * - Cluster pin to every register, 38,602 of them
+     - 452.6 to 488.6
+     - 259.5 to 279.9
+     -
+   * - Skew over those registers
+     - 36.0
+     - 20.4
+     - 100
+
+Every port budget counts from the mean clock arrival at the cluster's registers, so you clock the
+chip's registers at the cluster's ports at about that arrival, which lies within the spine's range
+above. Launch your inputs late enough that they change after the cluster's registers see the edge,
+and capture its outputs within your share after it. The chip's two clusters are the same layout,
+so their arrivals after the pin are the same as far as these figures go. No latency window
+between your tree and the cluster pin, or between the two clusters' pins, is specified. Balance
+against the figures above.
+
+``hclk`` enters in the channel's mouth on the west edge (y = 110.028 um, M4) and has a small tree
+of its own in the spine. Its insertion is not measured by ``make clock-targets``.
+
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer
+in their own domain. Release each in step with its clock, as the interface asks. The constraints
+count ``rst_n`` from the source edge of ``clk``, without the clock tree, and bound its paths to
+every register, port gate and synchronizer clear pin at two ``clk`` periods (1,882 ps).
+``hresetn`` is bounded at one ``hclk`` period (2,000 ps) in the same way. Both bounds assume that
+the reset changes at its pin with the clock's edge there (an input delay of 0). Neither reset is
+checked for hold. Each engine takes a registered copy of the synchronized core reset on its own
+``rst_n``.
+
+A reset of one domain leaves the other running. The ports then behave as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Ports
+     - ``rst_n`` alone
+     - ``hresetn`` alone
+   * - ``ing_ready``
+     - Low at once. Every port is closed within two ``clk`` periods of ``rst_n`` falling, and a
+       beat taken before then is discarded with the rest of the core's state.
+     - The core keeps running, but ``CTRL`` returns to 0xF, so every queue is enabled, subject to
+       the pending re-enable rule, and its ``ing_ready`` follows
+   * - ``egr_*``
+     - ``egr_valid`` low at once. A message already partly sent is discarded.
+     - Unchanged
+   * - AHB-Lite
+     - Keeps working. ``CTRL`` keeps its value, ``STATUS`` bit 12 reads 1 and the counters return
+       the last snapshot taken before the reset. The core clears its counters.
+     - ``ahb_readyout`` is held 0 for an access during the reset, which is performed once the reset
+       ends. ``CTRL`` returns to 0xF. The counters keep counting, and reads return 0 until the next
+       snapshot.
+
+A beat or an access in the first cycle after either reset ends is handled normally. Once both
+resets have ended and the synchronizers have settled, ``STATUS`` reads 0x0000_000F. Hold
+``ahb_ready`` at 1 during the power-on reset, because the address phase is sampled by registers
+without reset. With ``test_mode`` at 1 both synchronizers are bypassed, and the resets come
+straight from the pins.
+
+
+Scan
+====
+
+Scan is inserted in the layout and is not in the RTL, whose scan outputs are 0. The cluster has
+21 chains, one for each bit of ``scan_in`` and ``scan_out``, and no chain mixes clocks or ends on
+the first stage of a synchronizer. Engine e takes bits ``5 + 4e`` to ``8 + 4e``. Each chain's
+flops were counted by ``make scan-shift``, which flushed every chain from the cluster's pins at
+both levels (record *Verification runs*, section Own checks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 12 28 20
+
+   * - Bits
+     - Part
+     - Clock
+     - Flops per chain
+     - Polarity
+   * - 0 to 3
+     - Spine
+     - ``clk``
+     - 2,616
+     - not inverting
+   * - 4
+     - Spine
+     - ``hclk``
+     - 563
+     - inverting
+   * - 5 to 8
+     - ``u_engine_nw`` (e = 0)
+     - ``clk``
+     - 1,759, 1,759, 1,759, 1,757
+     - inverting
+   * - 9 to 12
+     - ``u_engine_sw`` (e = 1)
+     - ``clk``
+     - as above
+     - inverting
+   * - 13 to 16
+     - ``u_engine_ne`` (e = 2)
+     - ``clk``
+     - as above
+     - inverting
+   * - 17 to 20
+     - ``u_engine_se`` (e = 3)
+     - ``clk``
+     - as above
+     - inverting
+
+In ``shift`` you hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 10 ns. Every
+clock gate is then open, every scan flop takes its scan input and the resets come from the pins.
+The tester drives and samples every port 4.0 ns from the shift edge of the clock of the logic
+behind it. That is ``hclk`` for the AHB-Lite ports, ``hresetn``, ``scan_in[4]`` and
+``scan_out[4]``, and ``clk`` for every other port. The shift constraints are
+``constraints/ser_cluster.shift.sdc``. In ``func`` you hold ``scan_en`` and ``test_mode`` at 0,
+and the scan ports are timed for hold only, against their chain's clock.
+
+
+Power
+=====
+
+VDD and VSS micro-bumps each stand on a 50 um square grid, the two grids 25 um apart in x and y.
+Together they form a checkerboard at 25 um, centred on the die with VDD at the corners. Each pad
+is 16 um square. Place a bump of the right net at each place below, because every IR figure of
+the cluster is fed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Net
+     - Bumps
+     - Columns, x (um)
+     - Rows, y (um)
+   * - VDD
+     - 35
+     - 17.347 to 317.347, every 50
+     - 12.05 to 212.05, every 50
+   * - VSS
+     - 28
+     - 42.347 to 342.347, every 50
+     - 37.05 to 187.05, every 50
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 20 46
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch for each net (um)
+     - Use
+   * - M9
+     - north
+     - 1.6
+     - 10, VSS 5 from VDD
+     - The supply pins (VDD at x = 7.347 + 10k, VSS at x = 12.347 + 10k). One strap of its own
+       net runs under the centre of each bump, which feeds it at eight points 2 um apart.
+   * - M8
+     - east
+     - 1.6
+     - 5.4, from the bump rows
+     - Carries the current sideways to the east and west edges, up to 42 um from a bump column
+       of the same net
+   * - M7
+     - north
+     - 0.544
+     - 10
+     - Spine straps, and the landings on each engine's M6 supply pins, VDD and VSS alternating
+       every 5 um and centred on the engine (252 VDD and 234 VSS vias per engine)
+   * - M1 to M6
+     -
+     -
+     -
+     - Rails and M5 and M6 straps in the spine, the channels and the margins, and inside the
+       engines
+
+The static drop may be 3% of the supply on each rail, and the levels share it because their drops
+add. The cluster takes 2% from the bumps to the engines' M7 landings, and the engine takes 1% from
+its landings to its cells, since the engine's own check is fed at the landing points. Drops are
+given against the typical supply of 0.7 V. Any drop ahead of the bumps is the chip's.
+
+The power and drop figures rest on the power counted for each SRAM (``fakeregfile_128x64``). The
+sign-off's limits were revised to count each SRAM at its view's own power on the workload, which
+lies above the specification's assumption.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Power counted for each SRAM
+     - mW
+   * - Specification's assumption
+     - 1.5
+   * - Sign-off limits before the revision (the view's own power plus 1.5)
+     - 7.35
+   * - Sign-off limits as revised (the view's own power on the workload)
+     - about 5.85
+
+Every figure recorded so far was made under the limits before the revision. Runs under the
+revised limits replace the rows of the same figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 12 40
+
+   * - Figure
+     - Value
+     - Limit
+     - Run, and how it counts
+   * - Engine power at TT on the workload
+     - 78.85 mW
+     -
+     - Engine sign-off, fifth run, commit ab4fb6a, SRAMs at 7.35 mW
+   * - Of it, the eight SRAMs
+     - 58.8 mW
+     -
+     - The same run
+   * - Cluster power
+     - 342.59 mW
+     -
+     - Sign-off power and IR (``--only power,ir``) on commit 8118827, each engine at 78.85 mW
+       and the spine at workload activity
+   * - Of it, the spine
+     - about 27 mW
+     -
+     - The same run
+   * - Spine power at default activity
+     - 54 to 57 mW
+     -
+     - ``make cluster-ir`` on the three layouts of its record, every input toggling 0.1 times
+       per period
+   * - Engine drop, worst net
+     - 0.71% (4.96 mV)
+     - 1%
+     - Engine sign-off, fifth run, commit ab4fb6a, fed at the landings
+   * - Cluster drop to the landings, VDD
+     - 1.85% (12.92 mV)
+     - 2%
+     - ``make cluster-ir`` on commit 8118827, each engine's current spread over its landings
+   * - Cluster drop to the landings, VSS
+     - 1.79% (12.50 mV)
+     - 2%
+     - The same run
+   * - Cluster drop in the sign-off's model, VDD
+     - 3.78% (26.4 mV at ``u_engine_ne``)
+     - 2%
+     - Sign-off IR on commit 8118827, each engine's current at one node at its centre (open,
+       section What is open)
+   * - Cluster drop in the sign-off's model, VSS
+     - 2.92% (20.5 mV at ``u_engine_nw``)
+     - 2%
+     - The same run
+
+The record *Cluster IR drop at the engine landings* gives the models and why ``make cluster-ir``
+stands in for the sign-off's check.
+
+
+Engine abstract and placements
+==============================
+
+One abstract serves all four engines. It is the engine's LEF (``CLASS BLOCK``,
+137.268 x 95.58 um), one Liberty view for each corner (slow, typical and fast) and the engine's
+GDS, which the stream merges into every instance of the cluster's GDS. The Liberty views give the
+engine's internal clock latency as the clock pin's clock tree path arcs. Every signal pin is on
+the engine's east edge on M4 and M6, the ingress port above ``clk`` (47.888 um above the origin)
+and the egress port, ``rst_n``, the events and the scan ports below it. The supply pins are the
+engine's M6 straps. The engine routes on M2 to M6, and the cluster routes over it on M7 alone and
+places no cell on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 26 28 20
+
+   * - Instance
+     - Index
+     - Origin in DEF (um)
+     - Orientation
+     - Pins face
+   * - ``u_engine_nw``
+     - 0
+     - (0.54, 119.808)
+     - ``N``
+     - east
+   * - ``u_engine_sw``
+     - 1
+     - (0.54, 13.44)
+     - ``N``
+     - east
+   * - ``u_engine_ne``
+     - 2
+     - (221.886, 119.808)
+     - ``FN``, mirrored about the y axis (``MY``)
+     - west
+   * - ``u_engine_se``
+     - 3
+     - (221.886, 13.44)
+     - ``FN``, as above
+     - west
+
+The DEF origin is the lower left corner of the placed outline. The east engines are mirrored so
+that their pins face the spine, and mirroring keeps every pin at its height, so the clock pins
+stand at y = 61.328 um (south row) and 167.696 um (north row) on both sides. The M7 landings are
+centred on the engine, so they fall at the same places in every instance's own coordinates. Each
+engine stands on a multiple of 0.192 um, where its M4 and M6 tracks meet the cluster's.
+
+
+Engine budget
+=============
+
+The engine is signed off alone against a budget at its clock pin and ports, which stands for the
+spine around it. The clock window is a source latency at ``clk``. A port's maximum is the share
+outside the engine, and its minimum the earliest change, both counted from the mean clock arrival
+at the engine's registers. Flat timing then checks each placed engine against the engine alone.
+
+Revision 1 (``constraints/ser_engine.budget1.sdc`` and ``ser_engine.budget1.shift.sdc``) was set
+from the plan and took its earliest arrivals from the first flat timing (run E). Its record,
+*Engine budget against the first flat timing*, asked revision 2 for a clock window per corner,
+since the engine pins were reached below the window at FF, and for a new ``out_ready`` budget in
+``shift``. Revision 2 (``constraints/ser_engine.budget2.sdc``, ``ser_engine.budget2.shift.sdc``
+and ``ser_engine.budget2.latency.sdc``) takes its figures from flat timing of both levels on the
+final layouts (run H), and it is the one that the engine's constraints now read. Revision 1 stays
+beside it. Each port entry gives the maximum and then the minimum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 20 36
+
+   * - Item
+     - Revision 1
+     - Revision 2
+     - Why revision 2 differs
+   * - Clock window at ``clk``
+     - 195 to 245 ps at every corner
+     - 205 to 255 ps at SS, 125 to 160 ps at FF, 125 to 255 ps at TT and in a session of several
+       corners
+     - The engine pins were reached 213.5 to 248.6 ps after the cluster pin at SS and 132.0 to
+       154.4 ps at FF with 5% OCV (run H). Each window leaves about 8 ps at either edge.
+   * - ``in_valid``, ``in_last``, ``in_data``
+     - 470, 50 ps
+     - 470, 75 ps
+     - Seen at 158.6 to 287.9 ps at SS, and no sooner than 102.5 ps at FF (run H)
+   * - ``out_valid``, ``out_last``, ``out_error``, ``out_bytes``, ``out_data``
+     - 470, 0 ps
+     - 470, -20 ps (held 20 ps past the edge)
+     - The receive registers of the south engines stand at the late end of the spine's tree, and
+       the egress hold of ``u_engine_sw`` at SS fell 6.5 ps short of revision 1 (run H)
+   * - ``out_ready``
+     - 470, 50 ps
+     - 470, 75 ps
+     - Seen no later than 400.8 ps at SS and no sooner than 137.4 ps at FF (run H)
+   * - ``rst_n``
+     - 250, 50 ps
+     - 250, 75 ps
+     - Seen no later than 161.9 ps at SS and no sooner than 104.8 ps at FF (run H)
+   * - ``out_ready`` in ``shift``
+     - 4,700 ps
+     - 5,400 ps
+     - The cluster's ``rst_n`` pin reaches it through the synchronizer's bypass and the core's
+       reset tree, which each layout builds anew. It was seen at up to 4,995 ps at SS (run G), and
+       it moved by about 400 ps between runs F, G and H.
+   * - Earliest arrivals and egress hold in ``shift``
+     - 50 ps, 0 ps
+     - 75 ps, -20 ps
+     - As in ``func``
+
+In both revisions ``in_ready`` and the events take 470 ps and 0 ps, the scan ports 470 ps and 0 ps
+in ``func`` with setup not checked, every port 4,000 ps in ``shift``, and ``scan_in``,
+``scan_out`` and ``rst_n`` 4,700 ps in ``shift``.
+
+Flat timing of run H, on the layouts of commit 8118827, was judged against revision 1 and meets
+setup and hold in both modes. No port group of any engine instance lies more than 25 ps below
+the engine alone, though in ``shift`` the ``out_ready`` group keeps only about 26 ps of that
+margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ``func``
+     - +18.6
+     - +28.8
+     - +277.2
+     - +7.4
+   * - ``shift``
+     - +1,132.0
+     - +30.4
+     - +1,555.8
+     - +9.1
+
+The engine's passing sign-off (fifth run, commit ab4fb6a) was made against revision 1. A sign-off
+against revision 2 has not been recorded.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds the views below into ``build/handoff/`` from the final layouts of both
+levels and their flat timing. The cluster has no timing view of its own. To time it in your chip,
+link the cluster's netlist with the engine's netlist for each instance and read the engine's
+parasitics once for each instance, as ``make flat-timing`` does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Folder or file
+     - Views
+   * - ``build/handoff/ser_engine/``
+     - GDS, LEF, Liberty (slow, typical and fast), the final netlist, SPEF for each corner, and
+       the engine's SDC of budget revision 2 with revision 1 beside it
+   * - ``build/handoff/ser_cluster/``
+     - GDS with the four engines merged, LEF, the final netlist, SPEF for each corner, and SDC
+       for each mode (``func`` and ``shift``)
+   * - ``build/handoff/flat/``
+     - Flat timing reports for each engine instance at SS and FF, in ``func`` and ``shift``
+   * - ``build/handoff/MANIFEST``
+     - The sha256 of every file and the commit they were built from
+
+Check that ``MANIFEST`` names the commit that you took. The layouts and checks that the views
+are taken from are built by these commands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it builds
+   * - ``make final``
+     - The engine's clock tree, routing, fill, GDS, LEF and Liberty views
+   * - ``make cluster_final``
+     - The cluster's clock tree, routing, fill and GDS with the engines merged
+   * - ``make flat-timing``
+     - Flat timing across both levels, with each engine instance's boundary against the engine
+       alone
+   * - ``make clock-targets``
+     - Insertion delay and skew from the cluster's ``clk`` pin
+   * - ``make cluster-ir``
+     - The cluster's static drop with each engine's current spread over its landings
+
+
+What is open
+============
+
+The design is not signed off. The items below are open, or rest on estimates, and the pending
+list of the sign-off (``signoff/pending``) carries a row for each sign-off item.
+
+* The SRAM has a typical view only. Every timing figure through it carries a 10% derate in place
+  of a slow or fast view, so it is an estimate, and the engine's slow and fast Liberty views rest
+  on it.
+* Each SRAM's power is counted at its view's own power on the workload (about 5.85 mW), where the
+  specification assumes 1.5 mW. The figures recorded so far add 1.5 mW more to each SRAM (section
+  Power), so they lie above what the revised limits count.
+* The sign-off's IR check at the cluster draws each engine's whole current into one node at its
+  centre and counts the path from there along the engine's M6 pins again. Its row in the pending
+  list begins with ``tool:``, and ``make cluster-ir`` stands in with the current at the landings.
+  Its spine power rests on the default activity, about twice the workload's, so its figures are
+  high.
+* DRC finds 1,198 markers of rule M4.W.3 (a vertical M4 width at an even multiple of the
+  minimum) in the 166 of 828 windows drawn, the same in the cluster's first and third sign-off
+  runs. They lie on the SRAM abstract's own M4 supply rails of 96 nm, nested in the engine's GDS,
+  and are listed as a tool item.
+* The cluster's third sign-off run found no engine run for the engine's GDS (``levels``), because
+  the engine's run beside it had emptied its report. A whole cluster run with the engine's report
+  in place is still to be made.
+* The equivalence check of the project compares the engine's netlist after the scan stitch and
+  the repair at placement with the RTL. It leaves the registers free, holds ``scan_en`` at 0,
+  starts from two reset cycles and lets an X that the RTL leaves open take any value. It does not
+  cover the netlists after the clock tree and hold repair. The sign-off runs an equivalence check
+  of its own, which passed in the cluster's third run.
+* The engine has not been signed off against budget revision 2.
+* No latency window is specified between your clock tree and the cluster's ``clk`` pin, or between
+  the pins of the chip's two clusters.
+* The insertion of ``hclk`` is not measured by the project's clock checks.
+* The flow extracts one SPEF for each level with the kit's one set of extraction rules, and flat
+  timing reads it at both corners, so no parasitic corner has been timed.
+* The surviving mutants of the draw are listed with their reasons in the record *Verification
+  runs*.
