@@ -552,7 +552,7 @@ beside it. Each port entry gives the maximum and then the minimum.
      - Why revision 2 differs
    * - Clock window at ``clk``
      - 195 to 245 ps at every corner
-     - 205 to 255 ps at SS, 125 to 160 ps at FF, 125 to 255 ps at TT and in a session of several
+     - 205 to 255 ps at SS, 125 to 160 ps at FF; the SS window at TT and in a session of several
        corners
      - The engine pins were reached 213.5 to 248.6 ps after the cluster pin at SS and 132.0 to
        154.4 ps at FF with 5% OCV (run H). Each window leaves about 8 ps at either edge.

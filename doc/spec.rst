@@ -808,8 +808,10 @@ registers.
 The engine's constraint set gives the window at its clock pin as a source latency that covers all
 four placed contexts. Revision 1 of the engine budget takes 195 to 245 ps at every corner.
 Revision 2 takes one window for each corner from flat timing of both levels on the final layouts,
-with about 8 ps of room at either edge: 205 to 255 ps at SS, 125 to 160 ps at FF, and 125 to
-255 ps for the typical corner and for a session of several corners. Flat timing times the pins
+with about 8 ps of room at either edge: 205 to 255 ps at SS and 125 to 160 ps at FF. The typical
+corner, which flat timing does not measure, and a session of several corners take the SS window.
+Port delays count from the registers' mean clock arrival, so only a window's width moves their
+slack, and the SS window is the wider one. Flat timing times the pins
 with 5% OCV, so the window at SS reaches above the 245 ps that the pins are given without
 derates.
 
