@@ -153,3 +153,72 @@ What follows from it
   budget but ``out_ready`` has room at both corners. The budget's clock window (195 to 245 ps at
   every corner) was set from SS; at FF the engine clock pins are reached in 131 to 152 ps
   (``runs/flat_timing.rst``, clock targets), so the window should be given per corner.
+
+Revision 2
+----------
+
+Revision 2 (``constraints/ser_engine.budget2.sdc``, ``ser_engine.budget2.shift.sdc`` and
+``ser_engine.budget2.latency.sdc``, with the matching port entries of ``signoff/ser_engine.toml``)
+is the one rebudget from flat timing with extracted parasitics across both levels. It takes its
+figures from run H of ``runs/flat_timing.rst`` (layouts of commit 8118827), and, for ``out_ready``
+in ``shift``, from runs F to H. Revision 1 stays as it was, in ``ser_engine.budget1.sdc`` and
+``ser_engine.budget1.shift.sdc``, and the engine's two modes now read revision 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 18 18 32
+
+   * - Entry
+     - Mode
+     - Revision 1 (ps)
+     - Revision 2 (ps)
+     - Reason from flat timing (run H)
+   * - Clock window at ``clk``
+     - both
+     - 195 to 245, every corner
+     - 205 to 255 at SS, 125 to 160 at FF
+     - The engine clock pins were reached 213.5 to 248.6 ps after the cluster's pin at SS, above
+       revision 1's late edge, and 132.0 to 154.4 ps at FF, below its early edge. A session with
+       several corners, and the typical corner, take the SS window.
+   * - ``in_valid``, ``in_last``, ``in_data`` earliest arrival
+     - both
+     - 50
+     - 75
+     - No sooner than 102.5 ps after the edge at FF (122.5 ps in ``shift``).
+   * - ``out_ready`` earliest arrival
+     - both
+     - 50
+     - 75
+     - No sooner than 137.4 ps at FF.
+   * - ``rst_n`` earliest arrival
+     - both
+     - 50
+     - 75
+     - No sooner than 104.8 ps at FF.
+   * - Egress outputs (``out_valid``, ``out_last``, ``out_error``, ``out_bytes``, ``out_data``),
+       ``-min``
+     - both
+     - 0
+     - -20 (held 20 ps)
+     - The one group that the context left short of its budget: the receive registers of the
+       south engines sit at the late end of the spine's tree, and ``u_engine_sw``'s egress hold
+       at SS came 6.5 ps short of revision 1.
+   * - ``out_ready`` latest arrival
+     - ``shift``
+     - 4,700
+     - 5,400
+     - The cluster's ``rst_n`` pin reaches ``out_ready`` through the synchronizer's bypass and
+       the core's reset tree: 4,622 to 4,699 ps in run H and up to 4,995 ps in run G, moving by
+       about 400 ps between layouts.
+
+Every other entry keeps its revision 1 figure. Flat timing in run H left each of them room: the
+latest ``in_*`` at 287.9 ps, ``in_ready`` at 386.4 ps, egress at 214.8 ps, ``out_ready`` at
+400.8 ps, events at -17.2 ps and ``rst_n`` at 161.9 ps against 470 ps (250 ps for ``rst_n``) at
+SS in ``func``; the scan ports at up to 4,429 ps against 4,700 ps in ``shift``; and every other
+hold budget of 0 at least 54.4 ps clear at FF.
+
+The first engine build under revision 2 gave its flow a window of 125 to 255 ps in the sessions
+that load both corners, and the flow's timer, which does not take the window's common part off
+paths inside the engine, read -102.9 ps of setup at SS after routing. With the SS window in those
+sessions the routed engine read +15.0 ps of setup at SS and +9.7 ps of hold at FF
+(``11_finish`` of commit bb21c4a).
