@@ -20,10 +20,13 @@ report_corners 9_groute_first
 # router's design repair would only buffer about 11,000 nets into and over the
 # engines for sharper edges, which no limit of the constraints or the Liberty
 # views asks for. A route that breaks a limit stops the flow here instead.
+# The constraints hold scan_en at 0, which would leave its tree unchecked.
 set limits $build/reports/9_groute_limits.txt
+unset_case_analysis [get_ports $settings(scan_enable)]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
 set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
+set_case_analysis 0 [get_ports $settings(scan_enable)]
 if {$violations > 0} {
   flow_error "$violations slew, capacitance or fanout limits broken on the global routes, see $limits"
 }
