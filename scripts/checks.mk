@@ -125,8 +125,10 @@ clock-targets: $(FLAT_STAGE_INPUTS)
 # Then once with the engines at ten times their power, on VSS alone.
 CLUSTER_IR_BUILD := $(BUILD)/checks/cluster_ir
 CLUSTER_IR_ENGINE_REPORT ?= $(BUILD)/signoff/ser_engine/report.json
+CLUSTER_IR_SPINE_POWER ?= $(BUILD)/signoff/ser_cluster/power/instances.tsv
 CLUSTER_IR_INPUTS := CLUSTER_IR_DEF=$(BUILD)/ser_cluster/final/ser_cluster.def CLUSTER_IR_ENGINE_LEF=$(VIEWS)/ser_engine.lef \
-  CLUSTER_IR_ENGINE_LIB=$(VIEWS)/ser_engine_typical.lib
+  CLUSTER_IR_ENGINE_LIB=$(VIEWS)/ser_engine_typical.lib CLUSTER_IR_ENGINE_DEF=$(BUILD)/ser_engine/final/ser_engine.def \
+  CLUSTER_IR_SPINE_POWER=$(CLUSTER_IR_SPINE_POWER)
 
 .PHONY: cluster-ir
 cluster-ir:

@@ -2,19 +2,21 @@
 
 # Read the settings
 # openroad passes no words to a script, so the inputs come from the environment.
-foreach name {CLUSTER_IR_DEF CLUSTER_IR_ENGINE_LEF CLUSTER_IR_ENGINE_LIB CLUSTER_IR_ENGINE_REPORT CLUSTER_IR_OUT} {
+foreach name {CLUSTER_IR_DEF CLUSTER_IR_ENGINE_LEF CLUSTER_IR_ENGINE_LIB CLUSTER_IR_ENGINE_REPORT CLUSTER_IR_ENGINE_DEF
+              CLUSTER_IR_SPINE_POWER CLUSTER_IR_OUT} {
   if {![info exists ::env($name)]} {
     puts stderr "usage: CLUSTER_IR_DEF=DEF CLUSTER_IR_ENGINE_LEF=LEF CLUSTER_IR_ENGINE_LIB=LIB CLUSTER_IR_ENGINE_REPORT=JSON\
-      CLUSTER_IR_OUT=DIR \[CLUSTER_IR_MODELS='node landings'\] \[CLUSTER_IR_NETS='VDD VSS'\] openroad -exit cluster_ir.tcl"
+      CLUSTER_IR_ENGINE_DEF=DEF CLUSTER_IR_SPINE_POWER=TSV CLUSTER_IR_OUT=DIR \[CLUSTER_IR_MODELS='node landings specified'\]\
+      \[CLUSTER_IR_NETS='VDD VSS'\] openroad -exit cluster_ir.tcl"
     exit 2
   }
 }
-set models [expr {[info exists ::env(CLUSTER_IR_MODELS)] ? $::env(CLUSTER_IR_MODELS) : "node landings"}]
+set models [expr {[info exists ::env(CLUSTER_IR_MODELS)] ? $::env(CLUSTER_IR_MODELS) : "node landings specified"}]
 set nets [expr {[info exists ::env(CLUSTER_IR_NETS)] ? $::env(CLUSTER_IR_NETS) : "VDD VSS"}]
 if {[llength $models] == 0 || [llength $nets] == 0
-    || [llength [lsearch -all -inline -not -regexp $models {^(node|landings)$}]] > 0
+    || [llength [lsearch -all -inline -not -regexp $models {^(node|landings|specified)$}]] > 0
     || [llength [lsearch -all -inline -not -regexp $nets {^(VDD|VSS)$}]] > 0} {
-  puts stderr "models are node and landings, nets are VDD and VSS"
+  puts stderr "models are node, landings and specified, nets are VDD and VSS"
   exit 2
 }
 set out $::env(CLUSTER_IR_OUT)
@@ -67,6 +69,19 @@ foreach net $nets {
 }
 progress [format "engines draw %.2f mW each, from %s" $engine_mw $::env(CLUSTER_IR_ENGINE_REPORT)]
 
+# Take the SRAMs at the specification's power
+# The engine's own run counts each SRAM at its view's power on the workload.
+# The specification assumes 1.5 mW for each, which a second analysis takes.
+if {[catch {dict get [json::json2dict [read_text $::env(CLUSTER_IR_ENGINE_REPORT)]] figures macro_power_mw} sram_mw]
+    || ![string is double -strict $sram_mw] || $sram_mw <= 0} {
+  fail "no macro_power_mw figure in $::env(CLUSTER_IR_ENGINE_REPORT)"
+}
+set srams [llength [regexp -all -inline -line {^\s*- \S+ fakeregfile_128x64 } [read_text $::env(CLUSTER_IR_ENGINE_DEF)]]]
+if {$srams == 0} { fail "no SRAM in $::env(CLUSTER_IR_ENGINE_DEF)" }
+set specified_mw [expr {$engine_mw - $sram_mw + 1.5 * $srams}]
+progress [format "%d SRAMs draw %.2f mW of each engine's power (%.2f mW each); at 1.5 mW each an engine draws %.2f mW" \
+  $srams $sram_mw [expr {$sram_mw / $srams}] $specified_mw]
+
 # Write the landing sink
 # The sink is written as a LEF macro: a master made in the database alone is
 # unknown to the timing network, which then crashes when an instance is made.
@@ -94,10 +109,7 @@ set sink [[ord::get_db] findMaster landing_sink]
 set side [expr {round($side * [$tech getDbUnitsPerMicron])}]
 progress "read [file tail $::env(CLUSTER_IR_DEF)] of [clock format [file mtime $::env(CLUSTER_IR_DEF)] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
 
-# Estimate the spine's power at TT
-# Activity: every input toggles 0.1 times per clock period (the timing tool's
-# default, stated here), propagated through the logic. This gives the spine
-# about twice its power at the workload, so its share is an overestimate.
+# Read the timing views at TT
 foreach vt {LVT RVT} {
   foreach group {INVBUF_%s_TT_nldm_220122.lib.gz SIMPLE_%s_TT_nldm_211120.lib.gz AO_%s_TT_nldm_211120.lib.gz
                  OA_%s_TT_nldm_211120.lib.gz SEQ_%s_TT_nldm_220123.lib} {
@@ -111,7 +123,29 @@ read_sdc $repository/constraints/ser_cluster.func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 estimate_parasitics -placement
-set_power_activity -input -activity 0.1 -duty 0.5
+
+# Take the spine's power from the workload
+# The cluster's sign-off run gives each instance's power on the testbench's
+# sustained workload at TT; the engines come from their own run instead.
+set spine_power {}
+foreach line [lrange [split [read_text $::env(CLUSTER_IR_SPINE_POWER)] \n] 1 end] {
+  if {$line eq ""} continue
+  set fields [split $line \t]
+  if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+    fail "unparsed line '$line' in $::env(CLUSTER_IR_SPINE_POWER)"
+  }
+  dict set spine_power [string map {\\ {}} [lindex $fields 0]] [lindex $fields 5]
+}
+set spine_w 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ser_engine"} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $spine_power $name]} { fail "no workload power for $name in $::env(CLUSTER_IR_SPINE_POWER)" }
+  set watts [dict get $spine_power $name]
+  set spine_w [expr {$spine_w + $watts}]
+  if {$watts > 0} { set_pdnsim_inst_power -inst [$inst getName] -power $watts }
+}
+progress [format "spine draws %.2f mW on the workload, from %s" [expr {$spine_w * 1e3}] $::env(CLUSTER_IR_SPINE_POWER)]
 
 # Set the grid's resistances
 # They are the sign-off's figures in ohm per square and per cut. set_layer_rc
@@ -158,8 +192,8 @@ foreach net {VDD VSS} {
 }
 
 # Analyse one net and take the worst drop of the spine and of the engines
-proc analyse {model net pattern} {
-  global out sources supply limit engine_mw
+proc analyse {model net pattern engines_mw} {
+  global out sources supply limit
   set voltages $out/${net}_$model.csv
   file delete $voltages
   progress "$model $net: analysing"
@@ -171,7 +205,7 @@ proc analyse {model net pattern} {
     fail "$model $net: no total power in the analysis"
   }
   progress [format "%s %s: %.1f mW drawn, %.1f mW of it by the spine" $model $net [expr {$watts * 1e3}] \
-    [expr {$watts * 1e3 - 4 * $engine_mw}]]
+    [expr {$watts * 1e3 - $engines_mw}]]
   set worst [dict create spine 0.0 engine 0.0]
   set nodes [dict create spine 0 engine 0]
   foreach line [lrange [split [read_text $voltages] \n] 1 end] {
@@ -195,7 +229,7 @@ set failed 0
 if {"node" in $models} {
   foreach inst $engines { set_pdnsim_inst_power -inst [$inst getName] -power [expr {$engine_mw / 1e3}] }
   foreach net $nets {
-    lassign [analyse node $net u_engine_*] worst nodes
+    lassign [analyse node $net u_engine_* [expr {4 * $engine_mw}]] worst nodes
     if {[dict get $nodes engine] != 4} { fail "node $net: [dict get $nodes engine] engine nodes in the voltages, 4 expected" }
     lappend results [format "node      %s  spine %s  engine node %s  (comparison)" $net \
       [figure [dict get $worst spine]] [figure [dict get $worst engine]]]
@@ -222,16 +256,27 @@ if {"landings" in $models} {
     }
   }
   progress "placed $sinks landing sinks"
+}
+foreach model {landings specified} {
+  if {$model ni $models} continue
+  if {$model eq "specified"} {
+    if {"landings" ni $models} { fail "the model specified needs the model landings" }
+    foreach inst [$block getInsts] {
+      if {![regexp {^sink_(.*)_(VDD|VSS)_[0-9]+$} [$inst getName] -> name net]} continue
+      set_pdnsim_inst_power -inst [$inst getName] -power [expr {$specified_mw / 1e3 / [llength $landings($net,$name)]}]
+    }
+  }
   foreach net $nets {
-    lassign [analyse landings $net sink_*_${net}_*] worst nodes
+    lassign [analyse $model $net sink_*_${net}_* [expr {4 * ($model eq "specified" ? $specified_mw : $engine_mw)}]] worst nodes
     set expected [llength [concat {*}[lmap key [array names landings $net,*] {set landings($key)}]]]
     if {[dict get $nodes engine] != $expected} {
       fail "landings $net: [dict get $nodes engine] sinks in the voltages, $expected placed"
     }
     set drop [tcl::mathfunc::max [dict get $worst spine] [dict get $worst engine]]
     set verdict [expr {$drop / 10.0 / $supply <= $limit ? "PASS" : "FAIL"}]
-    if {$verdict eq "FAIL"} { incr failed }
-    lappend results [format "landings  %s  spine %s  engine sinks %s  %s, limit %.1f%%" $net \
+    if {$verdict eq "FAIL" && $model eq "landings"} { incr failed }
+    if {$model eq "specified"} { set verdict "($verdict, SRAMs at 1.5 mW)" }
+    lappend results [format "%-9s %s  spine %s  engine sinks %s  %s, limit %.1f%%" $model $net \
       [figure [dict get $worst spine]] [figure [dict get $worst engine]] $verdict $limit]
   }
 }
