@@ -32,6 +32,14 @@ for {set round 0} {$round < 4} {incr round} {
   set needed [expr {$cell_area * (1 + $settings(place_growth)) + $macro_area + $taps * $tap_area}]
   set core_width [expr {ceil($needed / $settings(utilization) / $core_height / $site_width) * $site_width}]
 }
-set width [expr {$core_width + 2 * $margin}]
 set height $settings(die_height)
 puts [format "cells %.1f um2 after the scan swap, macros %.1f um2, taps %.0f" $cell_area $macro_area $taps]
+
+# Hold the frozen outline
+# The utilization check of the placed engine judges how well the cells
+# still fit it.
+set width $settings(die_width)
+puts [format "outline %.3f um wide, %.3f um at %.0f%% for these cells, %.1f%% of the core filled" $width \
+  [expr {$core_width + 2 * $margin}] [expr {100 * $settings(utilization)}] \
+  [expr {100 * $needed / ($width - 2 * $margin) / $core_height}]]
+set core_width [expr {$width - 2 * $margin}]

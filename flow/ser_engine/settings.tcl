@@ -10,9 +10,11 @@ set settings(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
 
 # Floorplan
 # The height of 354 rows makes the cluster 1.6 times as wide as tall with a
-# spine of about 85 um. The width follows from the cells at the utilization.
+# spine of about 85 um. The width followed from the cells at the utilization
+# at RTL freeze and is now held there, since the cluster is built around it.
 set settings(outline_script) ser_engine/outline.tcl
 set settings(die_height) 95.58
+set settings(die_width) 137.268
 set settings(core_margin) 0.54
 set settings(site) asap7sc7p5t
 set settings(utilization) 0.54
