@@ -15,14 +15,32 @@ global_route -verbose -congestion_report_file $congestion
 estimate_parasitics -global_routing
 report_corners 9_groute_first
 
+# Repair on the routes and route the changes
+# The constraints and the Liberty views break no limit on the global routes,
+# and most of the buffers that the repair adds sharpen nets into and over the
+# engines. Without them the engine clock pins' slew rose from 42 to 86 ps at
+# SS, the four pins spread 22 ps apart, and the north engines were clocked
+# past the late edge of the budget's 50 ps latency window, so the repair
+# stays. Hold is repaired here only where it fails. The clock tree stage left
+# the margin, and padding every end that global routing moves under it cost
+# two to four thousand more cells for a few ps.
+global_route -start_incremental
+unset_case_analysis [get_ports $settings(scan_enable)]
+repair_design
+set_case_analysis 0 [get_ports $settings(scan_enable)]
+repair_timing -setup -setup_margin $settings(setup_margin)
+unset_dont_use $settings(hold_cells)
+repair_timing -hold -hold_margin 0 -max_buffer_percent $settings(hold_buffer_percent)
+set_dont_use $settings(hold_cells)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion
+
 # Check the limits on the routes
-# The global routes break no slew, capacitance or fanout limit, and the
-# router's design repair would only buffer about 11,000 nets into and over the
-# engines for sharper edges, which no limit of the constraints or the Liberty
-# views asks for. A route that breaks a limit stops the flow here instead.
 # The constraints hold scan_en at 0, which would leave its tree unchecked.
 set limits $build/reports/9_groute_limits.txt
 unset_case_analysis [get_ports $settings(scan_enable)]
+estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
 set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
@@ -31,19 +49,6 @@ if {$violations > 0} {
   flow_error "$violations slew, capacitance or fanout limits broken on the global routes, see $limits"
 }
 puts "limits: none broken on the global routes"
-
-# Repair timing on the routes and route the changes
-# Hold is repaired here only where it fails. The clock tree stage left the
-# margin, and padding every end that global routing moves under it cost two
-# to four thousand more cells for a few ps.
-global_route -start_incremental
-repair_timing -setup -setup_margin $settings(setup_margin)
-unset_dont_use $settings(hold_cells)
-repair_timing -hold -hold_margin 0 -max_buffer_percent $settings(hold_buffer_percent)
-set_dont_use $settings(hold_cells)
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 report_corners 9_groute
