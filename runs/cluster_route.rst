@@ -106,8 +106,8 @@ Timing from ``10_route`` on is on extracted parasitics. Global route ends with n
 tracks, and with 306 tracks over the capacity that the 25% layer adjustment leaves, on 300 edges,
 all horizontal and inside the spine (0.1% of the die above 100%, tightest at 186, 200 um). The
 router ended with 0 violations, and ``check_antennas`` found none. ``repair_design`` on the global
-routes buffers about 11,600 nets that run into or over the engines for sharper edges, which no limit
-asks for; they add about 1,000 um2.
+routes buffers about 11,600 nets that run into or over the engines for sharper edges; they add about
+1,000 um2. The section on the global route's repair below tells what they serve.
 
 The clock arrivals of ``11_finish``, mean of early and late:
 
@@ -145,6 +145,63 @@ These paths run through the reset synchronizers' test bypass, which the flow's t
 to the mean clock arrival (515 ps at SS), and that arrival stays in the path under ``set_max_delay
 -ignore_clock_latency``. The constraints of the reset pins decide this, and they are left as they
 are here.
+
+The global route's repair
+------------------------
+
+``repair_design`` on the global routes reports, for the layouts of commit bb21c4a:
+
+.. code-block:: text
+
+   [INFO RSZ-9972] Found 12362 net(s) into or over blocks that need sharper edges.
+   [INFO RSZ-0038] Inserted 11377 buffers in 10777 nets.
+
+Before it runs, no slew, capacitance or fanout limit of the constraints or the Liberty views is
+broken on the global routes (``report_check_types -violators`` empty, 0 of each), so no limit asks
+for these buffers. The stage was run without the repair (commit 280ac42): it inserted none, the
+cluster came to 43,005 cells at route instead of about 55,500, and the flow read +36.6 ps of setup
+at SS and +9.3 ps of hold at FF after routing (with the repair, on the layouts of commit 303b421:
++52.4 ps and +7.6 ps). But the same repair had been sharpening the clock nets into the engine pins:
+without it their slew at SS rose from 42.5 to 86.1 ps at global route and was 67.7 ps after routing,
+the north engines' pins came 22 ps after the south ones, and flat timing (run I of
+``flat_timing.rst``) found the engine clock pins 215.9 to 273.1 ps after the cluster's pin at SS,
+past the late edge of the budget's window (255 ps). A window 80 ps wide would have cost every port
+group of the engine 30 ps of setup at SS in the engine's own timing (``reset`` from +58.4 to
++28.4 ps), because the reference pin of a port budget gets no reconvergence credit. The repair
+therefore stays (commit da4ffdc), and its buffers serve the engines' clock window, not a slew or
+load limit. Only after it, the stage checks every limit on the global routes, ``scan_en``'s tree
+included, and stops if one is broken: with a 20 ps slew limit
+(``tests/cases/ser_cluster.tight_slew.sdc``) it stopped with ``FLOW ERROR: 163801 slew,
+capacitance or fanout limits broken on the global routes``.
+
+Placed cells at route (``10_route``, commit 303b421, taps and the four engines or eight SRAMs not
+counted), against the estimate of about 121,000 placed cells (26,000 for each engine and 17,000 for
+the top):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - At synthesis
+     - At route
+     - Taps
+   * - ``ser_engine``, each
+     - 25,603
+     - 30,786
+     - 2,361
+   * - ``ser_cluster`` spine
+     - about 31,700
+     - 55,540
+     - 3,482
+   * - Cluster-wide
+     - about 134,100
+     - 178,684
+     - 12,926
+
+The spine's planned size was corrected to about 31,000 cells at synthesis (``trial_synthesis.rst``).
+At route the spine holds about 11,400 buffers from the global route's repair, and each engine about
+5,200 cells more than at synthesis (scan, the clock tree, hold buffers and port buffers).
 
 Not checked
 -----------
