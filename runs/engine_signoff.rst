@@ -219,6 +219,26 @@ These misses are closed in the fourth and fifth runs by the budget and the landi
 hold repair on the routed engine or a change of the RTL. The SRAMs still draw 7.35 mW each in the
 IR check.
 
+Seventh run, on budget revision 2
+---------------------------------
+
+The seventh run, ``signoff run signoff/ser_engine.toml -j 6`` on the engine built at commit bb21c4a
+under budget revision 2 (``runs/engine_budget.rst``), passed 27 checks and failed two:
+
+.. code-block:: text
+
+   fail die_area_um2: 13130 (at most 13125)
+   fail power_mw: 66.648, recorded as 78.851 (within 1.58)
+
+Its figures: setup +30.2 ps at SS and hold +9.1 ps at FF (+14.5 ps at SS), static drop 0.62%
+(4.35 mV), power 66.65 mW with the eight SRAMs at 46.82 mW (5.85 mW each, their view's power on the
+workload, now that the limits no longer add 1.5 mW to each), 0 DRC markers beyond stock, mutants
+93.3%. The record differed only in power, which the revised limits lowered. The die had grown by two
+sites, because the outline followed the cells of the netlist at 54% and the netlist had changed with
+the constraints. The engine's width is now held at its RTL-freeze figure of 137.268 um
+(``flow/ser_engine/settings.tcl``), where the cells fill 54.0% of the core (commit ac1da42), and
+the cluster was rebuilt around it. The eighth run is part of ``make signoff`` (below).
+
 Not run
 -------
 
