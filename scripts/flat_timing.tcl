@@ -272,6 +272,62 @@ foreach row $budget_rows {
   puts $table [join $row \t]
 }
 close $table
+
+# Report the worst paths through each instance's boundary
+# Every pin of the port groups counts, so the worst path may run into or out
+# of the engine. The path is reported once more between its own start and end
+# so that the report holds that one path, not one for each path group.
+puts "$check: worst paths through each engine's boundary, after [elapsed]"
+foreach engine $engines {
+  set pins {}
+  foreach {group direction patterns} $groups {
+    lappend pins {*}[get_pins -quiet [lmap pattern $patterns { string cat $engine/ $pattern }]]
+  }
+  set index [lsearch $engines $engine]
+  set report [open $out/boundary_$engine.txt w]
+  puts $report "Boundary of $engine in $design, $mode at $corner, $clocks clocks"
+  puts $report ""
+  set paths {}
+  foreach {check_name side} {setup max hold min} {
+    set worst {}
+    foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      if {[$end is_unconstrained]} continue
+      set slack [sta::time_sta_ui [$end slack]]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $end]
+      }
+    }
+    if {$worst eq ""} {
+      puts $report [format "%s: %-5s no constrained path" $engine $check_name]
+      continue
+    }
+    lassign $worst slack end
+    set points [get_property $end points]
+    set start_pin [get_property [lindex $points 0] pin]
+    set end_pin [get_property [lindex $points end] pin]
+    puts $report [format "%s: %-5s slack %8.1f ps from %s to %s" $engine $check_name $slack \
+      [get_full_name $start_pin] [get_full_name $end_pin]]
+    with_output_to_variable text [list report_checks -from $start_pin -through $pins -to $end_pin -path_delay $side \
+      -fields {slew cap input_pin} -digits 1]
+    lappend paths $check_name $text
+  }
+  puts $report ""
+  puts $report "Boundary slack in ps against the engine alone"
+  puts $report [format "%-10s %-6s %7s %7s %s" group check alone flat below]
+  foreach row $rows {
+    lassign $row group check_name alone_slack
+    set slack [lindex $row [expr {3 + 2 * $index}]]
+    set below [lindex $row [expr {4 + 2 * $index}]]
+    puts $report [string trimright [format "%-10s %-6s %7s %7s %s" $group $check_name $alone_slack $slack $below]]
+  }
+  foreach {check_name text} $paths {
+    puts $report ""
+    puts $report "Worst $check_name path"
+    puts $report [string trimright $text]
+  }
+  close $report
+}
+puts "$check: boundary reports of every engine in $out"
 puts [exec cat $out/flat_timing.txt]
 puts "$check: engine port figures for the budget in $out/budget.txt"
 
