@@ -274,3 +274,4 @@ include model/protocol.mk
 # Clock tree, routing and finish of the cluster
 include flow/cluster.mk
 include scripts/checks.mk
+include flow/handoff.mk

@@ -1,0 +1,98 @@
+# Hand-off views of both levels
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_THREADS := 4
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_CHECKS := $(BUILD)/checks/handoff
+HANDOFF_FLAT := $(FLAT_BUILD)/final-final/timing
+
+# Stamp of the files named and of the prerequisites
+# A finished layout is named here rather than made a prerequisite, so that
+# the hand-off reads it as it stands and never routes a level again.
+define stamp_with
+	@for file in $(1); do test -s $$file || { echo "handoff: FAIL missing input view $$file"; exit 1; }; done
+	@mkdir -p $(@D)
+	@sha256sum $(1) $(filter-out FORCE,$^) | sed 's|  .*/|  |' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Parasitics of every corner and the cluster's abstract, from each finished level
+define handoff_extract_rules
+HANDOFF_EXTRACTED_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/corners/$(1).$(corner).spef) \
+  $(if $(filter ser_cluster,$(1)),$(BUILD)/ser_cluster/views/ser_cluster.lef)
+
+$(BUILD)/$(1)/stamps/handoff.hash: flow/handoff.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp_with,$(BUILD)/$(1)/11_finish.odb)
+
+$$(HANDOFF_EXTRACTED_$(1)): LAYOUT_THREADS = $(HANDOFF_THREADS)
+$$(HANDOFF_EXTRACTED_$(1)) &: $(BUILD)/$(1)/stamps/handoff.hash
+	@echo "extract $(1) for the hand-off"
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1)/settings.tcl \
+	  $$(call layout,flow/handoff.tcl) > $(BUILD)/$(1)/corners.log 2>&1 || (tail -20 $(BUILD)/$(1)/corners.log; exit 1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_extract_rules,$(level))))
+
+# Views, as DESTINATION=SOURCE
+HANDOFF_ENGINE_SDC := constraints/ser_engine.func.sdc $(wildcard constraints/ser_engine.budget*.sdc) constraints/ser_engine.shift.sdc
+HANDOFF_CLUSTER_SDC := constraints/ser_cluster.func.sdc constraints/ser_cluster.shift.sdc
+HANDOFF_VIEWS := ser_engine/ser_engine.gds=$(ENGINE_FINAL)/ser_engine.gds \
+  ser_engine/ser_engine.lef=$(VIEWS)/ser_engine.lef \
+  $(foreach view,slow typical fast,ser_engine/ser_engine_$(view).lib=$(VIEWS)/ser_engine_$(view).lib) \
+  ser_engine/ser_engine.v=$(ENGINE_FINAL)/ser_engine.v \
+  $(foreach corner,$(HANDOFF_CORNERS),ser_engine/ser_engine.$(corner).spef=$(BUILD)/ser_engine/corners/ser_engine.$(corner).spef) \
+  $(foreach sdc,$(HANDOFF_ENGINE_SDC),ser_engine/constraints/$(notdir $(sdc))=$(sdc)) \
+  ser_cluster/ser_cluster.gds=$(CLUSTER_FINAL)/ser_cluster.gds \
+  ser_cluster/ser_cluster.lef=$(CLUSTER_BUILD)/views/ser_cluster.lef \
+  ser_cluster/ser_cluster.v=$(CLUSTER_FINAL)/ser_cluster.v \
+  $(foreach corner,$(HANDOFF_CORNERS),ser_cluster/ser_cluster.$(corner).spef=$(CLUSTER_BUILD)/corners/ser_cluster.$(corner).spef) \
+  $(foreach sdc,$(HANDOFF_CLUSTER_SDC),ser_cluster/constraints/$(notdir $(sdc))=$(sdc))
+
+# Flat timing reports of the final layouts, which make flat-timing writes
+HANDOFF_SESSIONS := $(subst /,_,$(FLAT_SESSIONS))
+HANDOFF_ENGINES := u_engine_nw u_engine_sw u_engine_ne u_engine_se
+HANDOFF_FLAT_REPORTS := $(foreach session,$(HANDOFF_SESSIONS),\
+  $(foreach report,flat_timing.txt budget.tsv $(foreach engine,$(HANDOFF_ENGINES),boundary_$(engine).txt),\
+    --flat flat/$(session)/$(report)=$(HANDOFF_FLAT)/ser_cluster_$(session)/$(report)))
+HANDOFF_OPTIONS := --stream-log $(CLUSTER_FINAL)/stream.log --block-gds $(ENGINE_FINAL)/ser_engine.gds \
+  $(foreach session,$(HANDOFF_SESSIONS),--flat-log $(HANDOFF_FLAT)/ser_engine_$(session).log \
+    --flat-log $(HANDOFF_FLAT)/ser_cluster_$(session).log) \
+  $(foreach file,$(ENGINE_FINAL)/ser_engine.v $(ENGINE_FINAL)/ser_engine.spef $(CLUSTER_FINAL)/ser_cluster.v \
+    $(CLUSTER_FINAL)/ser_cluster.spef,--flat-input $(file)) \
+  --compare ser_engine/ser_engine.SS.spef=$(ENGINE_FINAL)/ser_engine.spef \
+  --compare ser_cluster/ser_cluster.SS.spef=$(CLUSTER_FINAL)/ser_cluster.spef \
+  $(HANDOFF_FLAT_REPORTS)
+
+# Finished layouts that the views are made from
+# They are checked ahead of the engine's views, which are made from the placed
+# engine when its finished database is missing.
+HANDOFF_LAYOUTS := $(BUILD)/ser_engine/11_finish.odb $(ENGINE_FINAL)/ser_engine.def $(ENGINE_FINAL)/ser_engine.spef \
+  $(CLUSTER_BUILD)/11_finish.odb
+
+.PHONY: handoff handoff-layouts
+handoff-layouts:
+	@missing=0; for file in $(HANDOFF_LAYOUTS); do \
+	  test -s $$file || { echo "handoff: FAIL missing input view $$file"; missing=1; }; done; exit $$missing
+
+# Hand-off of both levels
+# Then once with the engine's TT parasitics missing and once with a cluster
+# stream that left the engines empty.
+handoff: LAYOUT_THREADS = $(HANDOFF_THREADS)
+handoff: handoff-layouts $(ser_cluster_BLOCK_VIEWS) $(HANDOFF_EXTRACTED_ser_engine) $(HANDOFF_EXTRACTED_ser_cluster)
+	@python3 scripts/handoff.py --out $(HANDOFF) $(HANDOFF_OPTIONS) $(HANDOFF_VIEWS)
+	@status=0; rm -rf $(HANDOFF_CHECKS) && mkdir -p $(HANDOFF_CHECKS); \
+	python3 scripts/handoff.py --out $(HANDOFF_CHECKS)/missing_spef $(HANDOFF_OPTIONS) \
+	  $(subst $(BUILD)/ser_engine/corners/ser_engine.TT.spef,$(HANDOFF_CHECKS)/none/ser_engine.TT.spef,$(HANDOFF_VIEWS)) \
+	  > $(HANDOFF_CHECKS)/missing_spef.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q 'FAIL missing input view ser_engine/ser_engine.TT.spef' $(HANDOFF_CHECKS)/missing_spef.log \
+	    && [ ! -e $(HANDOFF_CHECKS)/missing_spef ]; then \
+	  echo "missing engine parasitics rejected:"; grep FAIL $(HANDOFF_CHECKS)/missing_spef.log; \
+	else echo "the hand-off did not reject missing engine parasitics, see $(HANDOFF_CHECKS)/missing_spef.log"; status=1; fi; \
+	python3 scripts/handoff.py --out $(HANDOFF_CHECKS)/abstract_engines \
+	  $(subst $(CLUSTER_FINAL)/stream.log,tests/cases/ser_cluster_stream_abstract.log,$(HANDOFF_OPTIONS)) $(HANDOFF_VIEWS) \
+	  > $(HANDOFF_CHECKS)/abstract_engines.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q 'so the engines are empty' $(HANDOFF_CHECKS)/abstract_engines.log \
+	    && [ ! -e $(HANDOFF_CHECKS)/abstract_engines ]; then \
+	  echo "cluster stream with empty engines rejected:"; grep FAIL $(HANDOFF_CHECKS)/abstract_engines.log; \
+	else echo "the hand-off did not reject a cluster stream with empty engines, see $(HANDOFF_CHECKS)/abstract_engines.log"; \
+	  status=1; fi; \
+	exit $$status
