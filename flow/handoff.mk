@@ -54,10 +54,11 @@ HANDOFF_FLAT_REPORTS := $(foreach session,$(HANDOFF_SESSIONS),\
   $(foreach report,flat_timing.txt budget.tsv $(foreach engine,$(HANDOFF_ENGINES),boundary_$(engine).txt),\
     --flat flat/$(session)/$(report)=$(HANDOFF_FLAT)/ser_cluster_$(session)/$(report)))
 HANDOFF_OPTIONS := --stream-log $(CLUSTER_FINAL)/stream.log --block-gds $(ENGINE_FINAL)/ser_engine.gds \
+  --merge-record $(CLUSTER_FINAL)/ser_cluster.gds.sha256 \
   $(foreach session,$(HANDOFF_SESSIONS),--flat-log $(HANDOFF_FLAT)/ser_engine_$(session).log \
     --flat-log $(HANDOFF_FLAT)/ser_cluster_$(session).log) \
   $(foreach file,$(ENGINE_FINAL)/ser_engine.v $(ENGINE_FINAL)/ser_engine.spef $(CLUSTER_FINAL)/ser_cluster.v \
-    $(CLUSTER_FINAL)/ser_cluster.spef,--flat-input $(file)) \
+    $(CLUSTER_FINAL)/ser_cluster.spef $(HANDOFF_ENGINE_SDC) $(HANDOFF_CLUSTER_SDC),--flat-input $(file)) \
   --compare ser_engine/ser_engine.SS.spef=$(ENGINE_FINAL)/ser_engine.spef \
   --compare ser_cluster/ser_cluster.SS.spef=$(CLUSTER_FINAL)/ser_cluster.spef \
   $(HANDOFF_FLAT_REPORTS)
@@ -74,8 +75,8 @@ handoff-layouts:
 	  test -s $$file || { echo "handoff: FAIL missing input view $$file"; missing=1; }; done; exit $$missing
 
 # Hand-off of both levels
-# Then once with the engine's TT parasitics missing and once with a cluster
-# stream that left the engines empty.
+# Then once with the engine's TT parasitics missing, once with a cluster
+# stream that left the engines empty and once with a record of other GDS files.
 handoff: LAYOUT_THREADS = $(HANDOFF_THREADS)
 handoff: handoff-layouts $(ser_cluster_BLOCK_VIEWS) $(HANDOFF_EXTRACTED_ser_engine) $(HANDOFF_EXTRACTED_ser_cluster)
 	@python3 scripts/handoff.py --out $(HANDOFF) $(HANDOFF_OPTIONS) $(HANDOFF_VIEWS)
@@ -95,4 +96,11 @@ handoff: handoff-layouts $(ser_cluster_BLOCK_VIEWS) $(HANDOFF_EXTRACTED_ser_engi
 	  echo "cluster stream with empty engines rejected:"; grep FAIL $(HANDOFF_CHECKS)/abstract_engines.log; \
 	else echo "the hand-off did not reject a cluster stream with empty engines, see $(HANDOFF_CHECKS)/abstract_engines.log"; \
 	  status=1; fi; \
+	python3 scripts/handoff.py --out $(HANDOFF_CHECKS)/other_gds \
+	  $(subst $(CLUSTER_FINAL)/ser_cluster.gds.sha256,tests/cases/ser_cluster_gds_other.sha256,$(HANDOFF_OPTIONS)) $(HANDOFF_VIEWS) \
+	  > $(HANDOFF_CHECKS)/other_gds.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q 'ser_engine/ser_engine.gds is not the GDS that' $(HANDOFF_CHECKS)/other_gds.log \
+	    && [ ! -e $(HANDOFF_CHECKS)/other_gds ]; then \
+	  echo "record of other GDS files rejected:"; grep FAIL $(HANDOFF_CHECKS)/other_gds.log; \
+	else echo "the hand-off did not reject a record of other GDS files, see $(HANDOFF_CHECKS)/other_gds.log"; status=1; fi; \
 	exit $$status

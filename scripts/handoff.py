@@ -101,6 +101,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--stream-log", required=True, help="stream log of the assembled cluster")
     parser.add_argument("--block-gds", required=True, help="engine GDS that the cluster's stream must merge")
+    parser.add_argument("--merge-record", required=True, help="sha256 of the GDS files that the cluster's stream read and wrote")
     parser.add_argument("--flat-log", action="append", default=[], help="log of a flat timing session")
     parser.add_argument("--flat-input", action="append", default=[], help="file that flat timing read")
     parser.add_argument("--compare", action="append", default=[], help="DESTINATION=SOURCE of a SPEF to compare")
@@ -140,6 +141,29 @@ def main():
     if allowed_empty and "ser_engine" in allowed_empty.group(1).split("|"):
         failures.append(f"{arguments.stream_log} lets the engine cells stay empty")
 
+    # Check the record of the merge against the views
+    # Streams from before the record was kept have only their log to go by.
+    if os.path.isfile(arguments.merge_record):
+        sources = {os.path.normpath(source): destination for destination, source in views}
+        recorded = []
+        with open(arguments.merge_record) as record:
+            for line in record:
+                digest, _, path = line.strip().partition("  ")
+                if not re.fullmatch(r"[0-9a-f]{64}", digest) or not path:
+                    failures.append(f"unparsed line in {arguments.merge_record}: {line.strip()}")
+                    continue
+                recorded.append(os.path.normpath(path))
+                if os.path.normpath(path) not in sources:
+                    failures.append(f"{arguments.merge_record} names {path}, which is not handed off")
+                elif sha256(path) != digest:
+                    failures.append(f"{sources[os.path.normpath(path)]} is not the GDS that {arguments.merge_record} records")
+        if os.path.normpath(arguments.block_gds) not in recorded:
+            failures.append(f"{arguments.merge_record} does not record {arguments.block_gds}")
+        merge_note = f"The cluster's GDS and the engine GDS that it merged match their record in {arguments.merge_record}."
+    else:
+        merge_note = (f"The cluster's stream left no record of the GDS it merged ({arguments.merge_record}),"
+                      f" and its log names {arguments.block_gds} among the files read.")
+
     # Check that every constraint file finds its sourced files beside it
     local, other = sdc_sources(views)
     for destination, needed in local:
@@ -147,10 +171,10 @@ def main():
             failures.append(f"{destination} sources {os.path.basename(needed)}, which is not handed off")
 
     # Check that flat timing read the present layouts and gave a verdict
-    newest = max((os.path.getmtime(path) for path in arguments.flat_input), default=0)
+    newest = max(arguments.flat_input, key=os.path.getmtime, default=None)
     for destination, source in flat:
-        if os.path.getmtime(source) < newest:
-            failures.append(f"flat timing report {source} is older than the layouts it times; run make flat-timing")
+        if newest and os.path.getmtime(source) < os.path.getmtime(newest):
+            failures.append(f"flat timing report {source} is older than {newest}; run make flat-timing")
     verdicts = []
     for path in arguments.flat_log:
         with open(path) as log:
@@ -181,8 +205,9 @@ def main():
         comparisons.append(f"{destination} is {compare_spef(os.path.join(arguments.out, destination), source)}.")
 
     # Write the notes
-    budgets = sorted(needed for _, needed in local if re.search(r"budget\d+\.sdc$", needed))
-    budget_files = sorted(name for name in destinations if re.search(r"budget\d+\.sdc$", name))
+    sourced = {}
+    for destination, needed in local:
+        sourced.setdefault(destination, []).append(os.path.basename(needed))
     state = " with uncommitted changes" if dirty else ""
     notes = [
         "Balcony-SER hand-off views",
@@ -196,8 +221,9 @@ def main():
         "SPEF files of a level hold the same extraction, and the corners differ only in the cell and engine Liberty.",
         *comparisons,
         "",
-        f"The engine's functional constraints source {', '.join(os.path.basename(name) for name in budgets) or 'no budget'}."
-        f" The budget revisions handed off are {', '.join(os.path.basename(name) for name in budget_files) or 'none'}.",
+        merge_note,
+        "",
+        *[f"{destination} sources {', '.join(names)}." for destination, names in sourced.items()],
     ]
     if other:
         notes.append(f"The constraints also source {', '.join(other)}, which is not handed off.")
