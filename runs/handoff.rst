@@ -32,10 +32,10 @@ folder.
      - Time
      - Threads
    * - ``make flat-timing``, eight sessions
-     - 668 s
+     - 615 to 668 s
      - 4 sessions of 1
    * - ``make flat-timing`` with its three bad inputs
-     - 20 min
+     - 19 to 20 min
      - 4 at most
    * - ``make handoff``, engine views written again
      - 51 s
@@ -45,6 +45,12 @@ folder.
      - 4
 
 The per-instance boundary reports add 36 to 40 s to each cluster session of flat timing.
+
+The whole sequence was repeated in a fresh clone of d31ebf1 (the commit that adds this record)
+on the same build folder: ``make flat-timing``, then ``make handoff HANDOFF=build/handoff-clean``.
+Before flat timing ran again, the hand-off stopped on every flat report, because the clone's
+constraint files were newer. After it, all 48 files but ``README`` had the same sha256 as
+above, the flat timing reports included.
 
 Files
 -----
