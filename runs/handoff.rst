@@ -13,15 +13,14 @@ constraints that they time stop it too, so ``make flat-timing`` must run first.
 Run
 ---
 
-The views below were written by ``make handoff`` at commit f0df980. The flat timing reports were
-written by ``make flat-timing`` at c1924f0, before the last rebase onto the main line, which
-changed no constraint and no flat timing script.
-The finished layouts in the build folder are those of flat timing run H (commit 8118827,
-``runs/flat_timing.rst``). Flat timing gives the same worst slacks as run H (``func``: setup
-+18.6 ps at SS, hold +7.4 ps at FF; ``shift``: +1,132.0 ps and +9.1 ps). The layouts were made
-under budget revision 1, and the constraints handed off are revision 2, which
-``ser_engine.func.sdc`` now sources. The engine's Liberty and LEF were written again from
-revision 2 in this run and came out byte for byte the same as the revision 1 views in the build
+The views below were written by ``make handoff`` at commit dd44fbf, whose manifest names it
+with no uncommitted changes. The flat timing reports were written by ``make flat-timing`` before
+the branch was last rebased onto the main line, and the rebase changed no constraint and no flat
+timing script. The finished layouts in the build folder are those of flat timing run H (commit
+8118827, ``runs/flat_timing.rst``), and flat timing gives the same worst slacks as run H. The
+layouts were made under budget revision 1, and the constraints handed off are revision 2, which
+``ser_engine.func.sdc`` now sources. ``make handoff`` wrote the engine's Liberty and LEF again
+from revision 2, and they came out byte for byte the same as the revision 1 views in the build
 folder.
 
 .. list-table::
@@ -46,11 +45,11 @@ folder.
 
 The per-instance boundary reports add 36 to 40 s to each cluster session of flat timing.
 
-The whole sequence was repeated in a fresh clone of d31ebf1 (the commit that adds this record)
-on the same build folder: ``make flat-timing``, then ``make handoff HANDOFF=build/handoff-clean``.
-Before flat timing ran again, the hand-off stopped on every flat report, because the clone's
-constraint files were newer. After it, all 48 files but ``README`` had the same sha256 as
-above, the flat timing reports included.
+The whole sequence was repeated in a fresh clone of the branch on the same build folder:
+``make flat-timing``, then ``make handoff HANDOFF=build/handoff-clean``. Before flat timing ran
+again, the hand-off stopped on every flat report, because the clone's constraint files were
+newer. After it, all 48 files but ``README`` had the same sha256 as above, the flat timing
+reports included. The second folder was then removed.
 
 Files
 -----
