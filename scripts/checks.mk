@@ -48,7 +48,8 @@ $(FLAT_BUILD)/inputs/ser_cluster.%.v $(FLAT_BUILD)/inputs/ser_cluster.%.spef: $(
 
 # Flat timing of both levels in both modes at SS and FF, against the engine alone
 # Then once with the core clock at 600 ps in the cluster's constraints, once
-# with half of the engine's parasitics and once without the cluster's.
+# with half of the engine's parasitics, once without the cluster's, and once
+# with a clock window at the engine pins that no instance meets.
 flat-timing: $(FLAT_STAGE_INPUTS)
 	@echo "flat timing, engine $(FLAT_ENGINE_STAGE), cluster $(FLAT_CLUSTER_STAGE), $(FLAT_CLOCKS) clocks"
 	@rm -rf $(FLAT_RUN)/timing && mkdir -p $(FLAT_RUN)/timing
@@ -84,7 +85,10 @@ flat-timing: $(FLAT_STAGE_INPUTS)
 	FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(FLAT_RUN)/cases/missing FLAT_ALONE=$(FLAT_RUN)/timing/ser_engine_func_SS/boundary.tsv \
 	  $(flat_env) FLAT_CLUSTER_SPEF=$(FLAT_RUN)/cases/none.spef $(STA) scripts/flat_timing.tcl \
 	  > $(FLAT_RUN)/cases/missing.log 2>&1 & missing=$$!; \
-	wait $$short; short=$$?; wait $$truncated; truncated=$$?; wait $$missing; missing=$$?; \
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(FLAT_RUN)/cases/window FLAT_ALONE=$(FLAT_RUN)/timing/ser_engine_func_SS/boundary.tsv \
+	FLAT_WINDOW=tests/cases/engine_clock_window_narrow.tsv $(flat_env) $(STA) scripts/flat_timing.tcl \
+	  > $(FLAT_RUN)/cases/window.log 2>&1 & window=$$!; \
+	wait $$short; short=$$?; wait $$truncated; truncated=$$?; wait $$missing; missing=$$?; wait $$window; window=$$?; \
 	if [ $$short -eq 1 ] && grep -q 'miss: u_engine_.. ingress setup' $(FLAT_RUN)/cases/short_period.log; then \
 	  echo "core clock at 600 ps rejected:"; grep -m 4 -E 'miss: u_engine_.. ingress setup' $(FLAT_RUN)/cases/short_period.log; \
 	else echo "flat timing did not reject the core clock at 600 ps, see $(FLAT_RUN)/cases/short_period.log"; status=1; fi; \
@@ -94,6 +98,9 @@ flat-timing: $(FLAT_STAGE_INPUTS)
 	if [ $$missing -eq 1 ] && grep -q 'is missing' $(FLAT_RUN)/cases/missing.log; then \
 	  echo "missing cluster parasitics rejected:"; grep -E '^flat_timing: FAIL' $(FLAT_RUN)/cases/missing.log; \
 	else echo "flat timing did not reject missing cluster parasitics, see $(FLAT_RUN)/cases/missing.log"; status=1; fi; \
+	if [ $$window -eq 1 ] && grep -q "outside the budget's window of 230.0 to 235.0" $(FLAT_RUN)/cases/window.log; then \
+	  echo "engine clock window of 230 to 235 ps rejected:"; grep -m 2 -E "^flat_timing: miss: .*outside" $(FLAT_RUN)/cases/window.log; \
+	else echo "flat timing did not reject a 230 to 235 ps clock window, see $(FLAT_RUN)/cases/window.log"; status=1; fi; \
 	exit $$status
 
 # Insertion delay and skew of clk across both levels at SS and FF

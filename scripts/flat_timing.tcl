@@ -141,6 +141,19 @@ if {$design eq "ser_engine"} {
     }
   }
   close $table
+
+  # Keep the budget's clock latency window for the flat sessions
+  set window {}
+  foreach edge {early late} {
+    set found [lsearch -inline -regexp $lines "^set_clock_latency -source -$edge \[-\\d.\]+ "]
+    if {$found eq ""} {
+      flat_fail "no -source -$edge clock latency in $sdc"
+    }
+    lappend window [lindex $found 3]
+  }
+  set channel [open $out/window.tsv w]
+  puts $channel [join $window \t]
+  close $channel
   set summary_line [format "setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" {*}[dict get $summary setup] {*}[dict get $summary hold]]
   puts "$check: engine alone, $mode at $corner: $summary_line"
   puts [exec column -t -s \t $out/boundary.tsv]
@@ -210,6 +223,17 @@ foreach {group direction patterns} $groups {
 # It is taken at the first cell inputs behind the pin, at the early and late
 # edge, against the engine's latency window. Ideal clocks have no arrival
 # there.
+set window_file [setting FLAT_WINDOW [file join [file dirname $alone_file] window.tsv]]
+if {![file isfile $window_file]} {
+  flat_fail "the engine budget's clock window is missing: $window_file"
+}
+set channel [open $window_file]
+set window [split [string trim [read $channel]] \t]
+close $channel
+if {[llength $window] != 2 || ![string is double -strict [lindex $window 0]] || ![string is double -strict [lindex $window 1]]} {
+  flat_fail "unparsed clock window in $window_file"
+}
+lassign $window window_early window_late
 set clock_rows {}
 foreach engine $engines {
   if {$clocks eq "ideal"} {
@@ -222,7 +246,13 @@ foreach engine $engines {
   }
   set early [lmap load $loads { get_property [get_pins $load] arrival_min_rise }]
   set late [lmap load $loads { get_property [get_pins $load] arrival_max_rise }]
-  lappend clock_rows [list $engine [format %.1f [tcl::mathfunc::min {*}$early]] [format %.1f [tcl::mathfunc::max {*}$late]]]
+  set early [tcl::mathfunc::min {*}$early]
+  set late [tcl::mathfunc::max {*}$late]
+  lappend clock_rows [list $engine [format %.1f $early] [format %.1f $late]]
+  if {$early < $window_early || $late > $window_late} {
+    problem [format "%s clock pin reached from %.1f to %.1f ps, outside the budget's window of %s to %s ps" \
+      $engine $early $late $window_early $window_late]
+  }
 }
 
 # Write the tables
@@ -249,7 +279,7 @@ foreach row $rows {
   puts $report [string trimright $line]
 }
 puts $report ""
-puts $report "Clock at each engine's clock pin in ps (window of revision 1: 195 to 245)"
+puts $report "Clock at each engine's clock pin in ps (the engine budget's window: $window_early to $window_late)"
 foreach row $clock_rows {
   puts $report [format "%-12s early %8s  late %8s" {*}$row]
 }
@@ -260,7 +290,7 @@ puts $report "Engine ports in the flat context of $design, $mode at $corner, $cl
 puts $report "Arrival and required time in ps from the cluster's clock edge, at the cell pin next to each port,"
 puts $report "on the worst path of each group. Seen: the port delay under which the engine alone shows the flat slack."
 puts $report ""
-puts $report [format "%-12s %-10s %-6s %-6s %9s %9s %8s %8s  %s" instance group dir check arrival required "rev 1" seen \
+puts $report [format "%-12s %-10s %-6s %-6s %9s %9s %8s %8s  %s" instance group dir check arrival required budget seen \
   "pin, path start, path end"]
 foreach row $budget_rows {
   puts $report [format "%-12s %-10s %-6s %-6s %9s %9s %8s %8s  %s, %s, %s" {*}$row]
