@@ -137,3 +137,41 @@ are not yet traced and stand in ``signoff/pending``. Each is a vertical M4 edge 
 times the minimum width, which points to the M4 pads of the cluster grid's M2-to-M5 via stacks
 where the channel's M5 straps cross its rails. The trunk's new rule is kept, since three times
 the minimum width is legal on every layer either way.
+
+The markers were then traced in the merged GDS of the third run. Each lies on a via cell
+``VIA_via4_5_216_96_2_1_250_58`` inside the engine's own GDS (cell path ``ser_engine`` /
+``VIA_via4_5_...``), not in any shape of the cluster. These are the engine's SRAM grid vias from M4
+to M5, which land on the M4 supply rails of the kit's ``fakeregfile_128x64`` abstract. Those rails
+are 96 nm tall (``RECT 0.048 0.384 8.312 0.480``), four times M4's minimum width, and each via's M4
+pad takes the rail's height. The marker at (2.13, 107.38) um, for example, lies in ``u_engine_sw``
+at (1.59, 93.94) um, on a VSS rail of SRAM 0. The first markers' place near the AHB-Lite pins was a
+coincidence of the SRAM row's height and the channel.
+
+The engine alone shows none of them: the sign-off draws a black box's LEF pins into the GDS, merges
+the pads with the rails, and leaves out markers on those pins as the abstract's own. At the cluster
+the SRAMs stand inside the engine's GDS, where their cells are empty (``GDS_ALLOW_EMPTY``), so the
+sign-off draws no rails there and judges the pads alone. The same rails break M4.W.3 at the engine
+too, where the sign-off waives them as part of the kit's abstract. Nothing in the cluster's scripts
+draws these shapes, and the engine's grid can only land on the rails that the kit gives, so the
+item stays open as a ``tool:`` row.
+
+``make nested-sram-markers`` (``scripts/nested_sram_markers.py``) stands in. It reads the failing
+rules from the cluster's report, and takes every marker of them to an SRAM pin of the rule's layer,
+through the engines' places in the cluster's DEF and the SRAMs' places in the engine's DEF. On the
+third run's markers it reports ``M4.W.3: 1198 markers on the SRAM pins of their layer, 0
+elsewhere``. With one marker added in the channel (``tests/cases/cluster_drc_marker_in_channel.txt``)
+it fails with ``not on an SRAM pin: M4.W.3 at (180.000, 112.000)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Run
+     - M4.W.3 markers
+     - On SRAM pins inside an engine
+   * - First (``ser_cluster_learn``)
+     - 1,198
+     - not traced
+   * - Third (8118827)
+     - 1,198
+     - 1,198
