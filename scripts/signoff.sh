@@ -26,7 +26,7 @@ note() {
 
 # Build every level to GDS
 echo "=== signoff: building both levels"
-if ! make final cluster_final; then
+if ! make final || ! make cluster_final; then
     note "FAIL  build: a level did not reach GDS"
     exit 1
 fi
