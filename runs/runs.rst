@@ -228,3 +228,33 @@ reaches the clock tree and routing. The record of each run is named in the last 
      -
      -
      - ``flat_timing.rst``
+   * - engine, seventh sign-off (budget revision 2)
+     - engine
+     - sign-off
+     - +30.2
+     - 0
+     - +9.1
+     -
+     - 0
+     - 7,133
+     - ``engine_signoff.rst``
+   * - cluster without the global route's repair, flat timing run I
+     - both
+     - flat timing
+     - +32.9
+     - 0
+     - +22.9
+     -
+     -
+     -
+     - ``cluster_route.rst``, ``flat_timing.rst``
+   * - cluster ``--only power,ir``, engines at 66.65 mW
+     - cluster
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``cluster_ir.rst``

@@ -146,10 +146,10 @@ if {$design eq "ser_engine"} {
   set window {}
   foreach edge {early late} {
     set found [lsearch -inline -regexp $lines "^set_clock_latency -source -$edge \[-\\d.\]+ "]
-    if {$found eq ""} {
+    if {![regexp {^set_clock_latency -source -\S+ ([-\d.]+) } $found -> latency]} {
       flat_fail "no -source -$edge clock latency in $sdc"
     }
-    lappend window [lindex $found 3]
+    lappend window $latency
   }
   set channel [open $out/window.tsv w]
   puts $channel [join $window \t]
