@@ -51,6 +51,9 @@ if {[catch {dict get [json::json2dict [read_text $::env(CLUSTER_IR_ENGINE_REPORT
     || ![string is double -strict $engine_mw] || $engine_mw <= 0} {
   fail "no power_mw figure in $::env(CLUSTER_IR_ENGINE_REPORT)"
 }
+if {![regexp {set settings\(m9_strap\) \{width ([0-9.]+) } [read_text $repository/flow/ser_cluster/settings.tcl] -> strap_width]} {
+  fail "no M9 strap width in the cluster's settings"
+}
 foreach net $nets {
   if {![regexp "\nsources\\.$net = \\\[\n(.*?)\n\\\]" [read_text $config] -> body]} {
     fail "no $net sources in $config"
@@ -61,8 +64,8 @@ foreach net $nets {
     if {![regexp {^\s*\[\s*"M9"\s*,\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\],?\s*$} $line -> x y]} {
       fail "unparsed $net source line '$line' in $config"
     }
-    # Feed each point over the 1.6 um width of its M9 strap
-    puts $channel "$x, $y, 1.6, [expr {$net eq "VDD" ? $supply : 0.0}]"
+    # Feed each point over the width of its M9 strap
+    puts $channel "$x, $y, $strap_width, [expr {$net eq "VDD" ? $supply : 0.0}]"
   }
   close $channel
   progress "$net: [llength [split $body \n]] bump points on M9"

@@ -65,7 +65,11 @@ set settings(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set settings(m6_strap) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set settings(m7_strap) {width 0.544 spacing 0.192 pitch 10.0 offset 2.0}
 set settings(m8_strap) {width 1.6 pitch 5.4}
-set settings(m9_strap) {width 1.6 pitch 10.0}
+# The VSS bump rows stand 37 um from the north and south edges, so the spine's
+# current there runs along M9 to them. At 1.6 um the spine's north edge
+# dropped 2.04% on VSS at the workload's power; 2.4 um takes about 1.5 mV off
+# and leaves 2.6 um between the straps.
+set settings(m9_strap) {width 2.4 pitch 10.0}
 set settings(landing_strap) {width 0.544 pitch 10.0 clearance 2.0}
 set settings(m6_m7_cut_pitch) 0.078
 set settings(m8_m9_cut_pitch) 0.114
