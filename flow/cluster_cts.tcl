@@ -110,11 +110,13 @@ proc delay_to_target {master loads name target measure location} {
 # inputs and the test ports held by case analysis get none.
 buffer_ports -buffer_cell $settings(port_buffer)
 
-# Give the ingress data its hold delay at the port
+# Give the ingress data and hresetn their hold delay at the port
 # Each ingress data bit goes straight into both entries of its queue's skid
 # buffer and needs tens of ps of hold delay at FF, since its budget starts at
 # the mean clock arrival. A delay cell as the port's buffer gives that once
-# for both entries, where hold repair would pad each entry on its own.
+# for both entries, where hold repair would pad each entry on its own. hresetn
+# needs the same for its removal check in shift, which hold repair on the
+# functional constraints does not see.
 set count 0
 foreach port [get_ports $settings(delayed_inputs)] {
   foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {

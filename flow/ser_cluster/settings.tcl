@@ -114,7 +114,9 @@ set settings(clock_buffer) BUFx16f_ASAP7_75t_R
 set settings(trunk_spacing) 150.0
 set settings(trunk_layers) M6-M7
 set settings(port_buffer) BUFx4f_ASAP7_75t_R
-set settings(delayed_inputs) {ing_data*}
+# In shift, hresetn is held to its removal check against the bus reset
+# synchronizer at FF, which the flow's functional constraints leave out.
+set settings(delayed_inputs) {ing_data* hresetn}
 set settings(port_delay_cell) HB4xp67_ASAP7_75t_R
 set settings(tree_buffers) {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set settings(clock_max_skew) 40
