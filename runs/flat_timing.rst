@@ -87,6 +87,15 @@ they moved by about 400 ps, so the target holds in run H by a margin of about 26
 the second budget revision all the same. The clock targets pass in run H too: 488.6 ps at most to
 any register at SS, 240.3 ps inside the engines, skew 36.0 ps at SS and 20.4 ps at FF.
 
+Run I times the layouts built at commit 280ac42: the engine under budget revision 2 (its outline
+not yet held at the RTL-freeze width) and a cluster whose global route skipped the design repair
+(``runs/cluster_route.rst``). Every session passed (``func``: +32.9 ps of setup at SS and +22.9 ps
+of hold), and no boundary lay more than 25 ps below the engine alone, but the engine clock pins
+were reached 215.9 to 273.1 ps after the cluster's pin at SS and 133.2 to 175.3 ps at FF, outside
+revision 2's windows (205 to 255 ps and 125 to 160 ps). The cluster's repair was restored, and flat
+timing now fails when a pin lies outside the window of the engine budget in force
+(``tests/cases/engine_clock_window_narrow.tsv`` is its bad case).
+
 The runs below led there.
 
 Inputs
