@@ -14,8 +14,8 @@ What the check models
 
 The check reads the routed cluster (``build/ser_cluster/final/ser_cluster.def``) with the engine's
 abstract, feeds each net at the bump points of the cluster's sign-off configuration (every point a
-1.6 um square on its M9 strap) and uses the sign-off's resistances per square and per cut. It
-analyses each net twice:
+square of the M9 strap's width on its strap, 2.4 um since commit 67bb5c4 and 1.6 um before) and uses
+the sign-off's resistances per square and per cut. It analyses each net three times:
 
 .. list-table::
    :header-rows: 1
@@ -30,14 +30,18 @@ analyses each net twice:
      - The engines are removed from the session. A sink on M7 stands on every M6-to-M7 via of the
        net inside an engine's outline (252 VDD and 234 VSS landings per engine), and each draws the
        engine's power divided by that count. This model is judged against the 2% limit.
+   * - specified
+     - As landings, with each engine's SRAMs at the specification's 1.5 mW each in place of their
+       figure in the engine's run (the report's ``macro_power_mw``). Given for comparison.
 
 The engine's power is ``power_mw`` of the engine's sign-off report (``CLUSTER_IR_ENGINE_REPORT``,
-by default ``build/signoff/ser_engine/report.json``). The spine's cells draw their power at TT
-with the functional constraints and the timing tool's default activity, which has every input
-toggling 0.1 times per clock period. That gives the spine 54 to 57 mW, about twice the 27 mW that
-the sign-off finds at the workload's activity, so the spine's share here is an overestimate.
-The spine's figure is the analysis's total power less the engines', and the analysis gives its
-total to three digits, so the spine's figure is good to about 0.5 mW.
+by default ``build/signoff/ser_engine/report.json``), in which each SRAM counts at its view's power
+on the workload (5.85 mW, against the 1.5 mW that the specification assumes). The spine's cells
+draw the power that the cluster's own sign-off run gives each of them on the workload at TT
+(``CLUSTER_IR_SPINE_POWER``, by default ``build/signoff/ser_cluster/power/instances.tsv``); a cell
+that the file does not list stops the check. Until commit ae87212 the spine drew its power at the
+timing tool's default activity, about twice the workload's, which the results of the earlier
+layouts below still rest on.
 
 Results
 -------
@@ -125,6 +129,55 @@ the kit's 1 um spacing beside wide wires:
    cluster_ir: landings  VDD  spine 10.24 mV  1.46%  engine sinks 12.92 mV  1.85%  PASS, limit 2.0%
    cluster_ir: landings  VSS  spine 11.34 mV  1.62%  engine sinks 12.50 mV  1.79%  PASS, limit 2.0%
    cluster_ir: PASS
+
+Revised SRAM power and the workload
+-----------------------------------
+
+With the revised limits each engine draws 66.65 mW in its own sign-off run (its seventh, the eight
+SRAMs at 46.82 mW), and the spine draws 24.44 mW on the workload. On the layouts built at commit
+bb21c4a (M9 straps 1.6 um wide, ``make cluster-ir`` with the spine's power from a ``--only power,ir``
+run of those layouts):
+
+.. code-block:: text
+
+   cluster_ir: node      VDD  spine 11.22 mV  1.60%  engine node 22.11 mV  3.16%  (comparison)
+   cluster_ir: node      VSS  spine 13.36 mV  1.91%  engine node 17.09 mV  2.44%  (comparison)
+   cluster_ir: landings  VDD  spine 12.06 mV  1.72%  engine sinks 10.91 mV  1.56%  PASS, limit 2.0%
+   cluster_ir: landings  VSS  spine 14.25 mV  2.04%  engine sinks 10.56 mV  1.51%  FAIL, limit 2.0%
+   cluster_ir: specified VDD  spine 11.58 mV  1.65%  engine sinks  5.21 mV  0.74%  (PASS, SRAMs at 1.5 mW), limit 2.0%
+   cluster_ir: specified VSS  spine 13.57 mV  1.94%  engine sinks  5.18 mV  0.74%  (PASS, SRAMs at 1.5 mW), limit 2.0%
+
+The sign-off's own figures on the same layouts were 3.19% (VDD, 22.4 mV at ``u_engine_ne``) and
+2.47% (VSS, 17.3 mV at ``u_engine_nw``), and the node model gives them within 0.3 mV. With the
+engines' current at their landings the engines' share now passes, but the spine's own VSS drop
+does not: its worst cells stand at the north edge of the spine (x 160 to 190 um, y 205 to 220 um)
+and at its south edge. The VSS bumps stand in rows at y = 37, 87, 137 and 187 um, so both edges lie
+37 um from the nearest row, where the VDD rows at 12 and 212 um come within 12 um; under the bump
+row at y = 187 um the spine's cells already drop about 8 mV, and the vertical run on M9 to the edge
+adds the rest.
+
+The one design change tried for it widens the M9 straps from 1.6 to 2.4 um, which still leaves
+2.6 um between them. On the layout built at commit da4ffdc, with the DEF's M9 widths edited and the
+spine's 24.44 mW spread evenly over its cells (the workload's figures did not fit that layout's
+cell names), the landings model on VSS read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - M9 straps
+     - Worst spine cell
+     - Worst engine sink
+   * - 1.6 um
+     - 14.84 mV (2.12%)
+     - 10.59 mV (1.51%)
+   * - 2.4 um
+     - 13.39 mV (1.91%)
+     - 9.76 mV (1.39%)
+
+The straps are 2.4 um wide from commit 67bb5c4 on. Denser landings and wider engine M6 pins were
+not tried: with the current at the landings the engines' share already passes, and the sign-off's
+node figure is set by the engine's own M6 path.
 
 With M8 every 10 um, the worst sinks stood on the outer column of landings at the die's edge: for
 VSS at x = 9.2 um over the western engines, 33 um from the first column of VSS bumps at 42.3 um,
