@@ -1,9 +1,10 @@
 Engine sign-off
 ===============
 
-The engine passes its whole sign-off. The fifth run, ``signoff run signoff/ser_engine.toml -j 6`` on
-commit ab4fb6a (``make final`` of the same inputs), ends in ``SIGNOFF PASS ser_engine: 28 passed``,
-and its figures equal those that the fourth run wrote to ``runs/signoff.csv`` (``record``, 17 of 17).
+The engine passes its whole sign-off. The eighth run is the engine's part of ``make signoff`` on a
+clean checkout of commit dcdcc65, under budget revision 2 and with the outline held at its RTL-freeze
+width, and ends in ``SIGNOFF PASS ser_engine: 28 passed`` (``--record``, 15 figures written to
+``runs/signoff.csv``). Before revision 2, the fifth run on commit ab4fb6a had passed too.
 
 The first three runs, with ``--out build/signoff/ser_engine_full``, took the engine as the flow
 first finished it, after the fixes below, and once more after the clock tree lost its skew bound.
@@ -238,6 +239,57 @@ sites, because the outline followed the cells of the netlist at 54% and the netl
 the constraints. The engine's width is now held at its RTL-freeze figure of 137.268 um
 (``flow/ser_engine/settings.tcl``), where the cells fill 54.0% of the core (commit ac1da42), and
 the cluster was rebuilt around it. The eighth run is part of ``make signoff`` (below).
+
+Eighth run, in make signoff
+---------------------------
+
+``make signoff`` with ``SIGNOFF_RECORD=1`` on a clean checkout of commit dcdcc65 built both levels
+and ran this sign-off first, on the engine GDS of sha256 8c7f065e..., which the cluster's stream
+then merged:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 254 s
+   PASS  ir           2 of 2 items passed, 1488 s
+   PASS  drc          3 of 3 items passed, 1432 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ser_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Fifth run (ab4fb6a, revision 1)
+     - Eighth run (dcdcc65, revision 2)
+   * - Setup at SS, hold at FF
+     - +27.5 ps, +8.1 ps
+     - +47.0 ps, +7.5 ps
+   * - Static drop
+     - 0.71% (4.96 mV)
+     - 0.72% (5.07 mV)
+   * - Power (SRAMs)
+     - 78.85 mW (58.8 mW, 7.35 mW each)
+     - 66.81 mW (46.82 mW, 5.85 mW each)
+   * - Die area
+     - 13,120 um2
+     - 13,120 um2 (goal at most 13,125)
+   * - Placed cells, cells at synthesis
+     - 30,397, 25,510
+     - 30,786, 25,603
+   * - DRC markers beyond stock
+     - 0
+     - 0 (19,018 stock markers)
+   * - Mutants, overall and control
+     - 93.3%, 100%
+     - 93.3%, 100%
+   * - Clock latency and skew
+     -
+     - 467.8 ps, 20.5 ps
+
+The run took 25 minutes at ``-j 6``. The SRAM's view is typical only, and its power is the view's
+own on the workload, so the figures through it are estimates.
 
 Not run
 -------
