@@ -276,7 +276,7 @@ then merged:
      - 13,120 um2
      - 13,120 um2 (goal at most 13,125)
    * - Placed cells, cells at synthesis
-     - 30,397, 25,510
+     - not recorded, 25,510
      - 30,786, 25,603
    * - DRC markers beyond stock
      - 0
