@@ -13,15 +13,39 @@ constraints that they time stop it too, so ``make flat-timing`` must run first.
 Run
 ---
 
-The views below were written by ``make handoff`` at commit dd44fbf, whose manifest names it
-with no uncommitted changes. The flat timing reports were written by ``make flat-timing`` before
-the branch was last rebased onto the main line, and the rebase changed no constraint and no flat
-timing script. The finished layouts in the build folder are those of flat timing run H (commit
-8118827, ``runs/flat_timing.rst``), and flat timing gives the same worst slacks as run H. The
-layouts were made under budget revision 1, and the constraints handed off are revision 2, which
-``ser_engine.func.sdc`` now sources. ``make handoff`` wrote the engine's Liberty and LEF again
-from revision 2, and they came out byte for byte the same as the revision 1 views in the build
-folder.
+The views below were written by ``make handoff`` at commit 4e5450f, whose manifest names it
+with no uncommitted changes. The finished layouts in the build folder are those of commit
+dcdcc65: the engine under budget revision 2 with its outline held at 137.268 um, and the cluster
+with M9 straps 2.4 um wide and a delay cell as the port buffer of ``hresetn``. The commits after
+dcdcc65 change documents only, so the layout scripts, settings and constraints handed off are
+those that made the layouts. The flat timing reports are those of run J (Flat timing and clock
+targets), which ``make flat-timing`` wrote on the same layouts. ``make handoff`` found the
+engine's Liberty and LEF up to date, as the layout build had written them from revision 2, and
+wrote the SPEF files of both levels and the cluster's LEF again. It ended with exit 0::
+
+   handoff: PASS 49 files listed in build/handoff/MANIFEST
+
+Run J gives these worst slacks over the whole flat design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ``func``
+     - +49.2
+     - +11.1
+     - +274.0
+     - +3.6
+   * - ``shift``
+     - +999.2
+     - +9.5
+     - +1,499.8
+     - +3.3
 
 .. list-table::
    :header-rows: 1
@@ -31,25 +55,17 @@ folder.
      - Time
      - Threads
    * - ``make flat-timing``, eight sessions
-     - 615 to 668 s
+     - about 460 s
      - 4 sessions of 1
-   * - ``make flat-timing`` with its three bad inputs
-     - 19 to 20 min
+   * - ``make flat-timing`` with its four bad inputs
+     - about 16 min
      - 4 at most
-   * - ``make handoff``, engine views written again
-     - 51 s
-     - 4
-   * - ``make handoff``, views up to date
-     - 15 to 18 s
+   * - ``make handoff``, engine views up to date
+     - about 33 s
      - 4
 
-The per-instance boundary reports add 36 to 40 s to each cluster session of flat timing.
-
-The whole sequence was repeated in a fresh clone of the branch on the same build folder:
-``make flat-timing``, then ``make handoff HANDOFF=build/handoff-clean``. Before flat timing ran
-again, the hand-off stopped on every flat report, because the clone's constraint files were
-newer. After it, all 48 files but ``README`` had the same sha256 as above, the flat timing
-reports included. The second folder was then removed.
+Each engine session of run J took 58 to 70 s by its own log, and the four cluster sessions ran
+after them.
 
 Files
 -----
@@ -65,26 +81,26 @@ same file (see below).
      - Size
      - sha256
    * - ``ser_engine/ser_engine.gds``
-     - 54,368,576
-     - 6df7c0f71b42
+     - 54,244,562
+     - 8c7f065e7e36
    * - ``ser_engine/ser_engine.lef``
      - 106,945
      - 046a56ec5a99
    * - ``ser_engine/ser_engine_slow.lib``
-     - 1,775,815
-     - ba15526a1e7e
+     - 1,794,265
+     - 958fe4e9682d
    * - ``ser_engine/ser_engine_typical.lib``
-     - 1,797,795
-     - ba22e30eb1f6
+     - 1,807,091
+     - de8ead27c353
    * - ``ser_engine/ser_engine_fast.lib``
-     - 1,853,095
-     - 634dea7d1332
+     - 1,855,389
+     - b737dfb88f90
    * - ``ser_engine/ser_engine.v``
-     - 10,894,273
-     - 59688af75685
+     - 10,906,661
+     - 967306516b0d
    * - ``ser_engine/ser_engine.SS.spef``, ``.TT.spef``, ``.FF.spef``
-     - 38,303,458
-     - 36d930b2ed15
+     - 38,456,115
+     - 7046d6c0bb01
    * - ``ser_engine/constraints/ser_engine.func.sdc``
      - 1,077
      - 19f20a9953fe
@@ -107,17 +123,17 @@ same file (see below).
      - 1,960
      - 5dd55f64685c
    * - ``ser_cluster/ser_cluster.gds``
-     - 171,799,852
-     - 943ea75588e3
+     - 171,758,638
+     - afa74486ce3c
    * - ``ser_cluster/ser_cluster.lef``
      - 429,164
-     - 027bbea060b7
+     - 753275bd489a
    * - ``ser_cluster/ser_cluster.v``
-     - 31,542,331
-     - 2af19e245b9e
+     - 31,496,967
+     - 00bc7e92c474
    * - ``ser_cluster/ser_cluster.SS.spef``, ``.TT.spef``, ``.FF.spef``
-     - 77,146,268
-     - c9d85eaf428c
+     - 76,871,938
+     - 78e95cdc3f78
    * - ``ser_cluster/constraints/ser_cluster.func.sdc``
      - 5,630
      - dea3cbf7c178
@@ -127,8 +143,20 @@ same file (see below).
 
 ``flat/`` holds, for each of ``func_SS``, ``func_FF``, ``shift_SS`` and ``shift_FF``, the
 session's ``flat_timing.txt`` and ``budget.tsv`` and one ``boundary_INSTANCE.txt`` for each
-engine instance (24 files of 2 to 11 kB). ``README`` holds the notes below and the verdict line of
-every flat timing session. The manifest lists 49 files in all, about 593 MB.
+engine instance (24 files of 2 to 10 kB). They are copies of run J's reports. ``README`` holds the
+notes below and the verdict line of every flat timing session. The manifest lists 49 files in
+all, 620,578,705 bytes (592 MiB).
+
+The engine's LEF has the same checksum as the one handed off from run H's layouts, so its
+outline (137.268 um by 95.58 um) and pins are unchanged. The cluster's LEF has the same size as
+before but other contents.
+
+The cluster's GDS and the engine GDS that it merged match their record
+(``build/ser_cluster/final/ser_cluster.gds.sha256``), and the stream log names
+``build/ser_engine/final/ser_engine.gds`` among the files read. Both GDS files are written
+without time stamps, since the stream writes each one again with the dates at zero. Every library
+and structure header in the handed-off GDS files carries a zero date (182 in the engine, 202 in
+the cluster).
 
 Parasitics of each corner
 -------------------------
@@ -136,10 +164,10 @@ Parasitics of each corner
 The ASAP7 platform has one set of extraction rules (``rcx_patterns.rules``) for every corner, so
 the SS, TT and FF files of a level hold the same extraction under three names, and the corners
 differ only in the cell and engine Liberty. ``build/handoff/README`` says so too. The new
-extraction matches the flow's own ``final/*.spef`` in every net and every net's total
-capacitance. It is not the same file byte for byte: 36 nets of the engine and 5 of the cluster
-are written differently, with other node numbers or other last digits in a coupling
-capacitance.
+extraction matches the flow's own ``final/*.spef`` in every net (31,875 in the engine, 57,900 in
+the cluster) and in every net's total capacitance. It is not the same file byte for byte: 13 nets
+of the engine and 6 of the cluster are written differently. They have other node numbers, a node
+more or fewer, or other last digits in a capacitance or a resistance.
 
 Engine boundaries in the flat design
 ------------------------------------
@@ -148,7 +176,11 @@ Each flat session writes a report for each instance with the worst setup and hol
 the instance's port pins (clock pin aside) and each port group's slack against the engine alone.
 The summary lines give the slack of those two paths in ps. The last column names the port group
 that lies closest to the engine alone, with its distance below it (negative where the flat
-design has more slack). No group lies more than 25 ps below, so every session passes.
+design has more slack). In run J every group of every instance has more slack in the flat
+design than in the engine alone, and the closest is the ingress hold of ``u_engine_nw`` in
+``func`` at FF, 6.6 ps above it, so every session passes. The clock reaches the engine clock
+pins 211.5 to 247.3 ps after the cluster's ``clk`` pin at SS and 130.2 to 153.2 ps at FF, inside
+revision 2's windows (205 to 255 ps and 125 to 160 ps).
 
 .. list-table::
    :header-rows: 1
@@ -161,94 +193,96 @@ design has more slack). No group lies more than 25 ps below, so every session pa
      - Closest group
    * - ``u_engine_nw``
      - func SS
-     - 110.9
-     - 147.7
-     - events hold, -70.5
+     - 101.5
+     - 97.3
+     - events hold, -40.6
    * - ``u_engine_sw``
      - func SS
-     - 142.4
-     - 56.6
-     - egress hold, +11.5
+     - 122.7
+     - 70.4
+     - egress hold, -7.5
    * - ``u_engine_ne``
      - func SS
-     - 180.2
-     - 147.2
-     - events hold, -70.0
+     - 94.7
+     - 104.0
+     - events hold, -46.0
    * - ``u_engine_se``
      - func SS
-     - 103.6
-     - 70.2
-     - egress hold, -2.1
+     - 149.2
+     - 79.2
+     - egress hold, -16.3
    * - ``u_engine_nw``
      - func FF
-     - 495.4
-     - 68.1
-     - ingress hold, -13.1
+     - 487.6
+     - 35.6
+     - ingress hold, -6.6
    * - ``u_engine_sw``
      - func FF
-     - 510.4
-     - 22.4
-     - egress hold, -11.6
+     - 493.0
+     - 25.8
+     - events hold, -14.0
    * - ``u_engine_ne``
      - func FF
-     - 529.5
-     - 67.5
-     - ingress hold, -12.5
+     - 481.3
+     - 37.8
+     - ingress hold, -8.8
    * - ``u_engine_se``
      - func FF
-     - 491.4
-     - 31.5
-     - egress hold, -20.7
+     - 505.1
+     - 34.3
+     - egress hold, -25.2
    * - ``u_engine_nw``
      - shift SS
-     - 4,873.8
-     - 147.7
-     - events hold, -70.5
+     - 4,862.0
+     - 122.4
+     - events hold, -40.6
    * - ``u_engine_sw``
      - shift SS
-     - 4,905.3
-     - 152.5
-     - events hold, -75.3
+     - 4,883.3
+     - 128.7
+     - events hold, -46.9
    * - ``u_engine_ne``
      - shift SS
-     - 4,943.1
-     - 147.2
-     - events hold, -70.0
+     - 4,855.3
+     - 127.8
+     - events hold, -46.0
    * - ``u_engine_se``
      - shift SS
-     - 4,866.5
-     - 148.9
-     - in_ready hold, -65.9
+     - 4,909.7
+     - 176.2
+     - events hold, -94.4
    * - ``u_engine_nw``
      - shift FF
-     - 5,403.5
-     - 68.7
-     - ingress hold, -33.1
+     - 5,392.2
+     - 57.1
+     - events hold, -19.6
    * - ``u_engine_sw``
      - shift FF
-     - 5,418.5
-     - 71.8
-     - reset hold, -28.5
+     - 5,397.6
+     - 51.5
+     - events hold, -14.0
    * - ``u_engine_ne``
      - shift FF
-     - 5,437.6
-     - 71.7
-     - ingress hold, -32.5
+     - 5,385.9
+     - 60.2
+     - events hold, -22.7
    * - ``u_engine_se``
      - shift FF
-     - 5,399.5
-     - 73.8
-     - reset hold, -28.9
+     - 5,409.6
+     - 81.9
+     - events hold, -44.4
 
 In ``func`` every instance's worst setup path starts at the core reset synchronizer's
-``settled`` flop in the spine and ends at an ``out_data_q`` flop of the engine's drain, and in
-``shift`` it starts at the cluster's ``rst_n`` pin. The worst hold paths leave the engine for the
-event counters (``event_seen``), the egress skid buffers of ``u_order`` or the dispatch's
-``steering_valid``, or enter it at the ingress skid buffer from the dispatch's steering
-registers. Two lines of ``flat/func_FF/boundary_u_engine_sw.txt``::
+``settled`` flop in the spine, and in ``shift`` at the cluster's ``rst_n`` pin. At SS these paths
+end at the enable of the clock gate ``u_drain.g_fifo[1].u_gate`` in the engine, and at FF at an
+``out_data_q`` flop of the engine's drain. In ``func`` the worst hold paths of ``u_engine_nw``
+and ``u_engine_ne`` enter the engine at the ingress skid buffer from the dispatch's steering
+registers, and those of ``u_engine_sw`` and ``u_engine_se`` leave it for the egress skid buffers
+of ``u_order``. In ``shift`` every worst hold path leaves the engine for the event counters
+(``event_seen``). Two lines of ``flat/func_FF/boundary_u_engine_sw.txt``::
 
-   u_engine_sw: setup slack    510.4 ps from u_core_reset_sync.settled$_DFF_PN0_/QN to u_engine_sw/u_drain.out_data_q[205]$_DFFE_PP_/D
-   u_engine_sw: hold  slack     22.4 ps from u_engine_sw/u_drain.out_control_q[5]$_SDFFE_PP0P_/QN to u_order.g_receive[1].u_skid.g_entry[1].value[261]$_DFF_P_/D
+   u_engine_sw: setup slack    493.0 ps from u_core_reset_sync.settled$_DFF_PN0_/QN to u_engine_sw/u_drain.out_data_q[64]$_DFFE_PP_/D
+   u_engine_sw: hold  slack     25.8 ps from u_engine_sw/u_drain.out_control_q[0]$_SDFFE_PP0P_/QN to u_order.g_receive[1].u_skid.g_entry[0].value[256]$_DFF_P_/D
 
 Which run reads which view
 --------------------------
@@ -283,7 +317,7 @@ Which run reads which view
    * - Engine constraints, revision 2
      - The engine's layout flow and abstract, its sign-off, and flat timing of the engine alone
    * - Engine constraints, revision 1
-     - No run of this commit. The layouts handed off were made under it.
+     - No run. The layouts handed off were made under revision 2.
    * - Cluster constraints
      - The cluster's layout flow (``func``), its sign-off and flat timing (both modes)
 
@@ -294,25 +328,30 @@ Each ``make handoff`` runs the assembly three more times into ``build/checks/han
 each must stop with exit 1 and leave nothing behind. The first takes the engine's TT SPEF from a
 file that does not exist, the second the cluster's stream log of ``tests/cases`` that left the
 engines empty, and the third a record of merged GDS files from ``tests/cases`` with other
-checksums. In this run all three were rejected::
+checksums. In this run all three were rejected, and ``build/checks/handoff/`` holds their logs
+only::
 
    handoff: FAIL missing input view ser_engine/ser_engine.TT.spef: build/checks/handoff/none/ser_engine.TT.spef
    handoff: FAIL tests/cases/ser_cluster_stream_abstract.log does not read build/ser_engine/final/ser_engine.gds, so the engines are empty
+   handoff: FAIL tests/cases/ser_cluster_stream_abstract.log lets the engine cells stay empty
    handoff: FAIL ser_engine/ser_engine.gds is not the GDS that tests/cases/ser_cluster_gds_other.sha256 records
+   handoff: FAIL ser_cluster/ser_cluster.gds is not the GDS that tests/cases/ser_cluster_gds_other.sha256 records
 
-``make handoff ENGINE_FINAL=build/ser_engine/none`` stops ahead of the engine's views with exit
-2::
+At commit dd44fbf, ``make handoff ENGINE_FINAL=build/ser_engine/none`` stopped ahead of the
+engine's views with exit 2::
 
    handoff: FAIL missing input view build/ser_engine/none/ser_engine.def
    handoff: FAIL missing input view build/ser_engine/none/ser_engine.spef
 
+The hand-off's rules and script have not changed since, and this case was not run again on the
+present build.
+
 What was not checked
 --------------------
 
-The cluster's GDS in the build folder was streamed before the stream recorded the checksums of
-the engine GDS that it merges (``ser_cluster.gds.sha256``). That record is therefore missing,
-and the hand-off takes the stream log, which names ``build/ser_engine/final/ser_engine.gds``
-among the files read. Both GDS files still carry time stamps, because they were streamed before
-the stream dropped them. The constraints of both levels source ``/opt/signoff/sdc.tcl``, which is
-not handed off. The layouts were not made again from this commit, whose layout scripts,
-settings and engine constraints differ from those of run H. No tool read the handed-off GDS, LEF or SPEF files back, apart from the checksums.
+The constraints of both levels source ``/opt/signoff/sdc.tcl``, which is not handed off. Apart
+from the checksums and the GDS dates, no tool read the handed-off GDS, LEF or SPEF files back.
+The repeat in a fresh clone, which gave the same checksums at commit dd44fbf, was not made for
+this build. The times of ``make flat-timing`` were not printed in a kept log, so the table above
+gives them from the times at which the session logs were written. The exit status and time of
+``make handoff`` were read from its console output, which the build folder does not keep either.
