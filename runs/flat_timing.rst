@@ -96,6 +96,48 @@ revision 2's windows (205 to 255 ps and 125 to 160 ps). The cluster's repair was
 timing now fails when a pin lies outside the window of the engine budget in force
 (``tests/cases/engine_clock_window_narrow.tsv`` is its bad case).
 
+Run J, on the final layouts
+---------------------------
+
+Run J is ``make flat-timing`` and ``make clock-targets`` on the layouts of commit dcdcc65, which
+``make signoff`` signs off: the engine under budget revision 2 with its outline held at 137.268 um,
+and the cluster with 2.4 um M9 straps and a delay cell at ``hresetn``. Every session passes, every
+boundary lies above the engine alone or within 25 ps of it, and every engine clock pin lies inside
+revision 2's window for its corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ``func``
+     - +49.2
+     - +11.1
+     - +274.0
+     - +3.6
+   * - ``shift``
+     - +999.2
+     - +9.5
+     - +1,499.8
+     - +3.3
+
+.. code-block:: text
+
+   Clock at each engine's clock pin in ps (the engine budget's window: 205.0 to 255.0)
+   u_engine_nw  early    214.9  late    247.3
+   u_engine_se  early    211.7  late    243.7
+   Clock at each engine's clock pin in ps (the engine budget's window: 125.0 to 160.0)
+   u_engine_nw  early    133.1  late    153.2
+   u_engine_sw  early    130.2  late    149.8
+
+Its bad cases were all rejected, the new one among them: ``engine clock window of 230 to 235 ps
+rejected``, with ``u_engine_nw clock pin reached from 214.9 to 247.3 ps, outside the budget's window
+of 230.0 to 235.0 ps``. The sessions took 461 s and the whole check 15.7 minutes.
+
 The runs below led there.
 
 Inputs
