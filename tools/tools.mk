@@ -25,7 +25,7 @@ equivalence_job = sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(2)))|' \
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
 # Zero-delay simulation in four states with the kit's cell models: file list, top
-SIMULATE_THREADS := 3
+SIMULATE_THREADS ?= 3
 simulate_cells = poppy sim -nospecify --threads $(SIMULATE_THREADS) --build-threads $(SIMULATE_THREADS) \
   --seed 1 -f $(1) --top $(2)
 
