@@ -3,33 +3,49 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs=${CI_JOBS:-8}
-passed=0
-failed=0
-failures=()
-mkdir -p build/ci
+# Share the threads between three lanes that run side by side
+jobs=${CI_JOBS:-12}
+share=$((jobs / 3))
+[ "$share" -ge 1 ] || share=1
+early_jobs=$((share / 2))
+[ "$early_jobs" -ge 1 ] || early_jobs=1
+flow_threads="SYNTH_THREADS=$share LAYOUT_THREADS=$share EQUIVALENCE_THREADS=$share"
+export SIMULATE_THREADS=$share
 
-# Run one named step and count its outcome
+steps=build/ci/steps
+rm -rf "$steps" && mkdir -p "$steps"
+touch "$steps/results.tsv"
+expected=11
+start_all=$SECONDS
+
+# Run one named step with its output in its own log, then print the log whole
+# Lanes print under a lock, so that the output of two steps never interleaves.
 step() {
     local name=$1
     shift
-    echo "=== ci: $name"
+    local file=$steps/$(tr -c 'a-z0-9\n' '_' <<<"$name")
+    echo "=== ci: $name started"
     local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== ci: $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== ci: $name FAILED in $((SECONDS - start)) s"
-    fi
+    "$@" > "$file.log" 2>&1
+    local status=$?
+    local seconds=$((SECONDS - start))
+    local result=passed
+    [ "$status" -eq 0 ] || result=FAILED
+    {
+        flock 9
+        echo "=== ci: $name"
+        cat "$file.log"
+        echo "=== ci: $name $result in $seconds s"
+        printf '%s\t%s\t%s\n' "$result" "$seconds" "$name" >> "$steps/results.tsv"
+    } 9> "$steps/print.lock"
+    return "$status"
 }
 
 # Judge a sign-off run by its verdict line, since OPEN and PARTIAL exit 0 too
 signoff_step() {
     local log=build/ci/$1.log
     shift
-    signoff run "$@" -j "$jobs" > "$log" 2>&1
+    signoff run "$@" > "$log" 2>&1
     local status=$?
     cat "$log"
     local verdict
@@ -41,33 +57,60 @@ signoff_step() {
     [ "$status" -eq 0 ] && ! grep -qE '^SIGNOFF (FAIL|ERROR)' <<<"$verdict"
 }
 
-# Check the function of both levels
-step "engine lock, design, bench, coverage, mutants" signoff_step engine_function signoff/ser_engine.toml \
-    --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine_function
-step "cluster lock, design, bench, coverage, mutants" signoff_step cluster_function signoff/ser_cluster.toml \
-    --only lock,design,bench,coverage,mutants --out build/signoff/ci_cluster_function
+# Check the function of each level, one lane each
+engine_function() {
+    step "engine lock, design, bench, coverage, mutants" signoff_step engine_function signoff/ser_engine.toml \
+        --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine_function -j "$share"
+}
 
-# Synthesize and place the engine, check its floorplan and prove its netlist
-step "engine synthesis and placement" make ci-flow
-step "engine floorplan and scan rules" make ci-floorplan
-step "engine equivalence" make ci-equivalence
+cluster_function() {
+    step "cluster lock, design, bench, coverage, mutants" signoff_step cluster_function signoff/ser_cluster.toml \
+        --only lock,design,bench,coverage,mutants --out build/signoff/ci_cluster_function -j "$share"
+}
 
-# Place the cluster on the engine's abstract
-step "cluster synthesis and placement" make cluster
-step "cluster floorplan, scan and SLVT rules" make check_cluster
+# Build and check the layout in the third lane
+# Every make call of the lane runs alone, because the stamps of two calls at
+# once would race.
+layout() {
+    # Synthesize and place the engine, check its floorplan and prove its netlist
+    step "engine synthesis and placement" make ci-flow $flow_threads
+    step "engine floorplan and scan rules" make ci-floorplan $flow_threads
+    step "engine equivalence" make ci-equivalence $flow_threads
 
-# Flush every scan chain and check the control outputs after reset
-step "scan shift simulation" make scan-shift
-step "four-state reset simulation" make four-state
+    # Place the cluster on the engine's abstract
+    step "cluster synthesis and placement" make cluster $flow_threads
+    step "cluster floorplan, scan and SLVT rules" make check_cluster $flow_threads
 
-# Hold each level's constraints to its limits
-step "engine early sign-off" signoff_step engine_early signoff/ser_engine.toml \
-    --early build/ser_engine/7_detail.def --out build/signoff/ci_engine_early
-step "cluster early sign-off" signoff_step cluster_early signoff/ser_cluster.toml \
-    --early build/ser_cluster/7_detail.def --out build/signoff/ci_cluster_early
+    # Flush every scan chain and check the control outputs after reset
+    step "scan shift simulation" make scan-shift $flow_threads
+    step "four-state reset simulation" make four-state $flow_threads
 
-if [ ${#failures[@]} -gt 0 ]; then
-    echo "failed steps: ${failures[*]}"
+    # Hold each level's constraints to its limits, both levels at once
+    step "engine early sign-off" signoff_step engine_early signoff/ser_engine.toml \
+        --early build/ser_engine/7_detail.def --out build/signoff/ci_engine_early -j "$early_jobs" &
+    step "cluster early sign-off" signoff_step cluster_early signoff/ser_cluster.toml \
+        --early build/ser_cluster/7_detail.def --out build/signoff/ci_cluster_early -j "$early_jobs" &
+    wait
+}
+
+echo "ci: three lanes of $share threads each"
+engine_function &
+cluster_function &
+layout &
+wait
+
+# Count the steps, and fail a step that never reported
+echo
+echo "ci: seconds  step"
+sort -t $'\t' -k2,2nr "$steps/results.tsv" | awk -F '\t' '{ printf "ci: %7d  %s (%s)\n", $2, $3, $1 }'
+echo "ci: $((SECONDS - start_all)) s in all"
+passed=$(grep -c '^passed' "$steps/results.tsv")
+failed=$(grep -c '^FAILED' "$steps/results.tsv")
+missing=$((expected - passed - failed))
+if [ "$missing" -ne 0 ]; then
+    echo "ci: $missing of $expected steps gave no result"
+    failed=$((failed + missing))
 fi
+grep '^FAILED' "$steps/results.tsv" | cut -f3 | sed 's/^/ci: failed: /'
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
