@@ -10,12 +10,14 @@ PROTOCOL_MESSAGES := $(PROTOCOL_DIR)/dispatch.m
 PROTOCOL_PIPELINE := $(PROTOCOL_DIR)/dispatch_pipeline.m
 
 # Sizes that pass
+# The two larger runs leave out the port that stalls for good, which only
+# the liveness properties can tell from a port that is not ready.
 messages_3q_cap2_MODEL := $(PROTOCOL_MESSAGES)
 messages_3q_cap2_OPTIONS := -D QUEUES=3 -D CAPACITY=2 -D MAX_BEATS=1
 messages_3q_cap2_EXPECT := pass
 
 messages_3q_2beat_MODEL := $(PROTOCOL_MESSAGES)
-messages_3q_2beat_OPTIONS := -D QUEUES=3 -D CAPACITY=1 -D MAX_BEATS=2
+messages_3q_2beat_OPTIONS := -D QUEUES=3 -D CAPACITY=1 -D MAX_BEATS=2 -D MAX_STALLED=0
 messages_3q_2beat_EXPECT := pass
 
 messages_2q_cap2_2beat_MODEL := $(PROTOCOL_MESSAGES)
@@ -23,7 +25,7 @@ messages_2q_cap2_2beat_OPTIONS := -D QUEUES=2 -D CAPACITY=2 -D MAX_BEATS=2
 messages_2q_cap2_2beat_EXPECT := pass
 
 pipeline_2q_MODEL := $(PROTOCOL_PIPELINE)
-pipeline_2q_OPTIONS := -d off -D QUEUES=2 -D CAPACITY=1 -D ENGINE_DEPTH=1
+pipeline_2q_OPTIONS := -d off -D QUEUES=2 -D CAPACITY=1 -D ENGINE_DEPTH=1 -D MAX_STALLED=0
 pipeline_2q_EXPECT := pass
 
 # Lending as first written, which must fail
