@@ -106,10 +106,13 @@ sort -t $'\t' -k2,2nr "$steps/results.tsv" | awk -F '\t' '{ printf "ci: %7d  %s 
 echo "ci: $((SECONDS - start_all)) s in all"
 passed=$(grep -c '^passed' "$steps/results.tsv")
 failed=$(grep -c '^FAILED' "$steps/results.tsv")
-missing=$((expected - passed - failed))
-if [ "$missing" -ne 0 ]; then
-    echo "ci: $missing of $expected steps gave no result"
-    failed=$((failed + missing))
+reported=$((passed + failed))
+if [ "$reported" -lt "$expected" ]; then
+    echo "ci: $((expected - reported)) of $expected steps gave no result"
+    failed=$((expected - passed))
+elif [ "$reported" -gt "$expected" ]; then
+    echo "ci: $reported steps reported, $expected expected"
+    failed=$((failed + 1))
 fi
 grep '^FAILED' "$steps/results.tsv" | cut -f3 | sed 's/^/ci: failed: /'
 echo "ci: $passed passed, $failed failed"
