@@ -891,9 +891,10 @@ Protocol model results
 ======================
 
 Two Murphi models check the rules of the section Dispatch and ordering before you rely on the
-RTL. ``make model`` runs them with the model checker rumur, one configuration after another on
-at most 4 threads, and stops any run that takes more than 5 minutes. The models and the way to
-read a failure are described in *Dispatch and order protocol models*.
+RTL. ``make model`` builds a verifier with the model checker rumur for every configuration, four
+compilers at a time, and then runs the verifiers one after another on 4 threads. It stops any run
+that takes more than 5 minutes, and the whole of ``make model`` must end within 5 minutes too. The
+models and the way to read a failure are described in *Dispatch and order protocol models*.
 
 The message model (``dispatch.m``) treats every event as one step: a CTRL write, an enable or
 disable taking effect, a first beat arriving, one dispatch cycle that serves every waiting queue at
@@ -905,8 +906,8 @@ the first beat enters E2, both record heads pop when a last beat enters the egre
 the message leaves its engine's count one cycle after its last beat leaves the egress register.
 
 Every message carries a sequence number within its queue, and an egress port must send them in
-order. One egress port, any of them, can stall for good at any time, and once it has stalled it
-never takes a beat again.
+order. In the runs that allow it (``MAX_STALLED`` 1), one egress port, any of them, can stall for
+good at any time, and once it has stalled it never takes a beat again.
 
 Properties
 ----------
@@ -970,17 +971,19 @@ Sizes and runs
 The models use the smallest sizes at which requests collide. Three queues are needed for two
 queues to want one lendable engine, and a capacity of two for a queue to add to an engine that
 already holds its messages. The record depths follow the cluster's rule: the queue's record holds
-engines x capacity entries and the engine's record holds the capacity. The figures below were
-taken on the project's machine with 4 threads.
+engines x capacity entries and the engine's record holds the capacity. The figures below come from
+the last run of ``make model`` that *Verification runs* records under Protocol model run time
+(commit e3c86c9, 4 threads).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 10 10 12 14 14
+   :widths: 28 10 10 10 10 10 12 10
 
    * - Run
      - Queues
      - Capacity
      - Beats
+     - Ports that can stall
      - Result
      - States
      - Time (s)
@@ -988,20 +991,23 @@ taken on the project's machine with 4 threads.
      - 3
      - 2
      - 1
+     - 1
      - pass
      - 923,904
-     - 34
+     - 36
    * - ``messages_3q_2beat``
      - 3
      - 1
      - 1 or 2
+     - 0
      - pass
-     - 3,668,928
-     - 127
+     - 917,232
+     - 29
    * - ``messages_2q_cap2_2beat``
      - 2
      - 2
      - 1 or 2
+     - 1
      - pass
      - 87,012
      - 2
@@ -1009,9 +1015,10 @@ taken on the project's machine with 4 threads.
      - 2
      - 1
      - 1 or 2
+     - 0
      - pass
-     - 604,944
-     - 171
+     - 201,648
+     - 63
 
 The pipeline model with a capacity of two did not finish within 10 minutes (more than 2.8 million
 states before the liveness step), so it runs with a capacity of one.
@@ -1039,6 +1046,37 @@ is the one that fails. They show that each kind of check can fail.
      - the queue record agrees with the messages
    * - ``mutant_stalled_port_liveness``, progress asked of a stalled port too
      - every message leaves (liveness)
+
+Runs without a stalled port
+---------------------------
+
+With a port that may stall for good in every run, ``make model`` took more than 6 minutes, of
+which ``messages_3q_2beat`` and ``pipeline_2q`` took 145 s and 172 s with 3,668,928 and 604,944
+states (*Verification runs*, Protocol model run time). These two runs therefore leave the stall
+out. Compared with the full runs they do not check the following:
+
+* the three liveness properties of the message model, with three queues and messages of two beats,
+  while one port is stalled for good, and the deadlock check in those states
+* both liveness properties of the pipeline model while one port is stalled for good, so the cycle
+  model never shows by itself that a stalled port holds up no other queue
+
+The sizes, the record depths, the engine depth and every other input are the same as in the full
+runs.
+
+The two runs still cover the rules that the models prove, for these reasons. A stalled port differs from a port
+that is not ready only in that it never takes a beat again. Over any finite trace the same steps
+are possible without the stall: in the message model the port's egress rule is simply not taken,
+and in the pipeline model its ``egr_ready`` stays low. No invariant and no error on a beat reads
+the stall, so both runs reach the same states apart from the stall itself, and every ownership,
+record and order check is made on all of them. Only the liveness properties read the stall, as
+their exceptions. Without it these runs ask more of every port: each message must be able to
+leave and each re-enable to take effect. The exceptions are checked with the stall in
+``messages_3q_cap2``, with three queues where two of them want one engine, and in
+``messages_2q_cap2_2beat``, with messages of two beats. ``messages_reenable_behind_stall`` and
+``mutant_stalled_port_liveness`` show that those checks fail when an exception is wrong. A stalled
+port can hold up another queue only through an engine or a record that both queues use, and the
+pipeline model's invariants that an engine holds one queue's messages, that an enabled queue's
+engine is not lent and that a queue heads its engine's record exclude that in every state.
 
 Findings
 --------
@@ -1105,5 +1143,6 @@ What the models leave out
 * Core reset, hclk reset and the crossing of CTRL. A CTRL write is seen by the core from the cycle
   after it lands, at any cycle.
 * More than one port stalled for good at a time, and a port that stalls and recovers other than
-  through a random ``egr_ready``.
+  through a random ``egr_ready``. The pipeline model and the message model with three queues and
+  messages of two beats have no stalled port at all (see Runs without a stalled port).
 * Starvation under unfair arbitration, beyond the bounded check on loans.

@@ -166,6 +166,59 @@ stand-in with the first wording of the lending rule. The bench cannot see from t
 sweep step hits the exact cycle in which a loan and a re-enable meet, so that cycle rests on the
 model.
 
+Protocol model run time
+-----------------------
+
+``make model`` took longer than the five minutes that the specification allows it, so it was cut
+down in two steps. The verifiers are now built side by side before the runs, and the two largest
+runs leave out the port that stalls for good (the specification gives the reasons in Runs without
+a stalled port). Each column is one ``make model`` from an empty ``build/model`` with 4 threads,
+on the project's machine while layout and sign-off runs of other work shared it, so the times
+vary by a few percent between runs.
+
+.. list-table:: ``make model``, states and seconds of each run
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Run
+     - Full size, 0935b9d
+     - Verifiers built first, 68b07e4
+     - No stalled port in two runs, e3c86c9
+   * - ``messages_3q_cap2``
+     - 923,904 in 40 s
+     - 923,904 in 38 s
+     - 923,904 in 36 s
+   * - ``messages_3q_2beat``
+     - 3,668,928 in 148 s
+     - 3,668,928 in 145 s
+     - 917,232 in 29 s
+   * - ``messages_2q_cap2_2beat``
+     - 87,012 in 3 s
+     - 87,012 in 2 s
+     - 87,012 in 2 s
+   * - ``pipeline_2q``
+     - 604,944 in 179 s
+     - 604,944 in 172 s
+     - 201,648 in 63 s
+   * - The seven runs that must fail
+     - 9 s, each fails as expected
+     - 6 s, each fails as expected
+     - 6 s, each fails as expected
+   * - Generating and compiling the verifiers, and the rest
+     - 94 s
+     - 29 s
+     - 26 s
+   * - Whole ``make model`` (``time``)
+     - 7 min 53 s
+     - 6 min 32 s
+     - 2 min 42 s
+
+The middle column was measured on the same change before the branch was rebased onto the later
+layout work (commit 0b871fe), which touches nothing that the model reads. In the larger passing
+runs, half or more of the time goes to the liveness step that follows the search of the states
+(77 of 148 s in the full ``messages_3q_2beat``, and 47 of 68 s in a trial of the smaller
+``pipeline_2q``).
+
 Own checks
 ----------
 
