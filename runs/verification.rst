@@ -243,3 +243,91 @@ Own checks
    * - Equivalence of the placed engine with its RTL
      - pass (exit 0)
      - Registers free, scan_en held at 0, two reset cycles, X in the RTL taken as any value.
+
+Integration check run time
+--------------------------
+
+``make ci`` aims at 20 minutes. Each figure below comes from ``make ci``, or one lane of it, from
+an empty build folder on the project's machine. The thread count was held at 6 in all, because
+layout and sign-off runs of other work shared the machine, while the integration machine gives
+``make ci`` 12 threads.
+
+Run one step after another at commit 0935b9d, with ``CI_JOBS`` at 6 and six threads for synthesis,
+layout and equivalence, ``make ci`` took 24 min 52 s. The two function checks took 857 s of it,
+nearly all in their mutant draws, and the two early sign-offs took 358 s, while synthesis, layout
+and the project's own checks took 276 s. No step reads what a function check writes, and each
+early sign-off needs only its level's placed DEF.
+
+``scripts/ci.sh`` therefore runs three lanes side by side: the engine's function check, the
+cluster's function check, and the layout steps in their old order, which end with both early
+sign-offs at once. ``CI_JOBS`` (12) is shared out equally, so that each lane gets a third, and each
+early sign-off gets half of the layout lane's third. Every step keeps its command and its checks,
+and only the threads that it is given change. The make calls of the layout lane still run one at a
+time, since two make calls at once would race on the stamps. The step times are now printed at
+the end of every run.
+
+.. list-table:: ``make ci``, seconds of each step
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Step
+     - One after another, 6 threads each (0935b9d)
+     - Three lanes, ``CI_JOBS`` 6 (e3c86c9)
+     - One lane alone at the share of ``CI_JOBS`` 12 (e3c86c9)
+   * - Engine lock, design, bench, coverage, mutants
+     - 381
+     - 771
+     - 557
+   * - Cluster lock, design, bench, coverage, mutants
+     - 476
+     - 1,027
+     - 604
+   * - Engine synthesis and placement
+     - 42
+     - 54
+     - 41
+   * - Engine floorplan and scan rules
+     - 8
+     - 8
+     - 7
+   * - Engine equivalence
+     - 19
+     - 21
+     - 17
+   * - Cluster synthesis and placement
+     - 84
+     - 90
+     - 68
+   * - Cluster floorplan, scan and SLVT rules
+     - 17
+     - 18
+     - 12
+   * - Scan shift simulation
+     - 97
+     - 97
+     - 57
+   * - Four-state reset simulation
+     - 9
+     - 9
+     - 7
+   * - Engine early sign-off
+     - 165
+     - 451
+     - 276
+   * - Cluster early sign-off
+     - 193
+     - 490
+     - 338
+   * - Whole run, or longest lane
+     - 1,492 (24 min 52 s)
+     - 1,029 (17 min 9 s)
+     - 604, the cluster's function check (layout lane 547, engine's 557)
+
+With 6 threads in all, the lanes cut ``make ci`` from 24 min 52 s to 17 min 9 s, and every step
+passed in both runs. The same change before the branch was rebased onto the later layout work
+(commit dc60d81) took 16 min 56 s. At the share that 12 threads give, each lane took 9 to 10
+minutes alone, so ``make ci`` should take about 10 to 12 minutes on the integration machine, where
+the lanes also compete for memory and disk. That figure is an estimate: ``make ci`` was not run
+with 12 threads here, and ``.ci/run`` (which installs packages first) was not run at all.
+
+The protocol model runs outside ``make ci``, so its shorter run time does not enter these figures.
