@@ -973,7 +973,7 @@ queues to want one lendable engine, and a capacity of two for a queue to add to 
 already holds its messages. The record depths follow the cluster's rule: the queue's record holds
 engines x capacity entries and the engine's record holds the capacity. The figures below come from
 the last run of ``make model`` that *Verification runs* records under Protocol model run time
-(commit e3c86c9, 4 threads).
+(commit b6d16ed, 4 threads).
 
 .. list-table::
    :header-rows: 1
@@ -1002,7 +1002,7 @@ the last run of ``make model`` that *Verification runs* records under Protocol m
      - 0
      - pass
      - 917,232
-     - 29
+     - 28
    * - ``messages_2q_cap2_2beat``
      - 2
      - 2
@@ -1018,7 +1018,7 @@ the last run of ``make model`` that *Verification runs* records under Protocol m
      - 0
      - pass
      - 201,648
-     - 63
+     - 62
 
 The pipeline model with a capacity of two did not finish within 10 minutes (more than 2.8 million
 states before the liveness step), so it runs with a capacity of one.

@@ -182,8 +182,8 @@ vary by a few percent between runs.
 
    * - Run
      - Full size, 0935b9d
-     - Verifiers built first, 68b07e4
-     - No stalled port in two runs, e3c86c9
+     - Verifiers built first, 4dd34d2
+     - No stalled port in two runs, b6d16ed
    * - ``messages_3q_cap2``
      - 923,904 in 40 s
      - 923,904 in 38 s
@@ -191,7 +191,7 @@ vary by a few percent between runs.
    * - ``messages_3q_2beat``
      - 3,668,928 in 148 s
      - 3,668,928 in 145 s
-     - 917,232 in 29 s
+     - 917,232 in 28 s
    * - ``messages_2q_cap2_2beat``
      - 87,012 in 3 s
      - 87,012 in 2 s
@@ -199,7 +199,7 @@ vary by a few percent between runs.
    * - ``pipeline_2q``
      - 604,944 in 179 s
      - 604,944 in 172 s
-     - 201,648 in 63 s
+     - 201,648 in 62 s
    * - The seven runs that must fail
      - 9 s, each fails as expected
      - 6 s, each fails as expected
@@ -207,17 +207,19 @@ vary by a few percent between runs.
    * - Generating and compiling the verifiers, and the rest
      - 94 s
      - 29 s
-     - 26 s
+     - 22 s
    * - Whole ``make model`` (``time``)
      - 7 min 53 s
      - 6 min 32 s
-     - 2 min 42 s
+     - 2 min 36 s
 
 The middle column was measured on the same change before the branch was rebased onto the later
-layout work (commit 0b871fe), which touches nothing that the model reads. In the larger passing
-runs, half or more of the time goes to the liveness step that follows the search of the states
-(77 of 148 s in the full ``messages_3q_2beat``, and 47 of 68 s in a trial of the smaller
-``pipeline_2q``).
+layout work (then commit 0b871fe), which touches nothing that the model reads. The last column was
+run on b6d16ed, which holds the change of b682b3e and only records after it. It was run as
+1afc520, before a rebase that brought in only run records, and the same change took 2 min 42 s
+before the rebase ahead of that. In the larger passing runs, half or more of the time goes
+to the liveness step that follows the search of the states (77 of 148 s in the full
+``messages_3q_2beat``, 44 of 62 s in the smaller ``pipeline_2q``).
 
 Own checks
 ----------
@@ -272,23 +274,23 @@ the end of every run.
 
    * - Step
      - One after another, 6 threads each (0935b9d)
-     - Three lanes, ``CI_JOBS`` 6 (e3c86c9)
+     - Three lanes, ``CI_JOBS`` 6 (b6d16ed)
      - One lane alone at the share of ``CI_JOBS`` 12 (e3c86c9)
    * - Engine lock, design, bench, coverage, mutants
      - 381
-     - 771
+     - 743
      - 557
    * - Cluster lock, design, bench, coverage, mutants
      - 476
-     - 1,027
+     - 970
      - 604
    * - Engine synthesis and placement
      - 42
-     - 54
+     - 44
      - 41
    * - Engine floorplan and scan rules
      - 8
-     - 8
+     - 5
      - 7
    * - Engine equivalence
      - 19
@@ -296,38 +298,40 @@ the end of every run.
      - 17
    * - Cluster synthesis and placement
      - 84
-     - 90
+     - 91
      - 68
    * - Cluster floorplan, scan and SLVT rules
      - 17
-     - 18
+     - 15
      - 12
    * - Scan shift simulation
      - 97
-     - 97
+     - 88
      - 57
    * - Four-state reset simulation
      - 9
-     - 9
+     - 8
      - 7
    * - Engine early sign-off
      - 165
-     - 451
+     - 459
      - 276
    * - Cluster early sign-off
      - 193
-     - 490
+     - 513
      - 338
    * - Whole run, or longest lane
      - 1,492 (24 min 52 s)
-     - 1,029 (17 min 9 s)
+     - 971 (16 min 11 s)
      - 604, the cluster's function check (layout lane 547, engine's 557)
 
-With 6 threads in all, the lanes cut ``make ci`` from 24 min 52 s to 17 min 9 s, and every step
-passed in both runs. The same change before the branch was rebased onto the later layout work
-(commit dc60d81) took 16 min 56 s. At the share that 12 threads give, each lane took 9 to 10
-minutes alone, so ``make ci`` should take about 10 to 12 minutes on the integration machine, where
-the lanes also compete for memory and disk. That figure is an estimate: ``make ci`` was not run
-with 12 threads here, and ``.ci/run`` (which installs packages first) was not run at all.
+With 6 threads in all, the lanes cut ``make ci`` from 24 min 52 s to 16 min 11 s, and every step
+passed in both runs. The three-lane run was made as 1afc520, before a rebase that brought in only
+run records. The same change took 16 min 56 s and 17 min 9 s before the two rebases ahead of that,
+which brought in layout work (commits dc60d81 and e3c86c9), and the lanes alone were timed on the
+second of these. At the share that 12 threads give, each lane took 9 to 10 minutes alone,
+so ``make ci`` should take about 10 to 12 minutes on the integration machine, where the lanes also
+compete for memory and disk. That figure is an estimate: ``make ci`` was not run with 12 threads
+here, and ``.ci/run`` (which installs packages first) was not run at all.
 
 The protocol model runs outside ``make ci``, so its shorter run time does not enter these figures.
