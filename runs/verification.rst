@@ -166,6 +166,61 @@ stand-in with the first wording of the lending rule. The bench cannot see from t
 sweep step hits the exact cycle in which a loan and a re-enable meet, so that cycle rests on the
 model.
 
+Protocol model run time
+-----------------------
+
+``make model`` took longer than the five minutes that the specification allows it, so it was cut
+down in two steps. The verifiers are now built side by side before the runs, and the two largest
+runs leave out the port that stalls for good (the specification gives the reasons in Runs without
+a stalled port). Each column is one ``make model`` from an empty ``build/model`` with 4 threads,
+on the project's machine while layout and sign-off runs of other work shared it, so the times
+vary by a few percent between runs.
+
+.. list-table:: ``make model``, states and seconds of each run
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Run
+     - Full size, 0935b9d
+     - Verifiers built first, 4dd34d2
+     - No stalled port in two runs, b6d16ed
+   * - ``messages_3q_cap2``
+     - 923,904 in 40 s
+     - 923,904 in 38 s
+     - 923,904 in 36 s
+   * - ``messages_3q_2beat``
+     - 3,668,928 in 148 s
+     - 3,668,928 in 145 s
+     - 917,232 in 28 s
+   * - ``messages_2q_cap2_2beat``
+     - 87,012 in 3 s
+     - 87,012 in 2 s
+     - 87,012 in 2 s
+   * - ``pipeline_2q``
+     - 604,944 in 179 s
+     - 604,944 in 172 s
+     - 201,648 in 62 s
+   * - The seven runs that must fail
+     - 9 s, each fails as expected
+     - 6 s, each fails as expected
+     - 6 s, each fails as expected
+   * - Generating and compiling the verifiers, and the rest
+     - 94 s
+     - 29 s
+     - 22 s
+   * - Whole ``make model`` (``time``)
+     - 7 min 53 s
+     - 6 min 32 s
+     - 2 min 36 s
+
+The middle column was measured on the same change before the branch was rebased onto the later
+layout work (then commit 0b871fe), which touches nothing that the model reads. The last column was
+run on b6d16ed, which holds the change of b682b3e and only records after it. It was run as
+1afc520, before a rebase that brought in only run records, and the same change took 2 min 42 s
+before the rebase ahead of that. In the larger passing runs, half or more of the time goes
+to the liveness step that follows the search of the states (77 of 148 s in the full
+``messages_3q_2beat``, 44 of 62 s in the smaller ``pipeline_2q``).
+
 Own checks
 ----------
 
@@ -190,3 +245,93 @@ Own checks
    * - Equivalence of the placed engine with its RTL
      - pass (exit 0)
      - Registers free, scan_en held at 0, two reset cycles, X in the RTL taken as any value.
+
+Integration check run time
+--------------------------
+
+``make ci`` aims at 20 minutes. Each figure below comes from ``make ci``, or one lane of it, from
+an empty build folder on the project's machine. The thread count was held at 6 in all, because
+layout and sign-off runs of other work shared the machine, while the integration machine gives
+``make ci`` 12 threads.
+
+Run one step after another at commit 0935b9d, with ``CI_JOBS`` at 6 and six threads for synthesis,
+layout and equivalence, ``make ci`` took 24 min 52 s. The two function checks took 857 s of it,
+nearly all in their mutant draws, and the two early sign-offs took 358 s, while synthesis, layout
+and the project's own checks took 276 s. No step reads what a function check writes, and each
+early sign-off needs only its level's placed DEF.
+
+``scripts/ci.sh`` therefore runs three lanes side by side: the engine's function check, the
+cluster's function check, and the layout steps in their old order, which end with both early
+sign-offs at once. ``CI_JOBS`` (12) is shared out equally, so that each lane gets a third, and each
+early sign-off gets half of the layout lane's third. Every step keeps its command and its checks,
+and only the threads that it is given change. The make calls of the layout lane still run one at a
+time, since two make calls at once would race on the stamps. The step times are now printed at
+the end of every run.
+
+.. list-table:: ``make ci``, seconds of each step
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Step
+     - One after another, 6 threads each (0935b9d)
+     - Three lanes, ``CI_JOBS`` 6 (b6d16ed)
+     - One lane alone at the share of ``CI_JOBS`` 12 (e3c86c9)
+   * - Engine lock, design, bench, coverage, mutants
+     - 381
+     - 743
+     - 557
+   * - Cluster lock, design, bench, coverage, mutants
+     - 476
+     - 970
+     - 604
+   * - Engine synthesis and placement
+     - 42
+     - 44
+     - 41
+   * - Engine floorplan and scan rules
+     - 8
+     - 5
+     - 7
+   * - Engine equivalence
+     - 19
+     - 21
+     - 17
+   * - Cluster synthesis and placement
+     - 84
+     - 91
+     - 68
+   * - Cluster floorplan, scan and SLVT rules
+     - 17
+     - 15
+     - 12
+   * - Scan shift simulation
+     - 97
+     - 88
+     - 57
+   * - Four-state reset simulation
+     - 9
+     - 8
+     - 7
+   * - Engine early sign-off
+     - 165
+     - 459
+     - 276
+   * - Cluster early sign-off
+     - 193
+     - 513
+     - 338
+   * - Whole run, or longest lane
+     - 1,492 (24 min 52 s)
+     - 971 (16 min 11 s)
+     - 604, the cluster's function check (layout lane 547, engine's 557)
+
+With 6 threads in all, the lanes cut ``make ci`` from 24 min 52 s to 16 min 11 s, and every step
+passed in both runs. The three-lane run was made as 1afc520, before a rebase that brought in only
+run records. The same change took 16 min 56 s and 17 min 9 s before the two rebases ahead of that,
+which brought in layout work (commits dc60d81 and e3c86c9), and the lanes alone were timed on the
+second of these. At the share that 12 threads give, each lane took 9 to 10 minutes alone,
+so ``make ci`` should take about 10 to 12 minutes on the integration machine, where the lanes also
+compete for memory and disk. That figure is an estimate: ``make ci`` was not run with 12 threads
+here, and ``.ci/run`` (which installs packages first) was not run at all.
+
+The protocol model runs outside ``make ci``, so its shorter run time does not enter these figures.
