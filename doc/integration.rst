@@ -8,7 +8,7 @@ port of the RPC offload chip, so the chip holds two of them. It is a hard block 
 spine, the core runs on ``clk`` at 1.0625 GHz (941 ps) and the AHB-Lite registers on ``hclk`` at
 500 MHz. The block takes its supplies only from micro-bumps over its M9 straps. The ports, the
 registers and the op format are given in *Balcony-SER interface* and *Balcony-SER specification*.
-Sizes and pin places below are those of the final layout of commit 8118827, and every measured
+Sizes and pin places below are those of the final layouts of commit dcdcc65, and every measured
 figure names the run that made it.
 
 
@@ -187,8 +187,8 @@ that brings them to the middle of the engines' internal latency after the engine
 *Balcony-SER specification*, section Floorplan, derives the trunk and its budgets.
 
 The table gives the insertion delay from the cluster's ``clk`` pin with the derates taken out
-(``make clock-targets``, run H of the record *Flat timing and clock targets*, on the layouts of
-commit 8118827).
+(``make clock-targets``, run J of the record *Flat timing and clock targets*, on the layouts of
+commit dcdcc65).
 
 .. list-table::
    :header-rows: 1
@@ -199,29 +199,33 @@ commit 8118827).
      - FF (ps)
      - Limit (ps)
    * - Cluster pin to the latest register
-     - 488.6
-     - 279.9
+     - 492.1
+     - 277.8
      - 595
    * - Cluster pin to the spine's registers
-     - 471.7 to 488.6
-     - 266.4 to 278.9
+     - 478.5 to 492.1
+     - 264.6 to 277.8
      -
    * - Cluster pin to the engine clock pins
-     - 233.9 to 236.7
-     - 144.5 to 147.1
+     - 231.8 to 235.5
+     - 142.6 to 145.9
      - 245
    * - Engine clock pin to its registers, at most
-     - 240.3
-     - 132.8
+     - 245.3
+     - 131.8
      - 350
    * - Cluster pin to every register, 38,602 of them
-     - 452.6 to 488.6
-     - 259.5 to 279.9
+     - 453.0 to 492.1
+     - 257.1 to 277.8
      -
    * - Skew over those registers
-     - 36.0
-     - 20.4
+     - 39.1
+     - 20.7
      - 100
+
+Flat timing counts the engine clock pins with 5% OCV. In run J it found them at 211.5 to
+247.3 ps at SS and 130.2 to 153.2 ps at FF, inside the windows of budget revision 2 (section
+Engine budget).
 
 Every port budget counts from the mean clock arrival at the cluster's registers, so you clock the
 chip's registers at the cluster's ports at about that arrival, which lies within the spine's range
@@ -243,9 +247,13 @@ in their own domain. Release each in step with its clock, as the interface asks.
 count ``rst_n`` from the source edge of ``clk``, without the clock tree, and bound its paths to
 every register, port gate and synchronizer clear pin at two ``clk`` periods (1,882 ps).
 ``hresetn`` is bounded at one ``hclk`` period (2,000 ps) in the same way. Both bounds assume that
-the reset changes at its pin with the clock's edge there (an input delay of 0). Neither reset is
-checked for hold. Each engine takes a registered copy of the synchronized core reset on its own
-``rst_n``.
+the reset changes at its pin with the clock's edge there (an input delay of 0). In ``func``
+neither reset is checked for hold. Each engine takes a registered copy of the synchronized core
+reset on its own ``rst_n``.
+
+In ``shift`` both resets come straight from the pins and are timed like every other port (section
+Scan), hold included. ``hresetn`` has a delay cell (``HB4xp67_ASAP7_75t_R``) as its port buffer,
+which meets its removal check at the bus reset synchronizer.
 
 A reset of one domain leaves the other running. The ports then behave as follows.
 
@@ -372,7 +380,7 @@ the cluster is fed there.
      - Use
    * - M9
      - north
-     - 1.6
+     - 2.4
      - 10, VSS 5 from VDD
      - The supply pins (VDD at x = 7.347 + 10k, VSS at x = 12.347 + 10k). One strap of its own
        net runs under the centre of each bump, which feeds it at eight points 2 um apart.
@@ -400,80 +408,68 @@ add. The cluster takes 2% from the bumps to the engines' M7 landings, and the en
 its landings to its cells, since the engine's own check is fed at the landing points. Drops are
 given against the typical supply of 0.7 V. Any drop ahead of the bumps is the chip's.
 
-The power and drop figures rest on the power counted for each SRAM (``fakeregfile_128x64``). The
-sign-off's limits were revised to count each SRAM at its view's own power on the workload, which
-lies above the specification's assumption.
+Every power and drop figure below counts each SRAM (``fakeregfile_128x64``) at its kit view's own
+power on the workload, 5.85 mW, where the specification assumes 1.5 mW, so the figures lie above
+what the specification's assumption gives. ``make cluster-ir`` also reports the cluster's drop
+with the SRAMs at 1.5 mW.
+
+No power or drop figure of the cluster has been recorded on the final layouts (commit dcdcc65)
+yet. The cluster's rows below come from the layouts of commit bb21c4a, whose M9 straps were
+1.6 um wide, with each engine at the 66.65 mW of the engine's seventh sign-off run, and the last
+row from a trial of the wider straps. The cluster's sign-off run on the final layouts replaces
+them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
-
-   * - Power counted for each SRAM
-     - mW
-   * - Specification's assumption
-     - 1.5
-   * - Sign-off limits before the revision (the view's own power plus 1.5)
-     - 7.35
-   * - Sign-off limits as revised (the view's own power on the workload)
-     - about 5.85
-
-Every figure recorded so far was made under the limits before the revision. Runs under the
-revised limits replace the rows of the same figure.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 18 12 40
+   :widths: 27 25 8 40
 
    * - Figure
      - Value
      - Limit
-     - Run, and how it counts
+     - Run
    * - Engine power at TT on the workload
-     - 78.85 mW
+     - 66.81 mW, of which the eight SRAMs 46.82 mW
      -
-     - Engine sign-off, fifth run, commit ab4fb6a, SRAMs at 7.35 mW
-   * - Of it, the eight SRAMs
-     - 58.8 mW
-     -
-     - The same run
-   * - Cluster power
-     - 342.59 mW
-     -
-     - Sign-off power and IR (``--only power,ir``) on commit 8118827, each engine at 78.85 mW
-       and the spine at workload activity
-   * - Of it, the spine
-     - about 27 mW
-     -
-     - The same run
-   * - Spine power at default activity
-     - 54 to 57 mW
-     -
-     - ``make cluster-ir`` on the three layouts of its record, every input toggling 0.1 times
-       per period
+     - Engine sign-off, eighth run (``make signoff`` on commit dcdcc65)
    * - Engine drop, worst net
-     - 0.71% (4.96 mV)
+     - 0.72% (5.07 mV)
      - 1%
-     - Engine sign-off, fifth run, commit ab4fb6a, fed at the landings
-   * - Cluster drop to the landings, VDD
-     - 1.85% (12.92 mV)
-     - 2%
-     - ``make cluster-ir`` on commit 8118827, each engine's current spread over its landings
-   * - Cluster drop to the landings, VSS
-     - 1.79% (12.50 mV)
-     - 2%
-     - The same run
+     - The same run, fed at the landings
+   * - Cluster power at TT on the workload
+     - 291.0 mW, the spine 24.44 mW of it
+     -
+     - Sign-off power and IR (``--only power,ir``) on the layouts of commit bb21c4a
    * - Cluster drop in the sign-off's model, VDD
-     - 3.78% (26.4 mV at ``u_engine_ne``)
+     - 3.19% (22.4 mV at ``u_engine_ne``)
      - 2%
-     - Sign-off IR on commit 8118827, each engine's current at one node at its centre (open,
-       section What is open)
+     - The same run, each engine's current at one node at its centre (section What is open)
    * - Cluster drop in the sign-off's model, VSS
-     - 2.92% (20.5 mV at ``u_engine_nw``)
+     - 2.47% (17.3 mV at ``u_engine_nw``)
      - 2%
      - The same run
+   * - Cluster drop to the landings, VDD, spine cells and engine sinks
+     - 1.72% (12.06 mV), 1.56% (10.91 mV)
+     - 2%
+     - ``make cluster-ir`` on the layouts of commit bb21c4a, each engine's current spread over its
+       landings and the spine's power from the run above
+   * - Cluster drop to the landings, VSS, spine cells and engine sinks
+     - 2.04% (14.25 mV), 1.51% (10.56 mV)
+     - 2%
+     - The same run. The spine's cells exceed the limit at its north and south edges.
+   * - The same with the SRAMs at 1.5 mW, spine cells and engine sinks
+     - VDD 1.65%, 0.74%. VSS 1.94%, 0.74%.
+     - 2%
+     - The same run, for comparison
+   * - Cluster drop to the landings with M9 straps of 2.4 um, VSS, spine cells and engine sinks
+     - 1.91% (13.39 mV), 1.39% (9.76 mV)
+     - 2%
+     - ``make cluster-ir`` on the layout of commit da4ffdc with its M9 straps widened in the DEF
+       and the spine's 24.44 mW spread evenly over its cells
 
-The record *Cluster IR drop at the engine landings* gives the models and why ``make cluster-ir``
-stands in for the sign-off's check.
+The spine's worst VSS cells stand 37 um from the nearest row of VSS bumps, and on the layouts of
+commit bb21c4a their current ran along 1.6 um M9 straps to it. The final layouts widen the straps
+to 2.4 um for that reason. The record *Cluster IR drop at the engine landings* gives the models and
+why ``make cluster-ir`` stands in for the sign-off's check.
 
 
 Engine abstract and placements
@@ -539,8 +535,8 @@ from the plan and took its earliest arrivals from the first flat timing (run E).
 since the engine pins were reached below the window at FF, and for a new ``out_ready`` budget in
 ``shift``. Revision 2 (``constraints/ser_engine.budget2.sdc``, ``ser_engine.budget2.shift.sdc``
 and ``ser_engine.budget2.latency.sdc``) takes its figures from flat timing of both levels on the
-final layouts (run H), and it is the one that the engine's constraints now read. Revision 1 stays
-beside it. Each port entry gives the maximum and then the minimum.
+layouts of commit 8118827 (run H), and it is the one that the engine's constraints read. Revision
+1 stays beside it. Each port entry gives the maximum and then the minimum.
 
 .. list-table::
    :header-rows: 1
@@ -588,10 +584,11 @@ In both revisions ``in_ready`` and the events take 470 ps and 0 ps, the scan por
 in ``func`` with setup not checked, every port 4,000 ps in ``shift``, and ``scan_in``,
 ``scan_out`` and ``rst_n`` 4,700 ps in ``shift``.
 
-Flat timing of run H, on the layouts of commit 8118827, was judged against revision 1 and meets
-setup and hold in both modes. No port group of any engine instance lies more than 25 ps below
-the engine alone, though in ``shift`` the ``out_ready`` group keeps only about 26 ps of that
-margin.
+The engine's eighth sign-off run (``make signoff`` on commit dcdcc65) passes against revision 2,
+with +47.0 ps of setup at SS and +7.5 ps of hold at FF. Flat timing of run J, on the same
+layouts, was judged against revision 2 and meets setup and hold in both modes. Every port group
+of every engine instance has more slack in the flat design than in the engine alone, and every
+engine clock pin lies inside the window of its corner.
 
 .. list-table::
    :header-rows: 1
@@ -603,27 +600,31 @@ margin.
      - Setup FF (ps)
      - Hold FF (ps)
    * - ``func``
-     - +18.6
-     - +28.8
-     - +277.2
-     - +7.4
+     - +49.2
+     - +11.1
+     - +274.0
+     - +3.6
    * - ``shift``
-     - +1,132.0
-     - +30.4
-     - +1,555.8
-     - +9.1
-
-The engine's passing sign-off (fifth run, commit ab4fb6a) was made against revision 1. A sign-off
-against revision 2 has not been recorded.
+     - +999.2
+     - +9.5
+     - +1,499.8
+     - +3.3
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views below into ``build/handoff/`` from the final layouts of both
-levels and their flat timing. The cluster has no timing view of its own. To time it in your chip,
-link the cluster's netlist with the engine's netlist for each instance and read the engine's
-parasitics once for each instance, as ``make flat-timing`` does.
+``make handoff`` collects the views of both levels into ``build/handoff/`` from the finished
+layouts and the flat timing reports, and lists every file with its sha256 and the commit in
+``build/handoff/MANIFEST``. It routes no level again. It stops if a view is missing or empty, or
+if the flat timing reports are older than the netlists, parasitics or constraints that they time,
+so ``make flat-timing`` must run first. The cluster has no timing view of its own. To time it in
+your chip, link the cluster's netlist with the engine's netlist for each instance and read the
+engine's parasitics once for each instance, as ``make flat-timing`` does.
+
+The views of the final design were written at commit 4e5450f from the layouts of commit dcdcc65
+and the reports of flat timing run J. The commits between them change documents only. The
+manifest lists 49 files (592 MiB), as the record *Hand-off views* gives them with their checksums.
 
 .. list-table::
    :header-rows: 1
@@ -633,17 +634,23 @@ parasitics once for each instance, as ``make flat-timing`` does.
      - Views
    * - ``build/handoff/ser_engine/``
      - GDS, LEF, Liberty (slow, typical and fast), the final netlist, SPEF for each corner, and
-       the engine's SDC of budget revision 2 with revision 1 beside it
+       the engine's SDC for ``func`` and ``shift`` with budget revision 2 and revision 1 beside it
    * - ``build/handoff/ser_cluster/``
      - GDS with the four engines merged, LEF, the final netlist, SPEF for each corner, and SDC
        for each mode (``func`` and ``shift``)
    * - ``build/handoff/flat/``
-     - Flat timing reports for each engine instance at SS and FF, in ``func`` and ``shift``
+     - Flat timing of run J in ``func`` and ``shift`` at SS and FF: each session's report, its
+       ``budget.tsv`` and a boundary report for each engine instance
+   * - ``build/handoff/README``
+     - Notes on the views and the verdict of every flat timing session
    * - ``build/handoff/MANIFEST``
      - The sha256 of every file and the commit they were built from
 
-Check that ``MANIFEST`` names the commit that you took. The layouts and checks that the views
-are taken from are built by these commands:
+Check that ``MANIFEST`` names the commit that you took. The three SPEF files of a level hold one
+extraction (section What is open). The SDC files of both levels read ``/opt/signoff/sdc.tcl``,
+the sign-off's own helper for the mean clock arrival, which is not handed off.
+
+The layouts and checks that the views are taken from are built by these commands:
 
 .. list-table::
    :header-rows: 1
@@ -651,53 +658,65 @@ are taken from are built by these commands:
 
    * - Command
      - What it builds
+   * - ``make signoff``
+     - Both levels to GDS, the engine first so that the cluster merges its GDS, then the whole
+       sign-off of the engine and of the cluster
    * - ``make final``
      - The engine's clock tree, routing, fill, GDS, LEF and Liberty views
    * - ``make cluster_final``
      - The cluster's clock tree, routing, fill and GDS with the engines merged
    * - ``make flat-timing``
      - Flat timing across both levels, with each engine instance's boundary against the engine
-       alone
+       alone and each engine clock pin against the budget's window
    * - ``make clock-targets``
      - Insertion delay and skew from the cluster's ``clk`` pin
    * - ``make cluster-ir``
-     - The cluster's static drop with each engine's current spread over its landings
+     - The cluster's static drop with each engine's current spread over its landings, and again
+       with the SRAMs at 1.5 mW
+   * - ``make nested-sram-markers``
+     - Takes every marker of a DRC rule that the cluster's sign-off fails to an SRAM pin inside
+       an engine
+   * - ``make handoff``
+     - The views above, with the manifest
 
 
 What is open
 ============
 
-The design is not signed off. The items below are open, or rest on estimates, and the pending
-list of the sign-off (``signoff/pending``) carries a row for each sign-off item.
+The design is not signed off. The engine passes its whole sign-off (eighth run, ``make signoff``
+on commit dcdcc65). No cluster sign-off run on the final layouts has been recorded yet. The last
+whole one, the third, on commit 8118827, passed timing, crossings, equivalence, LVS and the clocks
+and failed on ``drc`` and ``levels``. The items below are open, or rest on estimates, and the
+pending list of the sign-off (``signoff/pending``) carries a row for each sign-off item.
 
 * The SRAM has a typical view only. Every timing figure through it carries a 10% derate in place
   of a slow or fast view, so it is an estimate, and the engine's slow and fast Liberty views rest
   on it.
-* Each SRAM's power is counted at its view's own power on the workload (about 5.85 mW), where the
-  specification assumes 1.5 mW. The figures recorded so far add 1.5 mW more to each SRAM (section
-  Power), so they lie above what the revised limits count.
+* Each SRAM's power is counted at its kit view's own power on the workload (5.85 mW), where the
+  specification assumes 1.5 mW, so every power and drop figure lies above what the specification
+  counts (section Power).
 * The sign-off's IR check at the cluster draws each engine's whole current into one node at its
   centre and counts the path from there along the engine's M6 pins again. Its row in the pending
-  list begins with ``tool:``, and ``make cluster-ir`` stands in with the current at the landings.
-  Its spine power rests on the default activity, about twice the workload's, so its figures are
-  high.
-* DRC finds 1,198 markers of rule M4.W.3 (a vertical M4 width at an even multiple of the
-  minimum) in the 166 of 828 windows drawn, the same in the cluster's first and third sign-off
-  runs. They lie on the SRAM abstract's own M4 supply rails of 96 nm, nested in the engine's GDS,
-  and are listed as a tool item.
-* The cluster's third sign-off run found no engine run for the engine's GDS (``levels``), because
-  the engine's run beside it had emptied its report. A whole cluster run with the engine's report
-  in place is still to be made.
+  list begins with ``tool:``. On the layouts of commit bb21c4a it read 3.19% on VDD and 2.47% on
+  VSS. ``make cluster-ir`` stands in with the current at the landings, and on those layouts the
+  spine's own VSS drop exceeded 2% at its edges, which the wider M9 straps of the final layouts
+  address. Neither check has been recorded on the final layouts.
+* DRC finds markers of rule M4.W.3 (a vertical M4 width at an even multiple of the minimum), 1,198
+  in the 166 of 828 windows drawn in the cluster's first and third sign-off runs. Every one lies
+  on the SRAM abstract's own 96 nm M4 supply rails inside the engines' GDS. The SRAM cells are
+  empty there, so the sign-off judges the engine's via pads on the rails alone, and the item is
+  listed as a ``tool:`` row. ``make nested-sram-markers`` stands in, and it took all 1,198
+  markers of the third run to SRAM pins.
 * The equivalence check of the project compares the engine's netlist after the scan stitch and
   the repair at placement with the RTL. It leaves the registers free, holds ``scan_en`` at 0,
   starts from two reset cycles and lets an X that the RTL leaves open take any value. It does not
   cover the netlists after the clock tree and hold repair. The sign-off runs an equivalence check
   of its own, which passed in the cluster's third run.
-* The engine has not been signed off against budget revision 2.
 * No latency window is specified between your clock tree and the cluster's ``clk`` pin, or between
   the pins of the chip's two clusters.
 * The insertion of ``hclk`` is not measured by the project's clock checks.
 * The flow extracts one SPEF for each level with the kit's one set of extraction rules, and flat
   timing reads it at both corners, so no parasitic corner has been timed.
+* No tool has read the handed-off GDS, LEF or SPEF files back.
 * The surviving mutants of the draw are listed with their reasons in the record *Verification
   runs*.

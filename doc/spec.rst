@@ -675,7 +675,11 @@ Engine
      - 137.268 x 95.58 um = 13,120 um2
 
 The height of 354 rows is set by the cluster. It makes the cluster 1.6 times as wide as it is
-tall with a spine that the ingress pins fill (section Cluster). The width follows from the cells.
+tall with a spine that the ingress pins fill (section Cluster). The width follows from the cells
+of the netlist at RTL freeze and is then held, since the cluster is built around it. The final
+netlist (engine sign-off, eighth run, commit dcdcc65) has 25,603 cells at synthesis and 30,786
+placed cells at route besides 2,361 taps. At this width the cells fill 54.0% of the core (commit
+ac1da42).
 
 The eight SRAMs stand in one row along the engine's north edge as four facing pairs. In pair k,
 SRAM k is mirrored (MY) and SRAM 4+k is not, so their pins face each other across a channel and
@@ -735,7 +739,10 @@ routes only on M7 over an engine and places no cell there.
 
 The spine places ``ser_dispatch`` near the north pins, ``ser_order`` near the south pins and
 ``ser_regs`` at the west side of its center. Its width is set by the ingress pins rather than by
-its cells (about 31,000, see the trial synthesis record in ``runs/``).
+its cells (about 31,000 at synthesis, see the trial synthesis record in ``runs/``). At route
+(commit 303b421) the spine holds 55,540 placed cells and 3,482 taps. About 11,400 of them are
+buffers that the global route's design repair puts on nets into or over the engines (section
+Clock tree), so the cluster comes to 178,684 placed cells against the estimate of about 121,000.
 
 Each pin group takes an even spread of places two tracks apart on each of its layers, in bit
 order. A group over the spine keeps 1 um clear of the engines' corners at each end.
@@ -807,13 +814,21 @@ registers.
 
 The engine's constraint set gives the window at its clock pin as a source latency that covers all
 four placed contexts. Revision 1 of the engine budget takes 195 to 245 ps at every corner.
-Revision 2 takes one window for each corner from flat timing of both levels on the final layouts,
-with about 8 ps of room at either edge: 205 to 255 ps at SS and 125 to 160 ps at FF. The typical
-corner, which flat timing does not measure, and a session of several corners take the SS window.
-Port delays count from the registers' mean clock arrival, so only a window's width moves their
-slack, and the SS window is the wider one. Flat timing times the pins
+Revision 2 takes one window for each corner from flat timing of both levels (run H, on the
+layouts of commit 8118827), with about 8 ps of room at either edge: 205 to 255 ps at SS and 125 to
+160 ps at FF. The typical corner, which flat timing does not measure, and a session of several
+corners take the SS window. Port delays count from the registers' mean clock arrival, so only a
+window's width moves their slack, and the SS window is the wider one. Flat timing times the pins
 with 5% OCV, so the window at SS reaches above the 245 ps that the pins are given without
 derates.
+
+The design repair on the cluster's global routes buffers about 11,400 nets that run into or over
+the engines, the clock nets into the engine pins among them. No slew, capacitance or fanout limit
+asks for these buffers, but without them the slew at the engine clock pins doubled and the north
+engines' pins were reached after the late edge of revision 2's window at SS (flat timing, run I).
+The repair is therefore kept. On the final layouts (flat timing and clock targets, run J, commit
+dcdcc65) every budget above is met and every engine pin lies inside revision 2's window at both
+corners. *Balcony-SER integration*, section Clock, gives the figures.
 
 Power grid
 ----------
@@ -829,20 +844,33 @@ engine's are 0.544 um, and add M7 straps every 10 um for each net.
 
 Power enters from micro-bumps, VDD and VSS each on a 50 um square grid, the two offset by 25 um
 in x and y. Together they form a checkerboard at 25 um, centred on the die with VDD at the
-corners, which gives 35 VDD and 28 VSS bumps. The M9 straps are 1.6 um wide and repeat every
+corners, which gives 35 VDD and 28 VSS bumps. The M9 straps are 2.4 um wide and repeat every
 10 um for each net, VSS 5 um from VDD, so one strap of its own net runs under the centre of every
-bump. They are the cluster's supply pins. Each bump is given to the IR check as the points of that
-strap under a 16 um pad. The M8 straps are 1.6 um wide and repeat every 5.4 um for each net from
-the bump rows, which leaves 5.4 / 2 - 1.6 = 1.1 um between them where the kit asks 1 um beside
-wires over 1 um wide. They carry the current sideways to the die's east and west edges, up to
-42 um from a bump column of the same net.
+bump and 2.6 um stay free between straps. They are the cluster's supply pins. Each bump is given
+to the IR check as the points of that strap under a 16 um pad. The M8 straps are 1.6 um wide and
+repeat every 5.4 um for each net from the bump rows, which leaves 5.4 / 2 - 1.6 = 1.1 um between
+them where the kit asks 1 um beside wires over 1 um wide. They carry the current sideways to the
+die's east and west edges, up to 42 um from a bump column of the same net.
+
+The VSS bump rows stand 37 um from the north and south edges, so the spine's current there runs
+along M9 to them. With 1.6 um straps the spine's cells at its north edge dropped 2.04% on VSS
+(``make cluster-ir`` on the layouts of commit bb21c4a), and the straps were widened to 2.4 um to
+bring that below 2%.
 
 The static drop of at most 3% per rail is shared between the levels, because their drops add:
 1% inside the engine and 2% from the bumps to the engine pins (7 mV and 14 mV at the nominal
 0.7 V). The engine's IR check is fed at the M7 landing points, so the drop along its M6 straps
 between landings counts in the engine's share. Each engine's power is its cells at workload
-activity plus 8 x 1.5 mW of SRAM. The 1.5 mW per SRAM is an estimate, so the IR figures that rest
-on it are estimates too.
+activity plus its eight SRAMs. This specification assumes 1.5 mW for each SRAM. The sign-off counts
+each at its kit view's own power on the workload, 5.85 mW, so the engine's eighth sign-off run
+(commit dcdcc65) gives 66.81 mW, of which the SRAMs draw 46.82 mW, and a drop of 0.72% (5.07 mV).
+Both SRAM figures are estimates, and the IR figures that rest on them are estimates too.
+
+The sign-off's IR check at the cluster draws each engine's whole current into one node at its
+centre, so it counts the path along the engine's M6 straps to the landings again. ``make
+cluster-ir`` measures the cluster's share as defined here instead, with each engine's current
+spread over its M7 landings, and reports it once more with the SRAMs at 1.5 mW. The figures are
+given in *Balcony-SER integration*, section Power.
 
 
 Timing
