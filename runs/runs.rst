@@ -258,3 +258,23 @@ reaches the clock tree and routing. The record of each run is named in the last 
      -
      -
      - ``cluster_ir.rst``
+   * - engine, eighth sign-off, in ``make signoff`` (dcdcc65)
+     - engine
+     - sign-off
+     - +47.0
+     - 0
+     - +7.5
+     -
+     - 0
+     - 7,164
+     - ``engine_signoff.rst``
+   * - flat timing and clock targets, run J (dcdcc65)
+     - both
+     - flat timing
+     - +49.2
+     - 0
+     - +3.3
+     -
+     -
+     -
+     - ``flat_timing.rst``
