@@ -291,6 +291,19 @@ then merged:
 The run took 25 minutes at ``-j 6``. The SRAM's view is typical only, and its power is the view's
 own on the workload, so the figures through it are estimates.
 
+Release run
+-----------
+
+``signoff run signoff/ser_engine.toml --release -j 4 --out build/signoff/ser_engine_release`` on the
+same engine (built at commit dcdcc65 in another folder; its GDS has the same sha256, 8c7f065e...),
+after the eighth run's figures were recorded, applies the release bars, under which nothing may be
+open:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ser_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run
 -------
 
