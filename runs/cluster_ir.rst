@@ -197,8 +197,9 @@ Checks and what went unchecked
 ------------------------------
 
 ``make cluster-ir`` then runs the landings model on VSS with ``tests/cases/ser_engine_report_tenfold.json``,
-an engine report at ten times the power, and expects it to fail. The spine's power rests on the
-default activity, about twice the workload's, and the engine's on the sign-off's figure for its
-SRAMs, 7.35 mW each (the kit view's 5.85 mW and the limits' 1.5 mW, where the specification assumes
-1.5 mW), so every figure here is an estimate and most likely high. No run with the workload's
-activity for the spine was made.
+an engine report at about ten times the power, and expects it to fail. The spine's power is the
+workload's, from the cluster's sign-off run; before commit ae87212 it rested on the default
+activity, about twice the workload's. The engine's power counts each SRAM at its kit view's 5.85 mW
+on the workload (7.35 mW before the limits were revised), where the specification assumes 1.5 mW,
+so the figures of the landings model are estimates and most likely high; the specified model gives
+the drop with 1.5 mW per SRAM. Glitch power is left out, as in the sign-off's power check.

@@ -115,8 +115,9 @@ to the cluster's M7 landings is counted again at the cluster, although the speci
 in the engine's share, whose own check is fed at the landings (0.71%). ``make cluster-ir``
 (``runs/cluster_ir.rst``) reproduces the sign-off's figures with the same model (26.12 and 20.16 mV against 26.4 and 20.5 mV)
 and, with each engine's current spread over its landings, gives 1.85% on VDD and 1.79% on VSS on
-the present layout, within the 2% limit. The row of ``signoff/pending`` starts with ``tool:``. Each SRAM draws 7.35 mW
-in both, the kit view's 5.85 mW and the limits' 1.5 mW, where the specification assumes 1.5 mW.
+the layout of that run, within the 2% limit. The row of ``signoff/pending`` starts with ``tool:``. Each SRAM drew 7.35 mW
+in both then, the kit view's 5.85 mW and the limits' 1.5 mW; the revised limits count the view's 5.85 mW alone
+(fourth run, below).
 
 DRC
 ---

@@ -217,8 +217,9 @@ eight SRAMs thus give 58.8 of the engine's 78.9 mW, and the worst drop is at the
 from a VSS landing.
 
 These misses are closed in the fourth and fifth runs by the budget and the landings above, not by a
-hold repair on the routed engine or a change of the RTL. The SRAMs still draw 7.35 mW each in the
-IR check.
+hold repair on the routed engine or a change of the RTL. The SRAMs still drew 7.35 mW each in the
+IR check of the fourth and fifth runs; the revised limits count them at 5.85 mW from the seventh run
+on.
 
 Seventh run, on budget revision 2
 ---------------------------------
