@@ -94,7 +94,8 @@ def failing_rules(report_path):
     drc = report.get("checks", {}).get("drc")
     if drc is None:
         raise CheckError(f"{report_path} has no drc check")
-    if drc.get("status") not in ("pass", "fail"):
+    # A failing check that the pending list names ends as open.
+    if drc.get("status") not in ("pass", "fail", "open"):
         raise CheckError(f"the drc check of {report_path} ended as {drc.get('status')}")
     return sorted(item["name"].split("/", 1)[1] for item in drc.get("items", [])
                   if item["name"].startswith("rule/") and item["status"] == "fail")
