@@ -413,11 +413,8 @@ power on the workload, 5.85 mW, where the specification assumes 1.5 mW, so the f
 what the specification's assumption gives. ``make cluster-ir`` also reports the cluster's drop
 with the SRAMs at 1.5 mW.
 
-No power or drop figure of the cluster has been recorded on the final layouts (commit dcdcc65)
-yet. The cluster's rows below come from the layouts of commit bb21c4a, whose M9 straps were
-1.6 um wide, with each engine at the 66.65 mW of the engine's seventh sign-off run, and the last
-row from a trial of the wider straps. The cluster's sign-off run on the final layouts replaces
-them.
+The figures are those of the final layouts (commit dcdcc65), from ``make signoff`` and from
+``make cluster-ir`` on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -436,41 +433,36 @@ them.
      - 1%
      - The same run, fed at the landings
    * - Cluster power at TT on the workload
-     - 291.0 mW, the spine 24.44 mW of it
+     - 294.1 mW, the spine 26.9 mW of it
      -
-     - Sign-off power and IR (``--only power,ir``) on the layouts of commit bb21c4a
+     - Cluster sign-off, fourth run (``make signoff`` on commit dcdcc65)
    * - Cluster drop in the sign-off's model, VDD
-     - 3.19% (22.4 mV at ``u_engine_ne``)
+     - 2.97% (20.8 mV at ``u_engine_ne``)
      - 2%
      - The same run, each engine's current at one node at its centre (section What is open)
    * - Cluster drop in the sign-off's model, VSS
-     - 2.47% (17.3 mV at ``u_engine_nw``)
+     - 2.23% (15.6 mV at ``u_engine_nw``)
+     - 2%
+     - The same run; no spine cell drops more than 1.00% (VDD) or 1.34% (VSS)
+   * - Cluster drop to the landings, VDD, spine cells and engine sinks
+     - 1.81% (12.69 mV), 1.37% (9.58 mV)
+     - 2%
+     - ``make cluster-ir`` on the layouts of commit dcdcc65, each engine's current spread over its
+       landings and the spine's power from the cluster's sign-off run
+   * - Cluster drop to the landings, VSS, spine cells and engine sinks
+     - 1.97% (13.79 mV), 1.32% (9.21 mV)
      - 2%
      - The same run
-   * - Cluster drop to the landings, VDD, spine cells and engine sinks
-     - 1.72% (12.06 mV), 1.56% (10.91 mV)
-     - 2%
-     - ``make cluster-ir`` on the layouts of commit bb21c4a, each engine's current spread over its
-       landings and the spine's power from the run above
-   * - Cluster drop to the landings, VSS, spine cells and engine sinks
-     - 2.04% (14.25 mV), 1.51% (10.56 mV)
-     - 2%
-     - The same run. The spine's cells exceed the limit at its north and south edges.
    * - The same with the SRAMs at 1.5 mW, spine cells and engine sinks
-     - VDD 1.65%, 0.74%. VSS 1.94%, 0.74%.
+     - VDD 1.77%, 0.66%. VSS 1.87%, 0.68%.
      - 2%
      - The same run, for comparison
-   * - Cluster drop to the landings with M9 straps of 2.4 um, VSS, spine cells and engine sinks
-     - 1.91% (13.39 mV), 1.39% (9.76 mV)
-     - 2%
-     - ``make cluster-ir`` on the layout of commit da4ffdc with its M9 straps widened in the DEF
-       and the spine's 24.44 mW spread evenly over its cells
 
-The spine's worst VSS cells stand 37 um from the nearest row of VSS bumps, and on the layouts of
-commit bb21c4a their current ran along 1.6 um M9 straps to it. The final layouts widen the straps
-to 2.4 um for that reason. The record *Cluster IR drop at the engine landings* gives the models and
-why ``make cluster-ir`` stands in for the sign-off's check.
-
+The spine's worst VSS cells stand 37 um from the nearest row of VSS bumps, at the die's north and
+south edges, and their current runs along M9 to it. With 1.6 um M9 straps they dropped 2.04% on
+earlier layouts (commit bb21c4a), so the final layouts widen the straps to 2.4 um; the margin that
+is left on VSS is small (0.2 mV). The record *Cluster IR drop at the engine landings* gives the
+models and why ``make cluster-ir`` stands in for the sign-off's check.
 
 Engine abstract and placements
 ==============================
@@ -683,11 +675,11 @@ The layouts and checks that the views are taken from are built by these commands
 What is open
 ============
 
-The design is not signed off. The engine passes its whole sign-off (eighth run, ``make signoff``
-on commit dcdcc65). No cluster sign-off run on the final layouts has been recorded yet. The last
-whole one, the third, on commit 8118827, passed timing, crossings, equivalence, LVS and the clocks
-and failed on ``drc`` and ``levels``. The items below are open, or rest on estimates, and the
-pending list of the sign-off (``signoff/pending``) carries a row for each sign-off item.
+The design is not signed off. ``make signoff`` on a clean checkout of commit dcdcc65 passes the
+engine's whole sign-off (eighth run) and ends the cluster's (fourth run) in ``SIGNOFF OPEN``: 27 checks pass, and ``ir`` and
+``drc`` stay open as items of the sign-off command itself.
+The items below are open, or rest on estimates, and the pending list of the sign-off
+(``signoff/pending``) carries a row for each sign-off item.
 
 * The SRAM has a typical view only. Every timing figure through it carries a 10% derate in place
   of a slow or fast view, so it is an estimate, and the engine's slow and fast Liberty views rest
@@ -697,21 +689,20 @@ pending list of the sign-off (``signoff/pending``) carries a row for each sign-o
   counts (section Power).
 * The sign-off's IR check at the cluster draws each engine's whole current into one node at its
   centre and counts the path from there along the engine's M6 pins again. Its row in the pending
-  list begins with ``tool:``. On the layouts of commit bb21c4a it read 3.19% on VDD and 2.47% on
-  VSS. ``make cluster-ir`` stands in with the current at the landings, and on those layouts the
-  spine's own VSS drop exceeded 2% at its edges, which the wider M9 straps of the final layouts
-  address. Neither check has been recorded on the final layouts.
-* DRC finds markers of rule M4.W.3 (a vertical M4 width at an even multiple of the minimum), 1,198
-  in the 166 of 828 windows drawn in the cluster's first and third sign-off runs. Every one lies
-  on the SRAM abstract's own 96 nm M4 supply rails inside the engines' GDS. The SRAM cells are
-  empty there, so the sign-off judges the engine's via pads on the rails alone, and the item is
-  listed as a ``tool:`` row. ``make nested-sram-markers`` stands in, and it took all 1,198
-  markers of the third run to SRAM pins.
+  list begins with ``tool:``. On the final layouts it reads 2.97% on VDD and 2.23% on VSS at those
+  nodes, and no more than 1.34% at any spine cell. ``make cluster-ir`` stands in with the current
+  at the landings and passes (1.81% and 1.97%).
+* DRC finds markers of rule M4.W.3 (a vertical M4 width at an even multiple of the minimum):
+  1,198 in the 166 of 828 windows drawn in the cluster's fourth run, as in its first and third.
+  Every one lies on the SRAM abstract's own 96 nm M4 supply rails inside the
+  engines' GDS. The SRAM cells are empty there, so the sign-off judges the engine's via pads on the
+  rails alone, and the item is listed as a ``tool:`` row. ``make nested-sram-markers`` stands in and
+  takes every marker to an SRAM pin.
 * The equivalence check of the project compares the engine's netlist after the scan stitch and
   the repair at placement with the RTL. It leaves the registers free, holds ``scan_en`` at 0,
   starts from two reset cycles and lets an X that the RTL leaves open take any value. It does not
   cover the netlists after the clock tree and hold repair. The sign-off runs an equivalence check
-  of its own, which passed in the cluster's third run.
+  of its own, which passes in the cluster's fourth run.
 * No latency window is specified between your clock tree and the cluster's ``clk`` pin, or between
   the pins of the chip's two clusters.
 * The insertion of ``hclk`` is not measured by the project's clock checks.

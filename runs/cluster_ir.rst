@@ -179,6 +179,30 @@ The straps are 2.4 um wide from commit 67bb5c4 on. Denser landings and wider eng
 not tried: with the current at the landings the engines' share already passes, and the sign-off's
 node figure is set by the engine's own M6 path.
 
+Final layouts
+-------------
+
+On the layouts of commit dcdcc65 (M9 straps 2.4 um wide), with each engine at the 66.81 mW of its
+eighth run and the spine at the 26.91 mW that the cluster's fourth sign-off run gives it on the
+workload, ``make cluster-ir`` passes:
+
+.. code-block:: text
+
+   cluster_ir: node      VDD  spine 11.77 mV  1.68%  engine node 20.83 mV  2.98%  (comparison)
+   cluster_ir: node      VSS  spine 12.63 mV  1.80%  engine node 15.69 mV  2.24%  (comparison)
+   cluster_ir: landings  VDD  spine 12.69 mV  1.81%  engine sinks  9.58 mV  1.37%  PASS, limit 2.0%
+   cluster_ir: landings  VSS  spine 13.79 mV  1.97%  engine sinks  9.21 mV  1.32%  PASS, limit 2.0%
+   cluster_ir: specified VDD  spine 12.39 mV  1.77%  engine sinks  4.59 mV  0.66%  (PASS, SRAMs at 1.5 mW), limit 2.0%
+   cluster_ir: specified VSS  spine 13.11 mV  1.87%  engine sinks  4.72 mV  0.68%  (PASS, SRAMs at 1.5 mW), limit 2.0%
+   cluster_ir: PASS
+
+The sign-off's own check on the same layouts read 2.97% (VDD, 20.8 mV at ``u_engine_ne``) and
+2.23% (VSS, 15.6 mV at ``u_engine_nw``) at the engines' centre nodes, and no more than 1.00% and
+1.34% at any spine cell; the node model gives the engine nodes within 0.1 mV. The spine's VSS
+margin is small (0.2 mV under the limit at the landings) and rests on the wider M9 straps: the
+same spine at 1.6 um read 2.04% on the earlier layouts. This run was made from a separate folder on
+the same layouts as ``make signoff``, which repeats it as its own check.
+
 With M8 every 10 um, the worst sinks stood on the outer column of landings at the die's edge: for
 VSS at x = 9.2 um over the western engines, 33 um from the first column of VSS bumps at 42.3 um,
 and for VDD at x = 355.5 um over the eastern engines, 38 um beyond the last column of VDD bumps at

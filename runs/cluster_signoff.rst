@@ -1,18 +1,20 @@
 Cluster sign-off
 ================
 
-The cluster has been through the whole sign-off three times, with ``signoff run
-signoff/ser_cluster.toml``. The third run, on commit 8118827, passes timing (45 of 45 items),
-crossings, the RTL and equivalence checks, LVS, the grid, the clocks and the mutant bars, and ends in
-``SIGNOFF FAIL`` on ``drc`` and ``levels``. Its power and IR
-figures do not count: the engine's own sign-off was run again at the same time, which empties its
-report first, so the power check found no engine run and took the engines at their Liberty power
-(none), with the note ``the power of ser_engine is only what Liberty and power.macro_mw state``.
-Its IR check then passed at 0.55% and 0.69%. A run of ``--only power,ir`` after the engine's run
-had ended, with each engine at its 78.85 mW, gives 3.78% on VDD and 2.92% on VSS, which the
-pending row of the tool item covers (below). The design is therefore not signed off, and the
-cluster's figures were not kept in ``runs/signoff.csv``. Paths through the SRAMs and the engines
-rest on their views, and the power on the sign-off's SRAM figure, so those figures are estimates.
+The cluster's fourth whole sign-off, part of ``make signoff`` on a clean checkout of commit dcdcc65,
+ends in ``SIGNOFF OPEN``: 27 checks pass, and the two that fail are the ``tool:`` rows of
+``signoff/pending``, the IR check's one-node model of each engine and the M4.W.3 markers on the
+SRAM abstract's rails inside the engines. Each has a check of the project's own standing in for it,
+which passes. The design is therefore not signed off. Paths through the SRAMs and the engines rest
+on their views, and the power on the SRAM view's own figure, so those figures are estimates.
+
+The first three runs are described below. The third run, on commit 8118827, passed timing (45 of
+45 items), crossings, the RTL and equivalence checks, LVS, the grid, the clocks and the mutant bars,
+and ended in ``SIGNOFF FAIL`` on ``drc`` and ``levels``. Its power and IR figures did not count: the
+engine's own sign-off was run again at the same time, which empties its report first, so the power
+check found no engine run and took the engines at their Liberty power (none). A run of ``--only
+power,ir`` after the engine's run had ended, with each engine at its 78.85 mW, gave 3.78% on VDD and
+2.92% on VSS.
 
 First run
 ---------
@@ -176,3 +178,75 @@ it fails with ``not on an SRAM pin: M4.W.3 at (180.000, 112.000)``.
    * - Third (8118827)
      - 1,198
      - 1,198
+
+Fourth run, in make signoff
+---------------------------
+
+``make signoff`` with ``SIGNOFF_RECORD=1`` on a clean checkout of commit dcdcc65 built both levels,
+signed the engine off (its eighth run, ``SIGNOFF PASS``), and then ran this sign-off on the same
+engine GDS (sha256 8c7f065e..., recorded by the cluster's stream in ``ser_cluster.gds.sha256``):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 799 s
+   OPEN  ir           0 of 2 items passed, 2713 s
+           fail drop/VDD: 2.9681 % (at most 2), 20.8 mV at u_engine_ne (290.52, 167.401) [open: tool: ...]
+           fail drop/VSS: 2.2274 % (at most 2), 15.6 mV at u_engine_nw (69.174, 166.761) [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 4832 s
+   OPEN  drc          3 of 4 items passed, 6024 s
+           fail rule/M4.W.3: 1198 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ser_cluster (not signed off): 27 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Third run (8118827)
+     - Fourth run (dcdcc65)
+   * - Setup at SS, hold at FF (``func``)
+     - +52.9 ps, +7.5 ps
+     - +57.6 ps, +4.0 ps
+   * - Hold at FF in ``shift``
+     - +4.0 ps
+     - +4.0 ps
+   * - Power on the workload
+     - not counted (engines at 0)
+     - 294.1 mW, the engines 4 x 66.81 mW
+   * - IR drop, the sign-off's model
+     - not counted
+     - 2.97% (VDD), 2.23% (VSS), at the engines' centre nodes
+   * - M4.W.3 markers in 166 of 828 windows
+     - 1,198
+     - 1,198, every one on an SRAM rail
+   * - ``levels``
+     - FAIL (no engine run for the GDS)
+     - PASS
+   * - Coverage, lines and branches
+     - 100%, 99.7%
+     - 100%, 100%
+   * - Mutants, overall and control
+     - passed
+     - 86.7% (at least 85), 95% (at least 70)
+   * - Clock skew, port skew
+     -
+     - 14.8 ps, 7.7 ps
+
+The order of the runs is kept by ``make signoff`` (``scripts/signoff.sh``): it builds the engine
+before it reads the cluster's rules, so that the cluster's stream merges the engine's GDS, and then
+checks that the engine GDS on disk is the one that the cluster's stream recorded, and that it does
+not change before either run; it holds ``build/checks/signoff.lock`` for the whole run, so that no
+second ``make signoff`` can empty the engine's report under the cluster's run. Both streams write
+their GDS without time stamps (``flow/gds_timestamps.py``), so the same layout gives the same file:
+the engine GDS of this run equals that of a separate build of the same commit. The first attempt at
+this run, on commit 303b421, stopped when that check found the cluster streamed with the engines as
+empty abstracts, because one make call had read the cluster's rules before the engine's GDS existed.
+
+The own check ``make nested-sram-markers`` stopped on the first try, on the ``open`` status that the
+pending list gives a failing check; the fix (commit e2cc735) was cherry-picked into the clean
+checkout before the check ran, and it then took all 1,198 markers to SRAM rails.
+
+The cluster's sign-off took 100 minutes at ``-j 6``, most of it DRC (6,024 s).

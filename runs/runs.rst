@@ -278,3 +278,23 @@ reaches the clock tree and routing. The record of each run is named in the last 
      -
      -
      - ``flat_timing.rst``
+   * - cluster, fourth sign-off, in ``make signoff`` (dcdcc65)
+     - cluster
+     - sign-off
+     - +57.6
+     - 0
+     - +4.0
+     - 0
+     - 1,198 (tool)
+     - 60,503
+     - ``cluster_signoff.rst``
+   * - cluster IR stand-in on the final layouts
+     - cluster
+     - IR
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``cluster_ir.rst``

@@ -48,7 +48,7 @@ def main():
         for check, corner in (("setup", "SS"), ("hold", "FF")):
             report = arguments.timing / mode / corner / f"{check}.rpt"
             lines += ["", f"Sign-off, worst {check} in {mode} at {corner} (slack in ns, endpoint, startpoint):"]
-            lines += [f"  {slack:.4f} {end} {start}" for slack, end, start in paths(report)[:arguments.count]]
+            lines += [f"  {slack:.4f} {end} {start}" for slack, end, start in sorted(paths(report))[:arguments.count]]
     print("\n".join(lines))
     say(f"{arguments.level}: {len(lines)} lines")
     return 0
