@@ -1,4 +1,21 @@
 name,figure,value
+ser_cluster,bench_cycles,978
+ser_cluster,bench_egress_bytes_per_cycle,128
+ser_cluster,bench_rate128_bytes_per_cycle,128
+ser_cluster,bench_rate32_bytes_per_cycle,128
+ser_cluster,cell_area_um2,8023.16
+ser_cluster,core_area_um2,79978.1
+ser_cluster,die_area_um2,80607.4
+ser_cluster,excepted_endpoints,2178
+ser_cluster,exceptions,17
+ser_cluster,hold_slack_ns,0.003956
+ser_cluster,max_delays_ns,14.823
+ser_cluster,period_ns,0.941
+ser_cluster,power_mw,294.141
+ser_cluster,setup_slack_ns,0.057636
+ser_cluster,synth_cells,31711
+ser_cluster,timed_endpoints,49550
+ser_cluster,wire_length_um,564916
 ser_engine,bench_egress_bytes_per_cycle,32
 ser_engine,bench_rate128_bytes_per_cycle,32
 ser_engine,bench_rate32_bytes_per_cycle,32
