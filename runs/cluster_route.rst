@@ -141,7 +141,7 @@ starts at a reset pin, 942 endpoints at ``rst_n`` and 21 at ``hresetn``:
    fail setup/func/SS: -0.56528 ns (at least 0), rst_n to u_regs.u_counters.counter[4][7]$_DFFE_PP_/D; 934 of 23661 endpoints miss
 
 These paths run through the reset synchronizers' test bypass, which the flow's timer leaves out
-(``tools/layout_hook.tcl``) and the sign-off times. Behind the tree the reset pins' input delay refers
+(``tools/layout_hook.tcl``, since removed) and the sign-off times. Behind the tree the reset pins' input delay refers
 to the mean clock arrival (515 ps at SS), and that arrival stays in the path under ``set_max_delay
 -ignore_clock_latency``. The constraints of the reset pins decide this, and they are left as they
 are here.
