@@ -33,6 +33,9 @@ $(foreach stage,$(CLUSTER_STAGES),$(eval $(call cluster_stage_rules,$(stage))))
 # Stream of the finished cluster
 # KLayout merges the cells' layouts and the routed engine's GDS into the final
 # DEF. Until the engine is streamed, its instances stay as empty abstracts.
+# The engine's GDS brings its own copies of the kit cells, which the stream adds
+# to the cells of the same name, so the layout is written once more with each
+# shared cell holding one copy.
 # With the engine's GDS among the goals, make decides whether it exists only
 # later, so it is named outright.
 CLUSTER_ENGINE_GDS := $(if $(filter final signoff,$(MAKECMDGOALS)),$(ENGINE_FINAL)/ser_engine.gds,\
@@ -41,7 +44,7 @@ CLUSTER_EMPTY := fakeregfile_128x64$(if $(CLUSTER_ENGINE_GDS),,|ser_engine)
 CLUSTER_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(VIEWS)/ser_engine.lef
 CLUSTER_CELL_GDS := $(foreach vt,L R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(CLUSTER_FINAL)/ser_cluster.gds: $(CLUSTER_BUILD)/11_finish.odb $(CLUSTER_ENGINE_GDS) flow/gds_timestamps.py
+$(CLUSTER_FINAL)/ser_cluster.gds: $(CLUSTER_BUILD)/11_finish.odb $(CLUSTER_ENGINE_GDS) flow/gds_timestamps.py flow/gds_merge.py
 	@echo "stream ser_cluster$(if $(CLUSTER_ENGINE_GDS),, with the engines as abstracts)"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(CLUSTER_FINAL)/klayout.lyt --reference-dir $(CLUSTER_FINAL) --lef-files $(CLUSTER_LEFS)
@@ -49,8 +52,9 @@ $(CLUSTER_FINAL)/ser_cluster.gds: $(CLUSTER_BUILD)/11_finish.odb $(CLUSTER_ENGIN
 	  -rd in_files="$(CLUSTER_CELL_GDS) $(CLUSTER_ENGINE_GDS)" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(CLUSTER_FINAL)/klayout.lyt -rd out_file=$(@:.gds=.stream.gds) -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(CLUSTER_FINAL)/stream.log 2>&1 || (tail -20 $(CLUSTER_FINAL)/stream.log; exit 1)
-	@klayout -zz -rd stream=$(@:.gds=.stream.gds) -rd out=$@ -r flow/gds_timestamps.py >> $(CLUSTER_FINAL)/stream.log 2>&1 \
-	  || (tail -20 $(CLUSTER_FINAL)/stream.log; exit 1)
+	@klayout -zz -rd stream=$(@:.gds=.stream.gds) -rd out=$@ \
+	  $(if $(CLUSTER_ENGINE_GDS),-rd block=$(CLUSTER_ENGINE_GDS) -r flow/gds_merge.py,-r flow/gds_timestamps.py) \
+	  >> $(CLUSTER_FINAL)/stream.log 2>&1 || (tail -20 $(CLUSTER_FINAL)/stream.log; exit 1)
 	@sha256sum $(CLUSTER_ENGINE_GDS) $@ > $(CLUSTER_FINAL)/ser_cluster.gds.sha256
 	@rm $(@:.gds=.stream.gds)
 
