@@ -144,8 +144,13 @@ proc report_clock_arrivals {stage} {
       with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
       regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late
       set mid [expr {($early + $late) / 2.0}]
-      lassign $settings(engine_pin_window) window_early window_late
-      set inside [expr {$corner ne "SS" || ($early >= $window_early && $late <= $window_late) ? "" : "  outside the window"}]
+      set inside ""
+      if {[dict exists $settings(engine_pin_window) $corner]} {
+        lassign [dict get $settings(engine_pin_window) $corner] window_early window_late
+        if {$early < $window_early || $late > $window_late} {
+          set inside "  outside the window"
+        }
+      }
       puts $report [format "  %-16s early %6.1f  late %6.1f  registers %6.1f to %6.1f%s" \
         [get_full_name $pin] $early $late [expr {$mid + $internal_min}] [expr {$mid + $internal_max}] $inside]
       set lowest [expr {min($lowest, $mid + $internal_min)}]

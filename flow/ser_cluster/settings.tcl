@@ -124,7 +124,9 @@ set settings(clock_delay_buffer) BUFx4f_ASAP7_75t_R
 set settings(clock_delay_step) 12.0
 set settings(clock_delay_sizes) {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set settings(clock_delay_limit) 12
-set settings(engine_pin_window) {195 245}
+# The report marks an engine pin outside the latency window of budget
+# revision 2 at its corner (constraints/ser_engine.budget2.latency.sdc).
+set settings(engine_pin_window) {SS {205 255} FF {125 160}}
 set settings(engine_pin_target) 192
 set settings(spine_lateness) 20
 set settings(engine_clock_latency) {SS {236.1 274.3} FF {121.8 146.9}}
