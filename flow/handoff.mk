@@ -104,3 +104,56 @@ handoff: handoff-layouts $(ser_cluster_BLOCK_VIEWS) $(HANDOFF_EXTRACTED_ser_engi
 	  echo "record of other GDS files rejected:"; grep FAIL $(HANDOFF_CHECKS)/other_gds.log; \
 	else echo "the hand-off did not reject a record of other GDS files, see $(HANDOFF_CHECKS)/other_gds.log"; status=1; fi; \
 	exit $$status
+
+# Read-back of the hand-off views
+# The views are read from build/handoff/ alone, as chip integration reads them:
+# the manifest, ports of each LEF, netlist and engine Liberty, the Liberty
+# views' corners, each GDS against the kit's cell layouts and the engine's GDS,
+# and the cluster timed through the engine's Liberty view in each mode at SS,
+# TT and FF. Then once with an engine LEF of another size, once with the slow
+# Liberty view handed off as the fast one, and once with half of the cluster's
+# SPEF, each of which must fail.
+HANDOFF_READBACK := $(BUILD)/checks/handoff_readback
+HANDOFF_KIT_GDS := $(foreach vt,L R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+HANDOFF_TIMING_SESSIONS := func/SS func/TT func/FF shift/SS shift/FF
+handoff_timing = HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$(HANDOFF_READBACK)/$(3) \
+  openroad -threads 1 -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_READBACK)/$(3).log 2>&1
+
+.PHONY: handoff-readback
+handoff-readback: handoff
+	@rm -rf $(HANDOFF_READBACK) && mkdir -p $(HANDOFF_READBACK)/cases
+	@status=0; start=$$(date +%s); pids=""; \
+	for session in $(HANDOFF_TIMING_SESSIONS); do \
+	  mode=$${session%/*}; corner=$${session#*/}; \
+	  $(call handoff_timing,$$mode,$$corner,$${mode}_$${corner}) & pids="$$pids $$!"; \
+	done; \
+	python3 scripts/handoff_readback.py $(HANDOFF) --kit-gds $(HANDOFF_KIT_GDS) > $(HANDOFF_READBACK)/views.log 2>&1 \
+	  || status=1; \
+	cat $(HANDOFF_READBACK)/views.log; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for session in $(HANDOFF_TIMING_SESSIONS); do \
+	  log=$(HANDOFF_READBACK)/$${session%/*}_$${session#*/}.log; \
+	  grep -E '^handoff_timing: (.* at (SS|TT|FF):|PASS|FAIL)' $$log || { echo "handoff_timing: FAIL no verdict in $$log"; status=1; }; \
+	done; \
+	echo "read-back took $$(( $$(date +%s) - start )) s"; \
+	cases=$(HANDOFF_READBACK)/cases; \
+	sed 's/^\( *SIZE \)[0-9.]* BY/\1 140.000 BY/' $(HANDOFF)/ser_engine/ser_engine.lef > $$cases/ser_engine.lef; \
+	python3 scripts/handoff_readback.py $(HANDOFF) --kit-gds $(HANDOFF_KIT_GDS) --skip-manifest \
+	  --lef-engine $$cases/ser_engine.lef > $$cases/engine_size.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q "is not the LEF's" $$cases/engine_size.log; then \
+	  echo "engine LEF of another size rejected:"; grep FAIL $$cases/engine_size.log; \
+	else echo "the read-back did not reject an engine LEF of another size, see $$cases/engine_size.log"; status=1; fi; \
+	python3 scripts/handoff_readback.py $(HANDOFF) --kit-gds $(HANDOFF_KIT_GDS) --skip-manifest \
+	  --lib-fast $(HANDOFF)/ser_engine/ser_engine_slow.lib > $$cases/fast_view.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q "is not a fast-corner view" $$cases/fast_view.log; then \
+	  echo "slow Liberty view handed off as the fast one rejected:"; grep FAIL $$cases/fast_view.log; \
+	else echo "the read-back did not reject the slow view as the fast one, see $$cases/fast_view.log"; status=1; fi; \
+	spef=$(HANDOFF)/ser_cluster/ser_cluster.SS.spef; \
+	half=$$(grep -n '^\*D_NET' $$spef | awk -F: '{ line[NR] = $$1 } END { print line[int(NR / 2)] - 1 }'); \
+	head -n $$half $$spef > $$cases/ser_cluster.half.spef; \
+	HANDOFF_CLUSTER_SPEF=$$cases/ser_cluster.half.spef $(call handoff_timing,func,SS,cases/half_spef); \
+	if [ $$? -eq 1 ] && grep -q "drivers lack parasitics" $(HANDOFF_READBACK)/cases/half_spef.log; then \
+	  echo "half of the cluster's SPEF rejected:"; grep FAIL $(HANDOFF_READBACK)/cases/half_spef.log; \
+	else echo "the read-back did not reject half of the cluster's SPEF, see $(HANDOFF_READBACK)/cases/half_spef.log"; status=1; fi; \
+	rm -f $$cases/*.spef; \
+	exit $$status
