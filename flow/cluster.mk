@@ -38,8 +38,8 @@ $(foreach stage,$(CLUSTER_STAGES),$(eval $(call cluster_stage_rules,$(stage))))
 # shared cell holding one copy.
 # With the engine's GDS among the goals, make decides whether it exists only
 # later, so it is named outright.
-CLUSTER_ENGINE_GDS := $(if $(filter final signoff,$(MAKECMDGOALS)),$(ENGINE_FINAL)/ser_engine.gds,\
-  $(wildcard $(BUILD)/ser_engine/final/ser_engine.gds))
+CLUSTER_ENGINE_GDS := $(strip $(if $(filter final signoff,$(MAKECMDGOALS)),$(ENGINE_FINAL)/ser_engine.gds,\
+  $(wildcard $(BUILD)/ser_engine/final/ser_engine.gds)))
 CLUSTER_EMPTY := fakeregfile_128x64$(if $(CLUSTER_ENGINE_GDS),,|ser_engine)
 CLUSTER_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(VIEWS)/ser_engine.lef
