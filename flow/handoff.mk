@@ -32,6 +32,32 @@ $$(HANDOFF_EXTRACTED_$(1)) &: $(BUILD)/$(1)/stamps/handoff.hash
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_extract_rules,$(level))))
 
+# Constraints of each level for each mode and corner, with the helper resolved
+# They are read from the final DEF at one corner with the level's parasitics
+# (and, at the cluster, the engine's view of that corner) and written back.
+HANDOFF_MODES := func shift
+define handoff_sdc_rules
+HANDOFF_RESOLVED_$(1) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/corners/$(1).$(mode).$(corner).sdc))
+
+$(BUILD)/$(1)/stamps/handoff_sdc.hash: flow/handoff_sdc.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
+    $(HANDOFF_EXTRACTED_$(1)) $(wildcard constraints/$(1).*.sdc) $(if $(filter ser_cluster,$(1)),$(ser_cluster_BLOCK_VIEWS)) FORCE
+	$$(call stamp_with,$(BUILD)/$(1)/final/$(1).def)
+
+$$(HANDOFF_RESOLVED_$(1)) &: $(BUILD)/$(1)/stamps/handoff_sdc.hash
+	@echo "constraints of $(1) for the hand-off, each mode and corner"
+	@status=0; pids=""; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1)/settings.tcl FLOW_CORNER=$$$$corner \
+	  HANDOFF_MODE=$$$$mode HANDOFF_SDC=constraints/$(1).$$$$mode.sdc HANDOFF_DEF=$(BUILD)/$(1)/final/$(1).def \
+	  HANDOFF_SPEF=$(BUILD)/$(1)/corners/$(1).$$$$corner.spef HANDOFF_OUT=$(BUILD)/$(1)/corners/$(1).$$$$mode.$$$$corner.sdc \
+	    openroad -threads 1 -no_splash -exit flow/handoff_sdc.tcl > $(BUILD)/$(1)/corners/sdc_$$$$mode.$$$$corner.log 2>&1 & \
+	  pids="$$$$pids $$$$!"; \
+	done; done; \
+	for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	if [ $$$$status -ne 0 ]; then tail -5 $(BUILD)/$(1)/corners/sdc_*.log; exit 1; fi
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc_rules,$(level))))
+
 # Views, as DESTINATION=SOURCE
 HANDOFF_ENGINE_SDC := constraints/ser_engine.func.sdc $(wildcard constraints/ser_engine.budget*.sdc) constraints/ser_engine.shift.sdc
 HANDOFF_CLUSTER_SDC := constraints/ser_cluster.func.sdc constraints/ser_cluster.shift.sdc
@@ -45,7 +71,8 @@ HANDOFF_VIEWS := ser_engine/ser_engine.gds=$(ENGINE_FINAL)/ser_engine.gds \
   ser_cluster/ser_cluster.lef=$(CLUSTER_BUILD)/views/ser_cluster.lef \
   ser_cluster/ser_cluster.v=$(CLUSTER_FINAL)/ser_cluster.v \
   $(foreach corner,$(HANDOFF_CORNERS),ser_cluster/ser_cluster.$(corner).spef=$(CLUSTER_BUILD)/corners/ser_cluster.$(corner).spef) \
-  $(foreach sdc,$(HANDOFF_CLUSTER_SDC),ser_cluster/constraints/$(notdir $(sdc))=$(sdc))
+  $(foreach sdc,$(HANDOFF_CLUSTER_SDC),ser_cluster/constraints/$(notdir $(sdc))=$(sdc)) \
+  $(foreach level,$(LEVELS),$(foreach sdc,$(HANDOFF_RESOLVED_$(level)),$(level)/constraints/resolved/$(notdir $(sdc))=$(sdc)))
 
 # Flat timing reports of the final layouts, which make flat-timing writes
 HANDOFF_SESSIONS := $(subst /,_,$(FLAT_SESSIONS))
@@ -78,7 +105,8 @@ handoff-layouts:
 # Then once with the engine's TT parasitics missing, once with a cluster
 # stream that left the engines empty and once with a record of other GDS files.
 handoff: LAYOUT_THREADS = $(HANDOFF_THREADS)
-handoff: handoff-layouts $(ser_cluster_BLOCK_VIEWS) $(HANDOFF_EXTRACTED_ser_engine) $(HANDOFF_EXTRACTED_ser_cluster)
+handoff: handoff-layouts $(ser_cluster_BLOCK_VIEWS) $(HANDOFF_EXTRACTED_ser_engine) $(HANDOFF_EXTRACTED_ser_cluster) \
+    $(HANDOFF_RESOLVED_ser_engine) $(HANDOFF_RESOLVED_ser_cluster)
 	@python3 scripts/handoff.py --out $(HANDOFF) $(HANDOFF_OPTIONS) $(HANDOFF_VIEWS)
 	@status=0; rm -rf $(HANDOFF_CHECKS) && mkdir -p $(HANDOFF_CHECKS); \
 	python3 scripts/handoff.py --out $(HANDOFF_CHECKS)/missing_spef $(HANDOFF_OPTIONS) \
@@ -110,30 +138,42 @@ handoff: handoff-layouts $(ser_cluster_BLOCK_VIEWS) $(HANDOFF_EXTRACTED_ser_engi
 # the manifest, ports of each LEF, netlist and engine Liberty, the Liberty
 # views' corners, each GDS against the kit's cell layouts and the engine's GDS,
 # and the cluster timed through the engine's Liberty view in each mode at SS,
-# TT and FF. Then once with an engine LEF of another size, once with the slow
+# TT and FF, once with the project's constraints and once with those written
+# out for the mode and corner, which must give the same slack to 0.1 ps. Then once with an engine LEF of another size, once with the slow
 # Liberty view handed off as the fast one, and once with half of the cluster's
 # SPEF, each of which must fail.
 HANDOFF_READBACK := $(BUILD)/checks/handoff_readback
 HANDOFF_KIT_GDS := $(foreach vt,L R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 HANDOFF_TIMING_SESSIONS := func/SS func/TT func/FF shift/SS shift/FF
-handoff_timing = HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$(HANDOFF_READBACK)/$(3) \
-  openroad -threads 1 -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_READBACK)/$(3).log 2>&1
+handoff_timing = HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC_KIND=$(4) \
+  HANDOFF_OUT=$(HANDOFF_READBACK)/$(3) openroad -threads 1 -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_READBACK)/$(3).log 2>&1
 
 .PHONY: handoff-readback
 handoff-readback: handoff
 	@rm -rf $(HANDOFF_READBACK) && mkdir -p $(HANDOFF_READBACK)/cases
-	@status=0; start=$$(date +%s); pids=""; \
-	for session in $(HANDOFF_TIMING_SESSIONS); do \
-	  mode=$${session%/*}; corner=$${session#*/}; \
-	  $(call handoff_timing,$$mode,$$corner,$${mode}_$${corner}) & pids="$$pids $$!"; \
-	done; \
+	@status=0; start=$$(date +%s); \
 	python3 scripts/handoff_readback.py $(HANDOFF) --kit-gds $(HANDOFF_KIT_GDS) > $(HANDOFF_READBACK)/views.log 2>&1 \
 	  || status=1; \
 	cat $(HANDOFF_READBACK)/views.log; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	for kind in source resolved; do \
+	  pids=""; \
+	  for session in $(HANDOFF_TIMING_SESSIONS); do \
+	    mode=$${session%/*}; corner=$${session#*/}; \
+	    $(call handoff_timing,$$mode,$$corner,$${mode}_$${corner}_$$kind,$$kind) & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
 	for session in $(HANDOFF_TIMING_SESSIONS); do \
-	  log=$(HANDOFF_READBACK)/$${session%/*}_$${session#*/}.log; \
-	  grep -E '^handoff_timing: (.* at (SS|TT|FF):|PASS|FAIL)' $$log || { echo "handoff_timing: FAIL no verdict in $$log"; status=1; }; \
+	  for kind in source resolved; do \
+	    log=$(HANDOFF_READBACK)/$${session%/*}_$${session#*/}_$$kind.log; \
+	    grep -E '^handoff_timing: (.* at (SS|TT|FF), .*:|PASS|FAIL)' $$log || { echo "handoff_timing: FAIL no verdict in $$log"; status=1; }; \
+	  done; \
+	  figures() { grep -E '^handoff_timing: .* constraints: ' $$1 | sed 's/.* constraints: //'; }; \
+	  source_figures=$$(figures $(HANDOFF_READBACK)/$${session%/*}_$${session#*/}_source.log); \
+	  resolved_figures=$$(figures $(HANDOFF_READBACK)/$${session%/*}_$${session#*/}_resolved.log); \
+	  if [ -z "$$source_figures" ] || [ "$$source_figures" != "$$resolved_figures" ]; then \
+	    echo "handoff_timing: FAIL $$session: the resolved constraints give '$$resolved_figures', the project's '$$source_figures'"; status=1; \
+	  fi; \
 	done; \
 	echo "read-back took $$(( $$(date +%s) - start )) s"; \
 	cases=$(HANDOFF_READBACK)/cases; \
@@ -151,7 +191,7 @@ handoff-readback: handoff
 	spef=$(HANDOFF)/ser_cluster/ser_cluster.SS.spef; \
 	half=$$(grep -n '^\*D_NET' $$spef | awk -F: '{ line[NR] = $$1 } END { print line[int(NR / 2)] - 1 }'); \
 	head -n $$half $$spef > $$cases/ser_cluster.half.spef; \
-	HANDOFF_CLUSTER_SPEF=$$cases/ser_cluster.half.spef $(call handoff_timing,func,SS,cases/half_spef); \
+	HANDOFF_CLUSTER_SPEF=$$cases/ser_cluster.half.spef $(call handoff_timing,func,SS,cases/half_spef,source); \
 	if [ $$? -eq 1 ] && grep -q "drivers lack parasitics" $(HANDOFF_READBACK)/cases/half_spef.log; then \
 	  echo "half of the cluster's SPEF rejected:"; grep FAIL $(HANDOFF_READBACK)/cases/half_spef.log; \
 	else echo "the read-back did not reject half of the cluster's SPEF, see $(HANDOFF_READBACK)/cases/half_spef.log"; status=1; fi; \

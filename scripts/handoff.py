@@ -227,6 +227,10 @@ def main():
     ]
     if other:
         notes.append(f"The constraints also source {', '.join(other)}, which is not handed off.")
+    resolved = sorted({destination.split("/")[0] for destination in destinations if "/constraints/resolved/" in destination})
+    if resolved:
+        notes.append(f"The constraints/resolved/ folder of {' and '.join(resolved)} holds the constraints of each mode and"
+                     " corner written out from the final layout with every command resolved; they source nothing.")
     notes += ["", "Flat timing verdicts:"]
     notes += [f"  {name}: {verdict}" for name, verdict in verdicts]
     with open(os.path.join(arguments.out, "README"), "w") as readme:

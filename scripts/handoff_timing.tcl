@@ -7,7 +7,9 @@
 # engine that does not link to its view, nets without parasitics, a missing
 # clock, and a negative setup or hold slack.
 # Environment: HANDOFF_DIR, HANDOFF_CORNER (SS TT FF), HANDOFF_MODE (func
-# shift), HANDOFF_OUT; HANDOFF_CLUSTER_SPEF puts another file in place of the
+# shift), HANDOFF_OUT; HANDOFF_SDC_KIND is "source" for the constraints as the
+# project keeps them (the default) or "resolved" for those written out for
+# the mode and corner; HANDOFF_CLUSTER_SPEF puts another file in place of the
 # cluster's SPEF, for the bad-input case.
 
 set check handoff_timing
@@ -40,6 +42,10 @@ if {![dict exists {SS slow TT typical FF fast} $corner]} {
 }
 if {$mode ni {func shift}} {
   fail "no such mode $mode"
+}
+set kind [expr {[info exists ::env(HANDOFF_SDC_KIND)] && $::env(HANDOFF_SDC_KIND) ne "" ? $::env(HANDOFF_SDC_KIND) : "source"}]
+if {$kind ni {source resolved}} {
+  fail "no such kind of constraints $kind"
 }
 set liberty_view [dict get {SS slow TT typical FF fast} $corner]
 set spef [view [expr {[info exists ::env(HANDOFF_CLUSTER_SPEF)] && $::env(HANDOFF_CLUSTER_SPEF) ne ""
@@ -111,7 +117,8 @@ puts "$check: $unannotated drivers without parasitics, $partial partly annotated
 
 # Constraints of the mode, then propagated clocks on the routed tree
 set ::clock_tree_built 1
-set sdc [view $handoff/ser_cluster/constraints/ser_cluster.$mode.sdc]
+set sdc [view [expr {$kind eq "source" ? "$handoff/ser_cluster/constraints/ser_cluster.$mode.sdc"
+  : "$handoff/ser_cluster/constraints/resolved/ser_cluster.$mode.$corner.sdc"}]]
 if {[catch {read_sdc $sdc} message]} {
   fail "$sdc does not read: $message"
 }
@@ -136,7 +143,7 @@ foreach {name side} {setup max hold min} {
     lappend misses $name
   }
 }
-puts "$check: $mode at $corner: [join $summary {, }]"
+puts "$check: $mode at $corner, $kind constraints: [join $summary {, }]"
 # More than a handful of unannotated nets would make the figures estimates.
 if {$unannotated + $partial > 10} {
   fail "[expr {$unannotated + $partial}] drivers lack parasitics, more than 10"
@@ -144,4 +151,4 @@ if {$unannotated + $partial > 10} {
 if {[llength $misses]} {
   fail "negative [join $misses { and }] slack in $mode at $corner"
 }
-puts "$check: PASS $mode at $corner"
+puts "$check: PASS $mode at $corner, $kind constraints"
