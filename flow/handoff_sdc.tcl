@@ -22,5 +22,21 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 file mkdir [file dirname $out]
 write_sdc -no_timestamp $out.new
-file rename -force $out.new $out
+
+# Clock periods come back from the timer's own units a hair short (940.9999
+# for 941), so they are rounded to the femtosecond that the SDC was written in.
+set channel [open $out.new]
+set lines [split [read $channel] \n]
+close $channel
+set rounded {}
+foreach line $lines {
+  if {[regexp {^(create_clock .*-period )([0-9.]+)( .*)$} $line -> head period tail]} {
+    set line "$head[format %.4f [expr {round($period * 1000.0) / 1000.0}]]$tail"
+  }
+  lappend rounded $line
+}
+set channel [open $out w]
+puts -nonewline $channel [join $rounded \n]
+close $channel
+file delete $out.new
 puts "constraints of $level in $mode at $corner written to $out"
