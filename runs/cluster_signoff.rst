@@ -250,3 +250,69 @@ pending list gives a failing check; the fix (commit e2cc735) was cherry-picked i
 checkout before the check ran, and it then took all 1,198 markers to SRAM rails.
 
 The cluster's sign-off took 100 minutes at ``-j 6``, most of it DRC (6,024 s).
+
+Fifth run, release bars
+-----------------------
+
+``SIGNOFF_RELEASE=1 make signoff`` on a clean checkout of commit 57b0920 rebuilt both levels and ran
+this sign-off under the release bars (``--release``, ``-j 6``), after the engine's ninth run
+(``SIGNOFF PASS``, 29 checks) on the same engine GDS. The cluster's DEF is the fourth run's
+(sha256 d2e70ef3...). Its GDS is new (2c5263c9...): the stream now keeps one copy of each kit cell
+that the engine's GDS also holds, where 173 cells had held every shape twice (record *Hand-off
+views*). Under the release bars a pending row no longer makes a failure open:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1977 s
+           fail drop/VDD: 2.9681 % (at most 2), 20.8 mV at u_engine_ne (290.52, 167.401) [open: tool: ...]
+           fail drop/VSS: 2.2274 % (at most 2), 15.6 mV at u_engine_nw (69.174, 166.761) [open: tool: ...]
+   PASS  sdc          21 of 21 items passed, 3891 s
+   PASS  mutants      2 of 2 items passed, 4762 s
+   FAIL  drc          3 of 4 items passed, 5481 s
+           fail rule/M4.W.3: 1198 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL ser_cluster (not signed off): 28 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, faults
+
+The two failures are the ``tool:`` rows, with the fourth run's figures: 2.97% (VDD) and 2.23%
+(VSS) at the engines' centre nodes, and the same 1,198 M4.W.3 markers, which ``make
+nested-sram-markers`` again took to SRAM rails. Every other figure equals the fourth run's: setup
++57.6 ps at SS, hold +4.0 ps at FF in both modes, power 294.1 mW, coverage 100% and 100%,
+mutants 86.7% and 95%, clock skew 14.8 ps, port skew 7.7 ps; ``record`` passed all 19 of its
+items against ``runs/signoff.csv``. The run took 85 minutes, most of it DRC. Its console log was
+not kept; the lines above were copied from it while the run's build stood.
+
+Sixth run, release 1.0
+----------------------
+
+``SIGNOFF_RELEASE=1 make signoff`` on a clean checkout of commit 8302839, on another machine with
+an empty build folder, ran this sign-off again under the release bars (``--release``, ``-j 6``)
+with sign-off version 1.6d, after the engine's tenth run (``SIGNOFF PASS``, 29 checks) on the
+same engine GDS. The cluster's DEF (d2e70ef3...) and GDS (2c5263c9...) are the fifth run's. Both
+``tool:`` rows were tried again under this version of the sign-off, and both fail as before:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 669 s
+   PASS  lvs          7 of 7 items passed, 1029 s
+   PASS  power        4 of 4 items passed, 1626 s
+   FAIL  ir           0 of 2 items passed, 2132 s
+           fail drop/VDD: 2.9681 % (at most 2), 20.8 mV at u_engine_ne (290.52, 167.401) [open: tool: ...]
+           fail drop/VSS: 2.2274 % (at most 2), 15.6 mV at u_engine_nw (69.174, 166.761) [open: tool: ...]
+   PASS  sdc          21 of 21 items passed, 3362 s
+   PASS  mutants      2 of 2 items passed, 4298 s
+   FAIL  drc          3 of 4 items passed, 4697 s
+           fail rule/M4.W.3: 1198 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (2.13, 107.38) in ser_cluster, ... [open: tool: ...]
+           note: the deck ran on 166 of the die's 828 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL ser_cluster (not signed off): 28 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures are the fourth and fifth runs': setup +57.6 ps at SS (``egr_ready[1]`` to an order
+record count), output setup +116.8 ps at SS, hold +23.1 ps at SS, +10.4 ps at TT and +4.0 ps at FF
+in both modes, power 294.1 mW (267.2 mW in the four engines), 55,173 placed cells, coverage 100%
+and 100%, mutants 86.7% and 95%, clock skew 14.8 ps, port skew 7.7 ps. ``make
+nested-sram-markers`` took all 1,198 markers to SRAM rails again. The run took 78 minutes (4,697
+s), most of it DRC and the mutants. The record *Release 1.0* gives the run as a whole.

@@ -1,7 +1,8 @@
 Engine sign-off
 ===============
 
-The engine passes its whole sign-off. The eighth run is the engine's part of ``make signoff`` on a
+The engine passes its whole sign-off, also under the release bars (ninth and tenth runs, below;
+the tenth is the one that release 1.0 rests on). The eighth run is the engine's part of ``make signoff`` on a
 clean checkout of commit dcdcc65, under budget revision 2 and with the outline held at its RTL-freeze
 width, and ends in ``SIGNOFF PASS ser_engine: 28 passed`` (``--record``, 15 figures written to
 ``runs/signoff.csv``). Before revision 2, the fifth run on commit ab4fb6a had passed too.
@@ -264,9 +265,9 @@ then merged:
    * - Figure
      - Fifth run (ab4fb6a, revision 1)
      - Eighth run (dcdcc65, revision 2)
-   * - Setup at SS, hold at FF
+   * - Setup at SS, worst hold (all corners)
      - +27.5 ps, +8.1 ps
-     - +47.0 ps, +7.5 ps
+     - +47.0 ps, +7.5 ps (at SS; +7.8 ps at FF)
    * - Static drop
      - 0.71% (4.96 mV)
      - 0.72% (5.07 mV)
@@ -304,6 +305,50 @@ open:
 
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS ser_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Ninth run, release bars
+-----------------------
+
+``SIGNOFF_RELEASE=1 make signoff`` on a clean checkout of commit 57b0920 built the engine again and
+judged it under the release bars (``--release``, ``-j 6``), on a GDS with the same sha256
+(8c7f065e...) as the eighth run's. It took 30 minutes and gave the eighth run's figures:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 325 s
+   PASS  drc          3 of 3 items passed, 1719 s
+   PASS  ir           2 of 2 items passed, 1727 s
+   PASS  mutants      2 of 2 items passed, 1812 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ser_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +47.0 ps at SS, hold +7.5 ps at SS and +7.8 ps at FF, static drop 0.72% (5.07 mV), power
+66.81 mW, die 13,120 um2, 30,786 placed cells, no DRC marker beyond stock, mutants 93.3% and 100%.
+This run's console log was not kept.
+
+Tenth run, release 1.0
+----------------------
+
+``SIGNOFF_RELEASE=1 make signoff`` on a clean checkout of commit 8302839, on another machine with
+an empty build folder, built the engine again and judged it under the release bars (``--release``,
+``-j 6``) with sign-off version 1.6d. The engine GDS has the same sha256 (8c7f065e...) as the
+eighth and ninth runs'. It took 23 minutes (1,366 s):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 390 s
+   PASS  ir           2 of 2 items passed, 988 s
+   PASS  drc          3 of 3 items passed, 1273 s
+   PASS  mutants      2 of 2 items passed, 1347 s
+   PASS  sdc          20 of 20 items passed, 1366 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ser_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are the eighth run's: setup +47.0 ps at SS, hold +7.5 ps at SS and +7.8 ps at FF,
+static drop 0.72% (5.07 mV), power 66.81 mW (46.82 mW in the SRAMs), die 13,120 um2, 30,786
+placed cells, 0 router violations, no DRC marker beyond stock (19,018 stock markers in the 36
+windows drawn), mutants 93.3% and 100%, clock skew 20.5 ps, port skew 10.6 ps. The record
+*Release 1.0* gives the run as a whole.
 
 Not run
 -------

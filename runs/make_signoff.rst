@@ -43,3 +43,35 @@ its bad inputs. The two open items are the ``tool:`` rows of ``signoff/pending``
 The engine's figures and the cluster's were written to ``runs/signoff.csv``. A release run of the
 engine (``--release``) on the same GDS passed with 29 checks (*Engine sign-off*). The cluster's
 release run was not made.
+
+The release run of commit 8302839
+---------------------------------
+
+``SIGNOFF_RELEASE=1 make signoff`` ran on a clean checkout of commit 8302839 with an empty build
+folder, on another machine, from 11:09:40 to 13:45:42 on 2026-12-21 (2:36:02, 11.4 GB at most,
+exit 0 from make). It built both levels to GDS in 11 minutes, judged the engine (tenth run) and
+the cluster (sixth run) under the release bars with sign-off version 1.6d, and ran every own check.
+No file of the checkout changed during the run. Its summary:
+
+.. code-block:: text
+
+   === signoff: summary
+   info  engine GDS 8c7f065e7e36652482666e2cbbad28605f17ae1e51bbae7ca2fb089a3ef769c7
+   ok    ser_engine: SIGNOFF PASS ser_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  ser_cluster: SIGNOFF FAIL ser_cluster (not signed off): 28 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, faults (exit 1), under the release bars
+   ok    flat_timing
+   ok    clock_targets
+   ok    cluster_ir
+   ok    cluster_drc_markers
+   ok    floorplan
+   ok    scan_shift
+   ok    four_state
+   signoff: FAIL under the release bars, which admit no open item; the design is not released
+
+The engine's GDS, the cluster's DEF and every own check's figures equal those of the run of
+dcdcc65 above: flat timing gave run J's tables, the clock targets 492.1 ps of insertion at SS with
+39.1 ps of skew (20.7 ps at FF), and ``make cluster-ir`` 1.81% (VDD) and 1.97% (VSS) at the
+spine with the current at the landings. Every own check rejected its bad inputs again. The two
+failures are the ``tool:`` rows of ``signoff/pending``; the record *Release 1.0* gives the run as
+a whole. The same command on commit 57b0920, from 07:49 to 10:48 on the same day on the earlier
+machine, had ended with the same verdicts; its console log was not kept.

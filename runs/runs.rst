@@ -288,6 +288,46 @@ reaches the clock tree and routing. The record of each run is named in the last 
      - 1,198 (tool)
      - 60,503
      - ``cluster_signoff.rst``
+   * - engine, ninth sign-off, release bars, in ``make signoff`` (57b0920)
+     - engine
+     - sign-off
+     - +47.0
+     - 0
+     - +7.5
+     -
+     - 0
+     - 7,164
+     - ``engine_signoff.rst``
+   * - cluster, fifth sign-off, release bars, in ``make signoff`` (57b0920)
+     - cluster
+     - sign-off
+     - +57.6
+     - 0
+     - +4.0
+     - 0
+     - 1,198 (tool)
+     - 60,503
+     - ``cluster_signoff.rst``
+   * - engine, tenth sign-off, release bars, in ``make signoff`` (8302839, release 1.0)
+     - engine
+     - sign-off
+     - +47.0
+     - 0
+     - +7.5
+     -
+     - 0
+     - 7,164
+     - ``engine_signoff.rst``, ``release_1_0.rst``
+   * - cluster, sixth sign-off, release bars, in ``make signoff`` (8302839, release 1.0)
+     - cluster
+     - sign-off
+     - +57.6
+     - 0
+     - +4.0
+     - 0
+     - 1,198 (tool)
+     - 60,503
+     - ``cluster_signoff.rst``, ``release_1_0.rst``
    * - cluster IR stand-in on the final layouts
      - cluster
      - IR
