@@ -13,17 +13,20 @@ constraints that they time stop it too, so ``make flat-timing`` must run first.
 Run
 ---
 
-The views below were written by ``make handoff`` at commit 4e5450f, whose manifest names it
-with no uncommitted changes. The finished layouts in the build folder are those of commit
-dcdcc65: the engine under budget revision 2 with its outline held at 137.268 um, and the cluster
-with M9 straps 2.4 um wide and a delay cell as the port buffer of ``hresetn``. The commits after
-dcdcc65 change documents only, so the layout scripts, settings and constraints handed off are
-those that made the layouts. The flat timing reports are those of run J (Flat timing and clock
-targets), which ``make flat-timing`` wrote on the same layouts. ``make handoff`` found the
-engine's Liberty and LEF up to date, as the layout build had written them from revision 2, and
-wrote the SPEF files of both levels and the cluster's LEF again. It ended with exit 0::
+The views of release 1.0 were written by ``make handoff-readback``, which runs ``make handoff``
+first, at commit 8302839 with no uncommitted changes, on the build that ``SIGNOFF_RELEASE=1 make
+signoff`` had just made from an empty build folder on a clean checkout of the same commit (record
+*Release 1.0*). It ran from 13:47 to 13:56 on 2026-12-21 (8 min 47 s) and ended with exit 0::
 
-   handoff: PASS 49 files listed in build/handoff/MANIFEST
+   handoff: PASS 61 files listed in build/handoff/MANIFEST
+   handoff_readback: ok    MANIFEST of 83028396093e: 61 files, every sha256 and size as listed
+   handoff_readback: PASS
+
+The flat timing reports are those that ``make flat-timing`` wrote in that ``make signoff`` run,
+whose tables equal run J's (record *Flat timing and clock targets*). The layouts are those of
+commit dcdcc65 in every file but the cluster's GDS (below). The views before them were written at
+commit 4e5450f from the layouts of dcdcc65 (49 files); the files that both manifests hold have the
+same checksums, but for the cluster's GDS and ``README``.
 
 Run J gives these worst slacks over the whole flat design:
 
@@ -62,6 +65,9 @@ Run J gives these worst slacks over the whole flat design:
      - 4 at most
    * - ``make handoff``, engine views up to date
      - about 33 s
+     - 4
+   * - ``make handoff-readback`` with ``make handoff`` and the bad inputs of both, release 1.0
+     - 8 min 47 s (the read-back 236 s)
      - 4
 
 Each engine session of run J took 58 to 70 s by its own log, and the four cluster sessions ran
@@ -123,8 +129,8 @@ same file (see below).
      - 1,960
      - 5dd55f64685c
    * - ``ser_cluster/ser_cluster.gds``
-     - 171,758,638
-     - afa74486ce3c
+     - 170,471,592
+     - 2c5263c9276e
    * - ``ser_cluster/ser_cluster.lef``
      - 429,164
      - 753275bd489a
@@ -140,12 +146,54 @@ same file (see below).
    * - ``ser_cluster/constraints/ser_cluster.shift.sdc``
      - 2,846
      - 4a7e29b139d3
+   * - ``ser_engine/constraints/resolved/ser_engine.func.SS.sdc``
+     - 287,563
+     - b9016a3a6f81
+   * - ``ser_engine/constraints/resolved/ser_engine.func.TT.sdc``
+     - 290,227
+     - b67238a102ad
+   * - ``ser_engine/constraints/resolved/ser_engine.func.FF.sdc``
+     - 286,231
+     - 79b5e23f112f
+   * - ``ser_engine/constraints/resolved/ser_engine.shift.SS.sdc``
+     - 283,881
+     - 632b00750c7d
+   * - ``ser_engine/constraints/resolved/ser_engine.shift.TT.sdc``
+     - 299,865
+     - 53e6ec1b1702
+   * - ``ser_engine/constraints/resolved/ser_engine.shift.FF.sdc``
+     - 285,213
+     - e46a50c6766d
+   * - ``ser_cluster/constraints/resolved/ser_cluster.func.SS.sdc``
+     - 1,314,172
+     - da47d3437260
+   * - ``ser_cluster/constraints/resolved/ser_cluster.func.TT.sdc``
+     - 1,202,788
+     - 93d4b578cafa
+   * - ``ser_cluster/constraints/resolved/ser_cluster.func.FF.sdc``
+     - 1,309,061
+     - c62d991d657b
+   * - ``ser_cluster/constraints/resolved/ser_cluster.shift.SS.sdc``
+     - 1,234,999
+     - e97c2393ed06
+   * - ``ser_cluster/constraints/resolved/ser_cluster.shift.TT.sdc``
+     - 1,223,021
+     - 060be59482eb
+   * - ``ser_cluster/constraints/resolved/ser_cluster.shift.FF.sdc``
+     - 1,233,835
+     - 842dcc26b7ae
 
 ``flat/`` holds, for each of ``func_SS``, ``func_FF``, ``shift_SS`` and ``shift_FF``, the
 session's ``flat_timing.txt`` and ``budget.tsv`` and one ``boundary_INSTANCE.txt`` for each
-engine instance (24 files of 2 to 10 kB). They are copies of run J's reports. ``README`` holds the
-notes below and the verdict line of every flat timing session. The manifest lists 49 files in
-all, 620,578,705 bytes (592 MiB).
+engine instance (24 files of 2 to 10 kB). They are copies of the reports of the release run's
+flat timing, which equal run J's. ``README`` holds the notes below and the verdict line of every
+flat timing session. The manifest lists 61 files in all, 628,542,708 bytes (599 MiB).
+
+The cluster's GDS is 1,287,046 bytes smaller than the one handed off at 4e5450f: its stream had
+written 173 kit cells that the engine's GDS also holds with every shape twice, and now keeps one
+copy of each (``flow/gds_merge.py``). The read-back below found this: on that earlier GDS
+(afa74486...), on the earlier machine, it failed with 173 cells that differ from the kit's layout
+(that log was not kept).
 
 The engine's LEF has the same checksum as the one handed off from run H's layouts, so its
 outline (137.268 um by 95.58 um) and pins are unchanged. The cluster's LEF has the same size as
@@ -156,7 +204,7 @@ The cluster's GDS and the engine GDS that it merged match their record
 ``build/ser_engine/final/ser_engine.gds`` among the files read. Both GDS files are written
 without time stamps, since the stream writes each one again with the dates at zero. Every library
 and structure header in the handed-off GDS files carries a zero date (182 in the engine, 202 in
-the cluster).
+the cluster, counted on the views of 4e5450f).
 
 Parasitics of each corner
 -------------------------
@@ -284,6 +332,75 @@ of ``u_order``. In ``shift`` every worst hold path leaves the engine for the eve
    u_engine_sw: setup slack    493.0 ps from u_core_reset_sync.settled$_DFF_PN0_/QN to u_engine_sw/u_drain.out_data_q[64]$_DFFE_PP_/D
    u_engine_sw: hold  slack     25.8 ps from u_engine_sw/u_drain.out_control_q[0]$_SDFFE_PP0P_/QN to u_order.g_receive[1].u_skid.g_entry[0].value[256]$_DFF_P_/D
 
+Read-back
+---------
+
+``make handoff-readback`` reads the views from ``build/handoff/`` alone (``scripts/handoff_readback.py``
+with KLayout's Python module, and ``scripts/handoff_timing.tcl`` in OpenROAD). In the run of
+release 1.0 every line passed:
+
+.. code-block:: text
+
+   handoff_readback: ok    MANIFEST of 83028396093e: 61 files, every sha256 and size as listed
+   handoff_readback: ok    ser_engine: LEF 137.268 x 95.58 um, VDD and VSS, and 667 signal pins, the same as the netlist's ports
+   handoff_readback: ok    ser_engine Liberty: 667 pins at each corner, the same as the netlist's
+   handoff_readback: info  clock-to-output over 273 output pins, median of the smallest entry: slow 400.3 ps, typical 275.1 ps, fast 202.8 ps; fast over slow 0.49 to 0.54
+   handoff_readback: ok    ser_engine Liberty: every clock-to-output arc fast < typical < slow
+   handoff_readback: ok    ser_cluster: LEF 359.694 x 224.1 um, VDD and VSS, and 2754 signal pins, the same as the netlist's ports
+   handoff_readback: ok    ser_engine.gds: one top cell, die 137.268 x 95.58 um as the LEF gives
+   handoff_readback: ok    ser_engine.gds: each of its 180 cells below the top is the kit's own layout, shape for shape, or a via of the routed DEF with no shape twice
+   handoff_readback: ok    ser_cluster.gds: one top cell, die 359.694 x 224.1 um as the LEF gives
+   handoff_readback: ok    ser_cluster.gds: each of its 199 cells below the top is the kit's own layout, shape for shape, or a via of the routed DEF with no shape twice
+   handoff_readback: ok    ser_cluster.gds: the engine placed 4 times, mirrored on the east at x = 359.154 um
+   handoff_readback: ok    ser_cluster.gds: its engine cell has the engine GDS's 11796497 shapes on 33 layers
+   handoff_readback: PASS
+
+Each engine Liberty view was written in a layout session of its own corner, and the fast view's
+clock-to-output is about half the slow one's, so the fast view does not carry the slow corner's
+delays. The timing part links the cluster's netlist with the engine's Liberty view of each corner,
+reads the cluster's SPEF and times both modes, once with the project's constraints and once with
+the resolved ones; each pair agrees to 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Session
+     - Setup (ps)
+     - Hold (ps)
+     - Constraints
+   * - ``func`` at SS
+     - +53.7
+     - +22.5
+     - both sets
+   * - ``func`` at TT
+     - +200.5
+     - +11.3
+     - both sets
+   * - ``func`` at FF
+     - +277.2
+     - +5.3
+     - both sets
+   * - ``shift`` at SS
+     - +999.2
+     - +27.0
+     - both sets
+   * - ``shift`` at FF
+     - +1,499.8
+     - +6.6
+     - both sets
+
+These slacks count no path inside an engine, as the sign-off's cluster slack does not; flat timing
+does (run J: hold +3.6 ps at FF in ``func``). The sign-off's own reading of the cluster gives
++57.6 ps of setup at SS and +4.0 ps of hold at FF; the read-back differs from it by a few ps,
+since it reads the handed-off SPEF and SDC in OpenROAD, not the sign-off's own extraction. The
+read-back rejected its three bad inputs: an engine LEF of another size, the slow Liberty view
+handed off as the fast one, and half of the cluster's SPEF::
+
+   handoff_readback: FAIL build/handoff/ser_engine/ser_engine.gds: die boundary (0,0;137.268,95.58) is not the LEF's 0 0 140.0 95.58
+   handoff_readback: FAIL the engine's fast view is not a fast-corner view: fast over slow up to 1.00 (limit 0.8), 273 pins out of slow-typical-fast order
+   handoff_timing: FAIL 28952 drivers lack parasitics, more than 10
+
 Which run reads which view
 --------------------------
 
@@ -298,28 +415,35 @@ Which run reads which view
        levels (``signoff/ser_engine.toml`` and ``signoff/ser_cluster.toml``)
    * - Engine LEF
      - Every stage of the cluster's layout flow, the cluster's stream, the cluster's sign-off,
-       ``make cluster-ir`` and the cluster's pictures
+       ``make cluster-ir``, the cluster's pictures and ``make handoff-readback`` (size and pins)
    * - Engine Liberty, slow and fast
      - The cluster's synthesis (slow), every stage of the cluster's layout flow (SS and FF) and
        the cluster's sign-off
    * - Engine Liberty, typical
-     - The cluster's sign-off and ``make cluster-ir``. The cluster's layout flow times at SS and
-       FF only.
+     - The cluster's sign-off, ``make cluster-ir`` and ``make handoff-readback``. The cluster's
+       layout flow times at SS and FF only.
    * - Engine and cluster netlists
-     - Flat timing and the clock targets. The sign-off reads the synthesized netlists.
-   * - Engine and cluster SPEF, each corner
-     - No run. Flat timing and the clock targets read the flow's ``final/*.spef``, which holds the
-       same extraction.
+     - Flat timing, the clock targets and ``make handoff-readback`` (ports of both; the cluster's
+       linked for timing). The sign-off reads the synthesized netlists.
+   * - Cluster SPEF, each corner
+     - ``make handoff-readback``, which times the cluster with it. Flat timing and the clock
+       targets read the flow's ``final/*.spef``, which holds the same extraction.
+   * - Engine SPEF, each corner
+     - No run but the manifest's checksums. Flat timing and the clock targets read the flow's
+       ``final/*.spef``, which holds the same extraction.
    * - Cluster GDS
-     - The cluster's sign-off
+     - The cluster's sign-off and ``make handoff-readback``
    * - Cluster LEF
-     - No run
+     - ``make handoff-readback`` (size and pins against the netlist)
    * - Engine constraints, revision 2
      - The engine's layout flow and abstract, its sign-off, and flat timing of the engine alone
    * - Engine constraints, revision 1
      - No run. The layouts handed off were made under revision 2.
    * - Cluster constraints
-     - The cluster's layout flow (``func``), its sign-off and flat timing (both modes)
+     - The cluster's layout flow (``func``), its sign-off, flat timing (both modes) and
+       ``make handoff-readback``
+   * - Resolved constraints of both levels
+     - ``make handoff-readback`` reads the cluster's; the engine's are read by no run
 
 Bad inputs
 ----------
@@ -349,9 +473,12 @@ present build.
 What was not checked
 --------------------
 
-The constraints of both levels source ``/opt/signoff/sdc.tcl``, which is not handed off. Apart
-from the checksums and the GDS dates, no tool read the handed-off GDS, LEF or SPEF files back.
-The repeat in a fresh clone, which gave the same checksums at commit dd44fbf, was not made for
-this build. The times of ``make flat-timing`` were not printed in a kept log, so the table above
-gives them from the times at which the session logs were written. The exit status and time of
-``make handoff`` were read from its console output, which the build folder does not keep either.
+The project's constraints of both levels source ``/opt/signoff/sdc.tcl``, which is not handed
+off; the resolved constraints beside them source nothing, and only the cluster's were timed in the
+read-back. The read-back used OpenROAD, Python and KLayout on this machine, not the tools of a
+chip flow, and it does not time the engine alone from its views or read the engine's SPEF. The
+release run was made on a clean checkout and gave the earlier manifest's checksums for every file
+that both hold, but for the cluster's GDS and ``README``; no second build of commit 8302839 was
+compared with it. The times of ``make flat-timing`` in the table above come from the times at
+which the session logs were written, and the time of the release run's hand-off from its console
+log.
