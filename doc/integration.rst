@@ -8,8 +8,9 @@ port of the RPC offload chip, so the chip holds two of them. It is a hard block 
 spine, the core runs on ``clk`` at 1.0625 GHz (941 ps) and the AHB-Lite registers on ``hclk`` at
 500 MHz. The block takes its supplies only from micro-bumps over its M9 straps. The ports, the
 registers and the op format are given in *Balcony-SER interface* and *Balcony-SER specification*.
-Sizes and pin places below are those of the final layouts of commit dcdcc65, and every measured
-figure names the run that made it.
+Sizes and pin places below are those of the final layouts of commit dcdcc65, which release 1.0
+rebuilt from a clean checkout with the same engine GDS and cluster DEF, and every measured figure
+names the run that made it.
 
 
 Outline and pins
@@ -469,7 +470,8 @@ Engine abstract and placements
 
 One abstract serves all four engines. It is the engine's LEF (``CLASS BLOCK``,
 137.268 x 95.58 um), one Liberty view for each corner (slow, typical and fast) and the engine's
-GDS, which the stream merges into every instance of the cluster's GDS. The Liberty views give the
+GDS, which the stream merges into every instance of the cluster's GDS, with each kit cell that
+both GDS files hold kept once. The Liberty views give the
 engine's internal clock latency as the clock pin's clock tree path arcs. Every signal pin is on
 the engine's east edge on M4 and M6, the ingress port above ``clk`` (47.888 um above the origin)
 and the egress port, ``rst_n``, the events and the scan ports below it. The supply pins are the
@@ -577,7 +579,7 @@ in ``func`` with setup not checked, every port 4,000 ps in ``shift``, and ``scan
 ``scan_out`` and ``rst_n`` 4,700 ps in ``shift``.
 
 The engine's eighth sign-off run (``make signoff`` on commit dcdcc65) passes against revision 2,
-with +47.0 ps of setup at SS and +7.5 ps of hold at FF. Flat timing of run J, on the same
+with +47.0 ps of setup at SS and +7.5 ps of hold (at SS; +7.8 ps at FF). Flat timing of run J, on the same
 layouts, was judged against revision 2 and meets setup and hold in both modes. Every port group
 of every engine instance has more slack in the flat design than in the engine alone, and every
 engine clock pin lies inside the window of its corner.
@@ -611,12 +613,15 @@ layouts and the flat timing reports, and lists every file with its sha256 and th
 ``build/handoff/MANIFEST``. It routes no level again. It stops if a view is missing or empty, or
 if the flat timing reports are older than the netlists, parasitics or constraints that they time,
 so ``make flat-timing`` must run first. The cluster has no timing view of its own. To time it in
-your chip, link the cluster's netlist with the engine's netlist for each instance and read the
-engine's parasitics once for each instance, as ``make flat-timing`` does.
+your chip, either link the cluster's netlist with the engine's netlist for each instance and read
+the engine's parasitics once for each instance, as ``make flat-timing`` does, or time the cluster
+through the engine's Liberty view of the corner, as the cluster's sign-off and
+``make handoff-readback`` do.
 
-The views of the final design were written at commit 4e5450f from the layouts of commit dcdcc65
-and the reports of flat timing run J. The commits between them change documents only. The
-manifest lists 49 files (592 MiB), as the record *Hand-off views* gives them with their checksums.
+The views of release 1.0 were written from the layouts that ``SIGNOFF_RELEASE=1 make signoff``
+built on a clean checkout of commit 8302839 (record *Release 1.0*). The manifest names the commit
+at which ``make handoff`` ran and lists 61 files, as the record *Hand-off views* gives them with
+their checksums.
 
 .. list-table::
    :header-rows: 1
@@ -630,8 +635,11 @@ manifest lists 49 files (592 MiB), as the record *Hand-off views* gives them wit
    * - ``build/handoff/ser_cluster/``
      - GDS with the four engines merged, LEF, the final netlist, SPEF for each corner, and SDC
        for each mode (``func`` and ``shift``)
+   * - ``build/handoff/*/constraints/resolved/``
+     - Each level's SDC for each mode and corner (``LEVEL.MODE.CORNER.sdc``), written out from
+       the final layout with every command resolved; they source nothing
    * - ``build/handoff/flat/``
-     - Flat timing of run J in ``func`` and ``shift`` at SS and FF: each session's report, its
+     - Flat timing in ``func`` and ``shift`` at SS and FF: each session's report, its
        ``budget.tsv`` and a boundary report for each engine instance
    * - ``build/handoff/README``
      - Notes on the views and the verdict of every flat timing session
@@ -639,8 +647,24 @@ manifest lists 49 files (592 MiB), as the record *Hand-off views* gives them wit
      - The sha256 of every file and the commit they were built from
 
 Check that ``MANIFEST`` names the commit that you took. The three SPEF files of a level hold one
-extraction (section What is open). The SDC files of both levels read ``/opt/signoff/sdc.tcl``,
-the sign-off's own helper for the mean clock arrival, which is not handed off.
+extraction (section What is open). The SDC files beside ``resolved/`` are the project's own: they
+take every port budget against the mean clock arrival of the layout through
+``/opt/signoff/sdc.tcl``, the sign-off's helper, which is not handed off. If you lack it, read the
+files of ``resolved/`` instead. They hold the same budgets with the helper's choice written out: the
+reference pin of each port delay is a register clock pin of the cluster (or of the engine) whose
+clock arrival lies at the mean at that corner, so take the file of the corner that you time. With
+them the cluster's slack is the same as with the project's SDC, to 0.1 ps, in every session of
+``make handoff-readback`` (record *Hand-off views*).
+
+``make handoff-readback`` reads the views back from ``build/handoff/`` alone. It checks the
+manifest, that each level's LEF, netlist and (for the engine) every Liberty view have the same
+ports, that the fast Liberty view is a fast-corner view (every clock-to-output arc fast < typical
+< slow), that each GDS has one top cell whose die is the LEF's size and whose cells are the kit's
+own layouts shape for shape, that the cluster's GDS holds the engine's GDS four times with the
+two eastern copies mirrored, and it times the cluster through the engine's Liberty view with the
+cluster's SPEF and both sets of constraints, in both modes at SS, TT and FF. It rejects an engine
+LEF of another size, the slow Liberty view handed off as the fast one, and half of the cluster's
+SPEF.
 
 The layouts and checks that the views are taken from are built by these commands:
 
@@ -670,14 +694,18 @@ The layouts and checks that the views are taken from are built by these commands
        an engine
    * - ``make handoff``
      - The views above, with the manifest
+   * - ``make handoff-readback``
+     - Reads the views back as described above
 
 
 What is open
 ============
 
-The design is not signed off. ``make signoff`` on a clean checkout of commit dcdcc65 passes the
-engine's whole sign-off (eighth run) and ends the cluster's (fourth run) in ``SIGNOFF OPEN``: 27 checks pass, and ``ir`` and
-``drc`` stay open as items of the sign-off command itself.
+The design is not signed off. Release 1.0 rests on ``SIGNOFF_RELEASE=1 make signoff`` on a clean
+checkout of commit 8302839 (record *Release 1.0*): the engine passes its whole sign-off under the
+release bars (tenth run), and the cluster's (sixth run) passes 28 checks and fails ``ir`` and
+``drc``, which stay open as items of the sign-off command itself. Under the ordinary bars the same
+layouts end in ``SIGNOFF OPEN`` (``make signoff`` on commit dcdcc65).
 The items below are open, or rest on estimates, and the pending list of the sign-off
 (``signoff/pending``) carries a row for each sign-off item.
 
@@ -693,7 +721,7 @@ The items below are open, or rest on estimates, and the pending list of the sign
   nodes, and no more than 1.34% at any spine cell. ``make cluster-ir`` stands in with the current
   at the landings and passes (1.81% and 1.97%).
 * DRC finds markers of rule M4.W.3 (a vertical M4 width at an even multiple of the minimum):
-  1,198 in the 166 of 828 windows drawn in the cluster's fourth run, as in its first and third.
+  1,198 in the 166 of 828 windows drawn in the cluster's fourth to sixth runs, as in its first and third.
   Every one lies on the SRAM abstract's own 96 nm M4 supply rails inside the
   engines' GDS. The SRAM cells are empty there, so the sign-off judges the engine's via pads on the
   rails alone, and the item is listed as a ``tool:`` row. ``make nested-sram-markers`` stands in and
@@ -708,6 +736,7 @@ The items below are open, or rest on estimates, and the pending list of the sign
 * The insertion of ``hclk`` is not measured by the project's clock checks.
 * The flow extracts one SPEF for each level with the kit's one set of extraction rules, and flat
   timing reads it at both corners, so no parasitic corner has been timed.
-* No tool has read the handed-off GDS, LEF or SPEF files back.
+* The views were read back by ``make handoff-readback`` with OpenROAD, Python and KLayout on this
+  machine, not by the tools of your flow.
 * The surviving mutants of the draw are listed with their reasons in the record *Verification
   runs*.
