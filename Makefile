@@ -20,6 +20,15 @@ EQUIVALENCE_LIBS := $(foreach vt,LVT RVT,\
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 
+# The metal-only ECO applied to release 1.0's layouts (eco/), or none for
+# release 1.0 itself: the engine's results, the cluster's DEF and the
+# sign-off configurations that the checks and the hand-off read
+ECO ?= eco1
+ENGINE_RESULT = $(BUILD)/ser_engine/$(or $(ECO),final)
+ENGINE_RESULT_VIEWS = $(if $(ECO),$(ENGINE_RESULT)/views,$(VIEWS))
+CLUSTER_RESULT = $(BUILD)/ser_cluster/$(or $(ECO),final)
+SIGNOFF_SUFFIX = $(if $(ECO),_$(ECO))
+
 # Hardened blocks of each level, and their views
 ser_cluster_BLOCKS := ser_engine
 VIEWS := $(BUILD)/ser_engine/views
@@ -129,17 +138,21 @@ ENGINE_VTS := L R
 ENGINE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(ENGINE_VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeregfile_128x64.lef
 ENGINE_CELL_GDS := $(foreach vt,$(ENGINE_VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# Stream of one engine DEF: DEF, GDS
+define engine_stream
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(dir $(2))klayout.lyt --reference-dir $(dir $(2)) --lef-files $(ENGINE_LEFS)
+	@GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=ser_engine -rd in_def=$(1) \
+	  -rd in_files="$(ENGINE_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(dir $(2))klayout.lyt \
+	  -rd out_file=$(2:.gds=.stream.gds) -r $(FLOW_HOME)/util/def2stream.py > $(dir $(2))stream.log 2>&1 \
+	  || (tail -20 $(dir $(2))stream.log; exit 1)
+	@klayout -zz -rd stream=$(2:.gds=.stream.gds) -rd out=$(2) -r flow/gds_timestamps.py >> $(dir $(2))stream.log 2>&1 \
+	  || (tail -20 $(dir $(2))stream.log; exit 1)
+	@rm $(2:.gds=.stream.gds)
+endef
 $(ENGINE_FINAL)/ser_engine.gds: $(BUILD)/ser_engine/11_finish.odb flow/gds_timestamps.py
 	@echo "stream ser_engine"
-	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
-	  --output $(ENGINE_FINAL)/klayout.lyt --reference-dir $(ENGINE_FINAL) --lef-files $(ENGINE_LEFS)
-	@GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=ser_engine -rd in_def=$(ENGINE_FINAL)/ser_engine.def \
-	  -rd in_files="$(ENGINE_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ENGINE_FINAL)/klayout.lyt \
-	  -rd out_file=$(@:.gds=.stream.gds) -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_FINAL)/stream.log 2>&1 \
-	  || (tail -20 $(ENGINE_FINAL)/stream.log; exit 1)
-	@klayout -zz -rd stream=$(@:.gds=.stream.gds) -rd out=$@ -r flow/gds_timestamps.py >> $(ENGINE_FINAL)/stream.log 2>&1 \
-	  || (tail -20 $(ENGINE_FINAL)/stream.log; exit 1)
-	@rm $(@:.gds=.stream.gds)
+	$(call engine_stream,$(ENGINE_FINAL)/ser_engine.def,$@)
 
 # Abstract of the engine, one session per corner
 # The views come from the finished engine when a goal asks for it or it is
@@ -249,11 +262,12 @@ early: $(BUILD)/ser_engine/7_detail.odb $(BUILD)/ser_cluster/7_detail.odb
 	signoff run signoff/ser_engine.toml --early $(BUILD)/ser_engine/7_detail.def
 	signoff run signoff/ser_cluster.toml --early $(BUILD)/ser_cluster/7_detail.def
 
-# Sign-off of the whole design: both levels to GDS, the sign-off command at each
-# level, then the project's own checks (scripts/signoff.sh)
+# Sign-off of the whole design: both levels to GDS, the ECO on them, the
+# sign-off command at each level, then the project's own checks
+# (scripts/signoff.sh). ECO= signs off release 1.0 itself.
 .PHONY: signoff
 signoff:
-	scripts/signoff.sh
+	ECO=$(ECO) scripts/signoff.sh
 
 # Continuous integration: every check of scripts/ci.sh, with a count at the end
 ci:
@@ -275,3 +289,4 @@ include model/protocol.mk
 include flow/cluster.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/eco1.mk

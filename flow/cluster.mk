@@ -40,23 +40,27 @@ $(foreach stage,$(CLUSTER_STAGES),$(eval $(call cluster_stage_rules,$(stage))))
 # later, so it is named outright.
 CLUSTER_ENGINE_GDS := $(strip $(if $(filter final signoff,$(MAKECMDGOALS)),$(ENGINE_FINAL)/ser_engine.gds,\
   $(wildcard $(BUILD)/ser_engine/final/ser_engine.gds)))
-CLUSTER_EMPTY := fakeregfile_128x64$(if $(CLUSTER_ENGINE_GDS),,|ser_engine)
 CLUSTER_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(VIEWS)/ser_engine.lef
 CLUSTER_CELL_GDS := $(foreach vt,L R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# Stream of the cluster around one engine GDS: engine GDS (empty for the
+# abstracts), GDS, and the cluster's DEF (default: the finished one)
+define cluster_stream
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(dir $(2))klayout.lyt --reference-dir $(dir $(2)) --lef-files $(CLUSTER_LEFS)
+	@GDS_ALLOW_EMPTY='fakeregfile_128x64$(if $(1),,|ser_engine)' klayout -zz -rd design_name=ser_cluster \
+	  -rd in_def=$(or $(3),$(CLUSTER_FINAL)/ser_cluster.def) -rd in_files="$(CLUSTER_CELL_GDS) $(1)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(dir $(2))klayout.lyt -rd out_file=$(2:.gds=.stream.gds) -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(dir $(2))stream.log 2>&1 || (tail -20 $(dir $(2))stream.log; exit 1)
+	@klayout -zz -rd stream=$(2:.gds=.stream.gds) -rd out=$(2) \
+	  $(if $(1),-rd block=$(1) -r flow/gds_merge.py,-r flow/gds_timestamps.py) \
+	  >> $(dir $(2))stream.log 2>&1 || (tail -20 $(dir $(2))stream.log; exit 1)
+	@sha256sum $(1) $(2) > $(2).sha256
+	@rm $(2:.gds=.stream.gds)
+endef
 $(CLUSTER_FINAL)/ser_cluster.gds: $(CLUSTER_BUILD)/11_finish.odb $(CLUSTER_ENGINE_GDS) flow/gds_timestamps.py flow/gds_merge.py
 	@echo "stream ser_cluster$(if $(CLUSTER_ENGINE_GDS),, with the engines as abstracts)"
-	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
-	  --output $(CLUSTER_FINAL)/klayout.lyt --reference-dir $(CLUSTER_FINAL) --lef-files $(CLUSTER_LEFS)
-	@GDS_ALLOW_EMPTY='$(CLUSTER_EMPTY)' klayout -zz -rd design_name=ser_cluster -rd in_def=$(CLUSTER_FINAL)/ser_cluster.def \
-	  -rd in_files="$(CLUSTER_CELL_GDS) $(CLUSTER_ENGINE_GDS)" -rd seal_file= -rd layer_map= \
-	  -rd tech_file=$(CLUSTER_FINAL)/klayout.lyt -rd out_file=$(@:.gds=.stream.gds) -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(CLUSTER_FINAL)/stream.log 2>&1 || (tail -20 $(CLUSTER_FINAL)/stream.log; exit 1)
-	@klayout -zz -rd stream=$(@:.gds=.stream.gds) -rd out=$@ \
-	  $(if $(CLUSTER_ENGINE_GDS),-rd block=$(CLUSTER_ENGINE_GDS) -r flow/gds_merge.py,-r flow/gds_timestamps.py) \
-	  >> $(CLUSTER_FINAL)/stream.log 2>&1 || (tail -20 $(CLUSTER_FINAL)/stream.log; exit 1)
-	@sha256sum $(CLUSTER_ENGINE_GDS) $@ > $(CLUSTER_FINAL)/ser_cluster.gds.sha256
-	@rm $(@:.gds=.stream.gds)
+	$(call cluster_stream,$(CLUSTER_ENGINE_GDS),$@)
 
 # Picture of the routed cluster
 $(CLUSTER_BUILD)/11_finish.png: $(CLUSTER_BUILD)/11_finish.odb flow/picture.tcl

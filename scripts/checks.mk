@@ -9,7 +9,10 @@ FLAT_BUILD := $(BUILD)/checks/flat
 # it is routed, estimated from the placement where it is not.
 FLAT_ENGINE_STAGE ?= final
 FLAT_CLUSTER_STAGE ?= final
-flat_input = $(if $(filter final,$(2)),$(BUILD)/$(1)/final/$(1).$(3),$(FLAT_BUILD)/inputs/$(1).$(2).$(3))
+# The final engine is the ECO'd one where an ECO applies; the cluster's own
+# database is release 1.0's either way.
+flat_final = $(if $(filter ser_engine,$(1)),$(ENGINE_RESULT),$(BUILD)/$(1)/final)
+flat_input = $(if $(filter final,$(2)),$(call flat_final,$(1))/$(1).$(3),$(FLAT_BUILD)/inputs/$(1).$(2).$(3))
 FLAT_INPUTS := FLAT_ENGINE_NETLIST=$(call flat_input,ser_engine,$(FLAT_ENGINE_STAGE),v) \
   FLAT_ENGINE_SPEF=$(call flat_input,ser_engine,$(FLAT_ENGINE_STAGE),spef) \
   FLAT_CLUSTER_NETLIST=$(call flat_input,ser_cluster,$(FLAT_CLUSTER_STAGE),v) \
@@ -131,10 +134,12 @@ clock-targets: $(FLAT_STAGE_INPUTS)
 # Static IR drop of the cluster with each engine's power at its M7 landings
 # Then once with the engines at ten times their power, on VSS alone.
 CLUSTER_IR_BUILD := $(BUILD)/checks/cluster_ir
-CLUSTER_IR_ENGINE_REPORT ?= $(BUILD)/signoff/ser_engine/report.json
-CLUSTER_IR_SPINE_POWER ?= $(BUILD)/signoff/ser_cluster/power/instances.tsv
-CLUSTER_IR_INPUTS := CLUSTER_IR_DEF=$(BUILD)/ser_cluster/final/ser_cluster.def CLUSTER_IR_ENGINE_LEF=$(VIEWS)/ser_engine.lef \
-  CLUSTER_IR_ENGINE_LIB=$(VIEWS)/ser_engine_typical.lib CLUSTER_IR_ENGINE_DEF=$(BUILD)/ser_engine/final/ser_engine.def \
+# The engine and the cluster are the ECO'd ones, with their own sign-off runs,
+# where an ECO applies.
+CLUSTER_IR_ENGINE_REPORT ?= $(BUILD)/signoff/ser_engine$(SIGNOFF_SUFFIX)/report.json
+CLUSTER_IR_SPINE_POWER ?= $(BUILD)/signoff/ser_cluster$(SIGNOFF_SUFFIX)/power/instances.tsv
+CLUSTER_IR_INPUTS = CLUSTER_IR_DEF=$(CLUSTER_RESULT)/ser_cluster.def CLUSTER_IR_ENGINE_LEF=$(ENGINE_RESULT_VIEWS)/ser_engine.lef \
+  CLUSTER_IR_ENGINE_LIB=$(ENGINE_RESULT_VIEWS)/ser_engine_typical.lib CLUSTER_IR_ENGINE_DEF=$(ENGINE_RESULT)/ser_engine.def \
   CLUSTER_IR_SPINE_POWER=$(CLUSTER_IR_SPINE_POWER)
 
 .PHONY: cluster-ir
@@ -159,6 +164,9 @@ cluster-ir:
 # Every marker of a rule that the cluster's sign-off fails must lie on a pin
 # of the SRAM abstract, on the rule's layer, inside an engine. Then once with a
 # marker added in the channel between the engines.
+# Since ECO 1 this is a probe outside make signoff: it traced release 1.0's
+# M4.W.3 markers (runs/cluster_signoff.rst), and reads release 1.0's cluster
+# run unless NESTED_SIGNOFF names another.
 NESTED_BUILD := $(BUILD)/checks/nested_sram_markers
 NESTED_SIGNOFF ?= $(BUILD)/signoff/ser_cluster
 NESTED_INPUTS = --report $(NESTED_SIGNOFF)/report.json --cluster-def $(BUILD)/ser_cluster/final/ser_cluster.def \

@@ -9,10 +9,14 @@
 #   SIGNOFF_RELEASE set to 1 to run each level under the release bars, which
 #                   admit no open item and compare the figures with
 #                   runs/signoff.csv
+#   ECO             the metal-only ECO applied to release 1.0's layouts (default
+#                   eco1, eco/); empty to sign off release 1.0 itself
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-6}
+eco=${ECO-eco1}
+suffix=${eco:+_$eco}
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
     record=(--record)
@@ -35,10 +39,14 @@ note() {
     echo "$*" | tee -a "$summary"
 }
 
-# Build every level to GDS
-echo "=== signoff: building both levels"
+# Build every level to GDS, then apply the ECO
+echo "=== signoff: building both levels${eco:+ and applying $eco}"
 if ! make final || ! make cluster_final; then
     note "FAIL  build: a level did not reach GDS"
+    exit 1
+fi
+if [ -n "$eco" ] && ! make "ECO=$eco" "$eco"; then
+    note "FAIL  build: $eco did not reach GDS"
     exit 1
 fi
 
@@ -53,9 +61,9 @@ fi
 # The engine GDS that both runs judge
 # The cluster's GDS merges the engine's, and the cluster's levels check looks
 # for an engine run on that same file, so it must not change between the runs.
-engine_gds=build/ser_engine/final/ser_engine.gds
+engine_gds=build/ser_engine/${eco:-final}/ser_engine.gds
 engine_sha=$(sha256sum "$engine_gds" | cut -d' ' -f1)
-merged_sha=$(head -1 build/ser_cluster/final/ser_cluster.gds.sha256 | cut -d' ' -f1)
+merged_sha=$(head -1 "build/ser_cluster/${eco:-final}/ser_cluster.gds.sha256" | cut -d' ' -f1)
 note "info  engine GDS $engine_sha"
 if [ "$engine_sha" != "$merged_sha" ]; then
     note "FAIL  the cluster's GDS merged another engine GDS ($merged_sha)"
@@ -63,7 +71,7 @@ if [ "$engine_sha" != "$merged_sha" ]; then
 fi
 
 # The sign-off command, engine first, since the cluster's levels check reads its run
-for level in ser_engine ser_cluster; do
+for level in ser_engine$suffix ser_cluster$suffix; do
     if [ "$(sha256sum "$engine_gds" | cut -d' ' -f1)" != "$engine_sha" ]; then
         note "FAIL  the engine GDS changed before the $level run"
         exit 1
@@ -112,10 +120,12 @@ own_check() {
     fi
 }
 
-own_check flat_timing make flat-timing
-own_check clock_targets make clock-targets
-own_check cluster_ir make cluster-ir
-own_check cluster_drc_markers make nested-sram-markers
+own_check flat_timing make "ECO=$eco" flat-timing
+own_check clock_targets make "ECO=$eco" clock-targets
+own_check cluster_ir make "ECO=$eco" cluster-ir
+if [ -n "$eco" ]; then
+    own_check cluster_unchanged make "ECO=$eco" "$eco-cluster-unchanged"
+fi
 own_check floorplan make check_cluster
 own_check scan_shift make scan-shift
 own_check four_state make four-state

@@ -1,0 +1,146 @@
+# Serializer engine partition, metal-only ECO 1 of release 1.0
+# The ECO (eco/eco1_engine.tcl) replaces the SRAM grid's M4-M5 vias on release
+# 1.0's finished engine; everything else is release 1.0's, as in
+# signoff/ser_engine.toml, which still signs off release 1.0 itself.
+include = ["signoff/ser_engine.limits.toml", "signoff/ser_engine.power.toml"]
+design = "designs/ser_engine.json"
+
+[files]
+synth = "build/ser_engine/synth/ser_engine.v"
+def = "build/ser_engine/eco1/ser_engine.def"
+gds = "build/ser_engine/eco1/ser_engine.gds"
+
+# Project's model of the SRAM, since the kit's has other ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ser_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ser_engine.shift.sdc"]
+
+# Engine boundary budget, revision 2 (constraints/ser_engine.budget2.sdc)
+# Every engine port is registered on both sides, so one period is split
+# between the spine's flop, the channel wire and the engine's flop. Flat timing
+# gave the earliest arrivals and the egress hold (runs/engine_budget.rst).
+[[timing.port]]
+name = ["in_valid", "in_last", "in_data*"]
+modes = ["func"]
+input_ns = [0.075, 0.47]
+
+# out_ready comes from the spine's receive register, no sooner than its
+# clock-to-output after the engine's clock edge
+[[timing.port]]
+name = ["out_ready"]
+modes = ["func"]
+input_ns = [0.075, 0.47]
+
+# Reset copy from the spine, gating in_ready and out_valid in the same cycle
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.075, 0.25]
+
+[[timing.port]]
+name = ["in_ready", "evt_*"]
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
+# Egress outputs hold 20 ps for the late receive registers of the south engines
+[[timing.port]]
+name = ["out_valid", "out_last", "out_error", "out_bytes*", "out_data*"]
+modes = ["func"]
+output_ns = [-0.02, 0.47]
+
+# Scan ports are held in functional mode
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+# Every port in scan shift, 40% of the 10 ns period; earliest arrivals and egress
+# hold as in functional mode (constraints/ser_engine.budget2.shift.sdc)
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["in_valid", "in_last", "in_data*", "rst_n", "out_ready"]
+modes = ["shift"]
+input_ns = [0.075, 4.0]
+
+[[timing.port]]
+name = ["in_ready", "evt_*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["out_valid", "out_last", "out_error", "out_bytes*", "out_data*"]
+modes = ["shift"]
+output_ns = [-0.02, 4.0]
+
+# Drivers and loads as at the cluster's ports
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan is added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
+
+# Power from the sustained workload of the testbench, with the supplies fed
+# at the cluster's M7 landings (signoff/ser_engine.power.toml)
+[power]
+workload = "test=workload"
+
+# The ECO against release 1.0's finished engine
+# Only the SRAM grid's M4-M5 vias change: their M4 pads, their cuts and their
+# M5 pads, so M4, V4 and M5 are left out of the frozen layers; every other
+# wiring layer, and the cells and their own layers, must be as they were.
+[frozen]
+start = "build/ser_engine/final/ser_engine.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "V5", "M6", "V6", "M7"]
+reason = "metal-only ECO 1 replaces the SRAM supply vias between M4 and M5 and nothing else"
+
+# The ECO's own targets
+# No DRC marker beyond stock, M4.W.3 among them; no more stock markers than
+# release 1.0's 19,018, so that no rule of the stock cells gains one; and no
+# cell added, removed, resized or moved.
+[[goal]]
+figure = "drc_violations"
+max = 0
+
+[[goal]]
+figure = "drc_stock_markers"
+max = 19018
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
