@@ -4,15 +4,18 @@
 # before the stream) and writes the ECO'd database, DEF, netlist, parasitics,
 # GDS and views under build/ser_engine/eco1. The cluster's own database stays
 # release 1.0's; its stream merges the ECO'd engine GDS into all four
-# instances, under build/ser_cluster/eco1. Release 1.0's files stay where
-# they are.
+# instances, under build/ser_cluster/eco1, beside its DEF written again from
+# release 1.0's database and that DEF as a database that the sign-off reads.
+# Release 1.0's files stay where they are.
 
 ECO1_ENGINE := $(BUILD)/ser_engine/eco1
 ECO1_CLUSTER := $(BUILD)/ser_cluster/eco1
 ECO1_VIEWS := $(ECO1_ENGINE)/views
 
 # The ECO'd engine: database, DEF, netlist and parasitics
+# Then once with the SRAM named as another cell, which must stop the ECO.
 $(BUILD)/ser_engine/stamps/eco1.hash: eco/eco1_engine.tcl $(FLOW_COMMON) flow/ser_engine/settings.tcl \
+    tests/cases/ser_engine_eco1_other_sram.tcl \
     constraints/ser_engine.func.sdc $(wildcard constraints/ser_engine.budget*.sdc) $(BUILD)/ser_engine/11_finish.odb FORCE
 	$(stamp)
 
@@ -23,6 +26,14 @@ $(ECO1_ENGINE)/ser_engine.odb: $(BUILD)/ser_engine/stamps/eco1.hash
 	FLOW_SDC=constraints/ser_engine.func.sdc ECO_OUT=$(ECO1_ENGINE) \
 	  $(call layout,eco/eco1_engine.tcl) > $(ECO1_ENGINE)/eco1.log 2>&1 || (tail -20 $(ECO1_ENGINE)/eco1.log; exit 1)
 	@grep -E '^eco1: (old|new|replaced)' $(ECO1_ENGINE)/eco1.log
+	@mkdir -p $(ECO1_ENGINE)/other_sram
+	@FLOW_LEVEL=ser_engine FLOW_BUILD=$(BUILD)/ser_engine FLOW_SETTINGS=tests/cases/ser_engine_eco1_other_sram.tcl \
+	FLOW_SDC=constraints/ser_engine.func.sdc ECO_OUT=$(ECO1_ENGINE)/other_sram \
+	  $(call layout,eco/eco1_engine.tcl) > $(ECO1_ENGINE)/other_sram/eco1.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q 'is not on an SRAM rail of its net' $(ECO1_ENGINE)/other_sram/eco1.log \
+	    && [ ! -e $(ECO1_ENGINE)/other_sram/ser_engine.odb ]; then \
+	  echo "vias off the SRAM rails rejected:"; grep 'ECO ERROR' $(ECO1_ENGINE)/other_sram/eco1.log; \
+	else echo "the ECO did not reject vias off the SRAM rails, see $(ECO1_ENGINE)/other_sram/eco1.log"; exit 1; fi
 
 $(ECO1_ENGINE)/ser_engine.def $(ECO1_ENGINE)/ser_engine.v $(ECO1_ENGINE)/ser_engine.spef: $(ECO1_ENGINE)/ser_engine.odb
 
@@ -64,12 +75,20 @@ $(ECO1_CLUSTER)/ser_cluster.def: $(CLUSTER_BUILD)/11_finish.odb $(ECO1_ENGINE)/c
 	FLOW_SDC=constraints/ser_cluster.func.sdc ECO_OUT=$(ECO1_CLUSTER) \
 	  $(call layout,eco/eco1_cluster.tcl) > $(ECO1_CLUSTER)/eco1.log 2>&1 || (tail -20 $(ECO1_CLUSTER)/eco1.log; exit 1)
 
+# The same database as the sign-off reads it, which cannot read the layout
+# tool's own (tools/README.rst)
+$(ECO1_CLUSTER)/ser_cluster.odb: $(ECO1_CLUSTER)/ser_cluster.def $(ECO1_VIEWS)/ser_engine.lef eco/eco1_cluster_db.tcl
+	@ECO_DEF=$< ECO_ENGINE_LEF=$(ECO1_VIEWS)/ser_engine.lef ECO_ODB=$@ \
+	  openroad -threads 1 -no_splash -exit eco/eco1_cluster_db.tcl > $(ECO1_CLUSTER)/database.log 2>&1 \
+	  || (tail -20 $(ECO1_CLUSTER)/database.log; exit 1)
+
 $(ECO1_CLUSTER)/ser_cluster.gds: $(ECO1_CLUSTER)/ser_cluster.def $(ECO1_ENGINE)/ser_engine.gds flow/gds_merge.py
 	@echo "stream ser_cluster, eco1"
 	$(call cluster_stream,$(ECO1_ENGINE)/ser_engine.gds,$@,$(ECO1_CLUSTER)/ser_cluster.def)
 
 .PHONY: eco1
-eco1: $(ECO1_CLUSTER)/ser_cluster.gds $(ECO1_VIEWS)/ser_engine_typical.lib $(ECO1_VIEWS)/ser_engine_fast.lib
+eco1: $(ECO1_CLUSTER)/ser_cluster.gds $(ECO1_CLUSTER)/ser_cluster.odb $(ECO1_VIEWS)/ser_engine_typical.lib \
+  $(ECO1_VIEWS)/ser_engine_fast.lib
 
 # The cluster's database is release 1.0's
 # The ECO'd cluster's DEF, written again from release 1.0's database, must be

@@ -16,19 +16,28 @@ define stamp_with
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
+# Where each level's finished database lies, and the ECO'd engine's where an
+# ECO applies (eco/): folder, stage and DEF
+HANDOFF_BUILD_ser_engine := $(if $(ECO),$(ENGINE_RESULT),$(BUILD)/ser_engine)
+HANDOFF_STAGE_ser_engine := $(if $(ECO),ser_engine,11_finish)
+HANDOFF_DEF_ser_engine := $(ENGINE_RESULT)/ser_engine.def
+HANDOFF_BUILD_ser_cluster := $(BUILD)/ser_cluster
+HANDOFF_STAGE_ser_cluster := 11_finish
+HANDOFF_DEF_ser_cluster := $(CLUSTER_RESULT)/ser_cluster.def
+
 # Parasitics of every corner and the cluster's abstract, from each finished level
 define handoff_extract_rules
-HANDOFF_EXTRACTED_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/corners/$(1).$(corner).spef) \
+HANDOFF_EXTRACTED_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD_$(1))/corners/$(1).$(corner).spef) \
   $(if $(filter ser_cluster,$(1)),$(BUILD)/ser_cluster/views/ser_cluster.lef)
 
-$(BUILD)/$(1)/stamps/handoff.hash: flow/handoff.tcl $(FLOW_COMMON) FORCE
-	$$(call stamp_with,$(BUILD)/$(1)/11_finish.odb)
+$(HANDOFF_BUILD_$(1))/stamps/handoff.hash: flow/handoff.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp_with,$(HANDOFF_BUILD_$(1))/$(HANDOFF_STAGE_$(1)).odb)
 
 $$(HANDOFF_EXTRACTED_$(1)): LAYOUT_THREADS = $(HANDOFF_THREADS)
-$$(HANDOFF_EXTRACTED_$(1)) &: $(BUILD)/$(1)/stamps/handoff.hash
+$$(HANDOFF_EXTRACTED_$(1)) &: $(HANDOFF_BUILD_$(1))/stamps/handoff.hash
 	@echo "extract $(1) for the hand-off"
-	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1)/settings.tcl \
-	  $$(call layout,flow/handoff.tcl) > $(BUILD)/$(1)/corners.log 2>&1 || (tail -20 $(BUILD)/$(1)/corners.log; exit 1)
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(HANDOFF_BUILD_$(1)) FLOW_STAGE=$(HANDOFF_STAGE_$(1)) FLOW_SETTINGS=flow/$(1)/settings.tcl \
+	  $$(call layout,flow/handoff.tcl) > $(HANDOFF_BUILD_$(1))/corners.log 2>&1 || (tail -20 $(HANDOFF_BUILD_$(1))/corners.log; exit 1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_extract_rules,$(level))))
 
@@ -37,37 +46,40 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_extract_rules,$(level))))
 # (and, at the cluster, the engine's view of that corner) and written back.
 HANDOFF_MODES := func shift
 define handoff_sdc_rules
-HANDOFF_RESOLVED_$(1) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/corners/$(1).$(mode).$(corner).sdc))
+HANDOFF_RESOLVED_$(1) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD_$(1))/corners/$(1).$(mode).$(corner).sdc))
 
-$(BUILD)/$(1)/stamps/handoff_sdc.hash: flow/handoff_sdc.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
+$(HANDOFF_BUILD_$(1))/stamps/handoff_sdc.hash: flow/handoff_sdc.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
     $(HANDOFF_EXTRACTED_$(1)) $(wildcard constraints/$(1).*.sdc) $(if $(filter ser_cluster,$(1)),$(ser_cluster_BLOCK_VIEWS)) FORCE
-	$$(call stamp_with,$(BUILD)/$(1)/final/$(1).def)
+	$$(call stamp_with,$(HANDOFF_DEF_$(1)))
 
-$$(HANDOFF_RESOLVED_$(1)) &: $(BUILD)/$(1)/stamps/handoff_sdc.hash
+$$(HANDOFF_RESOLVED_$(1)) &: $(HANDOFF_BUILD_$(1))/stamps/handoff_sdc.hash
 	@echo "constraints of $(1) for the hand-off, each mode and corner"
 	@status=0; pids=""; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1)/settings.tcl FLOW_CORNER=$$$$corner \
-	  HANDOFF_MODE=$$$$mode HANDOFF_SDC=constraints/$(1).$$$$mode.sdc HANDOFF_DEF=$(BUILD)/$(1)/final/$(1).def \
-	  HANDOFF_SPEF=$(BUILD)/$(1)/corners/$(1).$$$$corner.spef HANDOFF_OUT=$(BUILD)/$(1)/corners/$(1).$$$$mode.$$$$corner.sdc \
-	    openroad -threads 1 -no_splash -exit flow/handoff_sdc.tcl > $(BUILD)/$(1)/corners/sdc_$$$$mode.$$$$corner.log 2>&1 & \
+	  HANDOFF_MODE=$$$$mode HANDOFF_SDC=constraints/$(1).$$$$mode.sdc HANDOFF_DEF=$(HANDOFF_DEF_$(1)) \
+	  HANDOFF_SPEF=$(HANDOFF_BUILD_$(1))/corners/$(1).$$$$corner.spef \
+	  HANDOFF_OUT=$(HANDOFF_BUILD_$(1))/corners/$(1).$$$$mode.$$$$corner.sdc \
+	    openroad -threads 1 -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF_BUILD_$(1))/corners/sdc_$$$$mode.$$$$corner.log 2>&1 & \
 	  pids="$$$$pids $$$$!"; \
 	done; done; \
 	for pid in $$$$pids; do wait $$$$pid || status=1; done; \
-	if [ $$$$status -ne 0 ]; then tail -5 $(BUILD)/$(1)/corners/sdc_*.log; exit 1; fi
+	if [ $$$$status -ne 0 ]; then tail -5 $(HANDOFF_BUILD_$(1))/corners/sdc_*.log; exit 1; fi
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_sdc_rules,$(level))))
 
 # Views, as DESTINATION=SOURCE
 HANDOFF_ENGINE_SDC := constraints/ser_engine.func.sdc $(wildcard constraints/ser_engine.budget*.sdc) constraints/ser_engine.shift.sdc
 HANDOFF_CLUSTER_SDC := constraints/ser_cluster.func.sdc constraints/ser_cluster.shift.sdc
-HANDOFF_VIEWS := ser_engine/ser_engine.gds=$(ENGINE_FINAL)/ser_engine.gds \
-  ser_engine/ser_engine.lef=$(VIEWS)/ser_engine.lef \
-  $(foreach view,slow typical fast,ser_engine/ser_engine_$(view).lib=$(VIEWS)/ser_engine_$(view).lib) \
-  ser_engine/ser_engine.v=$(ENGINE_FINAL)/ser_engine.v \
-  $(foreach corner,$(HANDOFF_CORNERS),ser_engine/ser_engine.$(corner).spef=$(BUILD)/ser_engine/corners/ser_engine.$(corner).spef) \
+# The engine's views are the ECO'd engine's, and the cluster's GDS the one
+# that merges it, where an ECO applies.
+HANDOFF_VIEWS := ser_engine/ser_engine.gds=$(ENGINE_RESULT)/ser_engine.gds \
+  ser_engine/ser_engine.lef=$(ENGINE_RESULT_VIEWS)/ser_engine.lef \
+  $(foreach view,slow typical fast,ser_engine/ser_engine_$(view).lib=$(ENGINE_RESULT_VIEWS)/ser_engine_$(view).lib) \
+  ser_engine/ser_engine.v=$(ENGINE_RESULT)/ser_engine.v \
+  $(foreach corner,$(HANDOFF_CORNERS),ser_engine/ser_engine.$(corner).spef=$(HANDOFF_BUILD_ser_engine)/corners/ser_engine.$(corner).spef) \
   $(foreach sdc,$(HANDOFF_ENGINE_SDC),ser_engine/constraints/$(notdir $(sdc))=$(sdc)) \
-  ser_cluster/ser_cluster.gds=$(CLUSTER_FINAL)/ser_cluster.gds \
+  ser_cluster/ser_cluster.gds=$(CLUSTER_RESULT)/ser_cluster.gds \
   ser_cluster/ser_cluster.lef=$(CLUSTER_BUILD)/views/ser_cluster.lef \
   ser_cluster/ser_cluster.v=$(CLUSTER_FINAL)/ser_cluster.v \
   $(foreach corner,$(HANDOFF_CORNERS),ser_cluster/ser_cluster.$(corner).spef=$(CLUSTER_BUILD)/corners/ser_cluster.$(corner).spef) \
@@ -80,21 +92,21 @@ HANDOFF_ENGINES := u_engine_nw u_engine_sw u_engine_ne u_engine_se
 HANDOFF_FLAT_REPORTS := $(foreach session,$(HANDOFF_SESSIONS),\
   $(foreach report,flat_timing.txt budget.tsv $(foreach engine,$(HANDOFF_ENGINES),boundary_$(engine).txt),\
     --flat flat/$(session)/$(report)=$(HANDOFF_FLAT)/ser_cluster_$(session)/$(report)))
-HANDOFF_OPTIONS := --stream-log $(CLUSTER_FINAL)/stream.log --block-gds $(ENGINE_FINAL)/ser_engine.gds \
-  --merge-record $(CLUSTER_FINAL)/ser_cluster.gds.sha256 \
+HANDOFF_OPTIONS := --stream-log $(CLUSTER_RESULT)/stream.log --block-gds $(ENGINE_RESULT)/ser_engine.gds \
+  --merge-record $(CLUSTER_RESULT)/ser_cluster.gds.sha256 \
   $(foreach session,$(HANDOFF_SESSIONS),--flat-log $(HANDOFF_FLAT)/ser_engine_$(session).log \
     --flat-log $(HANDOFF_FLAT)/ser_cluster_$(session).log) \
-  $(foreach file,$(ENGINE_FINAL)/ser_engine.v $(ENGINE_FINAL)/ser_engine.spef $(CLUSTER_FINAL)/ser_cluster.v \
+  $(foreach file,$(ENGINE_RESULT)/ser_engine.v $(ENGINE_RESULT)/ser_engine.spef $(CLUSTER_FINAL)/ser_cluster.v \
     $(CLUSTER_FINAL)/ser_cluster.spef $(HANDOFF_ENGINE_SDC) $(HANDOFF_CLUSTER_SDC),--flat-input $(file)) \
-  --compare ser_engine/ser_engine.SS.spef=$(ENGINE_FINAL)/ser_engine.spef \
+  --compare ser_engine/ser_engine.SS.spef=$(ENGINE_RESULT)/ser_engine.spef \
   --compare ser_cluster/ser_cluster.SS.spef=$(CLUSTER_FINAL)/ser_cluster.spef \
   $(HANDOFF_FLAT_REPORTS)
 
 # Finished layouts that the views are made from
 # They are checked ahead of the engine's views, which are made from the placed
 # engine when its finished database is missing.
-HANDOFF_LAYOUTS := $(BUILD)/ser_engine/11_finish.odb $(ENGINE_FINAL)/ser_engine.def $(ENGINE_FINAL)/ser_engine.spef \
-  $(CLUSTER_BUILD)/11_finish.odb
+HANDOFF_LAYOUTS := $(HANDOFF_BUILD_ser_engine)/$(HANDOFF_STAGE_ser_engine).odb $(ENGINE_RESULT)/ser_engine.def \
+  $(ENGINE_RESULT)/ser_engine.spef $(CLUSTER_BUILD)/11_finish.odb $(CLUSTER_RESULT)/ser_cluster.gds
 
 .PHONY: handoff handoff-layouts
 handoff-layouts:
@@ -105,19 +117,20 @@ handoff-layouts:
 # Then once with the engine's TT parasitics missing, once with a cluster
 # stream that left the engines empty and once with a record of other GDS files.
 handoff: LAYOUT_THREADS = $(HANDOFF_THREADS)
-handoff: handoff-layouts $(ser_cluster_BLOCK_VIEWS) $(HANDOFF_EXTRACTED_ser_engine) $(HANDOFF_EXTRACTED_ser_cluster) \
+handoff: handoff-layouts $(ser_cluster_BLOCK_VIEWS) $(if $(ECO),$(ENGINE_RESULT_VIEWS)/ser_engine_typical.lib \
+    $(ENGINE_RESULT_VIEWS)/ser_engine_fast.lib) $(HANDOFF_EXTRACTED_ser_engine) $(HANDOFF_EXTRACTED_ser_cluster) \
     $(HANDOFF_RESOLVED_ser_engine) $(HANDOFF_RESOLVED_ser_cluster)
 	@python3 scripts/handoff.py --out $(HANDOFF) $(HANDOFF_OPTIONS) $(HANDOFF_VIEWS)
 	@status=0; rm -rf $(HANDOFF_CHECKS) && mkdir -p $(HANDOFF_CHECKS); \
 	python3 scripts/handoff.py --out $(HANDOFF_CHECKS)/missing_spef $(HANDOFF_OPTIONS) \
-	  $(subst $(BUILD)/ser_engine/corners/ser_engine.TT.spef,$(HANDOFF_CHECKS)/none/ser_engine.TT.spef,$(HANDOFF_VIEWS)) \
+	  $(subst $(HANDOFF_BUILD_ser_engine)/corners/ser_engine.TT.spef,$(HANDOFF_CHECKS)/none/ser_engine.TT.spef,$(HANDOFF_VIEWS)) \
 	  > $(HANDOFF_CHECKS)/missing_spef.log 2>&1; \
 	if [ $$? -eq 1 ] && grep -q 'FAIL missing input view ser_engine/ser_engine.TT.spef' $(HANDOFF_CHECKS)/missing_spef.log \
 	    && [ ! -e $(HANDOFF_CHECKS)/missing_spef ]; then \
 	  echo "missing engine parasitics rejected:"; grep FAIL $(HANDOFF_CHECKS)/missing_spef.log; \
 	else echo "the hand-off did not reject missing engine parasitics, see $(HANDOFF_CHECKS)/missing_spef.log"; status=1; fi; \
 	python3 scripts/handoff.py --out $(HANDOFF_CHECKS)/abstract_engines \
-	  $(subst $(CLUSTER_FINAL)/stream.log,tests/cases/ser_cluster_stream_abstract.log,$(HANDOFF_OPTIONS)) $(HANDOFF_VIEWS) \
+	  $(subst $(CLUSTER_RESULT)/stream.log,tests/cases/ser_cluster_stream_abstract.log,$(HANDOFF_OPTIONS)) $(HANDOFF_VIEWS) \
 	  > $(HANDOFF_CHECKS)/abstract_engines.log 2>&1; \
 	if [ $$? -eq 1 ] && grep -q 'so the engines are empty' $(HANDOFF_CHECKS)/abstract_engines.log \
 	    && [ ! -e $(HANDOFF_CHECKS)/abstract_engines ]; then \
@@ -125,7 +138,7 @@ handoff: handoff-layouts $(ser_cluster_BLOCK_VIEWS) $(HANDOFF_EXTRACTED_ser_engi
 	else echo "the hand-off did not reject a cluster stream with empty engines, see $(HANDOFF_CHECKS)/abstract_engines.log"; \
 	  status=1; fi; \
 	python3 scripts/handoff.py --out $(HANDOFF_CHECKS)/other_gds \
-	  $(subst $(CLUSTER_FINAL)/ser_cluster.gds.sha256,tests/cases/ser_cluster_gds_other.sha256,$(HANDOFF_OPTIONS)) $(HANDOFF_VIEWS) \
+	  $(subst $(CLUSTER_RESULT)/ser_cluster.gds.sha256,tests/cases/ser_cluster_gds_other.sha256,$(HANDOFF_OPTIONS)) $(HANDOFF_VIEWS) \
 	  > $(HANDOFF_CHECKS)/other_gds.log 2>&1; \
 	if [ $$? -eq 1 ] && grep -q 'ser_engine/ser_engine.gds is not the GDS that' $(HANDOFF_CHECKS)/other_gds.log \
 	    && [ ! -e $(HANDOFF_CHECKS)/other_gds ]; then \

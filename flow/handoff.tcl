@@ -3,8 +3,10 @@ source [file join [file dirname [info script]] common.tcl]
 set corners_dir $build/corners
 file mkdir $corners_dir
 
-# Read the finished level
-read_db $build/11_finish.odb
+# Read the finished level: its last stage, or the ECO'd database named by
+# FLOW_STAGE in FLOW_BUILD
+set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "11_finish"}]
+read_db $build/$stage.odb
 
 # Extract the routes for every corner
 # The platform has one set of extraction rules for all corners, so one

@@ -350,6 +350,39 @@ placed cells, 0 router violations, no DRC marker beyond stock (19,018 stock mark
 windows drawn), mutants 93.3% and 100%, clock skew 20.5 ps, port skew 10.6 ps. The record
 *Release 1.0* gives the run as a whole.
 
+Eleventh run, ECO 1
+-------------------
+
+``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of commit f7b9814, on the build of release
+1.0 (its stamps found every layout stage's inputs unchanged, so no stage of either level ran
+again; the engine's views and both streams were written again, with the same contents), applied
+metal-only ECO 1 (record *Metal-only ECO 1*) and judged the ECO'd engine with
+``signoff/ser_engine_eco1.toml`` (``-j 6``, sign-off 1.6d). That configuration is this one with
+the ECO'd DEF and GDS, a ``[frozen]`` table against release 1.0's final DEF, and the ECO's own
+goals. The ECO'd GDS has sha256 9031bfbd...; the run started at 16:35 and took 25 minutes
+(1,501 s):
+
+.. code-block:: text
+
+   PASS  frozen       19 of 19 items passed, 148 s
+   PASS  slack        36 of 36 items passed, 470 s
+   PASS  power        3 of 3 items passed, 1102 s
+   PASS  ir           2 of 2 items passed, 1412 s
+   PASS  drc          3 of 3 items passed, 1419 s
+   PASS  mutants      2 of 2 items passed, 1501 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ser_engine_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Frozen: ports, netlist, clock tree, logic, placement, base layers, pins, pin order and outline
+unchanged, and no change on M1, V1, M2, V2, M3, V3, V5, M6, V6 or M7; cells_added,
+cells_removed, cells_resized and cells_moved 0, nets_rerouted 2 (VDD and VSS). Goals: 0 DRC
+markers beyond stock, 19,018 stock markers (at most release 1.0's 19,018), and no cell added,
+removed, resized or moved. Static drop 0.725% on VDD (5.075 mV at ``clkbuf_sram_4``, against
+5.074 mV in the tenth run) and 0.621% on VSS (4.34 mV, as before); power 66.81 mW. The timing
+figures are the tenth run's: setup +47.0 ps at SS, +111.0 ps at FF; hold +7.5 ps at SS and
++7.8 ps at FF, since the netlist and parasitics are the same files.
+
 Not run
 -------
 

@@ -15,7 +15,7 @@ export SIMULATE_THREADS=$share
 steps=build/ci/steps
 rm -rf "$steps" && mkdir -p "$steps"
 touch "$steps/results.tsv"
-expected=11
+expected=12
 start_all=$SECONDS
 
 # Run one named step with its output in its own log, then print the log whole
@@ -61,6 +61,17 @@ signoff_step() {
 engine_function() {
     step "engine lock, design, bench, coverage, mutants" signoff_step engine_function signoff/ser_engine.toml \
         --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine_function -j "$share"
+    step "ECO sign-off configurations" eco_configs
+}
+
+# The ECO's sign-off configurations are read, since CI routes no level to run them
+eco_configs() {
+    local config status=0
+    for config in signoff/ser_engine_eco1.toml signoff/ser_cluster_eco1.toml; do
+        echo "$config"
+        signoff validate "$config" || status=1
+    done
+    return "$status"
 }
 
 cluster_function() {
