@@ -9,8 +9,9 @@ spine, the core runs on ``clk`` at 1.0625 GHz (941 ps) and the AHB-Lite register
 500 MHz. The block takes its supplies only from micro-bumps over its M9 straps. The ports, the
 registers and the op format are given in *Balcony-SER interface* and *Balcony-SER specification*.
 Sizes and pin places below are those of the final layouts of commit dcdcc65, which release 1.0
-rebuilt from a clean checkout with the same engine GDS and cluster DEF, and every measured figure
-names the run that made it.
+rebuilt from a clean checkout with the same engine GDS and cluster DEF. Release 1.1 is release 1.0
+with metal-only ECO 1, which changes only the engine's SRAM supply vias (section Changes in
+release 1.1). Every measured figure names the run that made it.
 
 
 Outline and pins
@@ -618,10 +619,10 @@ the engine's parasitics once for each instance, as ``make flat-timing`` does, or
 through the engine's Liberty view of the corner, as the cluster's sign-off and
 ``make handoff-readback`` do.
 
-The views of release 1.0 were written from the layouts that ``SIGNOFF_RELEASE=1 make signoff``
-built on a clean checkout of commit 8302839 (record *Release 1.0*). The manifest names the commit
-at which ``make handoff`` ran and lists 61 files, as the record *Hand-off views* gives them with
-their checksums.
+The views of release 1.1 were written from release 1.0's layouts with ECO 1 applied, as ``make
+signoff`` left them on a clean checkout of commit ef31e18 (record *Metal-only ECO 1*). The
+manifest names the commit at which ``make handoff`` ran and lists 61 files, as the record
+*Hand-off views* gives them with their checksums.
 
 .. list-table::
    :header-rows: 1
@@ -675,8 +676,12 @@ The layouts and checks that the views are taken from are built by these commands
    * - Command
      - What it builds
    * - ``make signoff``
-     - Both levels to GDS, the engine first so that the cluster merges its GDS, then the whole
-       sign-off of the engine and of the cluster
+     - Both levels to GDS as release 1.0 built them, the engine first so that the cluster merges
+       its GDS, then ECO 1 on them, then the whole sign-off of the ECO'd engine and of the ECO'd
+       cluster
+   * - ``make eco1``
+     - Metal-only ECO 1: the ECO'd engine's database, DEF, netlist, parasitics, GDS and views, and
+       the cluster's GDS around it
    * - ``make final``
      - The engine's clock tree, routing, fill, GDS, LEF and Liberty views
    * - ``make cluster_final``
@@ -689,23 +694,54 @@ The layouts and checks that the views are taken from are built by these commands
    * - ``make cluster-ir``
      - The cluster's static drop with each engine's current spread over its landings, and again
        with the SRAMs at 1.5 mW
-   * - ``make nested-sram-markers``
-     - Takes every marker of a DRC rule that the cluster's sign-off fails to an SRAM pin inside
-       an engine
    * - ``make handoff``
      - The views above, with the manifest
    * - ``make handoff-readback``
      - Reads the views back as described above
 
 
+Changes in release 1.1
+======================
+
+Release 1.1 (commit ef31e18) is release 1.0 (commit cc7022e) with metal-only ECO 1 (record
+*Metal-only ECO 1*). In release 1.0 the engine's SRAM grid landed each M5 strap on each M4
+supply rail of the SRAMs with a via whose M4 pad, 216 x 96 nm, broke DRC rule M4.W.3 wherever the
+SRAM's own layout is absent, as it is in the cluster's GDS: 1,198 markers in the windows that the
+cluster's sign-off drew. ECO 1 gives those 1,980 vias a 216 x 72 nm pad with one cut at the same
+places, and the cluster's stream merges the ECO'd engine GDS into all four instances. No cell,
+signal wire or pin moved, and the engine's static drop went from 5.074 to 5.075 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - Between 1.0 and 1.1
+   * - Engine GDS
+     - Changed: the SRAM supply vias (sha256 8c7f065e... to 9031bfbd...)
+   * - Cluster GDS
+     - Changed: the four engines' copies of those vias (2c5263c9... to 7d5a3051...)
+   * - Engine LEF, Liberty views, netlist, SPEF
+     - The same files, byte for byte
+   * - Cluster LEF, netlist, SPEF, DEF
+     - The same files, byte for byte
+   * - Constraints, project's and resolved
+     - The same files, byte for byte
+   * - Pin places, sizes, port budgets, clock and power figures
+     - Unchanged
+
+If you took release 1.0, replace the two GDS files; nothing else needs to change in your flow.
+Your DRC of the cluster's GDS with the SRAMs as empty cells no longer finds M4.W.3 on the SRAM
+rails. With the kit SRAM's own layout merged, each pad lies inside its rail.
+
+
 What is open
 ============
 
-The design is not signed off. Release 1.0 rests on ``SIGNOFF_RELEASE=1 make signoff`` on a clean
-checkout of commit 8302839 (record *Release 1.0*): the engine passes its whole sign-off under the
-release bars (tenth run), and the cluster's (sixth run) passes 28 checks and fails ``ir`` and
-``drc``, which stay open as items of the sign-off command itself. Under the ordinary bars the same
-layouts end in ``SIGNOFF OPEN`` (``make signoff`` on commit dcdcc65).
+The design is not signed off. Release 1.1 rests on ``make signoff`` on a clean checkout of commit
+ef31e18 (record *Metal-only ECO 1*): the ECO'd engine passes its whole sign-off (twelfth run), and
+the ECO'd cluster's (eighth run) passes 29 checks and leaves one open, ``ir``, which stays open as an item of the
+sign-off command itself.
 The items below are open, or rest on estimates, and the pending list of the sign-off
 (``signoff/pending``) carries a row for each sign-off item.
 
@@ -720,12 +756,6 @@ The items below are open, or rest on estimates, and the pending list of the sign
   list begins with ``tool:``. On the final layouts it reads 2.97% on VDD and 2.23% on VSS at those
   nodes, and no more than 1.34% at any spine cell. ``make cluster-ir`` stands in with the current
   at the landings and passes (1.81% and 1.97%).
-* DRC finds markers of rule M4.W.3 (a vertical M4 width at an even multiple of the minimum):
-  1,198 in the 166 of 828 windows drawn in the cluster's fourth to sixth runs, as in its first and third.
-  Every one lies on the SRAM abstract's own 96 nm M4 supply rails inside the
-  engines' GDS. The SRAM cells are empty there, so the sign-off judges the engine's via pads on the
-  rails alone, and the item is listed as a ``tool:`` row. ``make nested-sram-markers`` stands in and
-  takes every marker to an SRAM pin.
 * The equivalence check of the project compares the engine's netlist after the scan stitch and
   the repair at placement with the RTL. It leaves the registers free, holds ``scan_en`` at 0,
   starts from two reset cycles and lets an X that the RTL leaves open take any value. It does not

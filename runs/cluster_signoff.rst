@@ -316,3 +316,75 @@ in both modes, power 294.1 mW (267.2 mW in the four engines), 55,173 placed cell
 and 100%, mutants 86.7% and 95%, clock skew 14.8 ps, port skew 7.7 ps. ``make
 nested-sram-markers`` took all 1,198 markers to SRAM rails again. The run took 78 minutes (4,697
 s), most of it DRC and the mutants. The record *Release 1.0* gives the run as a whole.
+
+Seventh run, ECO 1, first configuration
+---------------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of commit f7b9814 applied metal-only ECO 1
+(record *Metal-only ECO 1*) and, after the engine's eleventh run (``SIGNOFF PASS``, 29 checks) on
+the ECO'd engine GDS (9031bfbd...), judged the cluster with ``signoff/ser_cluster_eco1.toml``
+(``-j 6``, sign-off 1.6d): release 1.0's DEF (d2e70ef3..., written again by the ECO stage) and the
+GDS (7d5a3051...) that merges the ECO'd engine. It started at 17:21 and took 74 minutes:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 44 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   PASS  slack        45 of 45 items passed, 689 s
+   PASS  lvs          7 of 7 items passed, 1069 s
+   OPEN  ir           0 of 2 items passed, 1321 s
+   PASS  drc          3 of 3 items passed, 4456 s
+           note: 193629 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   ERROR goals        4 of 8 items passed, 0 s
+           error cells_added: this run measured no figure cells_added; ...
+   SIGNOFF FAIL ser_cluster_eco1 (not signed off): 27 passed; failed: goals; open: frozen, ir; not applicable: antenna, rebuilt, faults, record
+
+DRC found no marker beyond stock: M4.W.3 is gone, and the stock markers are release 1.0's
+193,629 in the same windows. The frozen check did not run: its start, release 1.0's final DEF, and
+the ECO'd cluster's DEF are the same file byte for byte, since the ECO leaves the cluster's
+database as it is, and the sign-off refuses to compare a layout with itself. A ``tool:`` row
+held it open for this run, but the goals on ``cells_added``, ``cells_removed``, ``cells_resized``
+and ``cells_moved``, which only the frozen check measures, then had no figure and failed. The
+ECO'd cluster's database is now written apart, as a database of the sign-off's format read from
+that DEF (``eco/eco1_cluster_db.tcl``), and the configuration reads it, so that the frozen check
+compares two files; the ``tool:`` row is gone. The make call was stopped in its flat timing, and
+the run was made again (eighth run). Every other figure equals the sixth run's.
+
+Eighth run, ECO 1, release 1.1
+------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of commit ef31e18 (release 1.1), after the
+engine's twelfth run (``SIGNOFF PASS``, 29 checks) on the ECO'd engine GDS (9031bfbd...), judged
+the cluster with ``signoff/ser_cluster_eco1.toml`` (``-j 6``, sign-off 1.6d), now on the ECO'd
+cluster's database (``build/ser_cluster/eco1/ser_cluster.odb``, read from release 1.0's DEF) and
+its GDS (7d5a3051...). It took 70 minutes (4,211 s):
+
+.. code-block:: text
+
+   PASS  frozen       28 of 28 items passed, 445 s
+   PASS  slack        45 of 45 items passed, 466 s
+   PASS  lvs          7 of 7 items passed, 1026 s
+   PASS  power        4 of 4 items passed, 1043 s
+   OPEN  ir           0 of 2 items passed, 1530 s
+           fail drop/VDD: 2.9681 % (at most 2), 20.8 mV at u_engine_ne (290.52, 167.401) [open: tool: ...]
+           fail drop/VSS: 2.2274 % (at most 2), 15.6 mV at u_engine_nw (69.174, 166.761) [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 3986 s
+   PASS  drc          3 of 3 items passed, 4211 s
+           note: the deck ran on 166 of the die's 828 windows; --seed draws others
+           note: 193629 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ser_cluster_eco1 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Frozen against release 1.0's final DEF: ports, netlist, clock tree, logic, placement, base
+layers, pins, pin order and outline unchanged, and no change on any layer from M1 to Pad;
+cells_added, cells_removed, cells_resized, cells_moved and nets_rerouted all 0. DRC: no marker
+beyond stock, where release 1.0's run found 1,198 of M4.W.3 in the same windows, and 193,629
+stock markers, as many as then. The levels check found the engine's twelfth run (``PASS``) on
+the same GDS. The rest are the sixth run's figures: setup +57.6 ps at SS, hold +23.1 ps at SS and
++4.0 ps at FF in both modes, power 294.1 mW, 55,173 placed cells, coverage 100% and 100%, mutants
+86.7% and 95%, clock skew 14.8 ps, port skew 7.7 ps, static drop 2.97% (VDD) and 2.23% (VSS) at
+the engines' centre nodes, which the ``tool:`` row holds open. The record *Metal-only ECO 1*
+gives the run as a whole.

@@ -204,3 +204,164 @@ main run, from 16:35 to 17:21, on the same ECO'd cluster GDS (7d5a3051...):
 
 No marker beyond stock in the second draw either. Its stock count differs from the main run's
 since it draws other windows; the goals are judged in the main run only.
+
+The cluster
+-----------
+
+The cluster's first ECO run (record *Cluster sign-off*, seventh run, on commit f7b9814) read the
+ECO'd cluster's DEF, which is release 1.0's final DEF byte for byte. The sign-off would not run its
+frozen check on a layout equal to the check's start, and the goals on the cells then had no
+figure and failed. The configuration now reads the ECO'd cluster's database written apart from
+that DEF in the sign-off's own format (``eco/eco1_cluster_db.tcl``), and the own check ``make
+eco1-cluster-unchanged`` takes the DEF to be release 1.0's byte for byte.
+
+Cluster (record *Cluster sign-off*, eighth run, on commit ef31e18):
+``SIGNOFF OPEN ser_cluster_eco1 (not signed off): 29 passed; open: ir`` in 70 minutes.
+
+.. code-block:: text
+
+   PASS  frozen       28 of 28 items passed, 445 s
+   OPEN  ir           0 of 2 items passed, 1530 s
+   PASS  drc          3 of 3 items passed, 4211 s
+           note: 193629 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=0
+
+The ``ir`` row of ``signoff/pending`` stays as it was, a ``tool:`` row, with this run's figures,
+which are release 1.0's: 2.97% (VDD, 20.8 mV at ``u_engine_ne``) and 2.23% (VSS, 15.6 mV at
+``u_engine_nw``) at the engines' centre nodes. The row ``ser_cluster:drc:rule/M4.W.3`` is
+dropped, since nothing fails under it, and ``make nested-sram-markers``, its stand-in, is no
+longer part of ``make signoff``; it stays as a probe that takes the markers of a failing rule to
+the SRAM pins, and reads release 1.0's cluster run unless told another. Release 1.0's
+configurations stay and still run (``ECO= make signoff``); with the row gone, release 1.0's
+cluster now fails ``drc`` on its M4.W.3 markers, as it should.
+
+Release 1.1: the whole run
+--------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of commit ef31e18 ran from 18:20 to 20:49
+on 2026-12-21 (2 h 29 min), on the same build (``make eco1`` had just run on it at this commit's
+files, so the ECO's database, DEF, netlist, parasitics and views were taken as they stood; both
+ECO'd GDS files and the cluster's DEF and database were written again, to the same contents). Its
+summary:
+
+.. code-block:: text
+
+   === signoff: summary
+   info  engine GDS 9031bfbd641b6603f525828384e0fd83b23589801a8cab30b01c7f8e9151e5c6
+   ok    ser_engine_eco1: SIGNOFF PASS ser_engine_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   open  ser_cluster_eco1: SIGNOFF OPEN ser_cluster_eco1 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+   ok    flat_timing
+   ok    clock_targets
+   ok    cluster_ir
+   ok    cluster_unchanged
+   ok    floorplan
+   ok    scan_shift
+   ok    four_state
+   signoff: OPEN, the design is not signed off; every miss is listed in signoff/pending
+
+The own checks ran on the ECO'd layouts: flat timing and the clock targets read the ECO'd
+engine's netlist and parasitics (the same files as release 1.0's), ``make cluster-ir`` the ECO'd
+engine's DEF and sign-off report and the ECO'd cluster's power, and the floorplan, scan and
+four-state checks the placed and synthesized netlists, which the ECO does not touch. Their lines,
+condensed from ``build/checks/signoff_own_*.log``:
+
+.. code-block:: text
+
+   flat_timing: PASS func at SS             setup 49.2 ps, hold 11.1 ps
+   flat_timing: PASS func at FF             setup 274.0 ps, hold 3.6 ps
+   flat_timing: PASS shift at SS            setup 999.2 ps, hold 9.5 ps
+   flat_timing: PASS shift at FF            setup 1499.8 ps, hold 3.3 ps
+   clock_targets: Skew over 38602 registers: 39.1 ps at SS (latest sink 492.1 ps), 20.7 ps at FF
+   cluster_ir: engines draw 66.81 mW each, from build/signoff/ser_engine_eco1/report.json
+   cluster_ir: landings  VDD  spine 12.69 mV  1.81%  engine sinks  9.58 mV  1.37%  PASS, limit 2.0%
+   cluster_ir: landings  VSS  spine 13.79 mV  1.97%  engine sinks  9.21 mV  1.32%  PASS, limit 2.0%
+   cluster_unchanged: PASS build/ser_cluster/eco1/ser_cluster.def is release 1.0's final DEF, d2e70ef3
+   floorplan: engine utilization 54.0% placed; channels 10.05 um between facing pins; SLVT 0 of 147458 cells cluster-wide
+   scan_shift: PASS (ser_engine, ser_cluster)
+   four_state: PASS (ser_engine rtl, ser_engine synth, ser_cluster rtl, ser_cluster synth)
+
+Each rejected its bad inputs as before; ``make eco1-cluster-unchanged`` rejected a copy of the
+DEF with ``FILLER_0_10`` moved by 54 nm.
+
+Before and after
+----------------
+
+Release 1.0 is its release run on commit 8302839 (record *Release 1.0*: engine tenth, cluster
+sixth run, under the release bars); ECO 1 is the run above (engine twelfth, cluster eighth run,
+ordinary bars). The DRC counts are from the windows that each run drew, the same 166 of 828 at
+the cluster and 36 of 140 at the engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - ECO 1 (release 1.1)
+   * - Cluster DRC markers beyond stock, by rule
+     - M4.W.3: 1,198
+     - none
+   * - Cluster stock DRC markers (17 rules)
+     - 193,629
+     - 193,629
+   * - Cluster DRC, second draw (``--seed 2``, 166 other windows)
+     - not run
+     - none beyond stock (196,112 stock in 16 rules)
+   * - Engine DRC markers beyond stock
+     - none
+     - none
+   * - Engine stock DRC markers (11 rules)
+     - 19,018
+     - 19,018
+   * - Engine static drop, VDD and VSS (limit 1%)
+     - 0.7249% (5.074 mV), 0.6206% (4.344 mV)
+     - 0.7250% (5.075 mV), 0.6206% (4.344 mV)
+   * - Engine power at TT
+     - 66.81 mW
+     - 66.81 mW
+   * - Engine setup at SS and FF (ps)
+     - +47.0, +111.0
+     - +47.0, +111.0
+   * - Engine hold at SS and FF (ps)
+     - +7.5, +7.8
+     - +7.5, +7.8
+   * - Cluster setup at SS and FF (ps)
+     - +57.6, +276.0
+     - +57.6, +276.0
+   * - Cluster hold at SS and FF (ps)
+     - +23.1, +4.0
+     - +23.1, +4.0
+   * - Cluster static drop at the engines' centre nodes, VDD and VSS
+     - 2.97%, 2.23% (``tool:`` row)
+     - 2.97%, 2.23% (``tool:`` row)
+   * - ``make cluster-ir`` at the landings, VDD and VSS
+     - 1.81%, 1.97%
+     - 1.81%, 1.97%
+   * - Frozen check, engine / cluster
+     - not configured
+     - 0 cells added, removed, resized or moved at both; nets rerouted 2 (VDD, VSS) / 0
+   * - Engine verdict
+     - ``SIGNOFF PASS``, 29 passed, release bars
+     - ``SIGNOFF PASS``, 29 passed
+   * - Cluster verdict
+     - ``SIGNOFF FAIL``, 28 passed; failed ``ir``, ``drc`` (both ``tool:`` rows), release bars
+     - ``SIGNOFF OPEN``, 29 passed; open ``ir`` (``tool:`` row)
+
+What was not run or not checked
+-------------------------------
+
+- The ECO'd run used the ordinary bars, not ``--release``; under the release bars the cluster's
+  open IR row would fail it. No release-bar run was made of release 1.1.
+- Release 1.0's layouts were not built again from an empty build folder for this run; the stamps
+  took them from the build of release 1.0's run on 8302839, whose every stage's inputs they found
+  unchanged.
+- The cluster's DRC draws 166 of its 828 windows in each run; two draws of 166 found nothing
+  beyond stock, and the other windows were not drawn.
+- The ECO keeps one cut where release 1.0 had two at each SRAM rail crossing. The static drop
+  rose by 0.05 to 0.07 mV at the SRAM pins; electromigration through the single cuts was not
+  checked, as no such check exists in the flow or the sign-off.
+- The pads were checked against the kit's deck with the SRAM cells empty (the cluster) and with
+  the SRAM abstract's pins drawn (the engine), not against the SRAM's own layout, which the kit
+  does not provide.

@@ -383,6 +383,34 @@ removed, resized or moved. Static drop 0.725% on VDD (5.075 mV at ``clkbuf_sram_
 figures are the tenth run's: setup +47.0 ps at SS, +111.0 ps at FF; hold +7.5 ps at SS and
 +7.8 ps at FF, since the netlist and parasitics are the same files.
 
+Twelfth run, ECO 1, release 1.1
+-------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of commit ef31e18 (release 1.1), on the same
+build, took the ECO'd engine database from a ``make eco1`` on the same build two minutes earlier
+at this commit's files, streamed it again (the same GDS, 9031bfbd...) and judged the ECO'd engine
+with the same configuration. It took 29 minutes (1,742 s), beside an integration run on eight
+threads:
+
+.. code-block:: text
+
+   PASS  frozen       19 of 19 items passed, 190 s
+   PASS  slack        36 of 36 items passed, 621 s
+   PASS  drc          3 of 3 items passed, 1567 s
+   PASS  power        3 of 3 items passed, 1606 s
+   PASS  mutants      2 of 2 items passed, 1674 s
+   PASS  ir           2 of 2 items passed, 1742 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ser_engine_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are the eleventh run's: frozen with cells_added, cells_removed, cells_resized and
+cells_moved 0 and nets_rerouted 2; 0 DRC markers beyond stock (19,018 stock); static drop 0.725%
+(5.075 mV) on VDD and 0.621% (4.34 mV) on VSS; power 66.81 mW; setup +47.0 ps at SS and
++111.0 ps at FF; hold +7.5 ps at SS and +7.8 ps at FF; 30,786 placed cells; mutants 93.3% and
+100%; clock skew 20.5 ps, port skew 10.6 ps. The record *Metal-only ECO 1* gives the run as a
+whole.
+
 Not run
 -------
 

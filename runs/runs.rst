@@ -328,6 +328,56 @@ reaches the clock tree and routing. The record of each run is named in the last 
      - 1,198 (tool)
      - 60,503
      - ``cluster_signoff.rst``, ``release_1_0.rst``
+   * - engine, eleventh sign-off, ECO 1, in ``make signoff`` (f7b9814)
+     - engine
+     - sign-off
+     - +47.0
+     - 0
+     - +7.5
+     -
+     - 0
+     - 7,164
+     - ``engine_signoff.rst``, ``eco1.rst``
+   * - cluster, seventh sign-off, ECO 1, in ``make signoff`` (f7b9814); failed ``goals``, the frozen check not run
+     - cluster
+     - sign-off
+     - +57.6
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 60,503
+     - ``cluster_signoff.rst``, ``eco1.rst``
+   * - cluster DRC, second draw (``--seed 2``), ECO 1 (f7b9814)
+     - cluster
+     - DRC
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``eco1.rst``
+   * - engine, twelfth sign-off, ECO 1, in ``make signoff`` (ef31e18, release 1.1)
+     - engine
+     - sign-off
+     - +47.0
+     - 0
+     - +7.5
+     -
+     - 0
+     - 7,164
+     - ``engine_signoff.rst``, ``eco1.rst``
+   * - cluster, eighth sign-off, ECO 1, in ``make signoff`` (ef31e18, release 1.1)
+     - cluster
+     - sign-off
+     - +57.6
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 60,503
+     - ``cluster_signoff.rst``, ``eco1.rst``
    * - cluster IR stand-in on the final layouts
      - cluster
      - IR
