@@ -138,7 +138,7 @@ handoff: handoff-layouts $(ser_cluster_BLOCK_VIEWS) $(if $(ECO),$(ENGINE_RESULT_
 	else echo "the hand-off did not reject a cluster stream with empty engines, see $(HANDOFF_CHECKS)/abstract_engines.log"; \
 	  status=1; fi; \
 	python3 scripts/handoff.py --out $(HANDOFF_CHECKS)/other_gds \
-	  $(subst $(CLUSTER_RESULT)/ser_cluster.gds.sha256,tests/cases/ser_cluster_gds_other.sha256,$(HANDOFF_OPTIONS)) $(HANDOFF_VIEWS) \
+	  $(subst $(CLUSTER_RESULT)/ser_cluster.gds.sha256,tests/cases/ser_cluster_gds_other$(if $(ECO),_$(ECO)).sha256,$(HANDOFF_OPTIONS)) $(HANDOFF_VIEWS) \
 	  > $(HANDOFF_CHECKS)/other_gds.log 2>&1; \
 	if [ $$? -eq 1 ] && grep -q 'ser_engine/ser_engine.gds is not the GDS that' $(HANDOFF_CHECKS)/other_gds.log \
 	    && [ ! -e $(HANDOFF_CHECKS)/other_gds ]; then \
