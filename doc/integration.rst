@@ -703,8 +703,8 @@ The layouts and checks that the views are taken from are built by these commands
 Changes in release 1.1
 ======================
 
-Release 1.1 (commit ef31e18) is release 1.0 (commit cc7022e) with metal-only ECO 1 (record
-*Metal-only ECO 1*). In release 1.0 the engine's SRAM grid landed each M5 strap on each M4
+Release 1.1 (commit 885c579, its sign-off run on ef31e18) is release 1.0 (commit cc7022e) with
+metal-only ECO 1 (record *Metal-only ECO 1*). In release 1.0 the engine's SRAM grid landed each M5 strap on each M4
 supply rail of the SRAMs with a via whose M4 pad, 216 x 96 nm, broke DRC rule M4.W.3 wherever the
 SRAM's own layout is absent, as it is in the cluster's GDS: 1,198 markers in the windows that the
 cluster's sign-off drew. ECO 1 gives those 1,980 vias a 216 x 72 nm pad with one cut at the same
