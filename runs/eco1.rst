@@ -365,3 +365,10 @@ What was not run or not checked
 - The pads were checked against the kit's deck with the SRAM cells empty (the cluster) and with
   the SRAM abstract's pins drawn (the engine), not against the SRAM's own layout, which the kit
   does not provide.
+
+Hand-off
+--------
+
+``make handoff-readback`` on the ECO'd views passed at commit a67453f (record *Hand-off views*,
+Run of release 1.1): 61 files, of which only the engine's and the cluster's GDS differ from
+release 1.0's, and the read-back's timing gave release 1.0's slacks in every session.

@@ -10,8 +10,53 @@ databases in one layout session for each level, at 4 threads. A missing or empty
 before anything is copied. Flat timing reports older than the netlists, parasitics or
 constraints that they time stop it too, so ``make flat-timing`` must run first.
 
-Run
----
+Run of release 1.1
+------------------
+
+The views of release 1.1 were written by ``make handoff-readback`` at commit a67453f with no
+uncommitted changes (its files equal release 1.1's commit 885c579 but for the README and the
+integration guide), on the build that ``make signoff`` on a clean checkout of ef31e18 had left,
+with ECO 1 applied (record *Metal-only ECO 1*). It ran from 21:03 to 21:08 (4 min 29 s; the engine's extraction and constraints for the hand-off had been written at ECO 1's first hand-off try on the same build) on 2026-12-21 and ended
+with exit 0::
+
+   handoff: PASS 61 files listed in build/handoff/MANIFEST
+   handoff_readback: ok    MANIFEST of a67453f50519: 61 files, every sha256 and size as listed
+   handoff_readback: ok    ser_cluster.gds: its engine cell has the engine GDS's 11794517 shapes on 33 layers
+   handoff_readback: PASS
+
+The engine's views are now the ECO'd engine's (``build/ser_engine/eco1``), and the cluster's GDS
+the one that merges it (``build/ser_cluster/eco1``). Against release 1.0's manifest below, only
+the two GDS files changed, besides ``MANIFEST`` and ``README``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - File
+     - Release 1.0
+     - Release 1.1
+   * - ``ser_engine/ser_engine.gds``
+     - 54,244,562 bytes, 8c7f065e7e36
+     - 54,240,536 bytes, 9031bfbd641b
+   * - ``ser_cluster/ser_cluster.gds``
+     - 170,471,592 bytes, 2c5263c9276e
+     - 170,467,566 bytes, 7d5a3051c8e1
+
+Every other view in the table below (LEF, Liberty, netlists, SPEF, constraints of both levels,
+resolved or not) has the same size and sha256 as in release 1.0, and so have the 24 flat timing
+reports. The engine cell in the cluster's GDS holds 11,794,517 shapes where release 1.0's held
+11,796,497: 1,980 fewer, one V4 cut for each of the 1,980 vias that the ECO replaced. The
+read-back's timing gave release 1.0's slacks in every session (table below), and it rejected its
+three bad inputs again; the hand-off rejected its three. The record of other GDS files for the
+ECO'd layouts is ``tests/cases/ser_cluster_gds_other_eco1.sha256``, since the first one names
+release 1.0's paths, for which the check stops with another message (seen at commit ef31e18).
+The manifest lists 61 files, 628,534,679 bytes.
+
+Run of release 1.0
+------------------
+
+The sections after this one give release 1.0's hand-off, which release 1.1's equals but for the
+two GDS files above.
 
 The views of release 1.0 were written by ``make handoff-readback``, which runs ``make handoff``
 first, at commit 8302839 with no uncommitted changes, on the build that ``SIGNOFF_RELEASE=1 make
@@ -412,7 +457,9 @@ Which run reads which view
      - Read by
    * - Engine GDS
      - The cluster's stream, which merges it into the cluster's GDS, and the sign-off of both
-       levels (``signoff/ser_engine.toml`` and ``signoff/ser_cluster.toml``)
+       levels (ECO 1's ``signoff/ser_engine_eco1.toml`` and ``signoff/ser_cluster_eco1.toml`` for
+       release 1.1's ECO'd GDS; ``signoff/ser_engine.toml`` and ``signoff/ser_cluster.toml`` for
+       release 1.0's)
    * - Engine LEF
      - Every stage of the cluster's layout flow, the cluster's stream, the cluster's sign-off,
        ``make cluster-ir``, the cluster's pictures and ``make handoff-readback`` (size and pins)

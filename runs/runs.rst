@@ -378,6 +378,16 @@ reaches the clock tree and routing. The record of each run is named in the last 
      - 0
      - 60,503
      - ``cluster_signoff.rst``, ``eco1.rst``
+   * - hand-off and read-back of release 1.1 (a67453f)
+     - both
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff.rst``
    * - cluster IR stand-in on the final layouts
      - cluster
      - IR
