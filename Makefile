@@ -20,17 +20,21 @@ EQUIVALENCE_LIBS := $(foreach vt,LVT RVT,\
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 
-# The metal-only ECO applied to release 1.0's layouts (eco/), or none for
-# release 1.0 itself: the engine's results, the cluster's DEF and the
-# sign-off configurations that the checks and the hand-off read
+# The metal-only ECO applied to the engine's layout (eco/), or none for the
+# engine as its layout stages leave it: the engine's results and sign-off
+# configuration that the cluster's stream, the checks and the hand-off read.
+# The cluster is built around the ECO'd engine and signed off as it is.
 ECO ?= eco1
 ENGINE_RESULT = $(BUILD)/ser_engine/$(or $(ECO),final)
 ENGINE_RESULT_VIEWS = $(if $(ECO),$(ENGINE_RESULT)/views,$(VIEWS))
-CLUSTER_RESULT = $(BUILD)/ser_cluster/$(or $(ECO),final)
-SIGNOFF_SUFFIX = $(if $(ECO),_$(ECO))
+ENGINE_SIGNOFF = ser_engine$(if $(ECO),_$(ECO))
+CLUSTER_RESULT = $(BUILD)/ser_cluster/final
 
 # Hardened blocks of each level, and their views
 ser_cluster_BLOCKS := ser_engine
+# The layout tool's settings that the cluster's stages read after the
+# constraints (tools/README.rst)
+ser_cluster_LAYOUT_HOOK := tools/cluster_layout_hook.tcl
 VIEWS := $(BUILD)/ser_engine/views
 ser_cluster_BLOCK_VIEWS := $(VIEWS)/ser_engine_slow.lib $(VIEWS)/ser_engine_typical.lib $(VIEWS)/ser_engine_fast.lib \
   $(VIEWS)/ser_engine.lef
@@ -82,12 +86,12 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 # Layout stages
 define stage_rules
 $(BUILD)/$(1)/stamps/$(2).hash: flow/$$($(2)_SCRIPT).tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
-    constraints/$(1).func.sdc $(wildcard constraints/$(1).budget*.sdc) $$($(1)_BLOCK_VIEWS) $(3) FORCE
+    constraints/$(1).func.sdc $(wildcard constraints/$(1).budget*.sdc) $$($(1)_BLOCK_VIEWS) $$($(1)_LAYOUT_HOOK) $(3) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).hash
 	@echo "layout $(1) $(2)"
-	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1)/settings.tcl \
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1)/settings.tcl FLOW_HOOK=$$($(1)_LAYOUT_HOOK) \
 	FLOW_SDC=constraints/$(1).func.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
 	  $$(call layout,flow/$$($(2)_SCRIPT).tcl) > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
 	$$(call check_log,$(BUILD)/$(1)/$(2).log)
@@ -262,9 +266,9 @@ early: $(BUILD)/ser_engine/7_detail.odb $(BUILD)/ser_cluster/7_detail.odb
 	signoff run signoff/ser_engine.toml --early $(BUILD)/ser_engine/7_detail.def
 	signoff run signoff/ser_cluster.toml --early $(BUILD)/ser_cluster/7_detail.def
 
-# Sign-off of the whole design: both levels to GDS, the ECO on them, the
-# sign-off command at each level, then the project's own checks
-# (scripts/signoff.sh). ECO= signs off release 1.0 itself.
+# Sign-off of the whole design: the engine to GDS with its ECO, the cluster
+# around it, the sign-off command at each level, then the project's own
+# checks (scripts/signoff.sh)
 .PHONY: signoff
 signoff:
 	ECO=$(ECO) scripts/signoff.sh

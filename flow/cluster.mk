@@ -16,13 +16,13 @@ CLUSTER_FROM_11_finish := 10_route
 # Each stage runs on the one before, with the cluster's share of the threads
 define cluster_stage_rules
 $(CLUSTER_BUILD)/stamps/$(1).hash: flow/$(CLUSTER_SCRIPT_$(1)).tcl $(FLOW_COMMON) $(wildcard flow/ser_cluster/*.tcl) \
-    constraints/ser_cluster.func.sdc $(ser_cluster_BLOCK_VIEWS) $(CLUSTER_BUILD)/$(CLUSTER_FROM_$(1)).odb FORCE
+    constraints/ser_cluster.func.sdc $(ser_cluster_BLOCK_VIEWS) $(ser_cluster_LAYOUT_HOOK) $(CLUSTER_BUILD)/$(CLUSTER_FROM_$(1)).odb FORCE
 	$$(stamp)
 
 $(CLUSTER_BUILD)/$(1).odb: LAYOUT_THREADS = $(CLUSTER_THREADS)
 $(CLUSTER_BUILD)/$(1).odb: $(CLUSTER_BUILD)/stamps/$(1).hash
 	@echo "layout ser_cluster $(1)"
-	@FLOW_LEVEL=ser_cluster FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SETTINGS=flow/ser_cluster/settings.tcl \
+	@FLOW_LEVEL=ser_cluster FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SETTINGS=flow/ser_cluster/settings.tcl FLOW_HOOK=$(ser_cluster_LAYOUT_HOOK) \
 	FLOW_SDC=constraints/ser_cluster.func.sdc FLOW_NETLIST=$(CLUSTER_BUILD)/synth/ser_cluster.v \
 	  $$(call layout,flow/$(CLUSTER_SCRIPT_$(1)).tcl) > $(CLUSTER_BUILD)/$(1).log 2>&1 \
 	  || (tail -20 $(CLUSTER_BUILD)/$(1).log; exit 1)
@@ -31,15 +31,11 @@ endef
 $(foreach stage,$(CLUSTER_STAGES),$(eval $(call cluster_stage_rules,$(stage))))
 
 # Stream of the finished cluster
-# KLayout merges the cells' layouts and the routed engine's GDS into the final
-# DEF. Until the engine is streamed, its instances stay as empty abstracts.
-# The engine's GDS brings its own copies of the kit cells, which the stream adds
-# to the cells of the same name, so the layout is written once more with each
-# shared cell holding one copy.
-# With the engine's GDS among the goals, make decides whether it exists only
-# later, so it is named outright.
-CLUSTER_ENGINE_GDS := $(strip $(if $(filter final signoff,$(MAKECMDGOALS)),$(ENGINE_FINAL)/ser_engine.gds,\
-  $(wildcard $(BUILD)/ser_engine/final/ser_engine.gds)))
+# KLayout merges the cells' layouts and the ECO'd engine's GDS into the final
+# DEF. The engine's GDS brings its own copies of the kit cells, which the
+# stream adds to the cells of the same name, so the layout is written once
+# more with each shared cell holding one copy.
+CLUSTER_ENGINE_GDS := $(ENGINE_RESULT)/ser_engine.gds
 CLUSTER_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(VIEWS)/ser_engine.lef
 CLUSTER_CELL_GDS := $(foreach vt,L R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -58,9 +54,33 @@ define cluster_stream
 	@sha256sum $(1) $(2) > $(2).sha256
 	@rm $(2:.gds=.stream.gds)
 endef
-$(CLUSTER_FINAL)/ser_cluster.gds: $(CLUSTER_BUILD)/11_finish.odb $(CLUSTER_ENGINE_GDS) flow/gds_timestamps.py flow/gds_merge.py
-	@echo "stream ser_cluster$(if $(CLUSTER_ENGINE_GDS),, with the engines as abstracts)"
+# The cluster is laid out on the views that the engine's layout stages write,
+# and the ECO must have left them as they were.
+$(CLUSTER_FINAL)/ser_cluster.gds: $(CLUSTER_BUILD)/11_finish.odb $(CLUSTER_ENGINE_GDS) $(if $(ECO),$(ENGINE_RESULT)/changed.txt) \
+    flow/gds_timestamps.py flow/gds_merge.py
+	@for view in $(if $(ECO),views/ser_engine.lef views/ser_engine_slow.lib views/ser_engine_typical.lib views/ser_engine_fast.lib); do \
+	  if ! grep -qx "same     $$view" $(ENGINE_RESULT)/changed.txt; then \
+	    echo "stream: FAIL the ECO changed $$view, on which the cluster was laid out"; exit 1; fi; \
+	done
+	@echo "stream ser_cluster"
 	$(call cluster_stream,$(CLUSTER_ENGINE_GDS),$@)
+
+# The global route stage once more with a latency window that no engine
+# clock pin meets, which must stop it
+CLUSTER_WINDOW_CASE := $(CLUSTER_BUILD)/cases/pin_window
+$(CLUSTER_WINDOW_CASE)/stopped: LAYOUT_THREADS = $(CLUSTER_THREADS)
+$(CLUSTER_WINDOW_CASE)/stopped: $(CLUSTER_BUILD)/9_groute.odb tests/cases/ser_cluster_pin_window_narrow.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp $(CLUSTER_BUILD)/8_cts.odb $(@D)/
+	@FLOW_LEVEL=ser_cluster FLOW_BUILD=$(@D) FLOW_SETTINGS=tests/cases/ser_cluster_pin_window_narrow.tcl \
+	FLOW_HOOK=$(ser_cluster_LAYOUT_HOOK) FLOW_SDC=constraints/ser_cluster.func.sdc \
+	  $(call layout,flow/cluster_groute.tcl) > $(@D)/9_groute.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q 'engine clock pin arrivals outside the latency window at 9_groute' $(@D)/9_groute.log \
+	    && [ ! -e $(@D)/9_groute.odb ]; then \
+	  echo "engine clock pins outside a 240 to 245 ps window stopped the global route:"; \
+	  grep -m 2 'outside the latency window\|window 240' $(@D)/9_groute.log; touch $@; \
+	else echo "the global route did not stop on a window that no engine clock pin meets, see $(@D)/9_groute.log"; exit 1; fi
+	@rm -f $(@D)/8_cts.odb
 
 # Picture of the routed cluster
 $(CLUSTER_BUILD)/11_finish.png: $(CLUSTER_BUILD)/11_finish.odb flow/picture.tcl
@@ -73,5 +93,5 @@ $(CLUSTER_BUILD)/11_finish.png: $(CLUSTER_BUILD)/11_finish.odb flow/picture.tcl
 cluster_bumps: $(CLUSTER_BUILD)/3_grid.odb
 	tclsh flow/ser_cluster/bumps.tcl $(CLUSTER_BUILD)/3_grid.def signoff/ser_cluster.toml
 
-cluster_route: $(CLUSTER_BUILD)/10_route.odb
-cluster_final: $(CLUSTER_FINAL)/ser_cluster.gds $(CLUSTER_BUILD)/11_finish.png
+cluster_route: $(CLUSTER_BUILD)/10_route.odb $(CLUSTER_WINDOW_CASE)/stopped
+cluster_final: $(CLUSTER_FINAL)/ser_cluster.gds $(CLUSTER_BUILD)/11_finish.png $(CLUSTER_WINDOW_CASE)/stopped

@@ -154,8 +154,6 @@ foreach inst $engines {
 }
 set root_x [expr {($spine_west + $spine_east) / 2}]
 set root_y [expr {round([tcl::mathop::+ {*}$pin_heights] / 4.0)}]
-set pin_north [tcl::mathfunc::max {*}$pin_heights]
-set pin_south [tcl::mathfunc::min {*}$pin_heights]
 puts [format "clock root at %.3f %.3f um" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
 # Lay the trunk from the clock pin to the root
@@ -184,16 +182,21 @@ set root_net [[$root_buffer findITerm Y] getNet]
 puts "trunk: [expr {$segments + 1}] buffers over [format %.1f [expr {double($length) / $dbu}]] um"
 
 # Branch to the engine clock pins
-# An H from the root: one buffer on the spine's axis at the height of each
-# engine row drives the clock pins of its two engines.
-foreach row {north south} height [list $pin_north $pin_south] {
-  set pins {}
-  foreach inst $engines {
-    if {[lindex [dict get $engine_pin [$inst getName]] 1] == $height} {
-      lappend pins [$inst findITerm clk]
-    }
-  }
-  lappend hand_buffers [add_clock_buffer $settings(clock_buffer) $pins $row [list $root_x $height]]
+# Each engine clock pin gets a buffer of its own, which the root drives over
+# an H on the trunk's layers and rule. It stands in the spine beside the pin,
+# just clear of the engine's halo, so that only a few um of wire and the pin
+# load it, and is sized below as the smallest that gives the pin the slew
+# that the settings ask at SS.
+set pin_buffers {}
+foreach inst $engines {
+  lassign [dict get $engine_pin [$inst getName]] x y
+  set box [$inst getBBox]
+  set clearance [expr {round(([lindex $settings(macro_halo) 0] + $settings(engine_pin_buffer_gap)) * $dbu)}]
+  set x [expr {[$box xMax] < $root_x ? [$box xMax] + $clearance : [$box xMin] - $clearance}]
+  set buffer [add_clock_buffer [lindex $settings(engine_pin_buffers) end] [list [$inst findITerm clk]] \
+    pin_[$inst getName] [list $x $y]]
+  lappend hand_buffers $buffer
+  lappend pin_buffers $buffer
 }
 
 # Start the spine's delay line at the root
@@ -215,6 +218,22 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 keep_clock_trunk
 detailed_placement
 
+# Size the engine pin buffers on the trunk's layers and rule
+estimate_parasitics -placement
+foreach buffer $pin_buffers {
+  set name [$buffer getName]
+  set pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
+  unset_dont_touch [get_cells $name]
+  foreach master $settings(engine_pin_buffers) {
+    replace_cell [get_cells $name] $master
+    estimate_parasitics -placement
+    set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
+    if {$slew <= $settings(engine_pin_slew)} break
+  }
+  set_dont_touch [get_cells $name]
+  puts [format "%s: %s, slew %.1f ps at %s (%.1f ps asked)" $name $master $slew [get_full_name $pin] $settings(engine_pin_slew)]
+}
+
 # Build the trees of the spine and of hclk
 # The tree builder starts below the hand-built nets, which it leaves alone,
 # and balances the branches behind the clock gates against the rest.
@@ -231,7 +250,7 @@ estimate_parasitics -placement
 # front of the H delays both engine rows. The spine's delay line then takes
 # up what is left in finer steps.
 set internal [expr {[tcl::mathop::+ {*}[engine_clock_latency SS [engine_pin_slew]]] / 2.0}]
-set branch_loads [lmap buffer [lrange $hand_buffers end-1 end] { $buffer findITerm A }]
+set branch_loads [lmap buffer $pin_buffers { $buffer findITerm A }]
 delay_to_target $settings(clock_buffer) $branch_loads engine_delay \
   [expr {[spine_arrival SS] - $internal - $settings(spine_lateness)}] \
   {engine_pin_arrival SS} [list $root_x [expr {$root_y - round(2.0 * $dbu)}]]

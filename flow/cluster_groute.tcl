@@ -16,14 +16,13 @@ estimate_parasitics -global_routing
 report_corners 9_groute_first
 
 # Repair on the routes and route the changes
-# The constraints and the Liberty views break no limit on the global routes,
-# and most of the buffers that the repair adds sharpen nets into and over the
-# engines. Without them the engine clock pins' slew rose from 42 to 86 ps at
-# SS, the four pins spread 22 ps apart, and the north engines were clocked
-# past the late edge of the budget's 50 ps latency window, so the repair
-# stays. Hold is repaired here only where it fails. The clock tree stage left
-# the margin, and padding every end that global routing moves under it cost
-# two to four thousand more cells for a few ps.
+# The repair mends only the limits of the constraints and the Liberty views.
+# The layout tool's own buffering of nets into and over the engines, which no
+# limit asks for, is off (tools/README.rst); the engine clock pins get their
+# edges from their own buffers, which the clock tree stage places and sizes.
+# Hold is repaired here only where it fails. The clock tree stage left the
+# margin, and padding every end that global routing moves under it cost two
+# to four thousand more cells for a few ps.
 global_route -start_incremental
 unset_case_analysis [get_ports $settings(scan_enable)]
 repair_design
@@ -50,8 +49,12 @@ if {$violations > 0} {
 }
 puts "limits: none broken on the global routes"
 
+# Report, and stop when an engine clock pin leaves the budget's latency window
+# The estimates are judged with the route shift of the settings added.
 estimate_parasitics -global_routing
 report_corners 9_groute
+set ::engine_pin_shift_on 1
 report_clock_arrivals 9_groute
+check_engine_pins 9_groute
 
 save_stage 9_groute

@@ -140,23 +140,20 @@ proc report_clock_arrivals {stage} {
     set lowest 1e9
     set highest -1e9
     set latest -1e9
+    set pin_mids {}
     foreach pin [lsort [get_pins -of_objects [get_cells -filter "ref_name == $settings(engine_master)" *] -filter "name == clk"]] {
-      with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-      regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late
+      lassign [engine_pin_clock $pin $corner] early late slew
       set mid [expr {($early + $late) / 2.0}]
-      set inside ""
-      if {[dict exists $settings(engine_pin_window) $corner]} {
-        lassign [dict get $settings(engine_pin_window) $corner] window_early window_late
-        if {$early < $window_early || $late > $window_late} {
-          set inside "  outside the window"
-        }
-      }
-      puts $report [format "  %-16s early %6.1f  late %6.1f  registers %6.1f to %6.1f%s" \
-        [get_full_name $pin] $early $late [expr {$mid + $internal_min}] [expr {$mid + $internal_max}] $inside]
+      lappend pin_mids $mid
+      puts $report [format "  %-16s early %6.1f  late %6.1f  slew %5.1f  registers %6.1f to %6.1f%s" \
+        [get_full_name $pin] $early $late $slew [expr {$mid + $internal_min}] [expr {$mid + $internal_max}] \
+        [expr {[engine_pin_inside $corner $early $late] ? "" : "  outside the window"}]]
       set lowest [expr {min($lowest, $mid + $internal_min)}]
       set highest [expr {max($highest, $mid + $internal_max)}]
       set latest [expr {max($latest, $late + $internal_max)}]
     }
+    puts $report [format "  engine pins' mid arrivals %.1f to %.1f, %.1f ps apart" [tcl::mathfunc::min {*}$pin_mids] \
+      [tcl::mathfunc::max {*}$pin_mids] [expr {[tcl::mathfunc::max {*}$pin_mids] - [tcl::mathfunc::min {*}$pin_mids]}]]
     puts $report [format "  engine internal latency %.1f to %.1f at a pin slew of %.1f" $internal_min $internal_max \
       [engine_pin_slew]]
     foreach clock {clk hclk} {
@@ -184,6 +181,64 @@ proc report_clock_arrivals {stage} {
   }
   close $report
   puts [exec cat $build/reports/${stage}_clock.txt]
+}
+
+# Early and late arrival of the rising clock at an engine clock pin, and its slew, at a corner
+proc engine_pin_clock {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    flow_error "no clock arrival at [get_full_name $pin] at $corner"
+  }
+  set name [get_full_name $pin]
+  with_output_to_variable text [list report_checks -path_delay max -rise_through $pin -scenes $corner -fields slew -digits 3]
+  if {![regexp "\n\\s*(\[\\d.\]+)\\s+\[-\\d.\]+\\s+\[-\\d.\]+ \\^ [string map {[ \\[ ] \\]} $name] \\(" $text -> slew]} {
+    flow_error "no clock slew at $name at $corner"
+  }
+  list $early $late $slew
+}
+
+# Whether an engine pin's arrivals lie inside the budget's latency window
+# The window is that of budget revision 2, which flat timing of the routed
+# layouts judges. The global route's estimates came out earlier than that
+# judgement at release 1.1, by the settings' route shift for each corner and
+# edge, so a stage that names itself in FLOW_PIN_SHIFT adds that shift first.
+proc engine_pin_inside {corner early late} {
+  global settings
+  if {![dict exists $settings(engine_pin_window) $corner]} {
+    return 1
+  }
+  lassign [dict get $settings(engine_pin_window) $corner] window_early window_late
+  lassign [engine_pin_shift $corner] shift_early shift_late
+  expr {$early + $shift_early >= $window_early && $late + $shift_late <= $window_late}
+}
+proc engine_pin_shift {corner} {
+  global settings
+  if {[info exists ::engine_pin_shift_on] && $::engine_pin_shift_on && [dict exists $settings(engine_pin_route_shift) $corner]} {
+    return [dict get $settings(engine_pin_route_shift) $corner]
+  }
+  list 0.0 0.0
+}
+
+# Stop when an engine clock pin leaves its latency window at any corner
+proc check_engine_pins {stage} {
+  global settings
+  set outside {}
+  foreach corner $settings(timing_corners) {
+    lassign [engine_pin_shift $corner] shift_early shift_late
+    foreach pin [lsort [get_pins -of_objects [get_cells -filter "ref_name == $settings(engine_master)" *] -filter "name == clk"]] {
+      lassign [engine_pin_clock $pin $corner] early late slew
+      if {![engine_pin_inside $corner $early $late]} {
+        lappend outside [format "%s at %s: %.1f to %.1f ps (%.1f to %.1f ps with the route shift), window %s ps" \
+          [get_full_name $pin] $corner $early $late [expr {$early + $shift_early}] [expr {$late + $shift_late}] \
+          [join [dict get $settings(engine_pin_window) $corner] " to "]]
+      }
+    }
+  }
+  if {[llength $outside]} {
+    puts [join $outside \n]
+    flow_error "[llength $outside] engine clock pin arrivals outside the latency window at $stage"
+  }
+  puts "engine clock pins: inside the latency window at every corner"
 }
 
 # Stop on a gap in the constraints behind the tree

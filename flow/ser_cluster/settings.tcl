@@ -127,6 +127,19 @@ set settings(clock_delay_limit) 12
 # The report marks an engine pin outside the latency window of budget
 # revision 2 at its corner (constraints/ser_engine.budget2.latency.sdc).
 set settings(engine_pin_window) {SS {205 255} FF {125 160}}
+# Each engine clock pin gets a buffer of its own, beside the pin and the
+# engine's halo, sized as the smallest of these that gives the pin a slew of
+# 40 ps at SS, under release 1.1's 42.5 ps at global route.
+set settings(engine_pin_buffers) {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set settings(engine_pin_slew) 40.0
+set settings(engine_pin_buffer_gap) 1.0
+# How much later, in ps, flat timing of release 1.1's routed layouts found the
+# engine pins' early and late arrivals than the global route's estimates did
+# (flat timing 211.5 to 214.9 early and 243.4 to 247.3 late at SS, 130.2 to
+# 133.1 and 149.8 to 153.2 at FF; global route 204.4 to 205.2 and 233.2 to
+# 234.1 at SS, 114.3 to 115.1 and 130.3 to 131.2 at FF). The global route
+# stage judges its estimates against the window with these added.
+set settings(engine_pin_route_shift) {SS {7.1 13.2} FF {15.9 22.0}}
 set settings(engine_pin_target) 192
 set settings(spine_lateness) 20
 set settings(engine_clock_latency) {SS {236.1 274.3} FF {121.8 146.9}}
