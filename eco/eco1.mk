@@ -1,15 +1,11 @@
 # Metal-only ECO 1: legal M4 pads on the SRAM supply vias
 #
-# Runs on a copy of release 1.0's finished engine (its last routed database,
-# before the stream) and writes the ECO'd database, DEF, netlist, parasitics,
-# GDS and views under build/ser_engine/eco1. The cluster's own database stays
-# release 1.0's; its stream merges the ECO'd engine GDS into all four
-# instances, under build/ser_cluster/eco1, beside its DEF written again from
-# release 1.0's database and that DEF as a database that the sign-off reads.
-# Release 1.0's files stay where they are.
+# Runs on a copy of the finished engine (its last routed database, before the
+# stream) and writes the ECO'd database, DEF, netlist, parasitics, GDS and
+# views under build/ser_engine/eco1. The engine's own files stay where they
+# are, and the cluster's stream merges the ECO'd GDS.
 
 ECO1_ENGINE := $(BUILD)/ser_engine/eco1
-ECO1_CLUSTER := $(BUILD)/ser_cluster/eco1
 ECO1_VIEWS := $(ECO1_ENGINE)/views
 
 # The ECO'd engine: database, DEF, netlist and parasitics
@@ -63,47 +59,6 @@ $(ECO1_ENGINE)/changed.txt: $(addprefix $(ECO1_ENGINE)/,$(ECO1_COMPARED)) \
 	done > $@
 	@cat $@
 
-# The cluster around the ECO'd engine
-# The cluster was placed and routed on release 1.0's engine abstract, so the
-# ECO must leave the abstract as it was.
-$(ECO1_CLUSTER)/ser_cluster.def: $(CLUSTER_BUILD)/11_finish.odb $(ECO1_ENGINE)/changed.txt eco/eco1_cluster.tcl
-	@if ! grep -q '^same     views/ser_engine.lef' $(ECO1_ENGINE)/changed.txt; then \
-	  echo "eco1: FAIL the engine's abstract changed, and the cluster was built on release 1.0's"; exit 1; fi
-	@echo "eco1 ser_cluster"
-	@mkdir -p $(@D)
-	@FLOW_LEVEL=ser_cluster FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SETTINGS=flow/ser_cluster/settings.tcl \
-	FLOW_SDC=constraints/ser_cluster.func.sdc ECO_OUT=$(ECO1_CLUSTER) \
-	  $(call layout,eco/eco1_cluster.tcl) > $(ECO1_CLUSTER)/eco1.log 2>&1 || (tail -20 $(ECO1_CLUSTER)/eco1.log; exit 1)
-
-# The same database as the sign-off reads it, which cannot read the layout
-# tool's own (tools/README.rst)
-$(ECO1_CLUSTER)/ser_cluster.odb: $(ECO1_CLUSTER)/ser_cluster.def $(ECO1_VIEWS)/ser_engine.lef eco/eco1_cluster_db.tcl
-	@ECO_DEF=$< ECO_ENGINE_LEF=$(ECO1_VIEWS)/ser_engine.lef ECO_ODB=$@ \
-	  openroad -threads 1 -no_splash -exit eco/eco1_cluster_db.tcl > $(ECO1_CLUSTER)/database.log 2>&1 \
-	  || (tail -20 $(ECO1_CLUSTER)/database.log; exit 1)
-
-$(ECO1_CLUSTER)/ser_cluster.gds: $(ECO1_CLUSTER)/ser_cluster.def $(ECO1_ENGINE)/ser_engine.gds flow/gds_merge.py
-	@echo "stream ser_cluster, eco1"
-	$(call cluster_stream,$(ECO1_ENGINE)/ser_engine.gds,$@,$(ECO1_CLUSTER)/ser_cluster.def)
-
 .PHONY: eco1
-eco1: $(ECO1_CLUSTER)/ser_cluster.gds $(ECO1_CLUSTER)/ser_cluster.odb $(ECO1_VIEWS)/ser_engine_typical.lib \
+eco1: $(ECO1_ENGINE)/ser_engine.gds $(ECO1_ENGINE)/changed.txt $(ECO1_VIEWS)/ser_engine_typical.lib \
   $(ECO1_VIEWS)/ser_engine_fast.lib
-
-# The cluster's database is release 1.0's
-# The ECO'd cluster's DEF, written again from release 1.0's database, must be
-# release 1.0's final DEF byte for byte. Then once on a copy with one component
-# moved by a site.
-ECO1_UNCHANGED := $(BUILD)/checks/eco1_cluster_unchanged
-.PHONY: eco1-cluster-unchanged
-eco1-cluster-unchanged: $(ECO1_CLUSTER)/ser_cluster.def
-	@mkdir -p $(ECO1_UNCHANGED)
-	@status=0; \
-	if cmp $(CLUSTER_FINAL)/ser_cluster.def $(ECO1_CLUSTER)/ser_cluster.def; then \
-	  echo "cluster_unchanged: PASS $(ECO1_CLUSTER)/ser_cluster.def is release 1.0's final DEF, $$(sha256sum < $< | cut -c1-8)"; \
-	else echo "cluster_unchanged: FAIL $(ECO1_CLUSTER)/ser_cluster.def differs from release 1.0's final DEF"; status=1; fi; \
-	python3 tests/cases/def_component_moved.py $(ECO1_CLUSTER)/ser_cluster.def $(ECO1_UNCHANGED)/moved.def || status=1; \
-	if cmp -s $(CLUSTER_FINAL)/ser_cluster.def $(ECO1_UNCHANGED)/moved.def; then \
-	  echo "cluster_unchanged: the check did not reject a moved component"; status=1; \
-	else echo "moved component rejected: $(ECO1_UNCHANGED)/moved.def differs from release 1.0's final DEF"; fi; \
-	exit $$status

@@ -9,8 +9,7 @@ FLAT_BUILD := $(BUILD)/checks/flat
 # it is routed, estimated from the placement where it is not.
 FLAT_ENGINE_STAGE ?= final
 FLAT_CLUSTER_STAGE ?= final
-# The final engine is the ECO'd one where an ECO applies; the cluster's own
-# database is release 1.0's either way.
+# The final engine is the ECO'd one where an ECO applies.
 flat_final = $(if $(filter ser_engine,$(1)),$(ENGINE_RESULT),$(BUILD)/$(1)/final)
 flat_input = $(if $(filter final,$(2)),$(call flat_final,$(1))/$(1).$(3),$(FLAT_BUILD)/inputs/$(1).$(2).$(3))
 FLAT_INPUTS := FLAT_ENGINE_NETLIST=$(call flat_input,ser_engine,$(FLAT_ENGINE_STAGE),v) \
@@ -131,13 +130,29 @@ clock-targets: $(FLAT_STAGE_INPUTS)
 	else echo "the clock targets did not reject the moved engine clock pin, see $(FLAT_RUN)/clock/moved.log"; status=1; fi; \
 	exit $$status
 
+# Placed cells of the spine at route, besides taps
+# Then once on a copy with ten thousand hold buffers more.
+SPINE_CELLS_LIMIT := 45000
+.PHONY: spine-cells
+spine-cells: $(CLUSTER_BUILD)/10_route.odb
+	@mkdir -p $(BUILD)/checks/spine_cells
+	@status=0; \
+	python3 scripts/spine_cells.py $(CLUSTER_BUILD)/10_route.def --limit $(SPINE_CELLS_LIMIT) || status=1; \
+	python3 tests/cases/def_extra_hold_buffers.py $(CLUSTER_BUILD)/10_route.def $(BUILD)/checks/spine_cells/extra.def \
+	  && python3 scripts/spine_cells.py $(BUILD)/checks/spine_cells/extra.def --limit $(SPINE_CELLS_LIMIT) \
+	  > $(BUILD)/checks/spine_cells/extra.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q '^spine_cells: FAIL .* placed cells in the spine' $(BUILD)/checks/spine_cells/extra.log; then \
+	  echo "ten thousand hold buffers more rejected:"; grep '^spine_cells: FAIL' $(BUILD)/checks/spine_cells/extra.log; \
+	else echo "the count did not reject ten thousand hold buffers more, see $(BUILD)/checks/spine_cells/extra.log"; status=1; fi; \
+	rm -f $(BUILD)/checks/spine_cells/extra.def; \
+	exit $$status
+
 # Static IR drop of the cluster with each engine's power at its M7 landings
 # Then once with the engines at ten times their power, on VSS alone.
 CLUSTER_IR_BUILD := $(BUILD)/checks/cluster_ir
-# The engine and the cluster are the ECO'd ones, with their own sign-off runs,
-# where an ECO applies.
-CLUSTER_IR_ENGINE_REPORT ?= $(BUILD)/signoff/ser_engine$(SIGNOFF_SUFFIX)/report.json
-CLUSTER_IR_SPINE_POWER ?= $(BUILD)/signoff/ser_cluster$(SIGNOFF_SUFFIX)/power/instances.tsv
+# The engine is the ECO'd one, with its own sign-off run, where an ECO applies.
+CLUSTER_IR_ENGINE_REPORT ?= $(BUILD)/signoff/$(ENGINE_SIGNOFF)/report.json
+CLUSTER_IR_SPINE_POWER ?= $(BUILD)/signoff/ser_cluster/power/instances.tsv
 CLUSTER_IR_INPUTS = CLUSTER_IR_DEF=$(CLUSTER_RESULT)/ser_cluster.def CLUSTER_IR_ENGINE_LEF=$(ENGINE_RESULT_VIEWS)/ser_engine.lef \
   CLUSTER_IR_ENGINE_LIB=$(ENGINE_RESULT_VIEWS)/ser_engine_typical.lib CLUSTER_IR_ENGINE_DEF=$(ENGINE_RESULT)/ser_engine.def \
   CLUSTER_IR_SPINE_POWER=$(CLUSTER_IR_SPINE_POWER)

@@ -61,13 +61,13 @@ signoff_step() {
 engine_function() {
     step "engine lock, design, bench, coverage, mutants" signoff_step engine_function signoff/ser_engine.toml \
         --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine_function -j "$share"
-    step "ECO sign-off configurations" eco_configs
+    step "ECO sign-off configuration" eco_configs
 }
 
-# The ECO's sign-off configurations are read, since CI routes no level to run them
+# The ECO'd engine's sign-off configuration is read, since CI routes no level to run it
 eco_configs() {
     local config status=0
-    for config in signoff/ser_engine_eco1.toml signoff/ser_cluster_eco1.toml; do
+    for config in signoff/ser_engine_eco1.toml; do
         echo "$config"
         signoff validate "$config" || status=1
     done

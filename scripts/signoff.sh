@@ -1,7 +1,8 @@
 #!/bin/bash
 # Sign-off of the whole design
-# Rebuilds both levels to GDS, runs the sign-off command on the engine and then
-# on the cluster, and then the project's own checks. An own check that fails is
+# Builds the engine to GDS with its ECO and the cluster around it, runs the
+# sign-off command on the engine and then on the cluster, and then the
+# project's own checks. An own check that fails is
 # open if signoff/pending lists its key (a key without a colon), and a failure
 # otherwise. The last line says whether the design is signed off.
 #   SIGNOFF_JOBS    cores for each sign-off run (default 6)
@@ -9,14 +10,15 @@
 #   SIGNOFF_RELEASE set to 1 to run each level under the release bars, which
 #                   admit no open item and compare the figures with
 #                   runs/signoff.csv
-#   ECO             the metal-only ECO applied to release 1.0's layouts (default
-#                   eco1, eco/); empty to sign off release 1.0 itself
+#   ECO             the metal-only ECO applied to the engine's layout (default
+#                   eco1, eco/); empty to sign off the engine as its layout
+#                   stages leave it
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-6}
 eco=${ECO-eco1}
-suffix=${eco:+_$eco}
+engine_level=ser_engine${eco:+_$eco}
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
     record=(--record)
@@ -39,14 +41,18 @@ note() {
     echo "$*" | tee -a "$summary"
 }
 
-# Build every level to GDS, then apply the ECO
-echo "=== signoff: building both levels${eco:+ and applying $eco}"
-if ! make final || ! make cluster_final; then
-    note "FAIL  build: a level did not reach GDS"
+# Build the engine to GDS, apply its ECO, then build the cluster around it
+echo "=== signoff: building the engine${eco:+, applying $eco} and building the cluster"
+if ! make final; then
+    note "FAIL  build: the engine did not reach GDS"
     exit 1
 fi
 if [ -n "$eco" ] && ! make "ECO=$eco" "$eco"; then
     note "FAIL  build: $eco did not reach GDS"
+    exit 1
+fi
+if ! make "ECO=$eco" cluster_final; then
+    note "FAIL  build: the cluster did not reach GDS"
     exit 1
 fi
 
@@ -63,7 +69,7 @@ fi
 # for an engine run on that same file, so it must not change between the runs.
 engine_gds=build/ser_engine/${eco:-final}/ser_engine.gds
 engine_sha=$(sha256sum "$engine_gds" | cut -d' ' -f1)
-merged_sha=$(head -1 "build/ser_cluster/${eco:-final}/ser_cluster.gds.sha256" | cut -d' ' -f1)
+merged_sha=$(head -1 build/ser_cluster/final/ser_cluster.gds.sha256 | cut -d' ' -f1)
 note "info  engine GDS $engine_sha"
 if [ "$engine_sha" != "$merged_sha" ]; then
     note "FAIL  the cluster's GDS merged another engine GDS ($merged_sha)"
@@ -71,7 +77,7 @@ if [ "$engine_sha" != "$merged_sha" ]; then
 fi
 
 # The sign-off command, engine first, since the cluster's levels check reads its run
-for level in ser_engine$suffix ser_cluster$suffix; do
+for level in "$engine_level" ser_cluster; do
     if [ "$(sha256sum "$engine_gds" | cut -d' ' -f1)" != "$engine_sha" ]; then
         note "FAIL  the engine GDS changed before the $level run"
         exit 1
@@ -123,9 +129,7 @@ own_check() {
 own_check flat_timing make "ECO=$eco" flat-timing
 own_check clock_targets make "ECO=$eco" clock-targets
 own_check cluster_ir make "ECO=$eco" cluster-ir
-if [ -n "$eco" ]; then
-    own_check cluster_unchanged make "ECO=$eco" "$eco-cluster-unchanged"
-fi
+own_check spine_cells make spine-cells
 own_check floorplan make check_cluster
 own_check scan_shift make scan-shift
 own_check four_state make four-state
