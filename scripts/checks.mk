@@ -200,3 +200,32 @@ nested-sram-markers:
 	  echo "marker in the channel rejected:"; grep -E 'not on an SRAM pin|FAIL' $(NESTED_BUILD)/channel.log; \
 	else echo "nested_sram_markers did not reject a marker in the channel, see $(NESTED_BUILD)/channel.log"; status=1; fi; \
 	exit $$status
+
+# Buffer classes and parallel runs of the routed cluster, for the run records
+# Not part of make signoff. The parallel runs are also read once from a DEF
+# cut off in its NETS section, which must fail.
+ANALYSIS_BUILD := $(BUILD)/checks/analysis
+.PHONY: buffer-classes parallel-runs
+buffer-classes: $(CLUSTER_BUILD)/10_route.odb
+	@mkdir -p $(ANALYSIS_BUILD)
+	BUFFER_LAYOUTS="routed=$(CLUSTER_BUILD)" BUFFER_ENGINE=$(BUILD)/ser_engine \
+	BUFFER_SUMMARY=$(ANALYSIS_BUILD)/buffer_classes.txt scripts/buffer_classes.sh
+
+parallel-runs: $(CLUSTER_BUILD)/10_route.odb
+	@mkdir -p $(ANALYSIS_BUILD)
+	@for layer in M7 M5; do \
+	  python3 scripts/parallel_runs.py $(CLUSTER_BUILD)/10_route.def --region spine --layer $$layer --pairs 10 \
+	    --net-list $(ANALYSIS_BUILD)/parallel_$$layer.nets > $(ANALYSIS_BUILD)/parallel_$$layer.txt || exit 1; \
+	done
+	@python3 scripts/parallel_runs.py $(CLUSTER_BUILD)/10_route.def --region engines \
+	  > $(ANALYSIS_BUILD)/parallel_engines.txt
+	PARALLEL_DEF=$(CLUSTER_BUILD)/10_route.def PARALLEL_SPEF=$(CLUSTER_BUILD)/10_route.spef PARALLEL_ENGINE_VIEWS=$(VIEWS) \
+	PARALLEL_NETS=$(ANALYSIS_BUILD)/parallel_M7.nets openroad -threads 1 -no_splash -exit scripts/parallel_slews.tcl \
+	  > $(ANALYSIS_BUILD)/parallel_slews.txt 2>&1 || (tail -5 $(ANALYSIS_BUILD)/parallel_slews.txt; exit 1)
+	@python3 tests/cases/def_nets_cut_off.py $(CLUSTER_BUILD)/10_route.def $(ANALYSIS_BUILD)/cut.def
+	@python3 scripts/parallel_runs.py $(ANALYSIS_BUILD)/cut.def > $(ANALYSIS_BUILD)/cut.log 2>&1; \
+	status=$$?; rm -f $(ANALYSIS_BUILD)/cut.def; \
+	if [ $$status -eq 1 ] && grep -q 'parallel_runs: FAIL' $(ANALYSIS_BUILD)/cut.log; then \
+	  echo "DEF cut off in its NETS section rejected: $$(grep 'parallel_runs: FAIL' $(ANALYSIS_BUILD)/cut.log)"; \
+	else echo "the parallel runs did not reject a cut-off DEF, see $(ANALYSIS_BUILD)/cut.log"; exit 1; fi
+	@grep -E '^Summary|^ +[0-9]+ ' $(ANALYSIS_BUILD)/parallel_M7.txt | head -12
