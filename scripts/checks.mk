@@ -201,11 +201,15 @@ nested-sram-markers:
 	else echo "nested_sram_markers did not reject a marker in the channel, see $(NESTED_BUILD)/channel.log"; status=1; fi; \
 	exit $$status
 
-# Buffer classes and parallel runs of the routed cluster, for the run records
-# Not part of make signoff. The parallel runs are also read once from a DEF
+# Buffer classes, parallel runs and the spine's power, for the run records
+# Not part of make signoff. The spine's power is read from the cluster's
+# sign-off run. The parallel runs are also read once from a DEF
 # cut off in its NETS section, which must fail.
 ANALYSIS_BUILD := $(BUILD)/checks/analysis
-.PHONY: buffer-classes parallel-runs
+.PHONY: buffer-classes parallel-runs spine-power
+spine-power:
+	python3 scripts/spine_power.py $(BUILD)/signoff/ser_cluster
+
 buffer-classes: $(CLUSTER_BUILD)/10_route.odb
 	@mkdir -p $(ANALYSIS_BUILD)
 	BUFFER_LAYOUTS="routed=$(CLUSTER_BUILD)" BUFFER_ENGINE=$(BUILD)/ser_engine \
