@@ -11,7 +11,9 @@ registers and the op format are given in *Balcony-SER interface* and *Balcony-SE
 Sizes and pin places below are those of the final layouts of commit dcdcc65, which release 1.0
 rebuilt from a clean checkout with the same engine GDS and cluster DEF. Release 1.1 is release 1.0
 with metal-only ECO 1, which changes only the engine's SRAM supply vias (section Changes in
-release 1.1). Every measured figure names the run that made it.
+release 1.1). Release 1.2 keeps that engine and lays the cluster out again inside the same
+outline and pins (section Changes in release 1.2). Every measured figure names the run that made
+it.
 
 
 Outline and pins
@@ -184,13 +186,13 @@ Clock
 chip's clock generator to that corner. From the pin the cluster drives its own trunk along the
 middle of the south margin to the spine's axis and up the axis to the root between the engine
 rows, 289.6 um with three buffers, routed on M6 and M7 at three times the minimum width. From the
-root an H feeds the four engine clock pins, and the spine's registers hang behind a delay line
-that brings them to the middle of the engines' internal latency after the engine pins.
+root an H feeds four buffers (``BUFx4f``), one in the spine beside each engine clock pin, and
+the spine's registers hang behind a delay line that brings them to the middle of the engines'
+internal latency after the engine pins.
 *Balcony-SER specification*, section Floorplan, derives the trunk and its budgets.
 
 The table gives the insertion delay from the cluster's ``clk`` pin with the derates taken out
-(``make clock-targets``, run J of the record *Flat timing and clock targets*, on the layouts of
-commit dcdcc65).
+(``make clock-targets`` in ``make signoff`` on commit 14b1121, release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -201,33 +203,33 @@ commit dcdcc65).
      - FF (ps)
      - Limit (ps)
    * - Cluster pin to the latest register
-     - 492.1
-     - 277.8
+     - 484.9
+     - 273.9
      - 595
    * - Cluster pin to the spine's registers
-     - 478.5 to 492.1
-     - 264.6 to 277.8
+     - 472.9 to 484.9
+     - 261.8 to 273.4
      -
    * - Cluster pin to the engine clock pins
-     - 231.8 to 235.5
-     - 142.6 to 145.9
+     - 234.7 to 237.3
+     - 142.5 to 145.0
      - 245
    * - Engine clock pin to its registers, at most
-     - 245.3
-     - 131.8
+     - 242.7
+     - 128.9
      - 350
    * - Cluster pin to every register, 38,602 of them
-     - 453.0 to 492.1
-     - 257.1 to 277.8
+     - 454.1 to 484.9
+     - 254.8 to 273.9
      -
    * - Skew over those registers
-     - 39.1
-     - 20.7
+     - 30.8
+     - 19.1
      - 100
 
-Flat timing counts the engine clock pins with 5% OCV. In run J it found them at 211.5 to
-247.3 ps at SS and 130.2 to 153.2 ps at FF, inside the windows of budget revision 2 (section
-Engine budget).
+Flat timing counts the engine clock pins with 5% OCV. In ``make signoff`` on 14b1121 it found
+them at 215.2 to 249.2 ps at SS and 130.8 to 152.3 ps at FF, inside the windows of budget
+revision 2 (section Engine budget).
 
 Every port budget counts from the mean clock arrival at the cluster's registers, so you clock the
 chip's registers at the cluster's ports at about that arrival, which lies within the spine's range
@@ -415,8 +417,8 @@ power on the workload, 5.85 mW, where the specification assumes 1.5 mW, so the f
 what the specification's assumption gives. ``make cluster-ir`` also reports the cluster's drop
 with the SRAMs at 1.5 mW.
 
-The figures are those of the final layouts (commit dcdcc65), from ``make signoff`` and from
-``make cluster-ir`` on the same layouts.
+The figures are those of release 1.2's layouts, from ``make signoff`` on commit 14b1121 and
+from ``make cluster-ir`` in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -429,15 +431,15 @@ The figures are those of the final layouts (commit dcdcc65), from ``make signoff
    * - Engine power at TT on the workload
      - 66.81 mW, of which the eight SRAMs 46.82 mW
      -
-     - Engine sign-off, eighth run (``make signoff`` on commit dcdcc65)
+     - ECO'd engine's sign-off, thirteenth run (``make signoff`` on commit 14b1121)
    * - Engine drop, worst net
-     - 0.72% (5.07 mV)
+     - 0.725% (5.075 mV)
      - 1%
      - The same run, fed at the landings
    * - Cluster power at TT on the workload
-     - 294.1 mW, the spine 26.9 mW of it
+     - 291.4 mW, the spine 24.2 mW of it
      -
-     - Cluster sign-off, fourth run (``make signoff`` on commit dcdcc65)
+     - Cluster sign-off, ninth run (``make signoff`` on commit 14b1121)
    * - Cluster drop in the sign-off's model, VDD
      - 2.97% (20.8 mV at ``u_engine_ne``)
      - 2%
@@ -445,25 +447,25 @@ The figures are those of the final layouts (commit dcdcc65), from ``make signoff
    * - Cluster drop in the sign-off's model, VSS
      - 2.23% (15.6 mV at ``u_engine_nw``)
      - 2%
-     - The same run; no spine cell drops more than 1.00% (VDD) or 1.34% (VSS)
+     - The same run; no spine cell drops more than 0.99% (VDD) or 1.34% (VSS)
    * - Cluster drop to the landings, VDD, spine cells and engine sinks
-     - 1.81% (12.69 mV), 1.37% (9.58 mV)
+     - 1.66% (11.60 mV), 1.37% (9.57 mV)
      - 2%
-     - ``make cluster-ir`` on the layouts of commit dcdcc65, each engine's current spread over its
+     - ``make cluster-ir`` in the same ``make signoff``, each engine's current spread over its
        landings and the spine's power from the cluster's sign-off run
    * - Cluster drop to the landings, VSS, spine cells and engine sinks
-     - 1.97% (13.79 mV), 1.32% (9.21 mV)
+     - 1.95% (13.62 mV), 1.31% (9.20 mV)
      - 2%
      - The same run
    * - The same with the SRAMs at 1.5 mW, spine cells and engine sinks
-     - VDD 1.77%, 0.66%. VSS 1.87%, 0.68%.
+     - VDD 1.61%, 0.66%. VSS 1.84%, 0.64%.
      - 2%
      - The same run, for comparison
 
 The spine's worst VSS cells stand 37 um from the nearest row of VSS bumps, at the die's north and
 south edges, and their current runs along M9 to it. With 1.6 um M9 straps they dropped 2.04% on
 earlier layouts (commit bb21c4a), so the final layouts widen the straps to 2.4 um; the margin that
-is left on VSS is small (0.2 mV). The record *Cluster IR drop at the engine landings* gives the
+is left on VSS is small (0.38 mV in release 1.2). The record *Cluster IR drop at the engine landings* gives the
 models and why ``make cluster-ir`` stands in for the sign-off's check.
 
 Engine abstract and placements
@@ -735,13 +737,57 @@ Your DRC of the cluster's GDS with the SRAMs as empty cells no longer finds M4.W
 rails. With the kit SRAM's own layout merged, each pad lies inside its rail.
 
 
+Changes in release 1.2
+======================
+
+Release 1.2 (commit 4b4f3a9, its sign-off run on 14b1121) keeps release 1.1's engine and lays the
+cluster out again around it (record *Spine area and power recovery*). The cluster's clock tree
+drives each engine clock pin from a buffer of its own beside the pin, and the layout's repair no
+longer buffers nets into and over the engines against crosstalk. The spine holds 40,813 placed
+cells in place of 55,173, its cell area is 6,888 um2 in place of 8,023, and the cluster draws
+291.4 mW in place of 294.1 mW. Outline, pins, port budgets and the engine's views stay as they
+were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - Between 1.1 and 1.2
+   * - Cluster netlist
+     - Changed: 14,360 fewer cells besides taps and fill, and more fill cells, so the file is 1%
+       larger (00bc7e92... to c52773ff...)
+   * - Cluster SPEF, every corner
+     - Changed (78e95cdc... to c8902cf8...)
+   * - Cluster GDS
+     - Changed (7d5a3051... to 5976f40f...); the four engines in it are release 1.1's GDS
+   * - Resolved constraints of the cluster, each mode and corner
+     - Changed: the reference pins that the port budgets count from are registers of the new
+       layout
+   * - Cluster LEF, the project's constraints of both levels
+     - The same files, byte for byte
+   * - Engine GDS, LEF, Liberty views, netlist, SPEF
+     - The same files, byte for byte
+   * - Pin places, sizes, port budgets
+     - Unchanged
+   * - Clock and power figures
+     - Changed: insertion 484.9 ps at SS in place of 492.1, skew 30.8 ps in place of 39.1, the
+       engine clock pins' slew 35 ps in place of up to 42 ps (section Clock); power and drop
+       figures in section Power
+
+If you took release 1.1, replace the cluster's netlist, SPEF, GDS and resolved constraints, and
+time the cluster again. The cluster's setup slack at SS is +32.0 ps in its own sign-off (+57.6
+ps in 1.1) and hold at FF +5.1 ps (+4.0). The nets from the spine into the engines' data pins
+now carry slower edges, up to 181 ps at SS in place of about 70 ps, within the 320 ps limit.
+No check measures crosstalk on them.
+
 What is open
 ============
 
-The design is not signed off. Release 1.1 rests on ``make signoff`` on a clean checkout of commit
-ef31e18 (record *Metal-only ECO 1*): the ECO'd engine passes its whole sign-off (twelfth run), and
-the ECO'd cluster's (eighth run) passes 29 checks and leaves one open, ``ir``, which stays open as an item of the
-sign-off command itself.
+The design is not signed off. Release 1.2 rests on ``make signoff`` on a clean checkout of commit
+14b1121 with an empty build folder (record *Spine area and power recovery*): the ECO'd engine
+passes its whole sign-off (thirteenth run), and the cluster's (ninth run) passes 28 checks and
+leaves one open, ``ir``, which stays open as an item of the sign-off command itself.
 The items below are open, or rest on estimates, and the pending list of the sign-off
 (``signoff/pending``) carries a row for each sign-off item.
 
@@ -753,9 +799,9 @@ The items below are open, or rest on estimates, and the pending list of the sign
   counts (section Power).
 * The sign-off's IR check at the cluster draws each engine's whole current into one node at its
   centre and counts the path from there along the engine's M6 pins again. Its row in the pending
-  list begins with ``tool:``. On the final layouts it reads 2.97% on VDD and 2.23% on VSS at those
-  nodes, and no more than 1.34% at any spine cell. ``make cluster-ir`` stands in with the current
-  at the landings and passes (1.81% and 1.97%).
+  list begins with ``tool:``. On release 1.2's layouts it reads 2.97% on VDD and 2.23% on VSS at
+  those nodes, and no more than 1.34% at any spine cell. ``make cluster-ir`` stands in with the
+  current at the landings and passes (1.66% and 1.95%).
 * The equivalence check of the project compares the engine's netlist after the scan stitch and
   the repair at placement with the RTL. It leaves the registers free, holds ``scan_en`` at 0,
   starts from two reset cycles and lets an X that the RTL leaves open take any value. It does not
@@ -770,3 +816,5 @@ The items below are open, or rest on estimates, and the pending list of the sign
   machine, not by the tools of your flow.
 * The surviving mutants of the draw are listed with their reasons in the record *Verification
   runs*.
+* Crosstalk is not analysed by any check. The record *Spine area and power recovery* gives the
+  longest runs of two nets on adjacent tracks and their slews.

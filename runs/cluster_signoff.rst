@@ -388,3 +388,77 @@ the same GDS. The rest are the sixth run's figures: setup +57.6 ps at SS, hold +
 86.7% and 95%, clock skew 14.8 ps, port skew 7.7 ps, static drop 2.97% (VDD) and 2.23% (VSS) at
 the engines' centre nodes, which the ``tool:`` row holds open. The record *Metal-only ECO 1*
 gives the run as a whole.
+
+Ninth run, release 1.2
+----------------------
+
+``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of commit 14b1121 with an empty build folder
+built the cluster again around the ECO'd engine (``runs/spine_recovery.rst``) and judged it with
+``signoff/ser_cluster.toml``, which now names the ECO'd engine's views and its thirteenth run,
+and adds the goals of release 1.2. It took 53 minutes (3,187 s):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 408 s
+   PASS  lvs          7 of 7 items passed, 659 s
+   PASS  power        4 of 4 items passed, 1227 s
+   OPEN  ir           0 of 2 items passed, 1617 s
+           fail drop/VDD: 2.9679 % (at most 2), 20.8 mV at u_engine_ne (290.52, 167.401) [open: tool: ...]
+           fail drop/VSS: 2.2266 % (at most 2), 15.6 mV at u_engine_nw (69.174, 166.761) [open: tool: ...]
+   PASS  clocks       16 of 16 items passed, 2249 s
+   PASS  mutants      2 of 2 items passed, 2966 s
+   PASS  drc          3 of 3 items passed, 3187 s
+           note: the deck ran on 166 of the die's 828 windows; --seed draws others
+           note: 192109 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN ser_cluster (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ``ir`` row was tried again on the new layout and gives the same figures at the same nodes,
+so it stays a ``tool:`` row. The levels check found the engine's thirteenth run (``PASS``) on the
+same GDS (9031bfbd...). Nothing is frozen in this configuration, since the cluster is laid out
+anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Eighth run (release 1.1, ef31e18)
+     - Ninth run (release 1.2, 14b1121)
+   * - Setup at SS, ``func`` and ``shift`` (ps)
+     - +57.6, +1,015.8
+     - +32.0, +1,188.2
+   * - Hold at SS and FF (ps)
+     - +23.1, +4.0
+     - +32.1, +5.1
+   * - Spine cells placed, cell area (um2)
+     - 55,173, 8,023.2
+     - 40,813, 6,888.1
+   * - Utilization of the core
+     - 75.8%
+     - 74.4%
+   * - Wire length, of it M7 (um); vias
+     - 564,916, 53,464; 560,559
+     - 542,618, 65,078; 483,547
+   * - Power, of it the spine (mW)
+     - 294.14, 26.91
+     - 291.43, 24.20
+   * - Clock skew, port skew (ps)
+     - 14.8, 7.7
+     - 12.6, 5.0
+   * - Static drop at the engines' centre nodes, VDD and VSS
+     - 2.97%, 2.23%
+     - 2.97%, 2.23%
+   * - DRC markers beyond stock; stock markers (166 windows)
+     - 0; 193,629 in 17 rules
+     - 0; 192,109 in 15 rules
+   * - Mutants overall and on control
+     - 86.7%, 95%
+     - 86.7%, 95%
+
+Setup at SS fell by 25.6 ps. The worst path now starts at ``egr_ready[2]``, whose port buffer has
+a hold buffer behind it (``hold7495``, 38.1 ps), and its input delay counts from a gated skid
+register's clock, which arrives 72 ps after the capturing register's. The goals of release 1.2
+are met: the spine's ``cell_area_um2`` 6,888.1 against at most 7,300, and ``power_mw`` 291.43
+against at most 294.14.

@@ -411,6 +411,31 @@ cells_moved 0 and nets_rerouted 2; 0 DRC markers beyond stock (19,018 stock); st
 100%; clock skew 20.5 ps, port skew 10.6 ps. The record *Metal-only ECO 1* gives the run as a
 whole.
 
+Thirteenth run, ECO 1, release 1.2
+----------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of commit 14b1121 (release 1.2) with an
+empty build folder built the engine from its RTL with release 1.0's scripts, applied ECO 1 and
+judged the ECO'd engine with the same configuration. The engine's final DEF (168d9830...) and GDS
+(8c7f065e...) came out as release 1.0's, byte for byte, and the ECO'd GDS as release 1.1's
+(9031bfbd...). The run took 19 minutes (1,163 s), beside a partial sign-off of the cluster on six
+threads:
+
+.. code-block:: text
+
+   PASS  frozen       19 of 19 items passed, 166 s
+   PASS  slack        36 of 36 items passed, 254 s
+   PASS  ir           2 of 2 items passed, 1031 s
+   PASS  drc          3 of 3 items passed, 1093 s
+   PASS  mutants      2 of 2 items passed, 1163 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS ser_engine_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are the twelfth run's: frozen with cells_added and cells_moved 0 and nets_rerouted
+2; 0 DRC markers beyond stock (19,018 stock); static drop 0.725% (5.075 mV); power 66.81 mW;
+setup +47.0 ps at SS and +111.0 ps at FF; hold +7.5 ps at SS and +7.8 ps at FF; 30,786 placed
+cells; mutants 93.3% and 100%; clock skew 20.5 ps.
+
 Not run
 -------
 

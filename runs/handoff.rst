@@ -10,6 +10,90 @@ databases in one layout session for each level, at 4 threads. A missing or empty
 before anything is copied. Flat timing reports older than the netlists, parasitics or
 constraints that they time stop it too, so ``make flat-timing`` must run first.
 
+Run of release 1.2
+------------------
+
+The views of release 1.2 were written by ``make handoff`` at commit 4b4f3a9 with no uncommitted
+changes, on the build that ``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of 14b1121 with
+an empty build folder had left (record *Spine area and power recovery*); the commits between
+change a bad input of the hand-off and a record target only. ``make handoff`` ran from 00:09 to
+00:11 (2 min 8 s) on 2026-12-22, and ``make handoff-readback`` from 00:14 to 00:18 (3 min 42 s,
+with the hand-off written again at the same commit). Both ended with exit 0::
+
+   handoff: PASS 61 files listed in build/handoff/MANIFEST
+   handoff_readback: ok    MANIFEST of 4b4f3a9063b9: 61 files, every sha256 and size as listed
+   handoff_readback: ok    ser_cluster.gds: its engine cell has the engine GDS's 11794517 shapes on 33 layers
+   handoff_readback: PASS
+
+Against release 1.1's manifest, the engine's views (GDS, LEF, Liberty, netlist, SPEF and
+constraints) and the cluster's LEF and project constraints are the same files. These changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - File
+     - Release 1.1
+     - Release 1.2
+   * - ``ser_cluster/ser_cluster.v``
+     - 31,496,967 bytes, 00bc7e92c474
+     - 31,759,041 bytes, c52773ff611e
+   * - ``ser_cluster/ser_cluster.{SS,TT,FF}.spef``
+     - 76,871,938 bytes, 78e95cdc3f78
+     - 72,514,283 bytes, c8902cf859d8
+   * - ``ser_cluster/ser_cluster.gds``
+     - 170,467,566 bytes, 7d5a3051c8e1
+     - 164,262,904 bytes, 5976f40f67f1
+   * - ``ser_cluster/constraints/resolved/*.sdc``, six files
+     - 
+     - each changed, with the new layout's reference registers
+   * - ``flat/*``, 24 reports
+     - 
+     - each changed, with the new layout's timing
+
+The cluster's netlist has fewer logic cells and more fill cells than release 1.1's (694,067
+cell instances against 670,151, fill included), so it is larger. The read-back's timing of the
+cluster through the engine's view:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Session
+     - Setup, 1.2 (ps)
+     - Hold, 1.2 (ps)
+     - Setup, 1.1 (ps)
+     - Hold, 1.1 (ps)
+   * - ``func`` SS
+     - +30.7
+     - +31.2
+     - +53.7
+     - +22.5
+   * - ``func`` TT
+     - +184.9
+     - +17.7
+     - +200.5
+     - +11.3
+   * - ``func`` FF
+     - +267.3
+     - +5.9
+     - +277.2
+     - +5.3
+   * - ``shift`` SS
+     - +1,188.6
+     - +34.6
+     - +999.2
+     - +27.0
+   * - ``shift`` FF
+     - +1,569.6
+     - +10.7
+     - +1,499.8
+     - +6.6
+
+The resolved constraints gave the same slacks as the project's in every session. The hand-off
+rejected its three bad inputs again, and the read-back its three. The manifest lists 61 files,
+609,723,942 bytes.
+
 Run of release 1.1
 ------------------
 

@@ -388,6 +388,46 @@ reaches the clock tree and routing. The record of each run is named in the last 
      -
      -
      - ``handoff.rst``
+   * - cluster laid out again, pin buffers, no crosstalk buffering (14b1121, release 1.2)
+     - cluster
+     - global route
+     - +25.8
+     - 0
+     - +8.4
+     - 234
+     -
+     - 59,470
+     - ``spine_recovery.rst``
+   * - engine, thirteenth sign-off, ECO 1, in ``make signoff`` (14b1121, release 1.2)
+     - engine
+     - sign-off
+     - +47.0
+     - 0
+     - +7.5
+     -
+     - 0
+     - 7,164
+     - ``engine_signoff.rst``
+   * - cluster, ninth sign-off, in ``make signoff`` (14b1121, release 1.2)
+     - cluster
+     - sign-off
+     - +32.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 59,368
+     - ``cluster_signoff.rst``, ``spine_recovery.rst``
+   * - hand-off and read-back of release 1.2 (4b4f3a9)
+     - both
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff.rst``
    * - cluster IR stand-in on the final layouts
      - cluster
      - IR

@@ -3,36 +3,19 @@ ser_cluster,bench_cycles,978
 ser_cluster,bench_egress_bytes_per_cycle,128
 ser_cluster,bench_rate128_bytes_per_cycle,128
 ser_cluster,bench_rate32_bytes_per_cycle,128
-ser_cluster,cell_area_um2,8023.16
+ser_cluster,cell_area_um2,6888.09
 ser_cluster,core_area_um2,79978.1
 ser_cluster,die_area_um2,80607.4
 ser_cluster,excepted_endpoints,2178
 ser_cluster,exceptions,17
-ser_cluster,hold_slack_ns,0.003956
+ser_cluster,hold_slack_ns,0.005136
 ser_cluster,max_delays_ns,14.823
 ser_cluster,period_ns,0.941
-ser_cluster,power_mw,294.141
-ser_cluster,setup_slack_ns,0.057636
+ser_cluster,power_mw,291.428
+ser_cluster,setup_slack_ns,0.032022
 ser_cluster,synth_cells,31711
 ser_cluster,timed_endpoints,49550
-ser_cluster,wire_length_um,564916
-ser_cluster_eco1,bench_cycles,978
-ser_cluster_eco1,bench_egress_bytes_per_cycle,128
-ser_cluster_eco1,bench_rate128_bytes_per_cycle,128
-ser_cluster_eco1,bench_rate32_bytes_per_cycle,128
-ser_cluster_eco1,cell_area_um2,8023.16
-ser_cluster_eco1,core_area_um2,79978.1
-ser_cluster_eco1,die_area_um2,80607.4
-ser_cluster_eco1,excepted_endpoints,2178
-ser_cluster_eco1,exceptions,17
-ser_cluster_eco1,hold_slack_ns,0.003956
-ser_cluster_eco1,max_delays_ns,14.823
-ser_cluster_eco1,period_ns,0.941
-ser_cluster_eco1,power_mw,294.141
-ser_cluster_eco1,setup_slack_ns,0.057636
-ser_cluster_eco1,synth_cells,31711
-ser_cluster_eco1,timed_endpoints,49550
-ser_cluster_eco1,wire_length_um,564916
+ser_cluster,wire_length_um,542618
 ser_engine,bench_egress_bytes_per_cycle,32
 ser_engine,bench_rate128_bytes_per_cycle,32
 ser_engine,bench_rate32_bytes_per_cycle,32
