@@ -147,7 +147,11 @@ to the mean clock arrival (515 ps at SS), and that arrival stays in the path und
 are here.
 
 The global route's repair
-------------------------
+-------------------------
+
+Release 1.2 turns this buffering off and gives each engine clock pin a buffer of its own at the
+clock tree stage (``spine_recovery.rst``). The rest of this section tells why release 1.0 and 1.1
+kept it.
 
 ``repair_design`` on the global routes reports, for the layouts of commit bb21c4a:
 
