@@ -229,6 +229,10 @@ the release run's.
      -
      -
 
+Release 1.1's layout holds 3,539 cells named ``hold`` and 2,622 port buffers. The 2,909 hold
+and 2,625 port buffers that ``cluster_route.rst`` gives were counted on an earlier layout of the
+same flow (54,740 cells besides fill and taps).
+
 By corner, release 1.2's 2,761 hold cells are asked for at both corners (1,199), at FF alone
 (969), by the 10 ps margin alone (587), at neither (3), and 3 reach no timed endpoint.
 
