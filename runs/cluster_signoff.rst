@@ -414,7 +414,9 @@ and adds the goals of release 1.2. It took 53 minutes (3,187 s):
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF OPEN ser_cluster (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-The ``ir`` row was tried again on the new layout and gives the same figures at the same nodes,
+A second draw (``--only drc --seed 2`` with its own ``--out``, on the same build) passed with no
+marker beyond stock in 166 other windows and 193,800 stock markers in 15 rules. The ``ir`` row
+was tried again on the new layout and gives the same figures at the same nodes,
 so it stays a ``tool:`` row. The levels check found the engine's thirteenth run (``PASS``) on the
 same GDS (9031bfbd...). Nothing is frozen in this configuration, since the cluster is laid out
 anew.

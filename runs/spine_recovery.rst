@@ -462,7 +462,10 @@ What was not run
 ----------------
 
 - Crosstalk is not analysed by any check (section Crosstalk is not analysed).
-- The release run drew 166 of the cluster's 828 DRC windows; no second draw was made for 1.2.
+- The release run drew 166 of the cluster's 828 DRC windows. A second draw on the release run's
+  build (``signoff run signoff/ser_cluster.toml --only drc --seed 2``, its own ``--out``, 00:21 to
+  00:49 on 2026-12-22) passed with no marker beyond stock in 166 other windows (193,800 stock
+  markers in 15 rules). The other 496 windows were not drawn.
 - The hold and port buffer classes and the parallel runs were measured on the working build of
   14b1121, whose route stage is byte for byte the release run's, not in the release run itself.
 - Only ``func`` mode was classified for hold buffers.
