@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the commit tagged ``v1.0``. The design is not signed off: the engine passes its
+Release 1.0 is commit cc7022e. The design is not signed off: the engine passes its
 whole sign-off under the release bars, and the cluster's ends with two failures under those bars,
 ``ir`` and ``drc``, which are the two ``tool:`` rows of ``signoff/pending``. Each has a check of the
 project's own standing in for it, and both stand-ins pass.
