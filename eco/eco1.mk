@@ -10,9 +10,9 @@ ECO1_VIEWS := $(ECO1_ENGINE)/views
 
 # The ECO'd engine: database, DEF, netlist and parasitics
 # Then once with the SRAM named as another cell, which must stop the ECO.
-$(BUILD)/ser_engine/stamps/eco1.hash: eco/eco1_engine.tcl $(FLOW_COMMON) flow/ser_engine/settings.tcl \
+$(BUILD)/ser_engine/stamps/eco1.hash: eco/eco1_engine.tcl flow/ser_engine/sram_vias.tcl $(FLOW_COMMON) flow/ser_engine/settings.tcl \
     tests/cases/ser_engine_eco1_other_sram.tcl \
-    constraints/ser_engine.func.sdc $(wildcard constraints/ser_engine.budget*.sdc) $(BUILD)/ser_engine/11_finish.odb FORCE
+    $(call constraints_of,ser_engine) $(BUILD)/ser_engine/11_finish.odb FORCE
 	$(stamp)
 
 $(ECO1_ENGINE)/ser_engine.odb: $(BUILD)/ser_engine/stamps/eco1.hash

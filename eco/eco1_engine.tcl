@@ -9,21 +9,9 @@
 # judged alone and breaks the rule at every crossing.
 #
 # Every such via is replaced, at the same place and on the same net, by one
-# with an M4 pad of 216 x 72 nm:
-#   - 72 nm is three times the minimum width, an odd multiple (M4.W.3), and the
-#     largest odd multiple that stays inside the 96 nm rail, so the pad never
-#     reaches past the SRAM's pin;
-#   - the pad is flush with the rail's lower edge, so both of its horizontal
-#     edges stay on the rail's 24 nm grid (the rail spans -48..+48 nm about the
-#     via's origin, the pad -48..+24 nm);
-#   - one 216 x 24 nm cut, in the middle of the pad, has 24 nm of M4 above and
-#     below it (V4.M4.EN.1 asks 11 nm on two opposite sides) and spans the
-#     216 nm M5 strap (V4.M5.AUX.2);
-#   - a second cut would need 24 + 33 + 24 nm (V4.S.1-2-3) plus 11 nm above
-#     and below, 103 nm, more than the rail, so each crossing keeps one cut
-#     where release 1.0 had two. The engine's static drop is signed off again
-#     on the new grid.
-#   - the M5 pad is the pad's rectangle too, and lies inside the 216 nm strap.
+# with an M4 pad of 216 x 72 nm and one cut, as flow/ser_engine/sram_vias.tcl
+# describes; the 1.125 GHz grade's grid stage draws the same vias. The
+# engine's static drop is signed off again on the new grid.
 # No cell is added, moved, resized or rewired, and no other shape changes.
 #
 # Inputs: FLOW_* as for a layout stage, with FLOW_BUILD the engine's build
@@ -34,126 +22,14 @@ set out $::env(ECO_OUT)
 file mkdir $out $out/reports
 
 open_corners 11_finish
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set m4 [$tech findLayer M4]
-set v4 [$tech findLayer V4]
-set m5 [$tech findLayer M5]
-
 proc eco_error {text} {
   puts stderr "ECO ERROR: $text"
   exit 1
 }
 
-# The via of release 1.0
-set old_name via4_5_216_96_2_1_250_58
-set old [$block findVia $old_name]
-if {$old eq "NULL"} {
-  eco_error "the database has no via $old_name"
-}
-set old_shapes {}
-foreach box [$old getBoxes] {
-  lappend old_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-puts "eco1: old via $old_name: [lsort $old_shapes]"
-
-# The new via, in database units about its origin
-set dbu [$block getDefUnits]
-proc nm {value} {
-  global dbu
-  return [expr {round($value * $dbu / 1000.0)}]
-}
-set new_name VIA45_SRAM_216x72_1cut
-set new [odb::dbVia_create $block $new_name]
-odb::dbBox_create $new $m4 [nm -108] [nm -48] [nm 108] [nm 24]
-odb::dbBox_create $new $v4 [nm -108] [nm -24] [nm 108] [nm 0]
-odb::dbBox_create $new $m5 [nm -108] [nm -48] [nm 108] [nm 24]
-set new_shapes {}
-foreach box [$new getBoxes] {
-  lappend new_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-puts "eco1: new via $new_name: [lsort $new_shapes]"
-
-# The SRAM supply rails, in the engine's coordinates, by net
-set rails {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $settings(sram_master)} continue
-  set transform [$inst getTransform]
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type ni {POWER GROUND}} continue
-    set net [[$iterm getNet] getName]
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] ne $m4} continue
-        set rect [$box getBox]
-        $transform apply $rect
-        lappend rails [list $net [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-      }
-    }
-  }
-}
-puts "eco1: [llength $rails] SRAM M4 supply rails"
-
-# The rail under a via's origin, or {}
-proc rail_at {net x y} {
-  global rails
-  foreach rail $rails {
-    lassign $rail rail_net x0 y0 x1 y1
-    if {$rail_net eq $net && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return $rail
-    }
-  }
-  return {}
-}
-
-# Replace every placement of the old via
-set replaced 0
-set per_net {}
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  foreach swire [$net getSWires] {
-    set boxes {}
-    foreach box [$swire getWires] {
-      if {[$box isVia] && [$box getBlockVia] eq $old} {
-        lappend boxes $box
-      }
-    }
-    foreach box $boxes {
-      set center [$box getViaXY]
-      lassign $center x y
-      set rail [rail_at $net_name $x $y]
-      if {$rail eq {}} {
-        eco_error "$old_name at ($x, $y) on $net_name is not on an SRAM rail of its net"
-      }
-      lassign $rail - x0 y0 x1 y1
-      # The new pad must lie inside the rail and on its lower edge
-      if {$y - [nm 48] != $y0 || $y + [nm 48] != $y1 || $x - [nm 108] < $x0 || $x + [nm 108] > $x1} {
-        eco_error "$old_name at ($x, $y) on $net_name does not fill the rail's height ($x0 $y0 $x1 $y1)"
-      }
-      set shape [$box getWireShapeType]
-      odb::dbSBox_destroy $box
-      odb::dbSBox_create $swire $new $x $y $shape
-      incr replaced
-      dict incr per_net $net_name
-    }
-  }
-}
-if {$replaced == 0} {
-  eco_error "no via $old_name was placed"
-}
-puts "eco1: replaced $replaced vias ([join [lmap {net count} $per_net {format "%s %d" $net $count}] {, }])"
-
-# Nothing may still use the old via
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] && [$box getBlockVia] eq $old} {
-        eco_error "a placement of $old_name remains on [$net getName]"
-      }
-    }
-  }
-}
+# Replace the vias (flow/ser_engine/sram_vias.tcl)
+source [file join [file dirname [info script]] .. flow ser_engine sram_vias.tcl]
+replace_sram_supply_vias eco1 eco_error
 
 # The supplies must still hold together
 foreach net {VDD VSS} {

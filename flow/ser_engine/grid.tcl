@@ -32,3 +32,10 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# SRAM supply vias with legal M4 pads, where the settings ask for them
+# (flow/ser_engine/sram_vias.tcl)
+if {[info exists settings(sram_supply_vias)] && $settings(sram_supply_vias)} {
+  source [file join [file dirname [info script]] sram_vias.tcl]
+  replace_sram_supply_vias grid flow_error
+}
