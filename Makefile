@@ -3,8 +3,48 @@
 include tools/tools.mk
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
-BUILD := build
+.DEFAULT_GOAL := all
 LEVELS := ser_engine ser_cluster
+
+# Speed grade
+# g1062 is the core clock at 1.0625 GHz (941 ps), built in build/ and
+# configured by flow/LEVEL/settings.tcl and signoff/LEVEL.toml; g1125 is
+# 1.125 GHz (888 ps), built in build/g1125/ and configured by
+# flow/LEVEL/settings_g1125.tcl and signoff/LEVEL_g1125.toml. Both grades run
+# the same stage scripts and constraints, which take the period and the port
+# budgets from the functional mode's variables of the grade's sign-off
+# configurations (scripts/grade_vars.py), exported here to every command.
+GRADES := g1062 g1125
+GRADE ?= g1062
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE); it must be one of $(GRADES))
+endif
+GRADE_SUFFIX := $(if $(filter g1062,$(GRADE)),,_$(GRADE))
+BUILD := build$(if $(GRADE_SUFFIX),/$(GRADE))
+ser_engine_SETTINGS := flow/ser_engine/settings$(GRADE_SUFFIX).tcl
+ser_cluster_SETTINGS := flow/ser_cluster/settings$(GRADE_SUFFIX).tcl
+ser_engine_CONFIG := signoff/ser_engine$(GRADE_SUFFIX).toml
+ser_cluster_CONFIG := signoff/ser_cluster$(GRADE_SUFFIX).toml
+# The stage scripts of a level, with its settings file of this grade alone
+level_scripts = $(filter-out flow/$(1)/settings_%.tcl,$(wildcard flow/$(1)/*.tcl)) $($(1)_SETTINGS)
+GRADE_VARS := $(shell python3 scripts/grade_vars.py $(ser_engine_CONFIG) $(ser_cluster_CONFIG) || echo FAILED)
+ifneq ($(filter FAILED,$(GRADE_VARS)),)
+$(error the grade's mode variables could not be read from $(ser_engine_CONFIG) and $(ser_cluster_CONFIG))
+endif
+$(foreach var,$(GRADE_VARS),$(eval export $(var)))
+export SER_GRADE := $(GRADE)
+# The grade's variables as a file that changes only with them, so that the
+# stages that read the constraints run again when they change
+GRADE_STAMP := $(BUILD)/stamps/grade_vars.txt
+$(GRADE_STAMP): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(GRADE_VARS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade variables changed: $@"; fi
+# The functional constraints of a level, with the budget files of its grade
+constraints_of = constraints/$(1).func.sdc $(wildcard constraints/$(1).budget*.sdc) \
+  $(if $(GRADE_SUFFIX),$(wildcard constraints/$(1).$(GRADE).*.sdc)) $(GRADE_STAMP)
+export SER_BUILD := $(BUILD)
+export SER_SETTINGS_SUFFIX := $(GRADE_SUFFIX)
 
 # RTL of each level, from its design description
 sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -24,10 +64,12 @@ EQUIVALENCE_LIBS := $(foreach vt,LVT RVT,\
 # engine as its layout stages leave it: the engine's results and sign-off
 # configuration that the cluster's stream, the checks and the hand-off read.
 # The cluster is built around the ECO'd engine and signed off as it is.
-ECO ?= eco1
+# The 1.0625 GHz grade has ECO 1; the 1.125 GHz grade's engine is laid out
+# with ECO 1's change in its grid and has no ECO.
+ECO ?= $(if $(GRADE_SUFFIX),,eco1)
 ENGINE_RESULT = $(BUILD)/ser_engine/$(or $(ECO),final)
 ENGINE_RESULT_VIEWS = $(if $(ECO),$(ENGINE_RESULT)/views,$(VIEWS))
-ENGINE_SIGNOFF = ser_engine$(if $(ECO),_$(ECO))
+ENGINE_SIGNOFF = ser_engine$(GRADE_SUFFIX)$(if $(ECO),_$(ECO))
 CLUSTER_RESULT = $(BUILD)/ser_cluster/final
 
 # Hardened blocks of each level, and their views
@@ -70,7 +112,7 @@ all: engine
 
 # Synthesis
 define synthesis_rules
-$(BUILD)/$(1)/stamps/synth.hash: $$($(1)_SOURCES) constraints/$(1).func.sdc $(wildcard constraints/$(1).budget*.sdc) \
+$(BUILD)/$(1)/stamps/synth.hash: $$($(1)_SOURCES) $(call constraints_of,$(1)) \
     tools/synth.tcl tools/tools.mk $$($(1)_BLOCK_VIEWS) FORCE
 	$$(stamp)
 
@@ -85,13 +127,13 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 # Layout stages
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).hash: flow/$$($(2)_SCRIPT).tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
-    constraints/$(1).func.sdc $(wildcard constraints/$(1).budget*.sdc) $$($(1)_BLOCK_VIEWS) $$($(1)_LAYOUT_HOOK) $(3) FORCE
+$(BUILD)/$(1)/stamps/$(2).hash: flow/$$($(2)_SCRIPT).tcl $(FLOW_COMMON) $(call level_scripts,$(1)) \
+    $(call constraints_of,$(1)) $$($(1)_BLOCK_VIEWS) $$($(1)_LAYOUT_HOOK) $(3) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).hash
 	@echo "layout $(1) $(2)"
-	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1)/settings.tcl FLOW_HOOK=$$($(1)_LAYOUT_HOOK) \
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=$($(1)_SETTINGS) FLOW_HOOK=$$($(1)_LAYOUT_HOOK) \
 	FLOW_SDC=constraints/$(1).func.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
 	  $$(call layout,flow/$$($(2)_SCRIPT).tcl) > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
 	$$(call check_log,$(BUILD)/$(1)/$(2).log)
@@ -172,11 +214,11 @@ ABSTRACT_INPUTS_7_detail := $(BUILD)/ser_engine/7_detail.odb
 ABSTRACT_INPUTS_11_finish := $(if $(filter $(ABSTRACT_GOALS),$(MAKECMDGOALS)),$(BUILD)/ser_engine/11_finish.odb) \
   $(ENGINE_FINAL)/ser_engine.def $(ENGINE_FINAL)/ser_engine.spef
 $(BUILD)/ser_engine/stamps/abstract.hash: $(ABSTRACT_INPUTS_$(ABSTRACT_STAGE)) flow/abstract.tcl $(FLOW_COMMON) \
-    constraints/ser_engine.func.sdc $(wildcard constraints/ser_engine.budget*.sdc) FORCE
+    $(call constraints_of,ser_engine) FORCE
 	$(stamp)
 
 $(VIEWS)/ser_engine_%.lib: $(BUILD)/ser_engine/stamps/abstract.hash
-	FLOW_LEVEL=ser_engine FLOW_BUILD=$(BUILD)/ser_engine FLOW_SETTINGS=flow/ser_engine/settings.tcl \
+	FLOW_LEVEL=ser_engine FLOW_BUILD=$(BUILD)/ser_engine FLOW_SETTINGS=$(ser_engine_SETTINGS) \
 	FLOW_SDC=constraints/ser_engine.func.sdc FLOW_CORNER=$(CORNER_$*) FLOW_STAGE=$(ABSTRACT_STAGE) \
 	FLOW_SPEF=$(if $(filter 11_finish,$(ABSTRACT_STAGE)),$(ENGINE_FINAL)/ser_engine.spef) \
 	  $(call layout,flow/abstract.tcl) > $(BUILD)/ser_engine/views_$*.log 2>&1 || (tail -20 $(BUILD)/ser_engine/views_$*.log; exit 1)
@@ -184,8 +226,8 @@ $(VIEWS)/ser_engine_%.lib: $(BUILD)/ser_engine/stamps/abstract.hash
 $(VIEWS)/ser_engine.lef: $(VIEWS)/ser_engine_slow.lib
 
 # Supply landings of the engine's IR check, from its grid and the cluster's M7 straps
-power-sources: $(BUILD)/ser_engine/3_grid.odb flow/power_sources.tcl flow/ser_cluster/layout.tcl flow/ser_cluster/settings.tcl
-	POWER_DEF=$(BUILD)/ser_engine/3_grid.def POWER_SETTINGS=flow/ser_cluster/settings.tcl \
+power-sources: $(BUILD)/ser_engine/3_grid.odb flow/power_sources.tcl flow/ser_cluster/layout.tcl $(ser_cluster_SETTINGS)
+	POWER_DEF=$(BUILD)/ser_engine/3_grid.def POWER_SETTINGS=$(ser_cluster_SETTINGS) \
 	POWER_TOML=signoff/ser_engine.power.toml openroad -threads 1 -no_splash -exit flow/power_sources.tcl
 
 # Pictures of the placed levels
@@ -211,7 +253,7 @@ equivalence: $(BUILD)/ser_engine/equivalence/passed
 
 # Floorplan and scan check of the placed engine, then once on a bad settings file
 check_floorplan: $(BUILD)/ser_engine/7_detail.odb
-	@CHECK_DEF=$(BUILD)/ser_engine/7_detail.def CHECK_SETTINGS=flow/ser_engine/settings.tcl \
+	@CHECK_DEF=$(BUILD)/ser_engine/7_detail.def CHECK_SETTINGS=$(ser_engine_SETTINGS) \
 	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_engine/reports/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/ser_engine/reports/check_floorplan.txt; exit $$status
 	@CHECK_DEF=$(BUILD)/ser_engine/7_detail.def CHECK_SETTINGS=tests/cases/ser_engine_bad_orientation.tcl \
@@ -223,11 +265,11 @@ check_floorplan: $(BUILD)/ser_engine/7_detail.odb
 # The cluster-wide SLVT share counts each engine from the engine's check, which
 # runs first; a second run takes an engine report with too many SLVT cells.
 check_cluster: $(BUILD)/ser_cluster/7_detail.odb check_floorplan
-	@CHECK_LEVEL=ser_cluster CHECK_DEF=$(BUILD)/ser_cluster/7_detail.def CHECK_SETTINGS=flow/ser_cluster/settings.tcl \
+	@CHECK_LEVEL=ser_cluster CHECK_DEF=$(BUILD)/ser_cluster/7_detail.def CHECK_SETTINGS=$(ser_cluster_SETTINGS) \
 	  CHECK_ENGINE_REPORT=$(BUILD)/ser_engine/reports/check_floorplan.txt \
 	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_cluster/reports/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/ser_cluster/reports/check_floorplan.txt; exit $$status
-	@CHECK_LEVEL=ser_cluster CHECK_DEF=$(BUILD)/ser_cluster/7_detail.def CHECK_SETTINGS=flow/ser_cluster/settings.tcl \
+	@CHECK_LEVEL=ser_cluster CHECK_DEF=$(BUILD)/ser_cluster/7_detail.def CHECK_SETTINGS=$(ser_cluster_SETTINGS) \
 	  CHECK_ENGINE_REPORT=tests/cases/ser_engine_slvt_heavy.txt \
 	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/ser_cluster/reports/check_floorplan_bad.txt 2>&1; \
 	  status=$$?; if [ $$status -ne 1 ] || ! grep -q '^FAIL  SLVT share cluster-wide' $(BUILD)/ser_cluster/reports/check_floorplan_bad.txt; then \
@@ -263,15 +305,16 @@ four-state: $(BUILD)/ser_engine/synth/ser_engine.v $(BUILD)/ser_cluster/synth/se
 
 # Early sign-off of the placed levels
 early: $(BUILD)/ser_engine/7_detail.odb $(BUILD)/ser_cluster/7_detail.odb
-	signoff run signoff/ser_engine.toml --early $(BUILD)/ser_engine/7_detail.def
-	signoff run signoff/ser_cluster.toml --early $(BUILD)/ser_cluster/7_detail.def
+	signoff run $(ser_engine_CONFIG) --early $(BUILD)/ser_engine/7_detail.def
+	signoff run $(ser_cluster_CONFIG) --early $(BUILD)/ser_cluster/7_detail.def
 
-# Sign-off of the whole design: the engine to GDS with its ECO, the cluster
-# around it, the sign-off command at each level, then the project's own
-# checks (scripts/signoff.sh)
+# Sign-off of the whole design in both grades: for each, the engine to GDS
+# (with ECO 1 at 1.0625 GHz), the cluster around it and the sign-off command
+# at each level; then the project's own checks of each grade
+# (scripts/signoff.sh; SIGNOFF_GRADES=g1125 runs one grade alone)
 .PHONY: signoff
 signoff:
-	ECO=$(ECO) scripts/signoff.sh
+	scripts/signoff.sh
 
 # Continuous integration: every check of scripts/ci.sh, with a count at the end
 ci:

@@ -1,7 +1,22 @@
 # Serializer cluster, functional mode
 
+# Speed grade
+# The sign-off configuration's functional mode gives, in ps, the core clock's
+# period (SER_CLK_PERIOD_PS) and the latest input and output delays of the
+# ingress, egress and core scan ports (SER_PORT_INPUT_PS, SER_PORT_OUTPUT_PS),
+# the shares of the period that the chip outside takes; the flow exports the
+# same variables from that configuration.
+foreach name {SER_CLK_PERIOD_PS SER_PORT_INPUT_PS SER_PORT_OUTPUT_PS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "ser_cluster.func.sdc: $name is not set; the speed grade's sign-off configuration gives it"
+  }
+}
+set core_period $::env(SER_CLK_PERIOD_PS)
+set port_input $::env(SER_PORT_INPUT_PS)
+set port_output $::env(SER_PORT_OUTPUT_PS)
+
 # Core clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -16,8 +31,8 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # that holds each snapshot stable for at least two destination cycles before it
 # is taken. Every crossing path is bounded to one core period, so that a bus
 # arrives within the window the handshake leaves, and is not checked for hold.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
@@ -53,15 +68,15 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # Ingress
-set_input_delay {*}$core -max 376 [get_ports {ing_valid* ing_last* ing_data*}]
+set_input_delay {*}$core -max $port_input [get_ports {ing_valid* ing_last* ing_data*}]
 set_input_delay {*}$core -min 0 [get_ports {ing_valid* ing_last* ing_data*}]
-set_output_delay {*}$core -max 470 [get_ports ing_ready*]
+set_output_delay {*}$core -max $port_output [get_ports ing_ready*]
 set_output_delay {*}$core -min 0 [get_ports ing_ready*]
 
 # Egress
-set_output_delay {*}$core -max 470 [get_ports {egr_valid* egr_last* egr_error* egr_bytes* egr_data*}]
+set_output_delay {*}$core -max $port_output [get_ports {egr_valid* egr_last* egr_error* egr_bytes* egr_data*}]
 set_output_delay {*}$core -min 0 [get_ports {egr_valid* egr_last* egr_error* egr_bytes* egr_data*}]
-set_input_delay {*}$core -max 376 [get_ports egr_ready*]
+set_input_delay {*}$core -max $port_input [get_ports egr_ready*]
 set_input_delay {*}$core -min 0 [get_ports egr_ready*]
 
 # AHB-Lite
@@ -85,7 +100,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_readyout ahb_rdata* ahb_resp}
 # timed at the synchronizer's clear pins against the same bound.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay {*}$fabric 0 [get_ports hresetn]
-set_max_delay 1882 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
@@ -93,12 +108,12 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # Chain 4 runs on hclk and the others on clk, with the shares of the data
 # ports of their clocks.
 set core_chains [lmap bit {0 1 2 3 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20} { get_ports "scan_in\[$bit\]" }]
-set_input_delay {*}$core -max 376 $core_chains
+set_input_delay {*}$core -max $port_input $core_chains
 set_input_delay {*}$core -min 0 $core_chains
 set_input_delay {*}$fabric -max 900 [get_ports {scan_in[4]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[4]}]
 set core_chains [lmap bit {0 1 2 3 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20} { get_ports "scan_out\[$bit\]" }]
-set_output_delay {*}$core -max 470 $core_chains
+set_output_delay {*}$core -max $port_output $core_chains
 set_output_delay {*}$core -min 0 $core_chains
 set_output_delay {*}$fabric -max 900 [get_ports {scan_out[4]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[4]}]

@@ -1,7 +1,18 @@
 # Serializer engine, functional mode
 
+# Speed grade
+# The sign-off configuration's functional mode gives the core clock's period
+# in ps (SER_CLK_PERIOD_PS) and the revision of the engine boundary budget
+# (SER_ENGINE_BUDGET, the budget file constraints/ser_engine.NAME.sdc); the
+# flow exports the same variables from that configuration.
+foreach name {SER_CLK_PERIOD_PS SER_ENGINE_BUDGET} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "ser_engine.func.sdc: $name is not set; the speed grade's sign-off configuration gives it"
+  }
+}
+
 # Core clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $::env(SER_CLK_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -26,5 +37,5 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Boundary budget
-source [file join [file dirname [info script]] ser_engine.budget2.sdc]
+# Boundary budget of the grade
+source [file join [file dirname [info script]] ser_engine.$::env(SER_ENGINE_BUDGET).sdc]

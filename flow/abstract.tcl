@@ -14,6 +14,8 @@ proc model_lines {path} {
   set lines {}
   foreach line [split $text \n] {
     if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]} $line -> name]} {
+      # A budget file named by the grade's variables
+      set name [subst -nocommands -nobackslashes $name]
       lappend lines {*}[model_lines [file join [file dirname $path] $name]]
     } elseif {![string match set_driving_cell* $line]} {
       lappend lines $line

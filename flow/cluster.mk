@@ -15,14 +15,14 @@ CLUSTER_FROM_11_finish := 10_route
 
 # Each stage runs on the one before, with the cluster's share of the threads
 define cluster_stage_rules
-$(CLUSTER_BUILD)/stamps/$(1).hash: flow/$(CLUSTER_SCRIPT_$(1)).tcl $(FLOW_COMMON) $(wildcard flow/ser_cluster/*.tcl) \
-    constraints/ser_cluster.func.sdc $(ser_cluster_BLOCK_VIEWS) $(ser_cluster_LAYOUT_HOOK) $(CLUSTER_BUILD)/$(CLUSTER_FROM_$(1)).odb FORCE
+$(CLUSTER_BUILD)/stamps/$(1).hash: flow/$(CLUSTER_SCRIPT_$(1)).tcl $(FLOW_COMMON) $(call level_scripts,ser_cluster) \
+    $(call constraints_of,ser_cluster) $(ser_cluster_BLOCK_VIEWS) $(ser_cluster_LAYOUT_HOOK) $(CLUSTER_BUILD)/$(CLUSTER_FROM_$(1)).odb FORCE
 	$$(stamp)
 
 $(CLUSTER_BUILD)/$(1).odb: LAYOUT_THREADS = $(CLUSTER_THREADS)
 $(CLUSTER_BUILD)/$(1).odb: $(CLUSTER_BUILD)/stamps/$(1).hash
 	@echo "layout ser_cluster $(1)"
-	@FLOW_LEVEL=ser_cluster FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SETTINGS=flow/ser_cluster/settings.tcl FLOW_HOOK=$(ser_cluster_LAYOUT_HOOK) \
+	@FLOW_LEVEL=ser_cluster FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SETTINGS=$(ser_cluster_SETTINGS) FLOW_HOOK=$(ser_cluster_LAYOUT_HOOK) \
 	FLOW_SDC=constraints/ser_cluster.func.sdc FLOW_NETLIST=$(CLUSTER_BUILD)/synth/ser_cluster.v \
 	  $$(call layout,flow/$(CLUSTER_SCRIPT_$(1)).tcl) > $(CLUSTER_BUILD)/$(1).log 2>&1 \
 	  || (tail -20 $(CLUSTER_BUILD)/$(1).log; exit 1)
@@ -91,7 +91,7 @@ $(CLUSTER_BUILD)/11_finish.png: $(CLUSTER_BUILD)/11_finish.odb flow/picture.tcl
 # Supply bump sources of the sign-off configuration, written from the die
 .PHONY: cluster_bumps cluster_route cluster_final
 cluster_bumps: $(CLUSTER_BUILD)/3_grid.odb
-	tclsh flow/ser_cluster/bumps.tcl $(CLUSTER_BUILD)/3_grid.def signoff/ser_cluster.toml
+	tclsh flow/ser_cluster/bumps.tcl $(CLUSTER_BUILD)/3_grid.def $(ser_cluster_CONFIG)
 
 cluster_route: $(CLUSTER_BUILD)/10_route.odb $(CLUSTER_WINDOW_CASE)/stopped
 cluster_final: $(CLUSTER_FINAL)/ser_cluster.gds $(CLUSTER_BUILD)/11_finish.png $(CLUSTER_WINDOW_CASE)/stopped

@@ -36,7 +36,7 @@ $(HANDOFF_BUILD_$(1))/stamps/handoff.hash: flow/handoff.tcl $(FLOW_COMMON) FORCE
 $$(HANDOFF_EXTRACTED_$(1)): LAYOUT_THREADS = $(HANDOFF_THREADS)
 $$(HANDOFF_EXTRACTED_$(1)) &: $(HANDOFF_BUILD_$(1))/stamps/handoff.hash
 	@echo "extract $(1) for the hand-off"
-	@FLOW_LEVEL=$(1) FLOW_BUILD=$(HANDOFF_BUILD_$(1)) FLOW_STAGE=$(HANDOFF_STAGE_$(1)) FLOW_SETTINGS=flow/$(1)/settings.tcl \
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(HANDOFF_BUILD_$(1)) FLOW_STAGE=$(HANDOFF_STAGE_$(1)) FLOW_SETTINGS=$($(1)_SETTINGS) \
 	  $$(call layout,flow/handoff.tcl) > $(HANDOFF_BUILD_$(1))/corners.log 2>&1 || (tail -20 $(HANDOFF_BUILD_$(1))/corners.log; exit 1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_extract_rules,$(level))))
@@ -48,15 +48,15 @@ HANDOFF_MODES := func shift
 define handoff_sdc_rules
 HANDOFF_RESOLVED_$(1) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD_$(1))/corners/$(1).$(mode).$(corner).sdc))
 
-$(HANDOFF_BUILD_$(1))/stamps/handoff_sdc.hash: flow/handoff_sdc.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
-    $(HANDOFF_EXTRACTED_$(1)) $(wildcard constraints/$(1).*.sdc) $(if $(filter ser_cluster,$(1)),$(ser_cluster_BLOCK_VIEWS)) FORCE
+$(HANDOFF_BUILD_$(1))/stamps/handoff_sdc.hash: flow/handoff_sdc.tcl $(FLOW_COMMON) $(call level_scripts,$(1)) \
+    $(HANDOFF_EXTRACTED_$(1)) $(wildcard constraints/$(1).*.sdc) $(GRADE_STAMP) $(if $(filter ser_cluster,$(1)),$(ser_cluster_BLOCK_VIEWS)) FORCE
 	$$(call stamp_with,$(HANDOFF_DEF_$(1)))
 
 $$(HANDOFF_RESOLVED_$(1)) &: $(HANDOFF_BUILD_$(1))/stamps/handoff_sdc.hash
 	@echo "constraints of $(1) for the hand-off, each mode and corner"
 	@status=0; pids=""; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1)/settings.tcl FLOW_CORNER=$$$$corner \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=$($(1)_SETTINGS) FLOW_CORNER=$$$$corner \
 	  HANDOFF_MODE=$$$$mode HANDOFF_SDC=constraints/$(1).$$$$mode.sdc HANDOFF_DEF=$(HANDOFF_DEF_$(1)) \
 	  HANDOFF_SPEF=$(HANDOFF_BUILD_$(1))/corners/$(1).$$$$corner.spef \
 	  HANDOFF_OUT=$(HANDOFF_BUILD_$(1))/corners/$(1).$$$$mode.$$$$corner.sdc \
@@ -69,7 +69,13 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_sdc_rules,$(level))))
 
 # Views, as DESTINATION=SOURCE
-HANDOFF_ENGINE_SDC := constraints/ser_engine.func.sdc $(wildcard constraints/ser_engine.budget*.sdc) constraints/ser_engine.shift.sdc
+# The engine's constraints are the budget revisions of the grade, with the
+# latency window and shift budget that they source. The functional
+# constraints of both levels read the grade's variables, which are handed off
+# beside them (grade_vars.txt, NAME=VALUE a line).
+HANDOFF_ENGINE_SDC := constraints/ser_engine.func.sdc constraints/ser_engine.shift.sdc \
+  $(if $(GRADE_SUFFIX),$(wildcard constraints/ser_engine.$(GRADE).budget*.sdc) constraints/ser_engine.budget2.latency.sdc \
+    constraints/ser_engine.budget2.shift.sdc,$(wildcard constraints/ser_engine.budget*.sdc))
 HANDOFF_CLUSTER_SDC := constraints/ser_cluster.func.sdc constraints/ser_cluster.shift.sdc
 # The engine's views are the ECO'd engine's, and the cluster's GDS the one
 # that merges it, where an ECO applies.
@@ -79,6 +85,7 @@ HANDOFF_VIEWS := ser_engine/ser_engine.gds=$(ENGINE_RESULT)/ser_engine.gds \
   ser_engine/ser_engine.v=$(ENGINE_RESULT)/ser_engine.v \
   $(foreach corner,$(HANDOFF_CORNERS),ser_engine/ser_engine.$(corner).spef=$(HANDOFF_BUILD_ser_engine)/corners/ser_engine.$(corner).spef) \
   $(foreach sdc,$(HANDOFF_ENGINE_SDC),ser_engine/constraints/$(notdir $(sdc))=$(sdc)) \
+  $(foreach level,$(LEVELS),$(level)/constraints/grade_vars.txt=$(GRADE_STAMP)) \
   ser_cluster/ser_cluster.gds=$(CLUSTER_RESULT)/ser_cluster.gds \
   ser_cluster/ser_cluster.lef=$(CLUSTER_BUILD)/views/ser_cluster.lef \
   ser_cluster/ser_cluster.v=$(CLUSTER_FINAL)/ser_cluster.v \
@@ -117,7 +124,7 @@ handoff-layouts:
 # Then once with the engine's TT parasitics missing, once with a cluster
 # stream that left the engines empty and once with a record of other GDS files.
 handoff: LAYOUT_THREADS = $(HANDOFF_THREADS)
-handoff: handoff-layouts $(ser_cluster_BLOCK_VIEWS) $(if $(ECO),$(ENGINE_RESULT_VIEWS)/ser_engine_typical.lib \
+handoff: handoff-layouts $(GRADE_STAMP) $(ser_cluster_BLOCK_VIEWS) $(if $(ECO),$(ENGINE_RESULT_VIEWS)/ser_engine_typical.lib \
     $(ENGINE_RESULT_VIEWS)/ser_engine_fast.lib) $(HANDOFF_EXTRACTED_ser_engine) $(HANDOFF_EXTRACTED_ser_cluster) \
     $(HANDOFF_RESOLVED_ser_engine) $(HANDOFF_RESOLVED_ser_cluster)
 	@python3 scripts/handoff.py --out $(HANDOFF) $(HANDOFF_OPTIONS) $(HANDOFF_VIEWS)
@@ -138,7 +145,7 @@ handoff: handoff-layouts $(ser_cluster_BLOCK_VIEWS) $(if $(ECO),$(ENGINE_RESULT_
 	else echo "the hand-off did not reject a cluster stream with empty engines, see $(HANDOFF_CHECKS)/abstract_engines.log"; \
 	  status=1; fi; \
 	python3 scripts/handoff.py --out $(HANDOFF_CHECKS)/other_gds \
-	  $(subst $(CLUSTER_RESULT)/ser_cluster.gds.sha256,tests/cases/ser_cluster_gds_other$(if $(ECO),_$(ECO)).sha256,$(HANDOFF_OPTIONS)) $(HANDOFF_VIEWS) \
+	  $(subst $(CLUSTER_RESULT)/ser_cluster.gds.sha256,tests/cases/ser_cluster_gds_other$(GRADE_SUFFIX)$(if $(ECO),_$(ECO)).sha256,$(HANDOFF_OPTIONS)) $(HANDOFF_VIEWS) \
 	  > $(HANDOFF_CHECKS)/other_gds.log 2>&1; \
 	if [ $$? -eq 1 ] && grep -q 'ser_engine/ser_engine.gds is not the GDS that' $(HANDOFF_CHECKS)/other_gds.log \
 	    && [ ! -e $(HANDOFF_CHECKS)/other_gds ]; then \

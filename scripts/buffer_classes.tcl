@@ -53,7 +53,7 @@ proc family {name} {
 
 set part [setting BUFFER_PART]
 set report [open [setting BUFFER_REPORT] w]
-source flow/ser_cluster/settings.tcl
+source flow/ser_cluster/settings[expr {[info exists ::env(SER_SETTINGS_SUFFIX)] ? $::env(SER_SETTINGS_SUFFIX) : ""}].tcl
 set skipped [concat $settings(tap_cell) $settings(fill_cells)]
 
 if {$part eq "engine"} {

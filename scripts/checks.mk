@@ -1,5 +1,9 @@
 # Flat timing and clock targets across both levels
 
+# The sign-off command's runs, one folder for each configuration, whatever the
+# grade
+SIGNOFF_OUT := build/signoff
+
 FLAT_BUILD := $(BUILD)/checks/flat
 
 # Inputs
@@ -151,8 +155,8 @@ spine-cells: $(CLUSTER_BUILD)/10_route.odb
 # Then once with the engines at ten times their power, on VSS alone.
 CLUSTER_IR_BUILD := $(BUILD)/checks/cluster_ir
 # The engine is the ECO'd one, with its own sign-off run, where an ECO applies.
-CLUSTER_IR_ENGINE_REPORT ?= $(BUILD)/signoff/$(ENGINE_SIGNOFF)/report.json
-CLUSTER_IR_SPINE_POWER ?= $(BUILD)/signoff/ser_cluster/power/instances.tsv
+CLUSTER_IR_ENGINE_REPORT ?= $(SIGNOFF_OUT)/$(ENGINE_SIGNOFF)/report.json
+CLUSTER_IR_SPINE_POWER ?= $(SIGNOFF_OUT)/ser_cluster$(GRADE_SUFFIX)/power/instances.tsv
 CLUSTER_IR_INPUTS = CLUSTER_IR_DEF=$(CLUSTER_RESULT)/ser_cluster.def CLUSTER_IR_ENGINE_LEF=$(ENGINE_RESULT_VIEWS)/ser_engine.lef \
   CLUSTER_IR_ENGINE_LIB=$(ENGINE_RESULT_VIEWS)/ser_engine_typical.lib CLUSTER_IR_ENGINE_DEF=$(ENGINE_RESULT)/ser_engine.def \
   CLUSTER_IR_SPINE_POWER=$(CLUSTER_IR_SPINE_POWER)
@@ -183,7 +187,7 @@ cluster-ir:
 # M4.W.3 markers (runs/cluster_signoff.rst), and reads release 1.0's cluster
 # run unless NESTED_SIGNOFF names another.
 NESTED_BUILD := $(BUILD)/checks/nested_sram_markers
-NESTED_SIGNOFF ?= $(BUILD)/signoff/ser_cluster
+NESTED_SIGNOFF ?= $(SIGNOFF_OUT)/ser_cluster
 NESTED_INPUTS = --report $(NESTED_SIGNOFF)/report.json --cluster-def $(BUILD)/ser_cluster/final/ser_cluster.def \
   --engine-def $(BUILD)/ser_engine/final/ser_engine.def --sram-lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 
@@ -208,7 +212,7 @@ nested-sram-markers:
 ANALYSIS_BUILD := $(BUILD)/checks/analysis
 .PHONY: buffer-classes parallel-runs spine-power
 spine-power:
-	python3 scripts/spine_power.py $(BUILD)/signoff/ser_cluster
+	python3 scripts/spine_power.py $(SIGNOFF_OUT)/ser_cluster$(GRADE_SUFFIX)
 
 buffer-classes: $(CLUSTER_BUILD)/10_route.odb
 	@mkdir -p $(ANALYSIS_BUILD)

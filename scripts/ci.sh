@@ -15,7 +15,7 @@ export SIMULATE_THREADS=$share
 steps=build/ci/steps
 rm -rf "$steps" && mkdir -p "$steps"
 touch "$steps/results.tsv"
-expected=12
+expected=15
 start_all=$SECONDS
 
 # Run one named step with its output in its own log, then print the log whole
@@ -61,16 +61,36 @@ signoff_step() {
 engine_function() {
     step "engine lock, design, bench, coverage, mutants" signoff_step engine_function signoff/ser_engine.toml \
         --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine_function -j "$share"
-    step "ECO sign-off configuration" eco_configs
+    step "sign-off configurations of the ECO and the 1.125 GHz grade" other_configs
+    step "speed grade variables" grade_variables
 }
 
-# The ECO'd engine's sign-off configuration is read, since CI routes no level to run it
-eco_configs() {
+# The ECO'd engine's and the 1.125 GHz grade's sign-off configurations are
+# read, since CI routes no level to run them
+other_configs() {
     local config status=0
-    for config in signoff/ser_engine_eco1.toml; do
+    for config in signoff/ser_engine_eco1.toml signoff/ser_engine_g1125.toml signoff/ser_cluster_g1125.toml; do
         echo "$config"
         signoff validate "$config" || status=1
     done
+    return "$status"
+}
+
+# Each grade's variables are read from its configurations, and a cluster
+# configuration of another period is rejected
+grade_variables() {
+    local status=0
+    python3 scripts/grade_vars.py signoff/ser_engine.toml signoff/ser_cluster.toml || status=1
+    python3 scripts/grade_vars.py signoff/ser_engine_eco1.toml signoff/ser_cluster.toml || status=1
+    python3 scripts/grade_vars.py signoff/ser_engine_g1125.toml signoff/ser_cluster_g1125.toml || status=1
+    local log=build/ci/grade_vars_mixed.log
+    python3 scripts/grade_vars.py signoff/ser_engine_g1125.toml signoff/ser_cluster.toml > "$log" 2>&1
+    if [ $? -eq 1 ] && grep -q 'SER_CLK_PERIOD_PS is 888 in one configuration and 941' "$log"; then
+        echo "configurations of two grades rejected: $(cat "$log")"
+    else
+        echo "the grade's variables were read from configurations of two grades, see $log"
+        status=1
+    fi
     return "$status"
 }
 
@@ -102,6 +122,11 @@ layout() {
     step "cluster early sign-off" signoff_step cluster_early signoff/ser_cluster.toml \
         --early build/ser_cluster/7_detail.def --out build/signoff/ci_cluster_early -j "$early_jobs" &
     wait
+
+    # Synthesize and place the 1.125 GHz grade's engine, and hold its constraints to the grade's limits
+    step "1.125 GHz engine synthesis and placement" make GRADE=g1125 ci-flow $flow_threads
+    step "1.125 GHz engine early sign-off" signoff_step engine_early_g1125 signoff/ser_engine_g1125.toml \
+        --early build/g1125/ser_engine/7_detail.def --out build/signoff/ci_engine_early_g1125 -j "$share"
 }
 
 echo "ci: three lanes of $share threads each"

@@ -42,8 +42,11 @@ proc read_text {path} {
 }
 
 # Read the limit, the engine power and the bumps
-set config $repository/signoff/ser_cluster.toml
-if {![regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)\s*$} [read_text $repository/signoff/ser_cluster.limits.toml] -> limit]} {
+# The speed grade's configuration, limits and settings (SER_SETTINGS_SUFFIX,
+# which make exports: empty for the 1.0625 GHz grade)
+set suffix [expr {[info exists ::env(SER_SETTINGS_SUFFIX)] ? $::env(SER_SETTINGS_SUFFIX) : ""}]
+set config $repository/signoff/ser_cluster$suffix.toml
+if {![regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)\s*$} [read_text $repository/signoff/ser_cluster$suffix.limits.toml] -> limit]} {
   fail "no ir_drop_pct in the cluster's limits"
 }
 package require json
@@ -51,7 +54,10 @@ if {[catch {dict get [json::json2dict [read_text $::env(CLUSTER_IR_ENGINE_REPORT
     || ![string is double -strict $engine_mw] || $engine_mw <= 0} {
   fail "no power_mw figure in $::env(CLUSTER_IR_ENGINE_REPORT)"
 }
-if {![regexp {set settings\(m9_strap\) \{width ([0-9.]+) } [read_text $repository/flow/ser_cluster/settings.tcl] -> strap_width]} {
+read_text $repository/flow/ser_cluster/settings$suffix.tcl
+source $repository/flow/ser_cluster/settings$suffix.tcl
+if {![info exists settings(m9_strap)] || [catch {dict get $settings(m9_strap) width} strap_width]
+    || ![string is double -strict $strap_width]} {
   fail "no M9 strap width in the cluster's settings"
 }
 foreach net $nets {

@@ -63,7 +63,7 @@ foreach name $inputs {
 set vts {}
 set physical_cells {}
 foreach level {ser_engine ser_cluster} {
-  source flow/$level/settings.tcl
+  source flow/$level/settings[expr {[info exists ::env(SER_SETTINGS_SUFFIX)] ? $::env(SER_SETTINGS_SUFFIX) : ""}].tcl
   lappend vts {*}$settings(vt)
   lappend physical_cells {*}$settings(fill_cells) $settings(tap_cell)
 }

@@ -21,7 +21,7 @@ foreach file [list $def {*}$block_lefs] {
 set platform $::env(FLOW_HOME)/platforms/asap7
 set vts {}
 foreach level {ser_engine ser_cluster} {
-  source flow/$level/settings.tcl
+  source flow/$level/settings[expr {[info exists ::env(SER_SETTINGS_SUFFIX)] ? $::env(SER_SETTINGS_SUFFIX) : ""}].tcl
   lappend vts {*}$settings(vt)
 }
 puts "flat_parasitics: reading $def"

@@ -12,6 +12,9 @@ import sys
 import threading
 import time
 
+# Build folder of the speed grade, which make exports (build/ for 1.0625 GHz)
+BUILD = os.environ.get("SER_BUILD") or "build"
+
 BENCHES = {"ser_engine": "ser_engine_four_state_tb", "ser_cluster": "ser_cluster_four_state_tb"}
 VIEWS = ["rtl", "synth"]
 SIMULATION_SECONDS = 300
@@ -90,8 +93,8 @@ def sources(level, view, out, models, patch):
             raise CheckError("a patch applies to the RTL view only")
         files = list(models)
         if level == "ser_cluster":
-            files.append(rename_cells("build/ser_engine/synth/ser_engine.v", os.path.join(out, "ser_engine.v")))
-        files.append(rename_cells(f"build/{level}/synth/{level}.v", os.path.join(out, f"{level}.v")))
+            files.append(rename_cells(os.path.join(BUILD, "ser_engine/synth/ser_engine.v"), os.path.join(out, "ser_engine.v")))
+        files.append(rename_cells(os.path.join(BUILD, f"{level}/synth/{level}.v"), os.path.join(out, f"{level}.v")))
     return files + ["model/fakeregfile_128x64.sv", f"tests/four_state/{BENCHES[level]}.sv"]
 
 
@@ -142,7 +145,7 @@ def main():
     parser.add_argument("--level", action="append", choices=sorted(BENCHES), help="level to run (default: both)")
     parser.add_argument("--view", action="append", choices=VIEWS, help="RTL or synthesized netlist (default: both)")
     parser.add_argument("--patch", help="patch applied to a copy of one RTL file")
-    parser.add_argument("--out", default="build/checks/four_state", help="folder for the runs")
+    parser.add_argument("--out", default=os.path.join(BUILD, "checks/four_state"), help="folder for the runs")
     arguments = parser.parse_args()
     levels = arguments.level or list(BENCHES)
     views = arguments.view or VIEWS

@@ -89,7 +89,10 @@ def sdc_sources(views):
             for line in sdc:
                 match = LOCAL_SOURCE.match(line)
                 if match:
-                    local.append((destination, os.path.join(os.path.dirname(destination), match.group(1))))
+                    # A name may hold a grade's variable, which make exports
+                    name = re.sub(r"\$::env\((\w+)\)", lambda variable: os.environ.get(variable.group(1), variable.group(0)),
+                                  match.group(1))
+                    local.append((destination, os.path.join(os.path.dirname(destination), name)))
                 match = OTHER_SOURCE.match(line)
                 if match:
                     other.add(match.group(1))

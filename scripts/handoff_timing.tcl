@@ -53,9 +53,9 @@ set spef [view [expr {[info exists ::env(HANDOFF_CLUSTER_SPEF)] && $::env(HANDOF
 file mkdir $out
 
 # The kit's views, with the threshold voltages that the layouts use
-source flow/ser_engine/settings.tcl
+source flow/ser_engine/settings[expr {[info exists ::env(SER_SETTINGS_SUFFIX)] ? $::env(SER_SETTINGS_SUFFIX) : ""}].tcl
 set vts $settings(vt)
-source flow/ser_cluster/settings.tcl
+source flow/ser_cluster/settings[expr {[info exists ::env(SER_SETTINGS_SUFFIX)] ? $::env(SER_SETTINGS_SUFFIX) : ""}].tcl
 set vts [lsort -unique [concat $vts $settings(vt)]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -28,7 +28,7 @@ set net_list [view [setting PARALLEL_NETS]]
 set started [clock seconds]
 
 # Read the kit's SS views
-source flow/ser_cluster/settings.tcl
+source flow/ser_cluster/settings[expr {[info exists ::env(SER_SETTINGS_SUFFIX)] ? $::env(SER_SETTINGS_SUFFIX) : ""}].tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $settings(vt) {

@@ -10,6 +10,8 @@ import sys
 import threading
 import time
 
+# Build folder of the speed grade, which make exports (build/ for 1.0625 GHz)
+BUILD = os.environ.get("SER_BUILD") or "build"
 ENGINE_CHAINS = 4
 ENGINE_INSTANCES = ["u_engine_nw", "u_engine_sw", "u_engine_ne", "u_engine_se"]
 LEVELS = {
@@ -318,7 +320,7 @@ def check_level(level, netlist, engine_netlist, out, models, outputs):
     module = read_netlist(netlist).get(level)
     if module is None:
         raise CheckError(f"{level}: {netlist} holds no module {level}")
-    record = read_record(os.path.join("build", level, "reports", "scan_chains.txt"),
+    record = read_record(os.path.join(BUILD, level, "reports", "scan_chains.txt"),
                          LEVELS[level].get("spine_chains", chains))
     engine_chains = None
     if level == "ser_cluster":
@@ -328,7 +330,7 @@ def check_level(level, netlist, engine_netlist, out, models, outputs):
             raise CheckError(f"{level}: {engine_netlist} holds no module ser_engine")
         engine_chains, _ = trace_chains(engine, ENGINE_CHAINS, outputs)
         outputs = dict(outputs, ser_engine={port for port, kind in engine.ports.items() if kind == "output"})
-        engine_record = read_record("build/ser_engine/reports/scan_chains.txt", ENGINE_CHAINS)
+        engine_record = read_record(os.path.join(BUILD, "ser_engine/reports/scan_chains.txt"), ENGINE_CHAINS)
         for index, instance in enumerate(ENGINE_INSTANCES):
             for chain in range(ENGINE_CHAINS):
                 record[5 + 4 * index + chain] = {"length": engine_record[chain]["length"], "flops": None,
@@ -395,9 +397,9 @@ def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of the stitched levels.")
     parser.add_argument("--level", action="append", choices=sorted(LEVELS), help="level to check (default: both)")
     parser.add_argument("--netlist", help="netlist of the level instead of build/LEVEL/7_detail.v")
-    parser.add_argument("--engine-netlist", default="build/ser_engine/7_detail.v",
+    parser.add_argument("--engine-netlist", default=os.path.join(BUILD, "ser_engine/7_detail.v"),
                         help="engine netlist inside the cluster")
-    parser.add_argument("--out", default="build/checks/scan", help="folder for the runs")
+    parser.add_argument("--out", default=os.path.join(BUILD, "checks/scan"), help="folder for the runs")
     arguments = parser.parse_args()
     levels = arguments.level or ["ser_engine", "ser_cluster"]
     if arguments.netlist and len(levels) != 1:
@@ -409,7 +411,7 @@ def main():
         outputs = model_outputs(models)
         for level in levels:
             start = time.time()
-            netlist = arguments.netlist or os.path.join("build", level, "7_detail.v")
+            netlist = arguments.netlist or os.path.join(BUILD, level, "7_detail.v")
             level_failures = check_level(level, netlist, arguments.engine_netlist,
                                          os.path.join(arguments.out, level), models, outputs)
             failures += [f"{level}: {failure}" for failure in level_failures]

@@ -12,9 +12,11 @@ gds = "build/ser_engine/final/ser_engine.gds"
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
 
+# The speed grade of 1.0625 GHz: the core clock, and the engine budget revision, in ps
 [[mode]]
 name = "func"
 sdc = ["constraints/ser_engine.func.sdc"]
+vars = { SER_CLK_PERIOD_PS = "941", SER_ENGINE_BUDGET = "budget2" }
 
 [[mode]]
 name = "shift"
