@@ -101,6 +101,30 @@ proc delay_to_target {master loads name target measure location} {
     set_dont_touch [get_cells [$buffer getName]]
     estimate_parasitics -placement
     set arrival [{*}$measure]
+
+    # Take the last buffer out again where the mean lay nearer the target
+    # without it: its smallest size may delay by more than the first step
+    # that the settings estimate
+    if {abs($before - $target) <= abs($arrival - $target)} {
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      set loads [lmap pin [$output getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+      unset_dont_touch [concat [list [get_cells [$buffer getName]]] [lmap pin $loads { get_cells [[$pin getInst] getName] }]]
+      unset_dont_touch [get_nets [list [$input getName] [$output getName]]]
+      foreach pin $loads {
+        $pin disconnect
+        $pin connect $input
+      }
+      set block [ord::get_db_block]
+      odb::dbInst_destroy [$block findInst [$buffer getName]]
+      odb::dbNet_destroy [$block findNet [$output getName]]
+      keep_clock_trunk
+      incr added -1
+      estimate_parasitics -placement
+      set arrival [{*}$measure]
+      puts [format "%s: the last buffer taken out, %.1f ps nearer without it" $name \
+        [expr {[lindex $best 0] - abs($arrival - $target)}]]
+    }
   }
   puts [format "%s: %d buffers, mean arrival %.1f ps against %.1f ps" $name $added $arrival $target]
 }
@@ -127,6 +151,31 @@ foreach port [get_ports $settings(delayed_inputs)] {
   }
 }
 puts "port buffers on delay cells: $count"
+
+# Keep hold delay off the trunks of setup-critical inputs
+# Each egr_ready bit fans out from its port buffer both to registers near the
+# port that need hold delay at FF (the counters' event flags, egress_valid)
+# and through the order unit's record logic, the cluster's worst setup paths.
+# Hold repair padded the trunk between the port and its buffer, or behind the
+# buffer, and so delayed every branch (release 1.2's worst setup path ran
+# through such a buffer). The nets from each such port to its buffer, and
+# from the buffer to its loads, are kept as they are, so that hold repair
+# pads only the branches that need it.
+if {[info exists settings(hold_free_inputs)]} {
+  set count 0
+  foreach port [get_ports $settings(hold_free_inputs)] {
+    set net [get_nets -of_objects $port]
+    set_dont_touch $net
+    incr count
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        set_dont_touch [get_nets -of_objects $output]
+        incr count
+      }
+    }
+  }
+  puts "nets kept free of hold delay: $count"
+}
 
 # Find the engines, their clock pins and the spine between them
 set engines {}
@@ -283,7 +332,9 @@ repair_timing -setup -setup_margin $settings(setup_margin)
 # Repair hold at every corner
 # The hold cells are barred elsewhere and freed for hold alone.
 unset_dont_use $settings(hold_cells)
+port_hold tight
 repair_timing -hold -hold_margin $settings(hold_margin) -max_buffer_percent $settings(hold_buffer_percent)
+port_hold written
 set_dont_use $settings(hold_cells)
 
 # Legalize and report

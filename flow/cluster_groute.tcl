@@ -29,7 +29,9 @@ repair_design
 set_case_analysis 0 [get_ports $settings(scan_enable)]
 repair_timing -setup -setup_margin $settings(setup_margin)
 unset_dont_use $settings(hold_cells)
+port_hold tight
 repair_timing -hold -hold_margin 0 -max_buffer_percent $settings(hold_buffer_percent)
+port_hold written
 set_dont_use $settings(hold_cells)
 detailed_placement
 check_placement -verbose

@@ -83,6 +83,37 @@ proc read_constraints {} {
   }
 }
 
+# Ports' earliest arrivals for hold repair
+# With both corners loaded, the port reference that the constraints take (the
+# register nearest the mean clock arrival at every corner) can lie later at FF
+# than the one that sign-off takes with one corner, so hold repair sees the
+# ports' hold better than sign-off does. Where the settings give
+# port_hold_min, each entry {input|output PORTS WRITTEN REPAIRED} names ports
+# whose -min delay the constraints write as WRITTEN, in ps. port_hold tight
+# sets REPAIRED against the same reference for the hold repair that follows,
+# and port_hold written sets WRITTEN back for the stage's reports.
+proc port_hold {which} {
+  global settings
+  if {![info exists settings(port_hold_min)]} return
+  set index [dict get {written 2 tight 3} $which]
+  set mean [lindex [concat [info commands ::at_mean_arrival] [info commands ::sta::at_mean_arrival]] 0]
+  if {$mean eq ""} {
+    flow_error "port_hold: the constraints' port reference (at_mean_arrival) is not defined"
+  }
+  set reference [$mean clk]
+  set count 0
+  foreach entry $settings(port_hold_min) {
+    lassign $entry direction ports
+    set objects [get_ports $ports]
+    if {![llength $objects]} {
+      flow_error "port_hold: no port matches $ports"
+    }
+    set_${direction}_delay {*}$reference -min [lindex $entry $index] $objects
+    incr count [llength $objects]
+  }
+  puts "port hold: $count ports at their $which earliest arrivals"
+}
+
 # Open a stage at every timing corner of the settings
 # Repairs after the clock tree see setup and hold at all corners at once. The
 # constraints are read as behind a built tree unless the tree is yet to come.

@@ -65,7 +65,9 @@ repair_timing -setup
 # port needs about 110 ps of hold delay behind the budget's latency window,
 # and they give it with about half the cells that buffers take.
 unset_dont_use $settings(hold_cells)
+port_hold tight
 repair_timing -hold -hold_margin $settings(hold_margin) -max_buffer_percent $settings(hold_buffer_percent)
+port_hold written
 set_dont_use $settings(hold_cells)
 
 # Legalize

@@ -38,7 +38,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 unset_dont_use $settings(hold_cells)
+port_hold tight
 repair_timing -hold -hold_margin $settings(hold_margin) -max_buffer_percent $settings(hold_buffer_percent)
+port_hold written
 set_dont_use $settings(hold_cells)
 detailed_placement
 check_placement -verbose
