@@ -16,21 +16,23 @@ name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
 
 # The speed grade of 1.125 GHz: the core clock in ps, and the engine budget
-# revision of the grade (constraints/ser_engine.g1125.budget1.sdc)
+# revision of the grade (constraints/ser_engine.g1125.budget2.sdc)
 [[mode]]
 name = "func"
 sdc = ["constraints/ser_engine.func.sdc"]
-vars = { SER_CLK_PERIOD_PS = "888", SER_ENGINE_BUDGET = "g1125.budget1" }
+vars = { SER_CLK_PERIOD_PS = "888", SER_ENGINE_BUDGET = "g1125.budget2" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ser_engine.shift.sdc"]
 
-# Engine boundary budget of the grade, revision 1
-# (constraints/ser_engine.g1125.budget1.sdc): the 1.0625 GHz grade's revision 2
-# with every latest delay scaled by 888/941 and rounded up to the ps, and the
+# Engine boundary budget of the grade, revision 2
+# (constraints/ser_engine.g1125.budget2.sdc). Revision 1
+# (constraints/ser_engine.g1125.budget1.sdc) is the 1.0625 GHz grade's revision
+# 2 with every latest delay scaled by 888/941 and rounded up to the ps, and the
 # earliest arrivals and the egress hold as they were, since hold does not scale
-# with the period.
+# with the period. Revision 2 gives out_ready 400 ps and rst_n 180 ps, from
+# the grade's first flat timing (runs/grade_1125.rst).
 [[timing.port]]
 name = ["in_valid", "in_last", "in_data*"]
 modes = ["func"]
@@ -41,13 +43,13 @@ input_ns = [0.075, 0.444]
 [[timing.port]]
 name = ["out_ready"]
 modes = ["func"]
-input_ns = [0.075, 0.444]
+input_ns = [0.075, 0.4]
 
 # Reset copy from the spine, gating in_ready and out_valid in the same cycle
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.075, 0.236]
+input_ns = [0.075, 0.18]
 
 [[timing.port]]
 name = ["in_ready", "evt_*"]
