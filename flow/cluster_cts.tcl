@@ -311,6 +311,30 @@ delay_to_target $settings(clock_delay_buffer) $tree_loads spine_delay [expr {[en
 # Buffers in front of the root delay the engines and the spine alike.
 delay_to_target $settings(clock_delay_buffer) [list [$root_buffer findITerm A]] trunk_delay \
   $settings(engine_pin_target) {engine_pin_arrival SS} [list $root_x [expr {$root_y - round(4.0 * $dbu)}]]
+
+# Size the root for the pins' arrival, where the settings give root_sizes
+# A delay buffer moves the pins by about 20 ps, the root's own size by a few,
+# so the root takes the size whose pins lie nearest the target. The root
+# drives both the engine pins' buffers and the spine's delay line, so the
+# spine moves with the pins.
+if {[info exists settings(root_sizes)]} {
+  set name [$root_buffer getName]
+  unset_dont_touch [get_cells $name]
+  set best {}
+  foreach master $settings(root_sizes) {
+    replace_cell [get_cells $name] $master
+    estimate_parasitics -placement
+    set arrival [engine_pin_arrival SS]
+    if {![llength $best] || abs($arrival - $settings(engine_pin_target)) < [lindex $best 0]} {
+      set best [list [expr {abs($arrival - $settings(engine_pin_target))}] $master $arrival]
+    }
+  }
+  replace_cell [get_cells $name] [lindex $best 1]
+  set_dont_touch [get_cells $name]
+  estimate_parasitics -placement
+  puts [format "root: %s, engine pins' mean arrival %.1f ps against %.1f ps" [lindex $best 1] \
+    [engine_pin_arrival SS] $settings(engine_pin_target)]
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals 8_tree
