@@ -14,12 +14,14 @@
 # 233.6, events below 0 at SS), and the engine meets them. The earliest
 # arrivals held (ingress no sooner than 96.2 ps after the mean clock arrival at
 # FF, out_ready 122.7, rst_n 101.6, against 75), and so did the egress hold
-# (-18.4 ps at SS against -20) and the events' (0.4 ps at FF against 0). Every
-# engine clock pin lay inside the latency window (SS 211.6 to 248.0 ps, FF
-# 127.4 to 150.9 ps).
+# (-18.4 ps at SS against -20) and the events' (0.4 ps at FF against 0).
+# - The latency window's early edge at FF moves from 125 to 120 ps
+#   (ser_engine.g1125.budget2.latency.sdc): every engine clock pin lay inside
+#   revision 1's window (SS 211.6 to 248.0 ps, FF 127.4 to 150.9 ps), but
+#   only 2.4 ps from its early edge at FF.
 
-# Clock latency window
-source [file join [file dirname [info script]] ser_engine.budget2.latency.sdc]
+# Clock latency window (the FF window's early edge at 120 ps)
+source [file join [file dirname [info script]] ser_engine.g1125.budget2.latency.sdc]
 
 # Port reference
 source /opt/signoff/sdc.tcl

@@ -25,5 +25,10 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Boundary budget
-source [file join [file dirname [info script]] ser_engine.budget2.shift.sdc]
+# Boundary budget of the grade
+# SER_ENGINE_BUDGET names the budget revision (see ser_engine.func.sdc), and
+# its shift budget is constraints/ser_engine.NAME.shift.sdc.
+if {![info exists ::env(SER_ENGINE_BUDGET)] || $::env(SER_ENGINE_BUDGET) eq ""} {
+  error "ser_engine.shift.sdc: SER_ENGINE_BUDGET is not set; the speed grade's sign-off configuration gives it"
+}
+source [file join [file dirname [info script]] ser_engine.$::env(SER_ENGINE_BUDGET).shift.sdc]

@@ -24,6 +24,7 @@ vars = { SER_CLK_PERIOD_PS = "941", SER_ENGINE_BUDGET = "budget2" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/ser_engine.shift.sdc"]
+vars = { SER_ENGINE_BUDGET = "budget2" }
 
 # Engine boundary budget, revision 2 (constraints/ser_engine.budget2.sdc)
 # Every engine port is registered on both sides, so one period is split

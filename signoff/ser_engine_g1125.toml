@@ -25,14 +25,16 @@ vars = { SER_CLK_PERIOD_PS = "888", SER_ENGINE_BUDGET = "g1125.budget2" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/ser_engine.shift.sdc"]
+vars = { SER_ENGINE_BUDGET = "g1125.budget2" }
 
 # Engine boundary budget of the grade, revision 2
 # (constraints/ser_engine.g1125.budget2.sdc). Revision 1
 # (constraints/ser_engine.g1125.budget1.sdc) is the 1.0625 GHz grade's revision
 # 2 with every latest delay scaled by 888/941 and rounded up to the ps, and the
 # earliest arrivals and the egress hold as they were, since hold does not scale
-# with the period. Revision 2 gives out_ready 400 ps and rst_n 180 ps, from
-# the grade's first flat timing (runs/grade_1125.rst).
+# with the period. Revision 2 gives out_ready 400 ps and rst_n 180 ps, and
+# moves the latency window's early edge at FF to 120 ps, from the grade's
+# first flat timing (runs/grade_1125.rst).
 [[timing.port]]
 name = ["in_valid", "in_last", "in_data*"]
 modes = ["func"]

@@ -33,3 +33,32 @@ set settings(port_hold_min) {
 # ready bits, whose hold-critical loads are a few flags near the port and
 # whose other branches carry the cluster's worst setup paths
 set settings(hold_free_inputs) {egr_ready*}
+
+# Engine clock pins
+# On the grade's layouts the pins' mean arrival at the clock tree stage came to
+# 193.9 ps, and flat timing on the finished layouts found them at 207.8 to
+# 242.3 ps at SS and 126.0 to 148.0 ps at FF, about 6 ps early against the
+# middles of the latency windows (230 and 142.5 ps): the trunk's route adds less
+# here than in release 1.1, for which the target of 192 ps was set. The pins are
+# aimed 8 ps later, and the root takes the size among these whose pins lie
+# nearest that, since a delay buffer's step of about 20 ps is too coarse.
+set settings(engine_pin_target) 200
+set settings(root_sizes) {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+
+# Power grid over the spine
+# The spine draws 25.75 mW on the workload at 888 ps (24.20 mW at 941 ps) and
+# each engine 70.83 mW (66.81 mW), and the cluster's drop at the engine
+# landings (make cluster-ir) reached 14.01 mV on VSS, 2.00% against the 2%
+# limit. Its worst cells lie in the spine's northern third (x 150 to 210 um,
+# y 150 to 224 um), under VSS bump rows, so the drop is the grid's below M8,
+# not the bumps' distance: M7 carries the spine's current from the M6 straps
+# to M8 only every 10 um for each net. The core grid's M7 straps, which
+# pdngen keeps off the engines, so that they stand over the spine, the
+# channel and the north and south margins, repeat every 5 um for each net. On
+# a trial layout with the workload's power mapped onto it that gave 12.28 mV
+# (1.75%) on VSS and 10.60 mV (1.51%) on VDD, routed with no violation.
+set settings(m7_strap) {width 0.544 spacing 0.192 pitch 5.0 offset 2.0}
+
+# The grade's engine latency window (constraints/ser_engine.g1125.budget2.latency.sdc),
+# which the global route stage holds the engine clock pins to
+set settings(engine_pin_window) {SS {205 255} FF {120 160}}
