@@ -781,6 +781,74 @@ ps in 1.1) and hold at FF +5.1 ps (+4.0). The nets from the spine into the engin
 now carry slower edges, up to 181 ps at SS in place of about 70 ps, within the 320 ps limit.
 No check measures crosstalk on them.
 
+Speed grades
+============
+
+The cluster comes in two speed grades, built from the same RTL in the same outlines, with the
+same pins, bumps, floorplan and engine places: 1.0625 GHz (941 ps, the releases up to 1.2) and
+1.125 GHz (888 ps). Each grade's engine and cluster are laid out and signed off on their own, and
+``make GRADE=g1125 handoff`` collects the 1.125 GHz grade's views into ``build/g1125/handoff/``,
+beside the 1.0625 GHz grade's in ``build/handoff/``. The 1.125 GHz grade has no release yet: the
+figures below are from its working build of commit fe38acd (record *Speed grade 1.125 GHz*);
+its release run and its hand-off have not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - For an integrator
+     - 1.0625 GHz
+     - 1.125 GHz
+   * - Core clock at SS
+     - 941 ps
+     - 888 ps
+   * - Ingress and egress budgets (outside's share)
+     - 376 ps in, 470 ps out
+     - 355 ps in, 444 ps out
+   * - AHB-Lite, scan shift, ``hclk``
+     - 900 ps, 10 ns, 2 ns
+     - the same
+   * - Outline, pins, bumps, LEF abstracts
+     - 359.7 x 224.1 um
+     - the same outline and pin places; the LEF files differ only where the layouts' obstructions
+       do
+   * - Engine views
+     - ECO 1's engine (release 1.1)
+     - the grade's own engine, with ECO 1's SRAM supply vias drawn in its grid
+   * - Engine budget
+     - revision 2 (``ser_engine.budget2.sdc``)
+     - the grade's revision 2 (``ser_engine.g1125.budget2.sdc``): 444 ps where revision 2 has 470,
+       ``out_ready`` 400 ps, ``rst_n`` 180 ps, the latency window at FF 120 to 160 ps (125 to 160
+       at 1.0625 GHz); earliest arrivals, egress hold and the SS window as at 1.0625 GHz. Revision
+       1 (``ser_engine.g1125.budget1.sdc``) is handed off beside it
+   * - Insertion from the ``clk`` pin at SS, latest register
+     - 484.9 ps
+     - 488.5 ps
+   * - Inside an engine, at most, at SS
+     - 242.7 ps
+     - 235.3 ps
+   * - Skew over all registers at SS
+     - 30.8 ps
+     - 45.4 ps
+   * - Engine clock pins in flat timing, SS and FF
+     - 215.2 to 249.2 ps, 130.8 to 152.3 ps
+     - 210.2 to 246.1 ps, 124.3 to 147.6 ps
+   * - Power grid over the spine
+     - M7 straps every 10 um for each net
+     - M7 straps every 5 um for each net; the engine's grid as ECO 1's
+   * - Power on the workload at TT, cluster and each engine
+     - 291.4 mW, 66.8 mW
+     - 309.4 mW, 70.8 mW
+   * - Static drop at the landings (``make cluster-ir``), VDD and VSS
+     - 1.66%, 1.95%
+     - 1.45%, 1.87%
+
+The functional constraints of both levels read the grade's period and budgets from variables
+(``SER_CLK_PERIOD_PS``, ``SER_PORT_INPUT_PS``, ``SER_PORT_OUTPUT_PS`` and, for the engine,
+``SER_ENGINE_BUDGET``) and stop if one is unset. Each hand-off holds them as
+``constraints/grade_vars.txt`` (``NAME=VALUE`` a line): set them in your timer's environment before
+you read the project's SDC, or read the files of ``resolved/``, which hold the numbers.
+
 What is open
 ============
 
@@ -818,3 +886,8 @@ The items below are open, or rest on estimates, and the pending list of the sign
   runs*.
 * Crosstalk is not analysed by any check. The record *Spine area and power recovery* gives the
   longest runs of two nets on adjacent tracks and their slews.
+* The 1.125 GHz grade is not released. Its figures (section Speed grades) are from its working
+  build; its release run of ``make signoff`` on a clean checkout, its hand-off from that run and
+  the read-back have not been made. Its cluster's IR check stays open on the same ``tool:`` row
+  (3.14% on VDD and 2.36% on VSS at the engines' centre nodes), with ``make cluster-ir``
+  standing in.

@@ -438,3 +438,53 @@ reaches the clock tree and routing. The record of each run is named in the last 
      -
      -
      - ``cluster_ir.rst``
+   * - 1.125 GHz grade, engine's first sign-off (first layout, working build of f541cb8)
+     - engine
+     - sign-off
+     - +22.6
+     - 0
+     - +2.1
+     -
+     - 0
+     - 7,233
+     - ``grade_1125.rst``
+   * - 1.125 GHz grade, flat timing of the first layouts (f541cb8)
+     - both
+     - flat timing
+     - +21.7
+     - 0
+     - -2.0
+     -
+     -
+     -
+     - ``grade_1125.rst``
+   * - 1.125 GHz grade, engine sign-off (working build of fe38acd)
+     - engine
+     - sign-off
+     - +39.0
+     - 0
+     - +5.4
+     -
+     - 0
+     - 7,204
+     - ``grade_1125.rst``
+   * - 1.125 GHz grade, cluster sign-off (working build of fe38acd)
+     - cluster
+     - sign-off
+     - +33.4
+     - 0
+     - +7.5
+     - 252
+     - 0
+     - 59,562
+     - ``grade_1125.rst``
+   * - 1.125 GHz grade, flat timing and own checks (fe38acd)
+     - both
+     - flat timing
+     - +29.9
+     - 0
+     - +6.9
+     -
+     -
+     -
+     - ``grade_1125.rst``

@@ -16,6 +16,23 @@ ser_cluster,setup_slack_ns,0.032022
 ser_cluster,synth_cells,31711
 ser_cluster,timed_endpoints,49550
 ser_cluster,wire_length_um,542618
+ser_cluster_g1125,bench_cycles,978
+ser_cluster_g1125,bench_egress_bytes_per_cycle,128
+ser_cluster_g1125,bench_rate128_bytes_per_cycle,128
+ser_cluster_g1125,bench_rate32_bytes_per_cycle,128
+ser_cluster_g1125,cell_area_um2,6980.38
+ser_cluster_g1125,core_area_um2,79978.1
+ser_cluster_g1125,die_area_um2,80607.4
+ser_cluster_g1125,excepted_endpoints,2178
+ser_cluster_g1125,exceptions,17
+ser_cluster_g1125,hold_slack_ns,0.007535
+ser_cluster_g1125,max_delays_ns,14.664
+ser_cluster_g1125,period_ns,0.888
+ser_cluster_g1125,power_mw,309.37
+ser_cluster_g1125,setup_slack_ns,0.033379
+ser_cluster_g1125,synth_cells,31744
+ser_cluster_g1125,timed_endpoints,49550
+ser_cluster_g1125,wire_length_um,544200
 ser_engine,bench_egress_bytes_per_cycle,32
 ser_engine,bench_rate128_bytes_per_cycle,32
 ser_engine,bench_rate32_bytes_per_cycle,32
@@ -46,3 +63,18 @@ ser_engine_eco1,setup_slack_ns,0.04703
 ser_engine_eco1,synth_cells,25603
 ser_engine_eco1,timed_endpoints,31008
 ser_engine_eco1,wire_length_um,223170
+ser_engine_g1125,bench_egress_bytes_per_cycle,32
+ser_engine_g1125,bench_rate128_bytes_per_cycle,32
+ser_engine_g1125,bench_rate32_bytes_per_cycle,32
+ser_engine_g1125,cell_area_um2,4888.18
+ser_engine_g1125,core_area_um2,12869.8
+ser_engine_g1125,die_area_um2,13120.1
+ser_engine_g1125,excepted_endpoints,8
+ser_engine_g1125,exceptions,4
+ser_engine_g1125,hold_slack_ns,0.005435
+ser_engine_g1125,period_ns,0.888
+ser_engine_g1125,power_mw,70.829
+ser_engine_g1125,setup_slack_ns,0.038951
+ser_engine_g1125,synth_cells,25643
+ser_engine_g1125,timed_endpoints,31008
+ser_engine_g1125,wire_length_um,221488
