@@ -474,6 +474,36 @@ timed through the grade's engine views gave the same slack with the project's an
 constraints in every session: ``func`` setup +28.9 ps at SS, hold +8.3 ps at FF, ``shift`` hold
 +9.8 ps at FF; its three bad inputs rejected.
 
+Second DRC draw and record analyses
+-----------------------------------
+
+These ran on the working build of fe38acd on 2026-12-22, beside a first start of the release run
+that a restart of the machine stopped; that start's grade layouts matched the working build's
+byte for byte (DEF and GDS of both levels, by SHA-256):
+
+- Second DRC draw on the grade's cluster (``signoff run signoff/ser_cluster_g1125.toml --only drc
+  --seed 2 -j 4``, its own ``--out``, 06:32 to 07:46): ``PASS``, 0 markers beyond stock in 166
+  other windows of the 828 (275,045 stock markers in 15 rules). The other 496 windows were not
+  drawn.
+- The spine's power from the grade's cluster sign-off (``make GRADE=g1125 spine-power``): 26.05 mW
+  of the cluster's 309.37 mW; clock 4.60, sequential 12.36 and combinational 9.09 mW, the last
+  with 0.38 mW in hold buffers, 1.38 mW in port buffers, 3.69 mW in repair buffers and 3.64 mW in
+  logic. The 25.75 mW that the grid settings name came from layout D's figures.
+- Hold buffers by class (``make GRADE=g1125 buffer-classes``, ``func`` with ``scan_en`` held at 0):
+  4,086 hold buffers, worst hold +27.2 ps at SS and +8.3 ps at FF in that session. The ingress
+  class (``ing_data`` into the dispatch skid entries) holds 1,511 of them, with a bare slack of
+  -55.4 ps at FF and -69.2 ps at SS, the port budget; the order unit's receive skid entries hold
+  1,037 (bare -1.6 ps at FF). ``egr_ready`` now reaches hold buffers only on the branches to
+  ``u_order.egress_valid`` (9 cells) and ``u_regs.u_counters.event_seen`` (5 cells), none on its
+  trunk.
+- Parallel runs (``make GRADE=g1125 parallel-runs``): in the spine, 3,157 signal nets on M7 with
+  59,385 um of M7, 16,829 um of it beside another net; the longest pair runs 71.6 um
+  (``net4498`` and ``net4539``, both to ``u_engine_sw/in_data``), the longest pair of two bus
+  nets 33.9 um (ingress, rank 61). The longest M5 pair runs 75.5 um. Over the engines, 9 nets use
+  M7, in 3 pairs, the longest 5.9 um. The worst max-slew slack of the 18 nets of the top M7 pairs
+  is 41.6 ps (limit 320 ps). A DEF cut off in its NETS section was rejected. Crosstalk is not
+  analysed by any check.
+
 Before and after
 ----------------
 
@@ -533,8 +563,9 @@ Not run
   empty build folder. Every figure above is from the working build, where each level's layout
   was rebuilt as its inputs changed and the sign-off runs were started by hand.
 - The grade's hand-off from a release run; the one above was made from the working build.
-- A second DRC draw (``--seed``) on the grade's cluster, and the record analyses (``make
-  buffer-classes``, ``parallel-runs``, ``spine-power``) for the grade.
+- The second DRC draw and the record analyses ran on the working build, not in the release run
+  (section Second DRC draw and record analyses); 496 of the cluster's 828 DRC windows were not
+  drawn.
 - A sign-off run of the cluster on layouts A to D; D's was stopped after 21 of its checks had
   ended, 20 passing and ``ir`` open on the ``tool:`` row, when the drop at the landings asked for E.
 - The 1.0625 GHz grade's sign-off, which reads nothing that these commits changed but the
