@@ -788,9 +788,11 @@ The cluster comes in two speed grades, built from the same RTL in the same outli
 same pins, bumps, floorplan and engine places: 1.0625 GHz (941 ps, the releases up to 1.2) and
 1.125 GHz (888 ps). Each grade's engine and cluster are laid out and signed off on their own, and
 ``make GRADE=g1125 handoff`` collects the 1.125 GHz grade's views into ``build/g1125/handoff/``,
-beside the 1.0625 GHz grade's in ``build/handoff/``. The 1.125 GHz grade has no release yet: the
-figures below are from its working build of commit fe38acd (record *Speed grade 1.125 GHz*);
-its release run and its hand-off have not been made.
+beside the 1.0625 GHz grade's in ``build/handoff/``. Release 1.3 (commit 13bbbd7) holds both
+grades: its release run of ``make signoff`` on a clean checkout gave the figures below, the same
+as the grade's working build of commit fe38acd (record *Speed grade 1.125 GHz*, section Release
+run), and both hand-offs were made and read back from that run (record *Hand-off views*, Run of
+release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -886,8 +888,6 @@ The items below are open, or rest on estimates, and the pending list of the sign
   runs*.
 * Crosstalk is not analysed by any check. The record *Spine area and power recovery* gives the
   longest runs of two nets on adjacent tracks and their slews.
-* The 1.125 GHz grade is not released. Its figures (section Speed grades) are from its working
-  build; its release run of ``make signoff`` on a clean checkout, its hand-off from that run and
-  the read-back have not been made. Its cluster's IR check stays open on the same ``tool:`` row
-  (3.14% on VDD and 2.36% on VSS at the engines' centre nodes), with ``make cluster-ir``
-  standing in.
+* The 1.125 GHz grade's cluster IR check stays open on the same ``tool:`` row as the 1.0625
+  GHz grade's (3.14% on VDD and 2.36% on VSS at the engines' centre nodes, in release 1.3's run),
+  with ``make cluster-ir`` standing in (1.45% and 1.87% at the landings).

@@ -474,6 +474,72 @@ timed through the grade's engine views gave the same slack with the project's an
 constraints in every session: ``func`` setup +28.9 ps at SS, hold +8.3 ps at FF, ``shift`` hold
 +9.8 ps at FF; its three bad inputs rejected.
 
+Release run
+-----------
+
+Release 1.3 rests on ``SIGNOFF_RECORD=1 make signoff`` on a clean clone of commit 13bbbd7 with an
+empty build folder, run from 09:44 to 11:43 on 2026-12-22 (1 h 59 min, sign-off 1.6d, 8 layout
+threads). An earlier start of the same run, on another machine, was stopped by a restart of that
+machine during the grade's engine sign-off, and its figures are not used. The run built the
+1.0625 GHz grade (the engine with release 1.0's scripts, ECO 1, the cluster around the ECO'd
+engine), signed off both of its levels, built the 1.125 GHz grade's engine and cluster, signed
+them off, and ran every own check of each grade. Its summary::
+
+   ok    ser_engine_eco1: SIGNOFF PASS ser_engine_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ser_cluster (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   ok    ser_engine_g1125: SIGNOFF PASS ser_engine_g1125: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ser_cluster_g1125 (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   ok    flat_timing, clock_targets, cluster_ir, spine_cells, floorplan, scan_shift, four_state
+   ok    flat_timing_g1125, clock_targets_g1125, cluster_ir_g1125, spine_cells_g1125, floorplan_g1125, scan_shift_g1125, four_state_g1125
+   signoff: OPEN, the design is not signed off; every miss is listed in signoff/pending
+
+(The two ``ok`` lines of own checks join the summary's fourteen lines, one for each check.) The
+sign-off reports ended at 09:58 (engine, 1.0625 GHz), 10:26 (cluster), 10:40 (engine, 1.125 GHz)
+and 11:07 (cluster); the own checks ran from 11:07 to 11:43. Each own check rejected its bad
+inputs in the run.
+
+The final layouts came out byte for byte as the working build's of fe38acd, and the 1.0625 GHz
+grade's as release 1.2's (SHA-256, first eight digits):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layout
+     - DEF
+     - GDS
+   * - Engine, 1.125 GHz
+     - b50e2f75
+     - bf396bb6
+   * - Cluster, 1.125 GHz
+     - d08bd6ed
+     - 8fa8232b
+   * - Engine, 1.0625 GHz (the GDS after ECO 1)
+     - 168d9830
+     - 9031bfbd
+   * - Cluster, 1.0625 GHz
+     - e373f183
+     - 5976f40f
+
+Every figure of the sign-off reports and of the own checks is therefore the working build's, as
+given in section Sign-off: engine setup +39.0 ps at SS, hold +19.5 ps (SS) and +5.4 ps (FF),
+power 70.83 mW, IR 0.66%; cluster setup +33.4 ps, hold +27.2 ps (SS) and +7.5 ps (FF), power
+309.37 mW, spine cell area 6,980.4 um2, ``ir`` 3.14% (VDD) and 2.36% (VSS) at the engines' centre
+nodes; flat ``func`` setup +29.9 ps at SS and hold +6.9 ps at FF, ``shift`` hold +9.8 ps at FF;
+insertion 488.5 ps and skew 45.4 ps at SS; ``make cluster-ir`` 1.45% and 1.87% at the landings;
+42,082 spine cells. The 1.0625 GHz grade's figures are release 1.2's (engine +47.0 ps, cluster
++32.0 ps and 2.97% / 2.23%, flat +41.3 ps and +4.2 ps). ``SIGNOFF_RECORD=1`` left
+``runs/signoff.csv`` unchanged: its rows of both grades already held these figures.
+
+The hand-offs were made from the same build at the same commit, with no uncommitted changes:
+``make handoff`` (``handoff: PASS 63 files listed in build/handoff/MANIFEST``, ended 14:15) and
+its read-back (``handoff_readback: PASS``, ended 14:18), then ``make GRADE=g1125 handoff``
+(``handoff: PASS 65 files listed in build/g1125/handoff/MANIFEST``, ended 14:18) and its
+read-back (14:21 to 14:23, ``handoff_readback: PASS``); each rejected its bad inputs. The
+grade's read-back timed the cluster through the grade's engine views at ``func`` setup +28.9 ps
+at SS and hold +8.3 ps at FF, ``shift`` hold +9.8 ps at FF, with the project's and the resolved
+constraints alike (``runs/handoff.rst``, Run of release 1.3).
+
 Second DRC draw and record analyses
 -----------------------------------
 
@@ -514,7 +580,7 @@ Before and after
    * - Figure
      - 1.0625 GHz, release 1.2
      - 1.125 GHz, first layout (A)
-     - 1.125 GHz, E
+     - 1.125 GHz, E (release run of 13bbbd7)
    * - Engine setup / hold at FF, sign-off
      - +47.0 / +7.8 ps
      - +22.6 / +2.1 ps
@@ -559,14 +625,12 @@ Before and after
 Not run
 -------
 
-- The release run: ``SIGNOFF_RECORD=1 make signoff`` of both grades on a clean checkout with an
-  empty build folder. Every figure above is from the working build, where each level's layout
-  was rebuilt as its inputs changed and the sign-off runs were started by hand.
-- The grade's hand-off from a release run; the one above was made from the working build.
+- The grade's figures before the release run came from the working build, where each level's
+  layout was rebuilt as its inputs changed and the sign-off runs were started by hand; the
+  release run (section Release run) gave the same layouts and figures.
 - The second DRC draw and the record analyses ran on the working build, not in the release run
   (section Second DRC draw and record analyses); 496 of the cluster's 828 DRC windows were not
   drawn.
 - A sign-off run of the cluster on layouts A to D; D's was stopped after 21 of its checks had
   ended, 20 passing and ``ir`` open on the ``tool:`` row, when the drop at the landings asked for E.
-- The 1.0625 GHz grade's sign-off, which reads nothing that these commits changed but the
-  constraint files' text (section The 1.0625 GHz grade).
+- No check analyses crosstalk or electromigration, at either grade.

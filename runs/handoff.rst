@@ -10,6 +10,33 @@ databases in one layout session for each level, at 4 threads. A missing or empty
 before anything is copied. Flat timing reports older than the netlists, parasitics or
 constraints that they time stop it too, so ``make flat-timing`` must run first.
 
+Run of release 1.3
+------------------
+
+The views of release 1.3 were written at commit 13bbbd7 with no uncommitted changes, on the
+build that ``SIGNOFF_RECORD=1 make signoff`` on a clean clone of the same commit with an empty
+build folder had left (record *Speed grade 1.125 GHz*, section Release run), on 2026-12-22. Each
+ended with exit 0:
+
+- ``make handoff``, ended 14:15: ``handoff: PASS 63 files listed in build/handoff/MANIFEST``
+  (609,725,912 bytes). The two files more than release 1.2's are each level's
+  ``constraints/grade_vars.txt``, the grade's variables that the constraints read. The engine's
+  GDS (9031bfbd...) and the cluster's netlist (c52773ff611e), SS parasitics (c8902cf859d8) and
+  GDS (5976f40f67f1) are release 1.2's.
+- ``make handoff-readback``, ended 14:18: ``handoff_readback: PASS``; the cluster timed through
+  the engine's views as in release 1.2 (``func`` setup +30.7 ps at SS, hold +5.9 ps at FF;
+  ``shift`` hold +10.7 ps at FF), with the project's and the resolved constraints alike.
+- ``make GRADE=g1125 handoff``, ended 14:18: ``handoff: PASS 65 files listed in
+  build/g1125/handoff/MANIFEST``, with the grade's two budget revisions of the engine, their
+  shift budgets and latency windows.
+- ``make GRADE=g1125 handoff-readback``, 14:21 to 14:23: ``handoff_readback: PASS``; ``func``
+  setup +28.9 ps at SS and hold +8.3 ps at FF, ``shift`` setup +1,179.0 ps at SS and hold +9.8 ps
+  at FF, the same with the resolved constraints; the engine's Liberty fast < typical < slow on
+  every clock-to-output arc, each GDS cell the kit's layout shape for shape, die = LEF size, the
+  engine placed 4 times and mirrored on the east.
+
+Each hand-off rejected its three bad inputs and each read-back its three.
+
 Run of release 1.2
 ------------------
 

@@ -488,3 +488,64 @@ reaches the clock tree and routing. The record of each run is named in the last 
      -
      -
      - ``grade_1125.rst``
+   * - engine, 1.0625 GHz, ECO 1, in the release run of 13bbbd7 (release 1.3)
+     - engine
+     - sign-off
+     - +47.0
+     - 0
+     - +7.5
+     -
+     - 0
+     - 7,164
+     - ``grade_1125.rst``
+   * - cluster, 1.0625 GHz, in the release run of 13bbbd7 (release 1.3)
+     - cluster
+     - sign-off
+     - +32.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 59,368
+     - ``grade_1125.rst``
+   * - 1.125 GHz grade, engine sign-off, in the release run of 13bbbd7 (release 1.3)
+     - engine
+     - sign-off
+     - +39.0
+     - 0
+     - +5.4
+     -
+     - 0
+     - 7,204
+     - ``grade_1125.rst``
+   * - 1.125 GHz grade, cluster sign-off, in the release run of 13bbbd7 (release 1.3)
+     - cluster
+     - sign-off
+     - +33.4
+     - 0
+     - +7.5
+     - 252
+     - 0
+     - 59,562
+     - ``grade_1125.rst``
+   * - flat timing and own checks of both grades, in the release run of 13bbbd7 (release 1.3;
+       1.125 GHz figures)
+     - both
+     - flat timing
+     - +29.9
+     - 0
+     - +6.9
+     -
+     -
+     -
+     - ``grade_1125.rst``
+   * - hand-offs and read-backs of both grades from the release run (13bbbd7, release 1.3)
+     - both
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff.rst``
