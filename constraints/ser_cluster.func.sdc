@@ -26,10 +26,11 @@ set_clock_uncertainty -setup 30 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # Clock crossings
-# Exception: clk and hclk are asynchronous. Control bits cross through two-flop
-# synchronizers, and the counters cross by a request and acknowledge handshake
-# that holds each snapshot stable for at least two destination cycles before it
-# is taken. Every crossing path is bounded to one core period, so that a bus
+# Exception: clk and hclk are asynchronous. The queue enables cross through
+# two-flop synchronizers and are taken as a word once two samples agree. The
+# status word and the counters cross by request and acknowledge handshakes that
+# hold each snapshot stable for at least two destination cycles before it is
+# taken. Every crossing path is bounded to one core period, so that a bus
 # arrives within the window the handshake leaves, and is not checked for hold.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]

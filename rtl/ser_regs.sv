@@ -57,8 +57,19 @@ module ser_regs
 
   // Registers and crossings
   logic [QUEUES-1:0]        queue_enable_bits;
+  logic [QUEUES-1:0]        enable_sync;
+  logic [QUEUES-1:0]        enable_sample;
   logic [STATUS_BITS-1:0]   status_core;
+  logic [STATUS_BITS-1:0]   status_snapshot;
   logic [STATUS_BITS-1:0]   status_bus;
+  logic                     status_request;
+  logic                     status_request_sync;
+  logic                     status_acknowledge;
+  logic                     status_acknowledge_sync;
+  logic                     status_acknowledge_seen;
+  logic                     status_capture;
+  logic                     status_owned;
+  logic                     status_fresh;
   logic [COUNTERS*32-1:0]   count_value;
   logic [4:0]               word;
   logic [3:0]               counter_index;
@@ -131,21 +142,66 @@ module ser_regs
   ) u_enable_sync (
     .clk (clk),
     .d   (queue_enable_bits),
-    .q   (queue_enable)
+    .q   (enable_sync)
   );
 
-  // Cross the status back from flops
+  // Take the enables as one word
+  // A bit of a CTRL write can settle one clk cycle after the others, so the
+  // core takes the enables only when two samples in a row agree. Writes are an
+  // hclk period apart, which is more than two clk periods, so such a pair is a
+  // word that CTRL held.
+  always_ff @(posedge clk) begin
+    enable_sample <= enable_sync;
+    if (enable_sync == enable_sample) begin
+      queue_enable <= enable_sync;
+    end
+  end
+
+  // Register the status of the core
   always_ff @(posedge clk) begin
     status_core <= {!core_rst_n, engine_lent, queue_pending, queue_active};
   end
 
-  ser_sync #(
-    .WIDTH (STATUS_BITS)
-  ) u_status_sync (
-    .clk (hclk),
-    .d   (status_core),
-    .q   (status_bus)
+  // Snapshot the status on each request, in core reset too
+  ser_sync u_status_request_sync (
+    .clk (clk),
+    .d   (status_request),
+    .q   (status_request_sync)
   );
+
+  assign status_capture = status_request_sync != status_acknowledge;
+
+  always_ff @(posedge clk) begin
+    status_acknowledge <= status_request_sync;
+    if (status_capture) begin
+      status_snapshot <= status_core;
+    end
+  end
+
+  // Copy each snapshot, which is stable until the next request, then request again
+  ser_sync u_status_acknowledge_sync (
+    .clk (hclk),
+    .d   (status_acknowledge),
+    .q   (status_acknowledge_sync)
+  );
+
+  assign status_owned = status_acknowledge_sync == status_request;
+  assign status_fresh = status_owned & (status_acknowledge_sync != status_acknowledge_seen);
+
+  always_ff @(posedge hclk) begin
+    if (in_reset) begin
+      status_request <= 1'b0;
+      status_bus <= '0;
+    end else begin
+      if (status_owned) begin
+        status_request <= !status_request;
+      end
+      if (status_fresh) begin
+        status_bus <= status_snapshot;
+      end
+    end
+    status_acknowledge_seen <= status_acknowledge_sync;
+  end
 
   // Counters
   ser_counters #(

@@ -75,8 +75,8 @@ reason = "the only writable register, CTRL, holds QUEUE_EN in bits [3:0]; its ot
 # Clock and reset crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.queue_enable_bits", "u_regs.status_core", "u_regs.u_counters.acknowledge", "u_regs.u_counters.request"]
-reason = "the queue enables and the core status cross as static bits through two-flop synchronizers, and the counters' request and acknowledge toggle through two-flop synchronizers"
+from = ["u_regs.queue_enable_bits", "u_regs.status_request", "u_regs.status_acknowledge", "u_regs.u_counters.acknowledge", "u_regs.u_counters.request"]
+reason = "the queue enables cross through two-flop synchronizers and the core takes them as a word only when two successive samples agree, since CTRL writes are an hclk period (over two clk periods) apart; the status word's and the counters' requests and acknowledges toggle through two-flop synchronizers"
 
 [[crossing]]
 scheme = "reset"
@@ -89,6 +89,12 @@ scheme = "reset"
 from = ["hresetn"]
 to = ["u_bus_reset_sync.capture", "u_bus_reset_sync.settled"]
 reason = "the fabric reset asserts asynchronously and is released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_snapshot"]
+to = ["u_regs.status_bus"]
+reason = "the status word is captured on clk at each request, in core reset too, and held until the next request; its copy on hclk is enabled by fresh, which follows from the synchronized acknowledge, so a read returns one word that the core had"
 
 [[crossing]]
 scheme = "qualified"
