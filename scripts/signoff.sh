@@ -6,7 +6,8 @@
 # has no ECO. Then the project's own checks, for each grade. An own check that
 # fails is open if signoff/pending lists its key (a key without a colon, with
 # the grade's suffix _g1125 for the 1.125 GHz grade), and a failure otherwise.
-# The last line says whether the design is signed off.
+# The last line says whether the design is signed off. The exit status is 1 on
+# a failure, and under the release bars on any open item too.
 #   SIGNOFF_GRADES  the grades, in order (default "g1062 g1125")
 #   SIGNOFF_JOBS    cores for each sign-off run (default 6)
 #   SIGNOFF_RECORD  set to 1 to write each run's figures to runs/signoff.csv
@@ -139,6 +140,7 @@ for grade in $grades; do
 done
 
 # The project's own checks, each under the key that signoff/pending lists it by
+# Under the release bars a check that fails is a failure, listed or not.
 own_check() {
     local key=$1 grade=$2
     shift 2
@@ -149,6 +151,10 @@ own_check() {
     tail -20 "$log"
     if [ "$status" -eq 0 ]; then
         note "ok    $key"
+    elif [ "${#release[@]}" -gt 0 ]; then
+        note "FAIL  $key: fails (exit $status) under the release bars, see $log"
+        signed=0
+        broken=1
     elif grep -qE "^$key[[:space:]]" signoff/pending; then
         note "open  $key: fails (exit $status), listed in signoff/pending, see $log"
         signed=0
@@ -177,8 +183,9 @@ done
 
 echo "=== signoff: summary"
 cat "$summary"
-if [ "$broken" -eq 1 ] && [ "${#release[@]}" -gt 0 ]; then
+if [ "${#release[@]}" -gt 0 ] && [ "$signed" -ne 1 ]; then
     echo "signoff: FAIL under the release bars, which admit no open item; the design is not released"
+    exit 1
 elif [ "$broken" -eq 1 ]; then
     echo "signoff: FAIL, a check failed that signoff/pending does not list"
     exit 1
