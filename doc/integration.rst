@@ -253,7 +253,7 @@ every register, port gate and synchronizer clear pin at two ``clk`` periods (1,8
 ``hresetn`` is bounded at one ``hclk`` period (2,000 ps) in the same way. Both bounds assume that
 the reset changes at its pin with the clock's edge there (an input delay of 0). In ``func``
 neither reset is checked for hold. Each engine takes a registered copy of the synchronized core
-reset on its own ``rst_n``.
+reset on its own ``rst_n``. Both clocks must run while either reset is asserted.
 
 In ``shift`` both resets come straight from the pins and are timed like every other port (section
 Scan), hold included. ``hresetn`` has a delay cell (``HB4xp67_ASAP7_75t_R``) as its port buffer,

@@ -273,7 +273,7 @@ Every engine port is on ``clk``.
    * - ``evt_split``
      - out
      - 1
-     - One-cycle pulse for each extra pass spent on a field wider than ``LANE_BYTES``
+     - One-cycle pulse for each extra pass of a beat (*Balcony-SER specification*, Split fields)
    * - ``scan_en``
      - in
      - 1
@@ -391,7 +391,8 @@ Counters
 The counters are 32 bits wide, wrap, count in the ``clk`` domain and are cleared by core reset
 only. You read snapshots of them, which reach ``hclk`` through a toggle request and acknowledge
 handshake. After
-``hresetn`` ends, every counter reads 0 until the first snapshot arrives.
+``hresetn`` ends, every counter reads 0 until the first snapshot arrives, within 8 ``hclk`` periods of
+the release while the core is out of reset.
 
 
 Collisions
@@ -407,7 +408,7 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
      - Outcome
    * - Two queues want the same lendable engine in one cycle
      - Round-robin, with the priority rotating past the queue granted. The other queue decides
-       again in a later cycle.
+       again in a later cycle. After a core reset queue 0 has the priority at every engine.
    * - A queue can use several lendable engines
      - The lowest index wins
    * - A patch and a line commit want the write port of one SRAM pair in the same cycle
@@ -419,15 +420,18 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - A counter read and the counter's increment
      - The read returns the count at some ``clk`` edge within the 12 ``hclk`` periods before its
        data phase. It is never torn, and successive reads of one counter never decrease, except
-       across a core reset or a wrap.
+       across a reset of either domain or a wrap.
    * - An AHB access during core reset
      - Performed normally. ``CTRL`` reads and writes work, ``STATUS`` bit 12 reads 1, and counters
-       return the last snapshot taken before the reset.
+       return the last snapshot taken before the reset, and for up to 8 ``hclk`` periods after
+       ``rst_n`` is released.
    * - An AHB access during ``hresetn``
      - ``ahb_readyout`` is held 0 for that access, which is performed once the reset ends. A write
        takes ``ahb_wdata`` as presented then, since the master holds it while HREADY is 0.
    * - An AHB access, or a stream beat, in the first cycle after either reset ends
-     - Handled normally
+     - Handled normally. A reset ends when its synchronizer releases the logic, two edges of its
+       clock after the pin (at the pin with ``test_mode`` at 1). Before then ``ing_ready`` stays
+       low, and an AHB access is held with wait states.
    * - A write and a read of the same register back to back
      - The read returns the new value
    * - A ``CTRL`` write and a ``STATUS`` read right after it

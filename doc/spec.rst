@@ -237,7 +237,7 @@ For the rest of the message an OPEN emits its tag and 0x80 0x00 but pushes nothi
 does nothing. Entries already in the patch queue are still written.
 
 At the cut, bytes at message offsets of 4096 and above are dropped. The ops after the cut are
-consumed without writing, every open entry is retired unpatched, and later OPEN and CLOSE ops do
+consumed without writing, in the same passes, with their ``evt_split`` pulses, every open entry is retired unpatched, and later OPEN and CLOSE ops do
 nothing. An OPEN whose two reserved bytes do not both lie below 4096 pushes nothing, and the part
 of them below 4096 is sent as written. A message of exactly 4096 bytes is not cut, and a CLOSE at
 offset 4096 that comes before any dropped byte is a normal close.
@@ -454,7 +454,8 @@ Throughput
 ==========
 
 An engine takes one beat of four ops per cycle and sends one beat of up to 32 bytes per cycle, for
-messages of any length, while every field fits ``LANE_BYTES`` and no close happens. Message
+messages of any length, while every field fits ``LANE_BYTES``, a beat carries at most 32 bytes
+and no close happens. Message
 boundaries cost no cycle. The cluster's peak is 4 engines x 32 bytes x 1.0625 GHz = 136 GB/s, or
 128 bytes per cycle. One 800 Gb/s port carries 100 GB/s, so the cluster runs 36% above its port.
 
@@ -515,7 +516,7 @@ The following cost cycles beyond that:
 
    * - Event
      - Cost
-   * - A field wider than ``LANE_BYTES``
+   * - A field wider than ``LANE_BYTES``, or a beat of more than 32 bytes
      - One cycle for each extra pass
    * - A CLOSE
      - One or two write cycles taken from the line commits. The drain also waits at the length
