@@ -298,10 +298,13 @@ estimate_parasitics -placement
 # spine is later than that by more than its allowance, a strong buffer in
 # front of the H delays both engine rows. The spine's delay line then takes
 # up what is left in finer steps.
+# The engine rows are never delayed past the pins' target, since the engine's
+# latency window binds its boundary timing and the spine's lateness does not:
+# a spine later than its allowance is left to the timing repair and sign-off.
 set internal [expr {[tcl::mathop::+ {*}[engine_clock_latency SS [engine_pin_slew]]] / 2.0}]
 set branch_loads [lmap buffer $pin_buffers { $buffer findITerm A }]
 delay_to_target $settings(clock_buffer) $branch_loads engine_delay \
-  [expr {[spine_arrival SS] - $internal - $settings(spine_lateness)}] \
+  [expr {min([spine_arrival SS] - $internal - $settings(spine_lateness), $settings(engine_pin_target))}] \
   {engine_pin_arrival SS} [list $root_x [expr {$root_y - round(2.0 * $dbu)}]]
 set tree_loads [lmap pin [[[$spine_buffer findITerm Y] getNet] getITerms] { expr {[$pin isOutputSignal] ? [continue] : $pin} }]
 delay_to_target $settings(clock_delay_buffer) $tree_loads spine_delay [expr {[engine_pin_arrival SS] + $internal}] \
@@ -337,6 +340,8 @@ if {[info exists settings(root_sizes)]} {
 }
 detailed_placement
 estimate_parasitics -placement
+puts [format "spine: mean arrival %.1f ps at SS, %.1f ps after the engines' middle (allowance %.1f ps)" \
+  [spine_arrival SS] [expr {[spine_arrival SS] - [engine_pin_arrival SS] - $internal}] $settings(spine_lateness)]
 report_clock_arrivals 8_tree
 
 # Read the constraints again behind the tree
