@@ -280,11 +280,12 @@ A reset of one domain leaves the other running. The ports then behave as follows
      - Keeps working. ``CTRL`` keeps its value, ``STATUS`` bit 12 reads 1 and the counters return
        the last snapshot taken before the reset. The core clears its counters.
      - ``ahb_readyout`` is held 0 for an access during the reset, which is performed once the reset
-       ends. ``CTRL`` returns to 0xF. The counters keep counting, and reads return 0 until the next
-       snapshot.
+       ends. ``CTRL`` returns to 0xF. The counters keep counting, and reads of them and of
+       ``STATUS`` return 0 until the next snapshot.
 
 A beat or an access in the first cycle after either reset ends is handled normally. Once both
-resets have ended and the synchronizers have settled, ``STATUS`` reads 0x0000_000F. Hold
+resets have ended and the core has taken ``CTRL``'s reset value, ``STATUS`` reads 0x0000_000F
+after its lag (*Balcony-SER interface*, Registers). Hold
 ``ahb_ready`` at 1 during the power-on reset, because the address phase is sampled by registers
 without reset. With ``test_mode`` at 1 both synchronizers are bypassed, and the resets come
 straight from the pins.

@@ -364,8 +364,16 @@ registers, and it takes only word accesses. Bits not listed read 0.
      - 0
      - [31:0] messages (last beats) sent on egress port q
 
-``STATUS`` follows the core through synchronizers, so you see a core change a few ``hclk`` cycles
-late. Once both resets have ended and the synchronizers have settled, it reads 0x0000_000F.
+``STATUS`` reaches ``hclk`` as one word. The core's status is captured on ``clk`` at each request of
+a toggle request and acknowledge handshake, which runs in core reset too, and copied to ``hclk``
+when the acknowledge arrives. Every read therefore returns a state that the core had at some
+``clk`` edge within the 12 ``hclk`` periods before its data phase, and never a mix of two states.
+After ``hresetn`` ends, ``STATUS`` reads 0 until the first snapshot arrives, within 8 ``hclk``
+periods. Once both resets have ended and the core has taken ``CTRL``'s reset value, it reads
+0x0000_000F after the lag above.
+
+The core takes the enables of a ``CTRL`` write as one word, within 6 ``clk`` periods of the end of
+the write's data phase.
 
 Accesses
 --------

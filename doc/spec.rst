@@ -585,8 +585,11 @@ Clocks and resets
 =================
 
 ``clk`` runs the engines and the spine. ``hclk`` reaches only the register block (``ser_regs``).
-Control bits cross to ``clk`` through ``ser_sync`` (two flops), and the counters cross to ``hclk``
-by a toggle request and acknowledge handshake that holds the snapshot stable.
+The queue enables cross to ``clk`` through ``ser_sync`` (two flops), and the core takes them only
+when two successive samples agree. Since ``CTRL`` writes are an ``hclk`` period apart, over two
+``clk`` periods, a bit that settles a cycle late is never taken with the others' old values. The
+status word and the counters cross to ``hclk`` by toggle request and acknowledge handshakes that
+hold each snapshot stable while it crosses.
 
 ``rst_n`` and ``hresetn`` are asserted asynchronously and released through ``ser_reset_sync`` (two
 flops) in their own domain. With ``test_mode`` at 1 the synchronizer is bypassed and the reset
@@ -620,7 +623,7 @@ You can reset either domain alone, and the other domain keeps running:
        re-enable rule
    * - Counters
      - Cleared
-     - Keep counting. Reads return 0 until the next snapshot arrives.
+     - Keep counting. Reads return 0 until the next snapshot arrives, and so does ``STATUS``.
    * - AHB-Lite
      - Keeps working, with ``STATUS`` bit 12 set
      - An access is held and performed once the reset ends
