@@ -1,6 +1,7 @@
 # Balcony-SER build
 
 include tools/tools.mk
+include tools/simulate.mk
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 .DEFAULT_GOAL := all
@@ -337,3 +338,4 @@ include flow/cluster.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco1.mk
+include tb/status.mk

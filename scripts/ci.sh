@@ -15,7 +15,7 @@ export SIMULATE_THREADS=$share
 steps=build/ci/steps
 rm -rf "$steps" && mkdir -p "$steps"
 touch "$steps/results.tsv"
-expected=15
+expected=16
 start_all=$SECONDS
 
 # Run one named step with its output in its own log, then print the log whole
@@ -97,6 +97,7 @@ grade_variables() {
 cluster_function() {
     step "cluster lock, design, bench, coverage, mutants" signoff_step cluster_function signoff/ser_cluster.toml \
         --only lock,design,bench,coverage,mutants --out build/signoff/ci_cluster_function -j "$share"
+    step "STATUS and CTRL crossings with late synchronizers" make status-coherence
 }
 
 # Build and check the layout in the third lane
