@@ -62,3 +62,9 @@ set settings(m7_strap) {width 0.544 spacing 0.192 pitch 5.0 offset 2.0}
 # The grade's engine latency window (constraints/ser_engine.g1125.budget2.latency.sdc),
 # which the global route stage holds the engine clock pins to
 set settings(engine_pin_window) {SS {205 255} FF {120 160}}
+# How much later flat timing found the pins than the global route's estimates
+# on the grade's layout E (commit 13bbbd7): flat timing 210.2 to 246.1 ps at SS
+# and 124.3 to 147.6 ps at FF, global route 211.3 to 241.5 ps and 112.4 to
+# 129.1 ps. The 1.0625 GHz grade's shift, from release 1.1, is 8.6 ps larger
+# at SS's late edge, which stopped a layout whose pins lay within 0.5 ps of E's.
+set settings(engine_pin_route_shift) {SS {-1.1 4.6} FF {11.9 18.5}}
