@@ -114,9 +114,15 @@ set settings(clock_buffer) BUFx16f_ASAP7_75t_R
 set settings(trunk_spacing) 150.0
 set settings(trunk_layers) M6-M7
 set settings(port_buffer) BUFx4f_ASAP7_75t_R
-# In shift, hresetn is held to its removal check against the bus reset
-# synchronizer at FF, which the flow's functional constraints leave out.
-set settings(delayed_inputs) {ing_data* hresetn}
+# In shift, hresetn and rst_n are held to their removal checks against the
+# reset synchronizers, which the flow's functional constraints leave out. The
+# synchronizers' capture flops sit on late leaves of the spine's tree (rst_n's
+# by 39 ps at FF after the port's reference register), and without the delay
+# cell rst_n's removal check came out 6.3 ps short at FF and 1.7 ps at SS on the
+# layout of the one-word STATUS crossing, and 2.0 ps short at FF on the 1.125
+# GHz grade's first layout. Their assertion has two periods, so the delay costs
+# nothing there.
+set settings(delayed_inputs) {ing_data* hresetn rst_n}
 set settings(port_delay_cell) HB4xp67_ASAP7_75t_R
 set settings(tree_buffers) {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set settings(clock_max_skew) 40

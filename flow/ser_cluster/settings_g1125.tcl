@@ -9,13 +9,6 @@ set settings(block_views_TT) {build/g1125/ser_engine/views/ser_engine_typical.li
 set settings(block_views_FF) {build/g1125/ser_engine/views/ser_engine_fast.lib}
 set settings(block_lefs) {build/g1125/ser_engine/views/ser_engine.lef}
 
-# Port delays
-# rst_n gets the port's hold delay cell as hresetn has it: the grade's first
-# flat timing saw its removal check at the core reset synchronizer 2.0 ps short
-# at FF in shift, which hold repair on the functional constraints does not
-# see. Its assertion has two periods, so the delay costs nothing there.
-set settings(delayed_inputs) {ing_data* hresetn rst_n}
-
 # Ports' earliest arrivals in hold repair
 # With both corners loaded, the port reference that the constraints take (the
 # register nearest the mean clock arrival at every corner) lay 6.6 ps later at
