@@ -11,7 +11,8 @@ writes them 32 bytes at a time into eight 128x64 two-port SRAMs, where the lengt
 message is patched once it is known. A drain sends the stored bytes on a 256-bit port at one beat
 per cycle. The spine steers four ingress queues to the engines, puts each queue's messages back in
 order on four egress ports and holds the AHB-Lite registers on the 500 MHz fabric clock. The
-cluster is built in ASAP7 at 1.0625 GHz with about 121,000 placed cells and 32 SRAM macros.
+cluster is built in ASAP7 at 1.0625 GHz with 32 SRAM macros and about 163,000 placed cells at
+route, where about 121,000 were estimated.
 Messages longer than 4096 bytes are cut and left to the software path.
 
 Every size below is a constant of the package ``ser_pkg``, which the RTL imports. The lane output
@@ -744,9 +745,11 @@ routes only on M7 over an engine and places no cell there.
 The spine places ``ser_dispatch`` near the north pins, ``ser_order`` near the south pins and
 ``ser_regs`` at the west side of its center. Its width is set by the ingress pins rather than by
 its cells (about 31,000 at synthesis, see the trial synthesis record in ``runs/``). At route
-(commit 303b421) the spine holds 55,540 placed cells and 3,482 taps. About 11,400 of them are
-buffers that the global route's design repair puts on nets into or over the engines (section
-Clock tree), so the cluster comes to 178,684 placed cells against the estimate of about 121,000.
+(layouts of commit 87a4ad0) the spine holds 40,218 placed cells besides 3,482 taps, 2,795 of them
+hold buffers, and each engine 30,786 besides 2,361 taps, so the cluster comes to 163,362 placed
+cells against the estimate of about 121,000. At 1.125 GHz the spine holds 41,597 and each engine
+30,275, 162,697 in all. The global route's repair puts no buffer on nets into or over the
+engines, since no limit asks for one there (section Clock tree).
 
 Each pin group takes an even spread of places two tracks apart on each of its layers, in bit
 order. A group over the spine keeps 1 um clear of the engines' corners at each end.
@@ -790,8 +793,9 @@ east along it to the spine's axis and turns north up the axis to the root, which
 spine between the engine rows at the mean height of the four engine clock pins. The trunk is
 289.6 um long, with a buffer at the pin, one at least every 150 um and the root buffer, and it is
 routed on M6 and M7 at three times the minimum width, since the kit bars even multiples of it on
-M4 to M7. From the root an H, with one buffer on the axis at each engine row, feeds the four
-engine clock pins, and the spine's registers have their own tree behind a delay line from the
+M4 to M7. The root drives four buffers in the spine, one beside each engine clock pin just clear of
+the engine's halo, on the trunk's layers and wide rule, each sized as the smallest that gives its
+pin 40 ps of slew at SS. The spine's registers have their own tree behind a delay line from the
 root. Because the root is at the center, the northeast engine's pin is no farther from it than
 the others, and the only long path is the common trunk.
 
@@ -812,9 +816,10 @@ the others, and the only long path is the common trunk.
    * - Skew, cluster-wide
      - At most 100 ps
 
-These budgets count insertion without derates. The spine's registers are delayed to the middle of
+These budgets count insertion without derates. The spine's registers are aimed at the middle of
 the engine's internal latency after the engine pins, so that they are clocked with the engines'
-registers.
+registers. A delay line brings them there where their own tree reaches them earlier, and they may
+stay up to 20 ps later.
 
 The engine's constraint set gives the window at its clock pin as a source latency that covers all
 four placed contexts. Revision 1 of the engine budget takes 195 to 245 ps at every corner.
@@ -826,13 +831,15 @@ window's width moves their slack, and the SS window is the wider one. Flat timin
 with 5% OCV, so the window at SS reaches above the 245 ps that the pins are given without
 derates.
 
-The design repair on the cluster's global routes buffers about 11,400 nets that run into or over
-the engines, the clock nets into the engine pins among them. No slew, capacitance or fanout limit
-asks for these buffers, but without them the slew at the engine clock pins doubled and the north
-engines' pins were reached after the late edge of revision 2's window at SS (flat timing, run I).
-The repair is therefore kept. On the final layouts (flat timing and clock targets, run J, commit
-dcdcc65) every budget above is met and every engine pin lies inside revision 2's window at both
-corners. *Balcony-SER integration*, section Clock, gives the figures.
+The design repair on the cluster's global routes buffers no net into or over the engines against
+crosstalk, since no slew, capacitance or fanout limit asks for it. The buffer beside each engine
+clock pin keeps the pin's slew at about 35 ps at SS without it. The spine's own tree reaches its
+registers 29 ps (1.0625 GHz) and 36 ps (1.125 GHz) after the middle of the engines' internal
+latency, past that allowance, and the engine rows are not delayed to meet it, because that
+would take the pins out of the latency window. On the final layouts of commit 87a4ad0 every budget
+above is met and every engine pin lies inside revision 2's window at both corners, in both
+grades (flat timing and clock targets in ``make signoff``). *Balcony-SER integration*, section
+Clock, gives the figures.
 
 Power grid
 ----------
