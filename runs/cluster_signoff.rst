@@ -464,3 +464,23 @@ a hold buffer behind it (``hold7495``, 38.1 ps), and its input delay counts from
 register's clock, which arrives 72 ps after the capturing register's. The goals of release 1.2
 are met: the spine's ``cell_area_um2`` 6,888.1 against at most 7,300, and ``power_mw`` 291.43
 against at most 294.14.
+
+Eleventh and twelfth runs, one-word STATUS crossing
+---------------------------------------------------
+
+The tenth run was the 1.0625 GHz cluster's in the release run of both grades on commit 13bbbd7
+(record *Speed grade 1.125 GHz*). The eleventh and twelfth judged the cluster laid out again for
+the register block's one-word crossings (record *STATUS and CTRL crossings*), each in
+``SIGNOFF_GRADES=g1062 SIGNOFF_RECORD=1 make signoff``. The eleventh (commit 6437811) failed
+``slack`` on ``rst_n``'s removal check at the core reset synchronizer in ``shift`` (-6.3 ps at FF)
+besides the open ``ir``. The twelfth (commit 87a4ad0, ``rst_n`` with a delay cell) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ser_cluster (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +42.9 ps at SS, hold +8.0 ps, power 291.71 mW, spine cell area 6,887.8 um2, DRC 0 markers
+beyond stock (191,558 stock markers in 15 rules, 166 of 828 windows), LVS passes, mutants 86.7%
+and 95%, coverage 100% and 100%, ``ir`` 2.97% (VDD) and 2.23% (VSS) at the engines' centre nodes
+as in every run since the fourth. The worst setup path now starts at ``ing_valid[0]`` and ends at
+a skid entry's clock gate (``ser_cluster_route_paths_1_4.txt``).

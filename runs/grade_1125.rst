@@ -9,8 +9,8 @@ at 888 ps in ``func``, ingress and egress at 355 ps in and 444 ps out. Both leve
 anew at 888 ps. The 1.0625 GHz grade stays release 1.2's.
 
 This record covers the working build of the grade, from its first layout to the layouts of
-commit fe38acd, which its sign-off runs judged. The release run of the grade, ``SIGNOFF_RECORD=1 make signoff`` on a clean
-checkout with an empty build folder, has not been made yet (section Not run).
+commit fe38acd, which its sign-off runs judged, and release 1.3's run. Release 1.4 lays the
+grade's cluster out again around the same engine (record *STATUS and CTRL crossings*).
 
 .. image:: ser_cluster_route_g1125.png
    :width: 480

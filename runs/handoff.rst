@@ -10,6 +10,25 @@ databases in one layout session for each level, at 4 threads. A missing or empty
 before anything is copied. Flat timing reports older than the netlists, parasitics or
 constraints that they time stop it too, so ``make flat-timing`` must run first.
 
+Run of release 1.4
+------------------
+
+The views of release 1.4 were written at commit 87a4ad0 on the working build that its sign-off
+runs judged (record *STATUS and CTRL crossings*), on 2026-12-23, with changes to documents and
+run records uncommitted, which the manifest's first line notes. Each ended with exit 0:
+
+- ``make handoff handoff-readback``, 01:30 to 01:41: ``handoff: PASS 63 files listed in
+  build/handoff/MANIFEST`` (606,936,493 bytes) and ``handoff_readback: PASS``. The cluster timed
+  through the engine's views gives ``func`` setup +42.4 ps at SS and hold +7.8 ps at FF, ``shift``
+  hold +10.5 ps at FF, with the project's and the resolved constraints alike. The engine's files
+  and the cluster's LEF are release 1.3's, byte for byte.
+- ``make GRADE=g1125 handoff handoff-readback``, after ``make GRADE=g1125 flat-timing`` on the
+  same build, ended 03:39: ``handoff: PASS 65 files listed in build/g1125/handoff/MANIFEST``
+  (611,329,140 bytes) and ``handoff_readback: PASS``; ``func`` setup +30.2 ps at SS and hold
+  +8.5 ps at FF, ``shift`` hold +10.2 ps at FF, the same with the resolved constraints.
+
+Each hand-off rejected its three bad inputs and each read-back its three.
+
 Run of release 1.3
 ------------------
 

@@ -549,3 +549,96 @@ reaches the clock tree and routing. The record of each run is named in the last 
      -
      -
      - ``handoff.rst``
+   * - one-word STATUS crossing, 1.0625 GHz cluster laid out again (66fe390), its sign-off in
+       ``make signoff`` on 6437811: failed ``slack`` on ``rst_n``'s removal in ``shift``
+     - cluster
+     - sign-off
+     - +33.5
+     - 0
+     - -6.6
+     - 99
+     - 0
+     - 59,449
+     - ``status_crossing.rst``
+   * - 1.125 GHz cluster laid out again: stopped twice at global route, engine pins outside the
+       latency window (66fe390, 7edd0ec), then routed (6437811)
+     - cluster
+     - global route
+     - +28.3
+     - 0
+     - +9.5
+     - 178
+     -
+     - 59,566
+     - ``status_crossing.rst``
+   * - ECO'd engine, 1.0625 GHz, sign-off in ``make signoff`` on 87a4ad0 (release 1.4)
+     - engine
+     - sign-off
+     - +47.0
+     - 0
+     - +7.5
+     -
+     - 0
+     - 7,164
+     - ``status_crossing.rst``
+   * - 1.0625 GHz cluster with ``rst_n``'s delay cell, sign-off in ``make signoff`` on 87a4ad0
+       (release 1.4)
+     - cluster
+     - sign-off
+     - +42.9
+     - 0
+     - +8.0
+     - 1,138
+     - 0
+     - 59,470
+     - ``status_crossing.rst``
+   * - flat timing and own checks of the 1.0625 GHz grade, in the same run
+     - both
+     - flat timing
+     - +49.2
+     - 0
+     - +4.9
+     -
+     -
+     -
+     - ``status_crossing.rst``
+   * - 1.125 GHz grade, engine sign-off in ``make signoff`` on 87a4ad0 (release 1.4)
+     - engine
+     - sign-off
+     - +39.0
+     - 0
+     - +5.4
+     -
+     - 0
+     - 7,204
+     - ``status_crossing.rst``
+   * - 1.125 GHz grade, cluster sign-off in the same run
+     - cluster
+     - sign-off
+     - +33.6
+     - 0
+     - +7.9
+     - 178
+     - 0
+     - 59,566
+     - ``status_crossing.rst``
+   * - flat timing and own checks of the 1.125 GHz grade, in the same run
+     - both
+     - flat timing
+     - +29.9
+     - 0
+     - +5.4
+     -
+     -
+     -
+     - ``status_crossing.rst``
+   * - hand-offs and read-backs of both grades on the working build of 87a4ad0 (release 1.4)
+     - both
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff.rst``

@@ -128,6 +128,13 @@ it. The engine bench gained the run ``test=limits`` for that.
      - ``ir_valid`` stuck at 1 in ``ir_valid && open``
      - known survivor: it changes a lane only during bubbles, and all that follows is gated by
        valid
+   * - cluster
+     - ``u_core_reset_sync.test_mode_n`` stuck at 1 at the reset bypass (drawn since the
+       register block's one-word crossings, sign-off in ``make signoff`` on 87a4ad0)
+     - no test: ``test_mode`` is 0 in every run of the cluster bench, where ``test_mode_n`` is 1
+       anyway, and the locked bench has no run in test mode. Only the bypass in test mode shows
+       it. ``make scan-shift`` drives ``test_mode`` at 1, but on the layout netlist, not on the
+       mutants
 
 Protocol model
 --------------
