@@ -188,11 +188,12 @@ middle of the south margin to the spine's axis and up the axis to the root betwe
 rows, 289.6 um with three buffers, routed on M6 and M7 at three times the minimum width. From the
 root an H feeds four buffers (``BUFx4f``), one in the spine beside each engine clock pin, and
 the spine's registers hang behind a delay line that brings them to the middle of the engines'
-internal latency after the engine pins.
+internal latency after the engine pins where their own tree is earlier. On release 1.4's layouts
+that tree reaches them 29 ps after that middle at 1.0625 GHz.
 *Balcony-SER specification*, section Floorplan, derives the trunk and its budgets.
 
 The table gives the insertion delay from the cluster's ``clk`` pin with the derates taken out
-(``make clock-targets`` in ``make signoff`` on commit 14b1121, release 1.2).
+(``make clock-targets`` in ``make signoff`` on commit 87a4ad0, release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -203,32 +204,32 @@ The table gives the insertion delay from the cluster's ``clk`` pin with the dera
      - FF (ps)
      - Limit (ps)
    * - Cluster pin to the latest register
-     - 484.9
-     - 273.9
+     - 493.9
+     - 277.9
      - 595
    * - Cluster pin to the spine's registers
-     - 472.9 to 484.9
-     - 261.8 to 273.4
+     - 472.7 to 493.9
+     - 256.9 to 277.9
      -
    * - Cluster pin to the engine clock pins
-     - 234.7 to 237.3
-     - 142.5 to 145.0
+     - 229.1 to 230.2
+     - 138.7 to 139.8
      - 245
    * - Engine clock pin to its registers, at most
-     - 242.7
-     - 128.9
+     - 243.1
+     - 129.1
      - 350
-   * - Cluster pin to every register, 38,602 of them
-     - 454.1 to 484.9
-     - 254.8 to 273.9
+   * - Cluster pin to every register, 38,626 of them
+     - 448.4 to 493.9
+     - 250.9 to 277.9
      -
    * - Skew over those registers
-     - 30.8
-     - 19.1
+     - 45.6
+     - 27.1
      - 100
 
-Flat timing counts the engine clock pins with 5% OCV. In ``make signoff`` on 14b1121 it found
-them at 215.2 to 249.2 ps at SS and 130.8 to 152.3 ps at FF, inside the windows of budget
+Flat timing counts the engine clock pins with 5% OCV. In ``make signoff`` on 87a4ad0 it found
+them at 209.9 to 241.7 ps at SS and 127.2 to 146.8 ps at FF, inside the windows of budget
 revision 2 (section Engine budget).
 
 Every port budget counts from the mean clock arrival at the cluster's registers, so you clock the
@@ -418,8 +419,8 @@ power on the workload, 5.85 mW, where the specification assumes 1.5 mW, so the f
 what the specification's assumption gives. ``make cluster-ir`` also reports the cluster's drop
 with the SRAMs at 1.5 mW.
 
-The figures are those of release 1.2's layouts, from ``make signoff`` on commit 14b1121 and
-from ``make cluster-ir`` in the same run.
+The figures are those of release 1.4's layouts at 1.0625 GHz, from ``make signoff`` on commit
+87a4ad0 and from ``make cluster-ir`` in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -432,15 +433,15 @@ from ``make cluster-ir`` in the same run.
    * - Engine power at TT on the workload
      - 66.81 mW, of which the eight SRAMs 46.82 mW
      -
-     - ECO'd engine's sign-off, thirteenth run (``make signoff`` on commit 14b1121)
+     - ECO'd engine's sign-off (``make signoff`` on commit 87a4ad0), as since release 1.1
    * - Engine drop, worst net
      - 0.725% (5.075 mV)
      - 1%
      - The same run, fed at the landings
    * - Cluster power at TT on the workload
-     - 291.4 mW, the spine 24.2 mW of it
+     - 291.7 mW, the spine 24.8 mW of it
      -
-     - Cluster sign-off, ninth run (``make signoff`` on commit 14b1121)
+     - Cluster sign-off (``make signoff`` on commit 87a4ad0)
    * - Cluster drop in the sign-off's model, VDD
      - 2.97% (20.8 mV at ``u_engine_ne``)
      - 2%
@@ -448,25 +449,25 @@ from ``make cluster-ir`` in the same run.
    * - Cluster drop in the sign-off's model, VSS
      - 2.23% (15.6 mV at ``u_engine_nw``)
      - 2%
-     - The same run; no spine cell drops more than 0.99% (VDD) or 1.34% (VSS)
+     - The same run; no spine cell drops more than 1.00% (VDD) or 1.34% (VSS)
    * - Cluster drop to the landings, VDD, spine cells and engine sinks
-     - 1.66% (11.60 mV), 1.37% (9.57 mV)
+     - 1.71% (12.00 mV), 1.37% (9.58 mV)
      - 2%
      - ``make cluster-ir`` in the same ``make signoff``, each engine's current spread over its
        landings and the spine's power from the cluster's sign-off run
    * - Cluster drop to the landings, VSS, spine cells and engine sinks
-     - 1.95% (13.62 mV), 1.31% (9.20 mV)
+     - 1.99% (13.92 mV), 1.32% (9.21 mV)
      - 2%
      - The same run
    * - The same with the SRAMs at 1.5 mW, spine cells and engine sinks
-     - VDD 1.61%, 0.66%. VSS 1.84%, 0.64%.
+     - VDD 1.67%, 0.66%. VSS 1.91%, 0.64%.
      - 2%
      - The same run, for comparison
 
 The spine's worst VSS cells stand 37 um from the nearest row of VSS bumps, at the die's north and
 south edges, and their current runs along M9 to it. With 1.6 um M9 straps they dropped 2.04% on
 earlier layouts (commit bb21c4a), so the final layouts widen the straps to 2.4 um; the margin that
-is left on VSS is small (0.38 mV in release 1.2). The record *Cluster IR drop at the engine landings* gives the
+is left on VSS is small (0.08 mV in release 1.4). The record *Cluster IR drop at the engine landings* gives the
 models and why ``make cluster-ir`` stands in for the sign-off's check.
 
 Engine abstract and placements
@@ -789,11 +790,10 @@ The cluster comes in two speed grades, built from the same RTL in the same outli
 same pins, bumps, floorplan and engine places: 1.0625 GHz (941 ps, the releases up to 1.2) and
 1.125 GHz (888 ps). Each grade's engine and cluster are laid out and signed off on their own, and
 ``make GRADE=g1125 handoff`` collects the 1.125 GHz grade's views into ``build/g1125/handoff/``,
-beside the 1.0625 GHz grade's in ``build/handoff/``. Release 1.3 (commit 13bbbd7) holds both
-grades: its release run of ``make signoff`` on a clean checkout gave the figures below, the same
-as the grade's working build of commit fe38acd (record *Speed grade 1.125 GHz*, section Release
-run), and both hand-offs were made and read back from that run (record *Hand-off views*, Run of
-release 1.3).
+beside the 1.0625 GHz grade's in ``build/handoff/``. Release 1.4 (commit 87a4ad0) holds both
+grades: ``make signoff`` of each on its working build gave the figures below (record *STATUS and
+CTRL crossings*), and both hand-offs were made and read back from that build (record *Hand-off
+views*, Run of release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -825,26 +825,26 @@ release 1.3).
        at 1.0625 GHz); earliest arrivals, egress hold and the SS window as at 1.0625 GHz. Revision
        1 (``ser_engine.g1125.budget1.sdc``) is handed off beside it
    * - Insertion from the ``clk`` pin at SS, latest register
-     - 484.9 ps
-     - 488.5 ps
+     - 493.9 ps
+     - 500.1 ps
    * - Inside an engine, at most, at SS
-     - 242.7 ps
-     - 235.3 ps
+     - 243.1 ps
+     - 235.2 ps
    * - Skew over all registers at SS
-     - 30.8 ps
-     - 45.4 ps
+     - 45.6 ps
+     - 50.5 ps
    * - Engine clock pins in flat timing, SS and FF
-     - 215.2 to 249.2 ps, 130.8 to 152.3 ps
-     - 210.2 to 246.1 ps, 124.3 to 147.6 ps
+     - 209.9 to 241.7 ps, 127.2 to 146.8 ps
+     - 216.6 to 249.7 ps, 128.5 to 148.9 ps
    * - Power grid over the spine
      - M7 straps every 10 um for each net
      - M7 straps every 5 um for each net; the engine's grid as ECO 1's
    * - Power on the workload at TT, cluster and each engine
-     - 291.4 mW, 66.8 mW
-     - 309.4 mW, 70.8 mW
+     - 291.7 mW, 66.8 mW
+     - 309.8 mW, 70.8 mW
    * - Static drop at the landings (``make cluster-ir``), VDD and VSS
-     - 1.66%, 1.95%
-     - 1.45%, 1.87%
+     - 1.71%, 1.99%
+     - 1.64%, 2.02% (over the limit)
 
 The functional constraints of both levels read the grade's period and budgets from variables
 (``SER_CLK_PERIOD_PS``, ``SER_PORT_INPUT_PS``, ``SER_PORT_OUTPUT_PS`` and, for the engine,
@@ -852,13 +852,43 @@ The functional constraints of both levels read the grade's period and budgets fr
 ``constraints/grade_vars.txt`` (``NAME=VALUE`` a line): set them in your timer's environment before
 you read the project's SDC, or read the files of ``resolved/``, which hold the numbers.
 
+Changes in release 1.4
+======================
+
+Release 1.4 changes the register block and lays the cluster out again in both grades around
+release 1.3's engines (record *STATUS and CTRL crossings*). ``STATUS`` now reaches ``hclk`` as one
+word, so that every read shows a state that the core had, up to 12 ``hclk`` periods late where it
+was a few cycles late before, and reads 0 for up to 8 ``hclk`` periods after ``hresetn``. The core
+takes a ``CTRL`` write's enables as one word, within 6 ``clk`` periods of the write's data phase in
+place of 4 (*Balcony-SER interface*, Registers). Outline, pins, bumps and port budgets stay as they
+were, and ``rst_n`` now has a delay cell as its port buffer in both grades, as ``hresetn`` has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - Between 1.3 and 1.4
+   * - Cluster netlist, SPEF of every corner, GDS, resolved constraints
+     - Changed, in both grades
+   * - Cluster functional constraints
+     - Changed in a comment only (the reason of the clock crossings' bound)
+   * - Cluster LEF, the engines' GDS, LEF, Liberty views, netlist and SPEF
+     - The same files, byte for byte
+   * - Clock, timing and power figures
+     - Changed: sections Clock and Speed grades
+
+If you took release 1.3, replace the cluster's netlist, SPEF, GDS and resolved constraints of your
+grade, and time the cluster again. Software that polls ``STATUS`` for a re-enable to take effect
+must allow for the longer lag.
+
 What is open
 ============
 
-The design is not signed off. Release 1.2 rests on ``make signoff`` on a clean checkout of commit
-14b1121 with an empty build folder (record *Spine area and power recovery*): the ECO'd engine
-passes its whole sign-off (thirteenth run), and the cluster's (ninth run) passes 28 checks and
-leaves one open, ``ir``, which stays open as an item of the sign-off command itself.
+The design is not signed off. Release 1.4 rests on ``make signoff`` of each grade on the working
+build of commit 87a4ad0 (record *STATUS and CTRL crossings*): each engine passes its whole
+sign-off, and each cluster's passes 28 checks and leaves one open, ``ir``, which stays open as an
+item of the sign-off command itself.
 The items below are open, or rest on estimates, and the pending list of the sign-off
 (``signoff/pending``) carries a row for each sign-off item.
 
@@ -870,9 +900,10 @@ The items below are open, or rest on estimates, and the pending list of the sign
   counts (section Power).
 * The sign-off's IR check at the cluster draws each engine's whole current into one node at its
   centre and counts the path from there along the engine's M6 pins again. Its row in the pending
-  list begins with ``tool:``. On release 1.2's layouts it reads 2.97% on VDD and 2.23% on VSS at
-  those nodes, and no more than 1.34% at any spine cell. ``make cluster-ir`` stands in with the
-  current at the landings and passes (1.66% and 1.95%).
+  list begins with ``tool:``. On release 1.4's layouts at 1.0625 GHz it reads 2.97% on VDD and
+  2.23% on VSS at those nodes, and no more than 1.34% at any spine cell. ``make cluster-ir`` stands
+  in with the current at the landings and passes (1.71% and 1.99%, 0.08 mV under the limit on
+  VSS).
 * The equivalence check of the project compares the engine's netlist after the scan stitch and
   the repair at placement with the RTL. It leaves the registers free, holds ``scan_en`` at 0,
   starts from two reset cycles and lets an X that the RTL leaves open take any value. It does not
@@ -890,5 +921,7 @@ The items below are open, or rest on estimates, and the pending list of the sign
 * Crosstalk is not analysed by any check. The record *Spine area and power recovery* gives the
   longest runs of two nets on adjacent tracks and their slews.
 * The 1.125 GHz grade's cluster IR check stays open on the same ``tool:`` row as the 1.0625
-  GHz grade's (3.14% on VDD and 2.36% on VSS at the engines' centre nodes, in release 1.3's run),
-  with ``make cluster-ir`` standing in (1.45% and 1.87% at the landings).
+  GHz grade's (3.14% on VDD and 2.36% on VSS at the engines' centre nodes, in release 1.4's run),
+  with ``make cluster-ir`` standing in. In release 1.4 that check fails on VSS: the spine's cells
+  drop 2.02% at the landings (1.64% on VDD), over the 2% limit by 0.17 mV, and it is listed as an
+  open miss of the design.

@@ -3,36 +3,36 @@ ser_cluster,bench_cycles,978
 ser_cluster,bench_egress_bytes_per_cycle,128
 ser_cluster,bench_rate128_bytes_per_cycle,128
 ser_cluster,bench_rate32_bytes_per_cycle,128
-ser_cluster,cell_area_um2,6888.09
+ser_cluster,cell_area_um2,6887.75
 ser_cluster,core_area_um2,79978.1
 ser_cluster,die_area_um2,80607.4
-ser_cluster,excepted_endpoints,2178
+ser_cluster,excepted_endpoints,2186
 ser_cluster,exceptions,17
-ser_cluster,hold_slack_ns,0.005136
+ser_cluster,hold_slack_ns,0.007963
 ser_cluster,max_delays_ns,14.823
 ser_cluster,period_ns,0.941
-ser_cluster,power_mw,291.428
-ser_cluster,setup_slack_ns,0.032022
-ser_cluster,synth_cells,31711
-ser_cluster,timed_endpoints,49550
-ser_cluster,wire_length_um,542618
+ser_cluster,power_mw,291.714
+ser_cluster,setup_slack_ns,0.04289
+ser_cluster,synth_cells,31131
+ser_cluster,timed_endpoints,49610
+ser_cluster,wire_length_um,544010
 ser_cluster_g1125,bench_cycles,978
 ser_cluster_g1125,bench_egress_bytes_per_cycle,128
 ser_cluster_g1125,bench_rate128_bytes_per_cycle,128
 ser_cluster_g1125,bench_rate32_bytes_per_cycle,128
-ser_cluster_g1125,cell_area_um2,6980.38
+ser_cluster_g1125,cell_area_um2,6984.16
 ser_cluster_g1125,core_area_um2,79978.1
 ser_cluster_g1125,die_area_um2,80607.4
-ser_cluster_g1125,excepted_endpoints,2178
+ser_cluster_g1125,excepted_endpoints,2186
 ser_cluster_g1125,exceptions,17
-ser_cluster_g1125,hold_slack_ns,0.007535
+ser_cluster_g1125,hold_slack_ns,0.007893
 ser_cluster_g1125,max_delays_ns,14.664
 ser_cluster_g1125,period_ns,0.888
-ser_cluster_g1125,power_mw,309.37
-ser_cluster_g1125,setup_slack_ns,0.033379
-ser_cluster_g1125,synth_cells,31744
-ser_cluster_g1125,timed_endpoints,49550
-ser_cluster_g1125,wire_length_um,544200
+ser_cluster_g1125,power_mw,309.783
+ser_cluster_g1125,setup_slack_ns,0.033626
+ser_cluster_g1125,synth_cells,31163
+ser_cluster_g1125,timed_endpoints,49610
+ser_cluster_g1125,wire_length_um,547228
 ser_engine,bench_egress_bytes_per_cycle,32
 ser_engine,bench_rate128_bytes_per_cycle,32
 ser_engine,bench_rate32_bytes_per_cycle,32
