@@ -33,6 +33,15 @@ foreach layer {M5 M6 M7} {
   }
 }
 
+# Straps of one net alone
+# A grade may add straps of one supply net between the pairs above, where that
+# net's drop binds in the spine.
+foreach strap $settings(single_net_straps) {
+  dict with strap {
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -nets $net
+  }
+}
+
 # Top mesh under the bumps
 # Each M9 strap of a net runs under the centre of every bump column of that
 # net, so a bump pad always covers one strap of its own net. The M8 straps

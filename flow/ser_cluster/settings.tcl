@@ -64,6 +64,9 @@ set settings(rail_width) 0.018
 set settings(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set settings(m6_strap) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set settings(m7_strap) {width 0.544 spacing 0.192 pitch 10.0 offset 2.0}
+# Straps of one supply net alone, between the pairs above: a list of dicts
+# with layer, net, width, pitch and offset
+set settings(single_net_straps) {}
 set settings(m8_strap) {width 1.6 pitch 5.4}
 # The VSS bump rows stand 37 um from the north and south edges, so the spine's
 # current there runs along M9 to them. At 1.6 um the spine's north edge

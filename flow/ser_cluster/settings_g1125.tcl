@@ -51,6 +51,18 @@ set settings(root_sizes) {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75
 # a trial layout with the workload's power mapped onto it that gave 12.28 mV
 # (1.75%) on VSS and 10.60 mV (1.51%) on VDD, routed with no violation.
 set settings(m7_strap) {width 0.544 spacing 0.192 pitch 5.0 offset 2.0}
+# On the grade's layout of commit 87a4ad0 the drop still reached 14.17 mV
+# (2.02%) on VSS, at a cell row of the spine's north margin (x 171, y 216.5 um),
+# 30 um north of the last VSS bump row. With that layout's grid rebuilt, the
+# cell rails and M5 carried about 4 mV of it each (the drop that went when each
+# layer's resistance was set near zero). A VSS strap on M5 midway between the
+# pairs, every 5.4 um, took it to 11.43 mV (1.63%); halving both nets' M5 pitch
+# gave 11.36 mV, M5 straps of 0.216 um 12.93 mV, a second VSS M7 strap set
+# 12.95 mV and M8 straps of 1.7 um 13.93 mV. VDD, with a bump row 12 um from
+# that edge, is left as it is.
+set settings(single_net_straps) {
+  {layer M5 net VSS width 0.12 pitch 5.4 offset 3.0}
+}
 
 # The grade's engine latency window (constraints/ser_engine.g1125.budget2.latency.sdc),
 # which the global route stage holds the engine clock pins to
