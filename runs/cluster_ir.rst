@@ -208,6 +208,115 @@ VSS at x = 9.2 um over the western engines, 33 um from the first column of VSS b
 and for VDD at x = 355.5 um over the eastern engines, 38 um beyond the last column of VDD bumps at
 317.3 um. M8 carries that current sideways, and at twice the density it halved the drop there.
 
+The 1.125 GHz grade's north margin
+----------------------------------
+
+On the 1.125 GHz layout of commit 87a4ad0, ``make GRADE=g1125 cluster-ir`` in that grade's
+``make signoff`` read 14.17 mV (2.02%) on VSS at the landings, 0.17 mV over the limit, with the
+spine's M7 straps already every 5 um for each net. The drop was the spine's own: with the engines
+at 1.5 mW an SRAM (the specified model) it still read 13.59 mV. The worst cells stood on one VSS
+rail at y = 216.54 um, x 170 to 172 um, in the spine's north margin, 30 um north of the last
+row of VSS bumps (y = 187 um) and beside a clump of repair buffers; the rail's neighbours in that
+margin read 11 to 12 mV, and the spine by the bump row 6 to 9 mV.
+
+``make GRADE=g1125 grid-probe`` (``scripts/checks.mk``, not part of ``make signoff``) rebuilds
+the supply grid of a routed cluster with the grid script and the grade's settings, changed by the
+Tcl lines of ``GRID_PROBE_TCL``, and runs the check's landings model on the result, with the
+resistances that ``CLUSTER_IR_SCALE`` names scaled. Run on that layout's DEF with the workload
+power of the same sign-off run, it gave these figures on VSS (with the grid unchanged, the
+check's 14.17 mV again). The probes were run by scripts of the same content before the target was
+written; the target repeated three of them (no change, the VSS M5 strap, M5 and V5 at 1%) to the
+hundredth of a millivolt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Change to the grid
+     - VSS drop
+     - Share
+   * - None
+     - 14.17 mV
+     - 2.02%
+   * - Resistance set to 1% on the rails (M1, M2)
+     - 9.36 mV
+     - 1.34%
+   * - ... on M3, M4 and the cuts V1 to V4
+     - 10.39 mV
+     - 1.48%
+   * - ... on M5 and V5
+     - 10.09 mV
+     - 1.44%
+   * - ... on M6 and V6
+     - 11.38 mV
+     - 1.63%
+   * - ... on M7 and V7
+     - 8.07 mV
+     - 1.15%
+   * - ... on M8 and V8
+     - 8.14 mV
+     - 1.16%
+   * - ... on M9
+     - 7.92 mV
+     - 1.13%
+   * - M8 straps 1.7 um wide (the widest that keeps 1 um between them)
+     - 13.93 mV
+     - 1.99%
+   * - M6 straps 0.544 um wide
+     - 13.76 mV
+     - 1.97%
+   * - M5 straps 0.216 um wide
+     - 12.93 mV
+     - 1.85%
+   * - A second VSS M7 strap set, VSS every 2.5 um
+     - 12.95 mV
+     - 1.85%
+   * - M7 straps of both nets every 2.5 um
+     - 12.89 mV
+     - 1.84%
+   * - M5 straps of both nets every 2.7 um
+     - 11.36 mV
+     - 1.62%
+   * - A VSS M5 strap midway between the pairs, every 5.4 um
+     - 11.43 mV
+     - 1.63%
+   * - The same, with M7 every 10 um as at 1.0625 GHz
+     - 12.61 mV
+     - 1.80%
+   * - The same, with a second VSS M7 strap set
+     - 10.19 mV
+     - 1.46%
+   * - The same, with the M9 straps 2.0 um wide
+     - 12.09 mV
+     - 1.73%
+
+M7's straps are at the widest width that the kit's width table allows (0.544 um), M8 and M9
+carry no signal but are held by the kit's spacing and width rules, and the rails are the cells'. A VSS strap on
+M5 between the pairs halves the rail length between VSS vias and doubles VSS's M5, for one M5
+track pair in 5.4 um; it took off 2.74 mV, nearly all that halving both nets' M5 pitch took, and
+VDD, whose bump row stands 12 um from that edge, read 1.64%. Commit 8a7d220 adds it to the
+grade's core grid (``single_net_straps`` in ``flow/ser_cluster/settings_g1125.tcl``); the
+1.0625 GHz grade's grid is unchanged. The record *STATUS and CTRL crossings* gives the new
+layout and its sign-off.
+
+To repeat a probe, build commit 87a4ad0 with ``make signoff`` in a folder of its own (README,
+Release 1.4), then run from this commit, for example::
+
+   make GRADE=g1125 grid-probe GRID_PROBE_DEF=OTHER/build/g1125/ser_cluster/final/ser_cluster.def \
+     CLUSTER_IR_SPINE_POWER=OTHER/build/signoff/ser_cluster_g1125/power/instances.tsv \
+     GRID_PROBE_TCL='set settings(single_net_straps) {}' CLUSTER_IR_SCALE='M5 0.01 V5 0.01'
+
+The grade's settings now hold the VSS M5 strap, so a probe of the grid as it was sets
+``single_net_straps`` empty. A scaled run ends ``cluster_ir: PROBE`` and gives no verdict; a
+layer name that the grid does not have stops it (``CLUSTER_IR_SCALE='M10 0.01'`` ended with exit
+status 2).
+
+The M9 straps are 2.4 um wide, over the 2 um that the kit's rule M9.W.5 states as M9's maximum
+width. The kit's DRC deck draws that rule as two shrinks of 1 um, which flag only shapes over
+4 um, so the sign-off's DRC does not flag the straps, and no check of the project does. With
+straps of 2.0 um and the VSS M5 strap, the probe gave 12.09 mV (1.73%) on VSS on the 1.125 GHz
+layout of commit 87a4ad0. The straps stay at 2.4 um in both grades, an open item.
+
 Why the check stands in
 -----------------------
 

@@ -179,6 +179,31 @@ cluster-ir:
 	echo "cluster IR took $$(( $$(date +%s) - start )) s, logs in $(CLUSTER_IR_BUILD)"; \
 	exit $$status
 
+# Probe of the cluster's supply grid, for the run records
+# Not a check and not part of make signoff. Rebuilds the supply grid of a
+# routed cluster DEF (GRID_PROBE_DEF) with the grade's settings and the Tcl
+# lines of GRID_PROBE_TCL, then runs the IR check's landings model on it for
+# GRID_PROBE_NETS, with the resistances of CLUSTER_IR_SCALE scaled if given
+# (for example 'M5 0.01 V5 0.01'). The spine's power is the workload's from
+# the grade's cluster sign-off run, which must be of the same layout.
+GRID_PROBE_OUT ?= $(BUILD)/checks/grid_probe
+GRID_PROBE_DEF ?= $(CLUSTER_RESULT)/ser_cluster.def
+GRID_PROBE_TCL ?=
+GRID_PROBE_NETS ?= VSS
+.PHONY: grid-probe
+grid-probe:
+	@mkdir -p $(GRID_PROBE_OUT)
+	@{ echo 'source $(ser_cluster_SETTINGS)'; echo '$(GRID_PROBE_TCL)'; } > $(GRID_PROBE_OUT)/settings.tcl
+	@FLOW_LEVEL=ser_cluster FLOW_BUILD=$(GRID_PROBE_OUT) FLOW_SETTINGS=$(GRID_PROBE_OUT)/settings.tcl \
+	GRID_PROBE_DEF=$(GRID_PROBE_DEF) GRID_PROBE_RESULT=$(GRID_PROBE_OUT)/ser_cluster.def \
+	  $(call layout,scripts/grid_probe.tcl) > $(GRID_PROBE_OUT)/grid.log 2>&1 \
+	  || { tail -5 $(GRID_PROBE_OUT)/grid.log; exit 1; }
+	@$(CLUSTER_IR_INPUTS) CLUSTER_IR_DEF=$(GRID_PROBE_OUT)/ser_cluster.def CLUSTER_IR_ENGINE_REPORT=$(CLUSTER_IR_ENGINE_REPORT) \
+	CLUSTER_IR_OUT=$(GRID_PROBE_OUT) CLUSTER_IR_MODELS=landings CLUSTER_IR_NETS='$(GRID_PROBE_NETS)' \
+	  openroad -threads 4 -no_splash -exit scripts/cluster_ir.tcl > $(GRID_PROBE_OUT)/ir.log 2>&1; \
+	status=$$?; grep -E '^cluster_ir: (landings  |PASS|FAIL|PROBE)' $(GRID_PROBE_OUT)/ir.log; \
+	[ $$status -le 1 ] || { tail -3 $(GRID_PROBE_OUT)/ir.log; exit 1; }
+
 # Cluster DRC markers on the engines' SRAM pins
 # Every marker of a rule that the cluster's sign-off fails must lie on a pin
 # of the SRAM abstract, on the rule's layer, inside an engine. Then once with a

@@ -19,6 +19,24 @@ if {[llength $models] == 0 || [llength $nets] == 0
   puts stderr "models are node, landings and specified, nets are VDD and VSS"
   exit 2
 }
+# Scale the grid's resistances, for probes of the grid (make grid-probe)
+# CLUSTER_IR_SCALE lists layers or cuts, each with a factor. A scaled run gives
+# no verdict: it ends with a PROBE line, which make cluster-ir does not take.
+set layer_names {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9}
+set scale {}
+if {[info exists ::env(CLUSTER_IR_SCALE)] && $::env(CLUSTER_IR_SCALE) ne ""} {
+  set scale $::env(CLUSTER_IR_SCALE)
+  if {[catch {dict size $scale}]} {
+    puts stderr "CLUSTER_IR_SCALE '$scale' is not a list of layers and factors"
+    exit 2
+  }
+  dict for {name factor} $scale {
+    if {$name ni $layer_names || ![string is double -strict $factor] || $factor <= 0} {
+      puts stderr "CLUSTER_IR_SCALE: '$name $factor' is not a layer or cut of $layer_names with a factor above 0"
+      exit 2
+    }
+  }
+}
 set out $::env(CLUSTER_IR_OUT)
 file mkdir $out
 set repository [file dirname [file dirname [file normalize [info script]]]]
@@ -161,6 +179,7 @@ progress [format "spine draws %.2f mW on the workload, from %s" [expr {$spine_w 
 # takes kohm per um of the layer's minimum width, and kohm per cut.
 foreach {name ohms} {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
                      M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401} {
+  if {[dict exists $scale $name]} { set ohms [expr {$ohms * [dict get $scale $name]}] }
   set layer [$tech findLayer $name]
   if {[$layer getType] eq "CUT"} {
     set_layer_rc -via $name -resistance [expr {$ohms / 1e3}]
@@ -297,6 +316,10 @@ foreach line $results {
   puts $channel $line
 }
 close $channel
+if {[dict size $scale]} {
+  puts "cluster_ir: PROBE with the resistances of $scale scaled, no verdict"
+  exit 0
+}
 if {$failed} {
   puts "cluster_ir: FAIL $failed of [llength $nets] nets over the limit at the landings"
   exit 1
