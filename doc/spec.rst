@@ -747,8 +747,8 @@ The spine places ``ser_dispatch`` near the north pins, ``ser_order`` near the so
 its cells (about 31,000 at synthesis, see the trial synthesis record in ``runs/``). At route
 (layouts of commit 87a4ad0) the spine holds 40,218 placed cells besides 3,482 taps, 2,795 of them
 hold buffers, and each engine 30,786 besides 2,361 taps, so the cluster comes to 163,362 placed
-cells against the estimate of about 121,000. At 1.125 GHz the spine holds 41,597 and each engine
-30,275, 162,697 in all. The global route's repair puts no buffer on nets into or over the
+cells against the estimate of about 121,000. At 1.125 GHz (layout of commit 8a7d220) the spine holds
+41,333 and each engine 30,275, 162,433 in all. The global route's repair puts no buffer on nets into or over the
 engines, since no limit asks for one there (section Clock tree).
 
 Each pin group takes an even spread of places two tracks apart on each of its layers, in bit
@@ -834,10 +834,10 @@ derates.
 The design repair on the cluster's global routes buffers no net into or over the engines against
 crosstalk, since no slew, capacitance or fanout limit asks for it. The buffer beside each engine
 clock pin keeps the pin's slew at about 35 ps at SS without it. The spine's own tree reaches its
-registers 29 ps (1.0625 GHz) and 36 ps (1.125 GHz) after the middle of the engines' internal
+registers 29 ps (1.0625 GHz) and 30 ps (1.125 GHz) after the middle of the engines' internal
 latency, past that allowance, and the engine rows are not delayed to meet it, because that
-would take the pins out of the latency window. On the final layouts of commit 87a4ad0 every budget
-above is met and every engine pin lies inside revision 2's window at both corners, in both
+would take the pins out of the latency window. On the final layouts of commit 87a4ad0
+(1.0625 GHz) and 8a7d220 (1.125 GHz) every budget above is met and every engine pin lies inside revision 2's window at both corners, in both
 grades (flat timing and clock targets in ``make signoff``). *Balcony-SER integration*, section
 Clock, gives the figures.
 
@@ -851,7 +851,11 @@ straps through M7 landings every 10 um for each net, which puts both nets within
 of an engine. The landings are centred on the engine, so they fall at the same places in every
 engine's own coordinates, mirrored or not. The spine, the channels and the margins repeat the
 engine's rails and its M5 and M6 strap pitch of 5.4 um, with M6 straps of 0.288 um where the
-engine's are 0.544 um, and add M7 straps every 10 um for each net.
+engine's are 0.544 um, and add M7 straps every 10 um for each net. At 1.125 GHz the spine draws
+more, and its M7 straps repeat every 5 um for each net, with one more VSS strap on M5 midway
+between each pair, so VSS has an M5 strap about every 2.7 um there; the cells at the spine's north
+edge, 30 um beyond the last row of VSS bumps, set that grid (record *Cluster IR drop at the engine
+landings*).
 
 Power enters from micro-bumps, VDD and VSS each on a 50 um square grid, the two offset by 25 um
 in x and y. Together they form a checkerboard at 25 um, centred on the die with VDD at the

@@ -297,7 +297,10 @@ track pair in 5.4 um; it took off 2.74 mV, nearly all that halving both nets' M5
 VDD, whose bump row stands 12 um from that edge, read 1.64%. Commit 8a7d220 adds it to the
 grade's core grid (``single_net_straps`` in ``flow/ser_cluster/settings_g1125.tcl``); the
 1.0625 GHz grade's grid is unchanged. The record *STATUS and CTRL crossings* gives the new
-layout and its sign-off.
+layout and its sign-off. On the 1.0625 GHz layout of release 1.4, where the check passes with
+13.92 mV (1.99%) on VSS, the same strap gave 11.43 mV (1.63%) in ``make grid-probe`` with the
+power of that grade's run under the release bars (VDD unchanged at 12.00 mV); that grade is not
+laid out again, so its margin on VSS stays 0.08 mV.
 
 To repeat a probe, build commit 87a4ad0 with ``make signoff`` in a folder of its own (README,
 Release 1.4), then run from this commit, for example::

@@ -484,3 +484,22 @@ beyond stock (191,558 stock markers in 15 rules, 166 of 828 windows), LVS passes
 and 95%, coverage 100% and 100%, ``ir`` 2.97% (VDD) and 2.23% (VSS) at the engines' centre nodes
 as in every run since the fourth. The worst setup path now starts at ``ing_valid[0]`` and ends at
 a skid entry's clock gate (``ser_cluster_route_paths_1_4.txt``).
+
+Thirteenth run, under the release bars
+--------------------------------------
+
+The thirteenth run judged the same 1.0625 GHz layout under the release bars, in
+``SIGNOFF_GRADES=g1062 SIGNOFF_RELEASE=1 make signoff`` on commit 8a7d220, which lays the
+cluster out again with the same result byte for byte (record *STATUS and CTRL crossings*, section
+The release bars). It ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ser_cluster (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars ``ir`` fails where other runs leave it open, and the ``record`` check runs
+and passed its 19 items against ``runs/signoff.csv``. Every figure equalled the twelfth run's.
+The 1.125 GHz grade's cluster (``ser_cluster_g1125``) was signed off on its new layout of commit
+8a7d220 in ``make signoff`` on d252705: ``SIGNOFF OPEN``, 28 passed, open ``ir`` alone, setup
++38.8 ps and hold +8.1 ps.
+

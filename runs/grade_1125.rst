@@ -10,7 +10,9 @@ anew at 888 ps. The 1.0625 GHz grade stays release 1.2's.
 
 This record covers the working build of the grade, from its first layout to the layouts of
 commit fe38acd, which its sign-off runs judged, and release 1.3's run. Release 1.4 lays the
-grade's cluster out again around the same engine (record *STATUS and CTRL crossings*).
+grade's cluster out again around the same engine (record *STATUS and CTRL crossings*), and
+release 1.5 adds the spine's VSS straps on M5 between the pairs (record *Cluster IR drop at the
+engine landings*).
 
 .. image:: ser_cluster_route_g1125.png
    :width: 480

@@ -642,3 +642,35 @@ reaches the clock tree and routing. The record of each run is named in the last 
      -
      -
      - ``handoff.rst``
+   * - 1.0625 GHz grade under the release bars, ``make signoff`` on 8a7d220 (layout of release
+       1.4, byte for byte): cluster ``SIGNOFF FAIL`` on ``ir`` alone, exit status 1
+     - both
+     - sign-off
+     - +42.9
+     - 0
+     - +8.0
+     -
+     - 0
+     -
+     - ``status_crossing.rst``
+   * - 1.125 GHz grade, cluster with the VSS M5 straps, sign-off in ``make signoff`` on d252705
+       (release 1.5)
+     - cluster
+     - sign-off
+     - +38.8
+     - 0
+     - +8.1
+     - 183
+     - 0
+     - 59,536
+     - ``status_crossing.rst``
+   * - flat timing and own checks of the 1.125 GHz grade, in the same run
+     - both
+     - flat timing
+     - +29.9
+     - 0
+     - +6.5
+     -
+     -
+     -
+     - ``status_crossing.rst``

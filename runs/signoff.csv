@@ -20,19 +20,19 @@ ser_cluster_g1125,bench_cycles,978
 ser_cluster_g1125,bench_egress_bytes_per_cycle,128
 ser_cluster_g1125,bench_rate128_bytes_per_cycle,128
 ser_cluster_g1125,bench_rate32_bytes_per_cycle,128
-ser_cluster_g1125,cell_area_um2,6984.16
+ser_cluster_g1125,cell_area_um2,6954.6
 ser_cluster_g1125,core_area_um2,79978.1
 ser_cluster_g1125,die_area_um2,80607.4
 ser_cluster_g1125,excepted_endpoints,2186
 ser_cluster_g1125,exceptions,17
-ser_cluster_g1125,hold_slack_ns,0.007893
+ser_cluster_g1125,hold_slack_ns,0.008149
 ser_cluster_g1125,max_delays_ns,14.664
 ser_cluster_g1125,period_ns,0.888
-ser_cluster_g1125,power_mw,309.783
-ser_cluster_g1125,setup_slack_ns,0.033626
+ser_cluster_g1125,power_mw,309.408
+ser_cluster_g1125,setup_slack_ns,0.038816
 ser_cluster_g1125,synth_cells,31163
 ser_cluster_g1125,timed_endpoints,49610
-ser_cluster_g1125,wire_length_um,547228
+ser_cluster_g1125,wire_length_um,547266
 ser_engine,bench_egress_bytes_per_cycle,32
 ser_engine,bench_rate128_bytes_per_cycle,32
 ser_engine,bench_rate32_bytes_per_cycle,32

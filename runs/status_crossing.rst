@@ -14,9 +14,15 @@ status of ``make signoff`` under the release bars, which the same change mends.
    :width: 480
    :alt: Routed cluster of release 1.4, 1.125 GHz
 
-The pictures are the routed clusters of commit 87a4ad0 at 1.0625 and 1.125 GHz.
-``ser_cluster_route_paths_1_4.txt`` and ``ser_cluster_route_paths_g1125_1_4.txt`` give the worst
-paths of their sign-off runs.
+.. image:: ser_cluster_route_g1125_1_5.png
+   :width: 480
+   :alt: Routed cluster of release 1.5, 1.125 GHz
+
+The pictures are the routed clusters of commit 87a4ad0 at 1.0625 and 1.125 GHz, and that of
+commit 8a7d220 at 1.125 GHz (release 1.5, section The 1.125 GHz grade's spine grid), whose
+spine shows the added VSS straps as a denser set of thin vertical lines.
+``ser_cluster_route_paths_1_4.txt``, ``ser_cluster_route_paths_g1125_1_4.txt`` and
+``ser_cluster_route_paths_g1125_1_5.txt`` give the worst paths of their sign-off runs.
 
 The cause
 ---------
@@ -291,16 +297,125 @@ landings* describes. The mutant draw of the cluster has a new survivor, ``test_m
 in the core reset synchronizer's bypass, which the cluster bench cannot show (record
 *Verification*, Survivors).
 
+The 1.125 GHz grade's spine grid
+--------------------------------
+
+The 1.125 GHz grade's ``make cluster-ir`` failure lay in the spine's grid: the worst cells stood
+on one VSS rail in the north margin, 30 um beyond the last row of VSS bumps, and the drop there
+was the spine's own. The record *Cluster IR drop at the engine landings* (section The 1.125 GHz
+grade's north margin) gives the probes. Commit 8a7d220 adds a VSS strap on M5 midway between the
+spine's supply pairs, every 5.4 um, in that grade's core grid alone, through a new setting of the
+grid script (``single_net_straps``); the 1.0625 GHz grade's setting is empty and its layout came
+out byte for byte as before.
+
+``make GRADE=g1125 cluster_final`` laid the grade's cluster out again from the floorplan
+(05:32 to 05:38 on 2026-12-23, with the engine of release 1.3 unchanged), with no violation after
+detailed routing and no antenna violation. The flow's own extraction gave setup +36.3 ps and hold
++30.2 ps at SS, hold +8.9 ps at FF; the clock tree stage put the spine's registers 30.3 ps after
+the engines' middle (36.3 ps on the layout of 87a4ad0) and the engine pins inside the window at
+global route.
+
+It was signed off with ``SIGNOFF_GRADES=g1125 SIGNOFF_RECORD=1 SIGNOFF_JOBS=10 make signoff`` on a
+clean clone of commit d252705 (the grid of 8a7d220 and the probe target, which changes the IR
+script only by an option the check does not use) with ``build`` linked to the working build,
+from 07:47 on 2026-12-23, sign-off 1.6d:
+
+.. code-block:: text
+
+   info  g1125: engine GDS bf396bb620762f8ca87c8ab85ab7f3f631432fa83bcc35e2d38b09d32012bacd
+   ok    ser_engine_g1125: SIGNOFF PASS ser_engine_g1125: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   open  ser_cluster_g1125: SIGNOFF OPEN ser_cluster_g1125 (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   ok    flat_timing_g1125
+   ok    clock_targets_g1125
+   ok    cluster_ir_g1125
+   ok    spine_cells_g1125
+   ok    floorplan_g1125
+   ok    scan_shift_g1125
+   ok    four_state_g1125
+   signoff: OPEN, the design is not signed off; every miss is listed in signoff/pending
+   make signoff exit status 0 after 6658 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, 1.125 GHz
+     - 87a4ad0 (release 1.4)
+     - 8a7d220 (release 1.5)
+   * - Cluster setup at SS, hold (ps)
+     - +33.6, +7.9
+     - +38.8, +8.1
+   * - Cluster power, spine cell area
+     - 309.78 mW, 6,984.2 um2
+     - 309.41 mW, 6,954.6 um2
+   * - Drop at the engines' centre nodes, VDD and VSS; worst spine cell there
+     - 3.14%, 2.36%; 1.11%, 1.44%
+     - 3.14%, 2.36%; 1.11%, 1.45%
+   * - ``make cluster-ir`` at the landings, VDD and VSS
+     - 1.64%, 2.02% (fails)
+     - 1.51%, 1.58% (10.58 and 11.03 mV)
+   * - Flat ``func`` setup at SS, hold at FF; ``shift`` hold at FF (ps)
+     - +29.9, +5.4; +10.2
+     - +29.9, +6.5; +9.5
+   * - Engine pins in flat timing at SS, FF (ps)
+     - 216.6 to 249.7, 128.5 to 148.9
+     - 215.3 to 249.0, 127.9 to 148.9
+   * - Insertion and skew at SS (ps)
+     - 500.1, 50.5
+     - 496.2, 47.6
+   * - Spine cells at route
+     - 41,597
+     - 41,333, 3,961 of them hold buffers
+   * - DRC beyond stock (stock markers in 166 windows); mutants, all and control
+     - 0 (274,466); 86.7%, 95%
+     - 0 (290,202); 86.7%, 95%
+
+The run ended at 09:38. ``make cluster-ir`` now passes with 2.97 mV to spare on VSS; the spine
+drew 25.7 mW in it (26.7 mW on the layout of 87a4ad0), and each own check rejected its bad inputs
+(the IR check the engines at ten times their power, 13.89% on VSS). The worst setup path of the
+cluster's sign-off runs from ``egr_ready[2]`` to an engine record's count in ``ser_order``
+(``ser_cluster_route_paths_g1125_1_5.txt``). The pending list's ``cluster_ir_g1125`` row is
+removed, and the IR ``tool:`` row gives this run's figures. The hand-off of the grade's views is
+in the record *Hand-off views*, Run of release 1.5.
+
 The release bars
 ----------------
 
 Under ``SIGNOFF_RELEASE=1``, ``scripts/signoff.sh`` printed ``signoff: FAIL under the release
 bars`` and exited with 0, and it counted a failing own check that ``signoff/pending`` lists as
 open, so such a run ended ``OPEN``, also with 0. Under the release bars a failing own check is now
-a failure whether listed or not, and the script exits with 1 on any failure or open item. No run
-under the release bars was made after the change: with each cluster's IR row open, the next one
-will end with ``signoff: FAIL under the release bars`` and exit status 1, and its record gives
-that status.
+a failure whether listed or not, and the script exits with 1 on any failure or open item.
+
+The first run under the release bars after the change was ``SIGNOFF_GRADES=g1062 SIGNOFF_RELEASE=1
+SIGNOFF_JOBS=10 make signoff`` on a clean clone of commit 8a7d220 with ``build`` linked to the
+working build, from 05:34 to 07:47 on 2026-12-23, sign-off 1.6d. That commit changes only the
+1.125 GHz grade's grid; the 1.0625 GHz cluster was laid out again because the grid script's text
+changed, and came out byte for byte as before (GDS b8b5474a, as in release 1.4's hand-off). The
+summary and the exit status:
+
+.. code-block:: text
+
+   info  g1062: engine GDS 9031bfbd641b6603f525828384e0fd83b23589801a8cab30b01c7f8e9151e5c6
+   ok    ser_engine_eco1: SIGNOFF PASS ser_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   FAIL  ser_cluster: SIGNOFF FAIL ser_cluster (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults (exit 1), under the release bars
+   ok    flat_timing
+   ok    clock_targets
+   ok    cluster_ir
+   ok    spine_cells
+   ok    floorplan
+   ok    scan_shift
+   ok    four_state
+   signoff: FAIL under the release bars, which admit no open item; the design is not released
+   make: *** [Makefile:318: signoff] Error 1
+   make signoff exit status 2
+
+``scripts/signoff.sh`` exited with 1 and ``make`` with 2. Under the release bars the sign-off
+command runs its ``record`` check too, which compares the figures with ``runs/signoff.csv``: it
+passed at both levels (17 items at the engine, 19 at the cluster). The IR check, open as a ``tool:`` row
+in ordinary runs, is a failure under these bars. Every figure equalled release 1.4's run: cluster
+setup +42.9 ps, hold +8.0 ps, 291.71 mW, 2.97% at the engine nodes; flat ``func`` +49.2 ps and
++4.9 ps, ``make cluster-ir`` 1.71% and 1.99% at the landings. The 1.125 GHz grade was not run
+under the release bars.
 
 Not run
 -------
