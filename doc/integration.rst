@@ -467,8 +467,11 @@ The figures are those of release 1.4's layouts at 1.0625 GHz, from ``make signof
 The spine's worst VSS cells stand 37 um from the nearest row of VSS bumps, at the die's north and
 south edges, and their current runs along M9 to it. With 1.6 um M9 straps they dropped 2.04% on
 earlier layouts (commit bb21c4a), so the final layouts widen the straps to 2.4 um; the margin that
-is left on VSS is small (0.08 mV in release 1.4). The record *Cluster IR drop at the engine landings* gives the
-models and why ``make cluster-ir`` stands in for the sign-off's check.
+is left on VSS is small (0.08 mV in release 1.4). At 1.125 GHz the spine draws more, and its grid
+has M7 straps every 5 um for each net and one more VSS strap on M5 between each pair of M5
+straps, which leaves 1.58% on VSS there (section Speed grades). The record *Cluster IR drop at the
+engine landings* gives the models, the probes of the grid and why ``make cluster-ir`` stands in
+for the sign-off's check.
 
 Engine abstract and placements
 ==============================
@@ -790,10 +793,11 @@ The cluster comes in two speed grades, built from the same RTL in the same outli
 same pins, bumps, floorplan and engine places: 1.0625 GHz (941 ps, the releases up to 1.2) and
 1.125 GHz (888 ps). Each grade's engine and cluster are laid out and signed off on their own, and
 ``make GRADE=g1125 handoff`` collects the 1.125 GHz grade's views into ``build/g1125/handoff/``,
-beside the 1.0625 GHz grade's in ``build/handoff/``. Release 1.4 (commit 87a4ad0) holds both
-grades: ``make signoff`` of each on its working build gave the figures below (record *STATUS and
-CTRL crossings*), and both hand-offs were made and read back from that build (record *Hand-off
-views*, Run of release 1.4).
+beside the 1.0625 GHz grade's in ``build/handoff/``. Release 1.5 (commit d252705) holds both
+grades. The 1.0625 GHz figures below are release 1.4's, which ``make signoff`` on commit 8a7d220
+under the release bars gave again on the same layout; the 1.125 GHz figures come from ``make
+signoff`` of that grade on commit d252705 (record *STATUS and CTRL crossings*). The hand-offs are
+described in the record *Hand-off views*.
 
 .. list-table::
    :header-rows: 1
@@ -826,31 +830,59 @@ views*, Run of release 1.4).
        1 (``ser_engine.g1125.budget1.sdc``) is handed off beside it
    * - Insertion from the ``clk`` pin at SS, latest register
      - 493.9 ps
-     - 500.1 ps
+     - 496.2 ps
    * - Inside an engine, at most, at SS
      - 243.1 ps
      - 235.2 ps
    * - Skew over all registers at SS
      - 45.6 ps
-     - 50.5 ps
+     - 47.6 ps
    * - Engine clock pins in flat timing, SS and FF
      - 209.9 to 241.7 ps, 127.2 to 146.8 ps
-     - 216.6 to 249.7 ps, 128.5 to 148.9 ps
+     - 215.3 to 249.0 ps, 127.9 to 148.9 ps
    * - Power grid over the spine
      - M7 straps every 10 um for each net
-     - M7 straps every 5 um for each net; the engine's grid as ECO 1's
+     - M7 straps every 5 um for each net, and a VSS strap on M5 between each pair of M5 straps;
+       the engine's grid as ECO 1's
    * - Power on the workload at TT, cluster and each engine
      - 291.7 mW, 66.8 mW
-     - 309.8 mW, 70.8 mW
+     - 309.4 mW, 70.8 mW
    * - Static drop at the landings (``make cluster-ir``), VDD and VSS
      - 1.71%, 1.99%
-     - 1.64%, 2.02% (over the limit)
+     - 1.51%, 1.58%
 
 The functional constraints of both levels read the grade's period and budgets from variables
 (``SER_CLK_PERIOD_PS``, ``SER_PORT_INPUT_PS``, ``SER_PORT_OUTPUT_PS`` and, for the engine,
 ``SER_ENGINE_BUDGET``) and stop if one is unset. Each hand-off holds them as
 ``constraints/grade_vars.txt`` (``NAME=VALUE`` a line): set them in your timer's environment before
 you read the project's SDC, or read the files of ``resolved/``, which hold the numbers.
+
+Changes in release 1.5
+======================
+
+Release 1.5 lays the 1.125 GHz grade's cluster out again with one more VSS strap on M5 between
+each pair of the spine's M5 supply straps, since release 1.4's layout of that grade dropped 2.02%
+on VSS at the engine landings, over the cluster's 2% share (record *Cluster IR drop at the engine
+landings*). The 1.0625 GHz grade's views are release 1.4's, byte for byte, and so are the RTL,
+the engines, the outline, pins, bumps and port budgets of both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View, 1.125 GHz
+     - Between 1.4 and 1.5
+   * - Cluster netlist, SPEF of every corner, GDS, resolved constraints
+     - Changed
+   * - Cluster LEF
+     - The same file, byte for byte
+   * - The engine's GDS, LEF, Liberty views, netlist and SPEF; the constraints
+     - The same files, byte for byte
+   * - Clock, timing and power figures
+     - Changed: section Speed grades
+
+If you took release 1.4 at 1.125 GHz, replace the cluster's netlist, SPEF, GDS and resolved
+constraints, and time the cluster again. Nothing changes at 1.0625 GHz.
 
 Changes in release 1.4
 ======================
@@ -885,10 +917,10 @@ must allow for the longer lag.
 What is open
 ============
 
-The design is not signed off. Release 1.4 rests on ``make signoff`` of each grade on the working
-build of commit 87a4ad0 (record *STATUS and CTRL crossings*): each engine passes its whole
-sign-off, and each cluster's passes 28 checks and leaves one open, ``ir``, which stays open as an
-item of the sign-off command itself.
+The design is not signed off. Release 1.5 rests on ``make signoff`` of each grade (record *STATUS
+and CTRL crossings*): each engine passes its whole sign-off, and each cluster's passes every other
+check and leaves one open, ``ir``, which stays open as an item of the sign-off command itself and
+is a failure under the release bars.
 The items below are open, or rest on estimates, and the pending list of the sign-off
 (``signoff/pending``) carries a row for each sign-off item.
 
@@ -921,7 +953,10 @@ The items below are open, or rest on estimates, and the pending list of the sign
 * Crosstalk is not analysed by any check. The record *Spine area and power recovery* gives the
   longest runs of two nets on adjacent tracks and their slews.
 * The 1.125 GHz grade's cluster IR check stays open on the same ``tool:`` row as the 1.0625
-  GHz grade's (3.14% on VDD and 2.36% on VSS at the engines' centre nodes, in release 1.4's run),
-  with ``make cluster-ir`` standing in. In release 1.4 that check fails on VSS: the spine's cells
-  drop 2.02% at the landings (1.64% on VDD), over the 2% limit by 0.17 mV, and it is listed as an
-  open miss of the design.
+  GHz grade's (3.14% on VDD and 2.36% on VSS at the engines' centre nodes, in release 1.5's run),
+  with ``make cluster-ir`` standing in and passing (1.51% and 1.58% at the landings).
+* The M9 supply straps are 2.4 um wide in both grades, over the 2 um that the kit's rule M9.W.5
+  states as M9's maximum width. The kit's DRC deck draws that rule as two shrinks of 1 um, which
+  flag only shapes over 4 um, so the sign-off's DRC passes the straps and no check of the project
+  flags them. At 2.0 um, with the VSS M5 strap, a probe of release 1.4's 1.125 GHz layout gave
+  1.73% on VSS at the landings (record *Cluster IR drop at the engine landings*).

@@ -10,6 +10,20 @@ databases in one layout session for each level, at 4 threads. A missing or empty
 before anything is copied. Flat timing reports older than the netlists, parasitics or
 constraints that they time stop it too, so ``make flat-timing`` must run first.
 
+Run of release 1.5
+------------------
+
+The 1.125 GHz views of release 1.5 were written by ``make GRADE=g1125 handoff handoff-readback``
+on a clean clone of commit d252705, whose ``runs/signoff.csv`` the sign-off run before it had
+updated (the manifest's first line notes it), on the working build of that run, ending at about
+09:46 on 2026-12-23 with exit 0 in 313 s: ``handoff: PASS 65 files listed in
+build/g1125/handoff/MANIFEST`` and ``handoff_readback: PASS``; ``func`` setup +42.3 ps at SS and
+hold +8.9 ps at FF, ``shift`` hold +9.5 ps at FF, the same with the resolved constraints. Against
+release 1.4's manifest of the grade, the cluster's netlist, SPEF of each corner, GDS, resolved
+constraints, the flat reports and the README changed; the cluster LEF, the engine's files and the
+project's constraints are the same. The 1.0625 GHz views are release 1.4's and were not written
+again. Each hand-off rejected its three bad inputs and each read-back its three.
+
 Run of release 1.4
 ------------------
 

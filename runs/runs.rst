@@ -674,3 +674,13 @@ reaches the clock tree and routing. The record of each run is named in the last 
      -
      -
      - ``status_crossing.rst``
+   * - hand-off and read-back of the 1.125 GHz grade on d252705 (release 1.5)
+     - both
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff.rst``
