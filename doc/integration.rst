@@ -891,9 +891,10 @@ Release 1.4 changes the register block and lays the cluster out again in both gr
 release 1.3's engines (record *STATUS and CTRL crossings*). ``STATUS`` now reaches ``hclk`` as one
 word, so that every read shows a state that the core had, up to 12 ``hclk`` periods late where it
 was a few cycles late before, and reads 0 for up to 8 ``hclk`` periods after ``hresetn``. The core
-takes a ``CTRL`` write's enables as one word, within 6 ``clk`` periods of the write's data phase in
-place of 4 (*Balcony-SER interface*, Registers). Outline, pins, bumps and port budgets stay as they
-were, and ``rst_n`` now has a delay cell as its port buffer in both grades, as ``hresetn`` has.
+takes a ``CTRL`` write's enables as one word, and later than before; *Balcony-SER interface*,
+Registers, gives the bound and when a write may be skipped. Outline, pins, bumps and port budgets
+stay as they were, and ``rst_n`` now has a delay cell as its port buffer in both grades, as
+``hresetn`` has.
 
 .. list-table::
    :header-rows: 1

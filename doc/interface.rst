@@ -373,7 +373,7 @@ periods. Once both resets have ended and the core has taken ``CTRL``'s reset val
 0x0000_000F after the lag above.
 
 The core takes the enables of a ``CTRL`` write as one word, within 6 ``clk`` periods of the end of
-the write's data phase.
+the write's data phase. Of writes in successive ``hclk`` cycles, the core may skip any but the last.
 
 Accesses
 --------

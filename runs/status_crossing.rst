@@ -63,7 +63,9 @@ acknowledge reaches the copy within four and a half ``hclk`` periods of the capt
 takes at most 7 ``hclk`` periods at 941 ps. A read shows the snapshot of the round before, whose state is
 at most about 11 ``hclk`` periods old at the last cycle before the next copy. The interface gives
 12, as for the counters, and 8 for the first snapshot after ``hresetn``. The core takes a
-``CTRL`` write within 6 ``clk`` periods of the end of its data phase, two more than before.
+``CTRL`` write within 6 ``clk`` periods of the end of its data phase, two more than before, but
+may skip a write that another follows in the next ``hclk`` cycle (*Balcony-SER interface*,
+Registers).
 
 The test
 --------
